@@ -1,0 +1,81 @@
+==============================
+jewelry-attn verification plan
+==============================
+
+1 Testbench runs
+================
+
+The self-checking testbench (tb/attn_cluster_tb.sv) drives the block through
+its ports only and compares every output beat with the reference model. Each
+run is selected by a plusarg and ends with BENCH PASS or BENCH FAIL. A
+watchdog ends a run that stops making progress.
+
+.. table:: Testbench runs
+
+   ==================== ==================================================== ==========================================
+   Run                  Purpose                                              FIGURE lines
+   ==================== ==================================================== ==========================================
+   +test=sustained      Four full tiles, 32 back-to-back queries             cycles_per_query, lanes,
+                                                                             full_load_start_ns, full_load_end_ns
+   +test=idle           Idle with APB traffic                                idle_start_ns, idle_end_ns
+   +test=one_partition  Only u_seg0 active                                   one_start_ns, one_end_ns
+   +test=patterns       Every stride factor, starts, dilations, limits,
+                        empty walks, unequal limits, rising maxima
+   +test=backpressure   Random gaps on all three streams, overlapping fill
+                        and query streams
+   +test=resets         Each reset alone in mid-traffic, an access in the
+                        first cycle after each reset
+   +test=mbist          All 36 macros, start mid-traffic, query after done
+   +test=errors         Refused configurations, refused walks, framing
+                        errors
+   ==================== ==================================================== ==========================================
+
+2 Case files
+============
+
+The reference model writes one folder for each run under tests/cases/, with
+the files below. They are generated, and the generator is model/gen_cases.py.
+
+.. table:: Case files
+
+   ============== ============== ================================================
+   File           Line width     Content
+   ============== ============== ================================================
+   tiles.hex      256 bits       Tile t, beat i at line 512t+i, as sent on
+                                 fill_data with fill_addr[8:0] = i
+   queries.hex    256 bits       Query u, beat b at line 2u+b
+   expect.hex     1024 bits      Expected result e, dimension n in bits
+                                 16n+15 to 16n
+   program.hex    64 bits        Operations, one per line
+   ============== ============== ================================================
+
+Each program line is {op[7:0], a[23:0], b[31:0]}. The operations are listed
+below.
+
+.. table:: Program operations
+
+   ===== ============ ===========================================================
+   op    Name         Meaning
+   ===== ============ ===========================================================
+   0x00  END          End of the program
+   0x01  APB_WRITE    Write b to address a[7:0]. a[8] is the expected pslverr
+   0x02  APB_READ     Read address a[7:0] and compare with b
+   0x03  FILL         Send tile b to partition a[1:0] (512 beats)
+   0x04  QUERY        Send query b (two beats)
+   0x05  EXPECT       Expect result b, with out_error equal to a[0]
+   0x06  SYNC         Wait for every expected result, then poll STATUS until
+                      idle with no commit pending
+   0x07  WAIT         Wait b core clock cycles
+   ===== ============ ===========================================================
+
+Operations are issued in program order. The sequencer moves to the next
+operation when the current one's first beat has been accepted (an APB
+operation when it completes). The remaining beats of a FILL continue in the
+background, and the next FILL waits for them. EXPECT lines are queued for the
+output checker, which compares the results in arrival order. A query issued
+before a FILL is therefore accepted before the tile's first beat and runs on
+the old tile, and a query issued after it runs on the new tile.
+
+Every configuration write is followed by a SYNC before the next FILL or
+QUERY, because the core applies a commit only after the write has crossed to
+the core clock.

@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_256x64.sv : behavioural model of the 256x64 memory macro
+// ============================================================================
+
+// Writes replace the word (the kit's model ORs them in). Read data is
+// unknown after a cycle without chip enable, as on the kit's model.
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
