@@ -124,9 +124,12 @@ partition is refused (section 6.3).
 
 A fill is a barrier for its partition. Queries accepted before the first beat
 of a tile finish on the old tile before the first beat is written. The first
-beat waits (fill_ready low) until those walks have read their last key and
-value. Queries accepted after the first beat wait until the tile is closed by
-fill_last or by a framing error. Walks on other partitions are not held by the
+beat is accepted into the fill port register and waits there, with fill_ready
+low, until those walks have read their last key and value. Queries accepted
+after the first beat wait until the tile is closed by fill_last or by a
+framing error. A query counts as accepted at its first beat, and a query whose
+first beat is accepted in the same cycle as a tile's first beat counts as
+accepted after it. Walks on other partitions are not held by the
 fill. The host must keep draining the output stream, because the first beat
 of a tile can wait for earlier results to leave the output buffer.
 
@@ -147,8 +150,10 @@ discarded together with the half query before it, and sets the query framing
 error (ERROR bit 3). The receiver then expects beat 0.
 
 The query buffer holds 64 queries. query_ready is low while the buffer is
-full, while a configuration commit or an MBIST start is being decided, while
-MBIST runs, and while ``rst_n`` or its synchronized release is active.
+full, while MBIST runs, and while ``rst_n`` or its synchronized release is
+active. While a configuration commit or an MBIST start is being decided, only
+beat 0 of a query is held back. Beat 1 of a query already begun is accepted,
+because the commit waits for that query to start.
 
 5 Output stream
 ===============
@@ -214,7 +219,9 @@ below.
    commit is pending                   the pending commit is acknowledged
    Commit while a tile is open         The open tile continues. A first beat
                                        waits until the commit is applied
-   MBIST start with work outstanding   Refused with apb_pslverr, ERROR bit 4
+   MBIST start with work outstanding,  Refused with apb_pslverr, ERROR bit 4
+   while MBIST runs, or while the
+   core is in reset
    MBIST start while idle              Starts. The APB write completes once the
                                        core has started it
    Query or fill beat during MBIST     Not accepted (ready low)
@@ -224,6 +231,8 @@ The core decides an MBIST start itself. It lowers fill_ready and query_ready,
 then checks that no accepted work remains (no open tile, no query in the
 buffer or in a walk, no result in the merge or the output buffer), then starts
 MBIST or refuses. The APB write completes only when that answer has returned.
+MBIST marks every tile invalid when it starts, so STATUS bits 7 to 4 read 0
+while it runs.
 
 7 Resets
 ========
@@ -259,9 +268,10 @@ is accepted when ready is high in that cycle.
 8 Registers
 ===========
 
-Registers are 32 bits wide on word addresses. Unused bits read 0. Writes to
-read-only registers are ignored, and an access to an unlisted address returns
-0 without an error.
+Registers are 32 bits wide on word addresses. Unused bits read 0, and written
+bits beyond a field are dropped. Writes to read-only registers are ignored,
+and an access to an unlisted or unaligned address (apb_paddr[1:0] not 0)
+returns 0 without an error.
 
 .. table:: Register map
 
@@ -325,8 +335,15 @@ them goes to its holding register and starts a commit of all configuration to
 the core. A further configuration write, or an MBIST start, waits with
 apb_pready low until the pending commit is acknowledged. Reads never wait.
 
+The core applies a commit after every query that it had accepted when the
+request reached the core clock has started its walk, and before any later
+query starts. The request reaches the core clock a few core cycles after the
+APB write completes, so a host that needs a query ordered after a commit
+waits for STATUS bit 1 to clear.
+
 A SEGp write whose value is refused leaves the holding register unchanged,
-completes with apb_pslverr high, sets ERROR bit 1 and starts no commit. A
+completes with apb_pslverr high, sets ERROR bit 1 and starts no commit. Like
+any configuration write, it first waits for a pending commit. A
 value is refused when start is above 127, stride is 0 or above 127, dilation
 is 0 or above 127, or limit is above 128.
 

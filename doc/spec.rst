@@ -181,7 +181,7 @@ one half. The reciprocal is taken on L normalized to 25 bits:
 
    h     = bit length of L    (15 to 27)
    Ln    = L x 2^(25-h)       if h <= 25, else L >> (h-25)
-   R     = floor(2^49 / Ln)   (2^24 < R <= 2^25)
+   R     = floor(2^49 / Ln)   (2^24 <= R <= 2^25)
 
 For each dimension n of block b:
 
@@ -190,7 +190,7 @@ For each dimension n of block b:
    N     = sum over P of (acc_(p,n) >> min(c - c_p, 31))
    out_n = BF16(N x R x 2^(c - 29 - h))
 
-N is a signed 27-bit value. The real value of out_n is N x 2^(c-5) / L. The exact product N x R is converted to BF16 by
+N is a signed 26-bit value. The real value of out_n is N x 2^(c-5) / L. The exact product N x R is converted to BF16 by
 rounding to the nearest value with 8 significant bits, ties to even. A result
 of zero gives +0. A magnitude below 2^-126 after rounding gives a zero of the
 same sign, and none above the BF16 range can occur.
@@ -198,8 +198,22 @@ same sign, and none above the BF16 range can occur.
 4.7 Error bound
 ---------------
 
-The error of this arithmetic against float64 attention with the same scale is
-stated and checked by the reference model's tests (section 11).
+Let a = SCALE / 2^16 and e0 = (2^(a/2 + 2^-8) - 1) / 2 + 0.00025, which is
+0.034 at the reset scale. While no score saturates, every output dimension n
+of block b meets
+
+   |out_n - ref_n| <= 0.004 |ref_n| + 1.01 e0 V_n + (K + 2)(3.25 V_n + 2.01 x 2^(X_b-5)) / L
+
+against float64 attention with weights 2^(a x q.k) over the same key visits.
+V_n is the largest |v_n| among the visited values, K the number of unmasked
+key visits of the merged partitions, L the merged sum of section 4.6 and X_b
+the largest x_b of the merged partitions. The e0 term comes from truncated
+products and the score floor, and the 1/L terms from bits lost at each visit
+and shift. Note that one large element sets its block's exponent for the whole
+tile, so small values elsewhere in that block keep fewer bits.
+
+The reference model's tests check this bound on random and small-magnitude
+vectors.
 
 5 Partition pipeline
 ====================

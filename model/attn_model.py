@@ -302,7 +302,7 @@ def reciprocal(total):
     else:
         normalized = total >> (length - 25)
     result = (1 << 49) // normalized
-    require((1 << 24) < result <= (1 << 25), "reciprocal out of range")
+    require((1 << 24) <= result <= (1 << 25), "reciprocal out of range")
     return result, length
 
 
