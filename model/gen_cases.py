@@ -20,7 +20,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 # LANES of the RTL that the committed cases are written for
-LANES = 4
+LANES = 2
 
 
 class CaseBuilder:

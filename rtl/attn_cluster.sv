@@ -50,7 +50,7 @@ module attn_cluster (
 
   // Must equal the default of attn_segment's LANES, which the top never
   // overrides. The ID register reports it.
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // ==========================================================================
   // Signals
