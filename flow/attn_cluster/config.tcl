@@ -1,0 +1,88 @@
+# =============================================================================
+# config.tcl : cluster top settings by stage
+# =============================================================================
+
+set design            attn_cluster
+set sdc_func          constraints/attn_cluster.func.sdc
+set sdc_shift         constraints/attn_cluster.shift.sdc
+# DFFHQx4 and DFFLQx4 have no scan twin, so no step may bring them back.
+set dont_use          {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# -----------------------------------------------------------------------------
+# Partition views
+# -----------------------------------------------------------------------------
+set block_dir         [expr {[info exists ::env(FLOW_BLOCK_DIR)] ? $::env(FLOW_BLOCK_DIR) : "build/attn_segment"}]
+set block_master      attn_segment
+set block_lef         $block_dir/attn_segment.lef
+set block_views       $block_dir/attn_segment_%s.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The die follows from the partition outline: two rows of two partitions with
+# a plain channel between them, around the spine. Channel and spine are
+# multiples of 0.192 um (M5 and M7 pitches) and 8.64 um (rows and M6).
+set row_channel       8.64
+set spine_height      51.84
+set macro_master      fakeram_256x64
+# Buffer macros by the unit that holds them (regular expressions on names).
+set query_bank_pattern  {^u_query_buffer\.}
+set output_bank_pattern {^u_output_buffer\.}
+set bank_channel      8.928
+set macro_halo        1.08
+set tap_master        TAPCELL_ASAP7_75t_L
+set tap_distance      25
+set channel_row_width 14
+set pin_pitch_tracks  2
+set south_pin_span    120
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+# The spine's own grid is the partition's (rails, M5 and M6). The M8 and M9
+# mesh carries power only. Its M8 lies on the M6 straps of the spine and on
+# the partitions' M6 pins, net on net, joined by via stacks along them.
+set rail_width        0.018
+set m5_width          0.12
+set m5_pitch          5.4
+set m5_offset         0.300
+set m6_width          0.288
+set m6_pitch          5.4
+set m8_width          1.6
+set m8_pitch          5.4
+set m9_width          1.6
+set m9_pitch          8.0
+set m9_offset         1.0
+set stack_cut_pitch   0.114
+set partition_pin_pitch 2.7
+set cover_width       0.8
+# The platform gives M8 and M9 no resistance; these are the extraction rules' values.
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+set bump_pitch        50.0
+set pad_size          16.0
+set ir_budget_pct     2.0
+set supply_volts      0.70
+set drop_activity     0.2
+set clock_gate_power_w 1e-5
+# Each partition counts its own floorplan estimate, rounded up.
+set block_power_w     {fakeram_256x64 1.63e-3 attn_segment 50e-3}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Partition chains run through scan ports 0 to 15 in the RTL.
+set scan_ports        {clk {16 17 18} pclk {19}}
+set sync_first_stage  {*.stage1*}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density     0.60
+set setup_margin      0

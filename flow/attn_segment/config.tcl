@@ -1,0 +1,71 @@
+# =============================================================================
+# config.tcl : segment partition settings by stage
+# =============================================================================
+
+set design            attn_segment
+set sdc_func          constraints/attn_segment.func.sdc
+set sdc_shift         constraints/attn_segment.shift.sdc
+# DFFHQx4 and DFFLQx4 have no scan twin, so no step may bring them back.
+set dont_use          {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Derived by scripts/outline.py from the synthesis at LANES = 2. Width
+# is a multiple of 1.728 um (site 0.054, M7 pitch 0.064) and height of
+# 8.64 um (row 0.27, M6 pitch 0.064), so mirrored copies stay on track.
+set die_width         177.984
+set die_height        120.960
+# Rows start two rows above the south edge, so the edge rail has vias.
+set core_margin_south 0.54
+set macro_master      fakeram_256x64
+# Banks 0 to 3 hold keys and 4 to 7 values (regular expressions on names).
+set key_bank_pattern  {gen_bank\\?\[[0-3]\\?\]}
+set value_bank_pattern {gen_bank\\?\[[4-7]\\?\]}
+set macro_halo        1.08
+# Growth of the placed cells to routing, and room for hold buffers at each
+# macro's 74 inputs (five BUFx2 each); the outline was sized with both.
+set routed_growth     1.15
+set hold_buffer_area  27.0
+set tap_master        TAPCELL_ASAP7_75t_L
+set tap_distance      25
+set channel_row_width 14
+set pin_layer         M5
+set pin_track_pitch   0.048
+set pin_track_offset  0.012
+set pin_pitch_tracks  4
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+set signal_layers     M2-M6
+set clock_layers      M4-M6
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set rail_width        0.018
+set m5_width          0.12
+set m5_pitch          2.7
+set m5_offset         0.300
+set m6_width          0.288
+set m6_pitch          2.7
+set ir_budget_pct     0.4
+set supply_volts      0.70
+set drop_activity     0.2
+set clock_gate_power_w 1e-5
+# Each macro counts its budgeted 1.5 mW plus the view's leakage.
+set block_power_w     {fakeram_256x64 1.63e-3}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Chains by clock port, one scan_in and scan_out index each.
+set scan_ports        {clk {0 1 2 3}}
+set sync_first_stage  {*.stage1*}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density     0.62
+set setup_margin      0

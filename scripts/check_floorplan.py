@@ -1,0 +1,271 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_floorplan.py : floorplan and scan targets of a placed partition
+# =============================================================================
+"""Hold a placed partition DEF and the flow's settings to the floorplan and
+scan targets. Exit 1 on any miss, and 2 when an input can't be read."""
+
+import argparse
+import gzip
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+PLATFORM_DIR = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+LEF_DIR = Path(PLATFORM_DIR) / "lef"
+LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef"]
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+# Targets of the partition
+UTILIZATION = (0.52, 0.56)
+ASPECT = (1.45, 1.55)
+TOP_SIGNAL_LAYER = "M6"
+TOP_SUPPLY_LAYER = "M6"
+PIN_EDGE = "south"
+MACROS = 8
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_settings(path):
+    """The 'set name value' lines of a stage settings file."""
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(\{.*\}|\S+)", line)
+        if match:
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1] if value.startswith("{") else value
+    return settings
+
+
+def read_sizes():
+    sizes = {}
+    for name in LEFS:
+        text = (LEF_DIR / name).read_text()
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            kind = re.search(r"CLASS\s+([\w ]+?)\s*;", match.group(2))
+            sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)), kind.group(1) if kind else "")
+    return sizes
+
+
+def read_def(path):
+    opener = gzip.open if str(path).endswith(".gz") else open
+    with opener(path, "rt") as channel:
+        text = channel.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(v) for v in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    components = []
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        if placed:
+            components.append((match.group(1), match.group(2), int(placed.group(2)) / units,
+                               int(placed.group(3)) / units, placed.group(4), placed.group(1)))
+        else:
+            components.append((match.group(1), match.group(2), None, None, None, "UNPLACED"))
+    pins = {}
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section, re.M | re.S):
+        layer = re.search(r"\+ LAYER (\S+)", match.group(3))
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", match.group(3))
+        pins[match.group(1).replace("\\", "")] = (
+            layer.group(1) if layer else None,
+            (int(placed.group(1)) / units, int(placed.group(2)) / units) if placed else None,
+            " USE POWER" in match.group(3) or " USE GROUND" in match.group(3))
+    special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")] if "\nSPECIALNETS" in text else ""
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    return {"die": die, "rows": rows, "components": components, "pins": pins,
+            "special_layers": set(re.findall(r"(?:ROUTED|NEW) (M\d)", special)),
+            "signal_layers": set(re.findall(r"(?:ROUTED|NEW) (M\d)", nets)),
+            "scan_inputs": len(re.findall(r"\( \S+ SI \)", nets))}
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def footprint(x, y, orient, width, height):
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def check(arguments, misses):
+    settings = read_settings(arguments.config)
+    sizes = read_sizes()
+    design = read_def(arguments.def_file)
+    pins = json.loads(Path(arguments.pins).read_text())["edges"]
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+
+    # Outline and layers in the settings
+    if abs(width - float(settings["die_width"])) > 1e-3 or abs(height - float(settings["die_height"])) > 1e-3:
+        misses.append(f"die {width} x {height} um differs from the settings")
+    if not ASPECT[0] <= width / height <= ASPECT[1]:
+        misses.append(f"aspect {width / height:.3f} is not 3:2 with the long side horizontal")
+    for step, size in ((1.728, width), (8.64, height)):
+        if abs(size / step - round(size / step)) > 1e-6:
+            misses.append(f"{size} um is no multiple of {step} um")
+    top_signal = settings["signal_layers"].split("-")[1]
+    if LAYERS.index(top_signal) > LAYERS.index(TOP_SIGNAL_LAYER):
+        misses.append(f"signals may route up to {top_signal}, above {TOP_SIGNAL_LAYER}")
+    for layer in design["signal_layers"]:
+        if LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER):
+            misses.append(f"a signal net is routed on {layer}")
+    for layer in design["special_layers"]:
+        if LAYERS.index(layer) > LAYERS.index(TOP_SUPPLY_LAYER):
+            misses.append(f"the grid uses {layer}, above {TOP_SUPPLY_LAYER}")
+
+    # Utilization, counted as cells, taps and macros over the core, is held
+    # at the routed figure that the placed cells grow to.
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), y1)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macros, cells, taps, unplaced = [], 0.0, 0.0, 0
+    for name, master, x, y, orient, status in design["components"]:
+        if master not in sizes:
+            raise Unreadable(f"no LEF size for {master}")
+        w, h, kind = sizes[master]
+        if status == "UNPLACED":
+            unplaced += 1
+            continue
+        if kind.startswith("BLOCK"):
+            macros.append((name, master, footprint(x, y, orient, w, h), orient, status))
+        elif "WELLTAP" in kind or "ENDCAP" in kind:
+            taps += w * h
+        else:
+            cells += w * h
+    if unplaced:
+        misses.append(f"{unplaced} instances are unplaced")
+    macro_area = sum((m[2][2] - m[2][0]) * (m[2][3] - m[2][1]) for m in macros)
+    growth = float(settings["routed_growth"])
+    hold = MACROS * float(settings["hold_buffer_area"])
+    projected = (cells * growth + hold + taps + macro_area) / core_area
+    placed = (cells + taps + macro_area) / core_area
+    print(f"utilization placed {100 * placed:.1f}%, routed (x{growth} and hold buffers) {100 * projected:.1f}%")
+    if not UTILIZATION[0] <= projected <= UTILIZATION[1]:
+        misses.append(f"routed utilization {100 * projected:.1f}% is outside 54% +- 2")
+
+    # Macros: one row on the north edge, key banks west and value banks east,
+    # in facing pairs (FN then N) with a pin channel between each pair.
+    if len(macros) != MACROS:
+        misses.append(f"{len(macros)} macros, expected {MACROS}")
+    halo = float(settings["macro_halo"])
+    macros.sort(key=lambda m: m[2][0])
+    key = re.compile(settings["key_bank_pattern"])
+    value = re.compile(settings["value_bank_pattern"])
+    for index, (name, master, box, orient, status) in enumerate(macros):
+        if status not in ("FIXED", "FIRM", "COVER"):
+            misses.append(f"macro {name} is not fixed")
+        if abs(box[3] - y1) > 1e-3:
+            misses.append(f"macro {name} is not on the north edge")
+        if box[0] < core[0] - 1e-3 or box[2] > core[2] + 1e-3 or box[1] < core[1] - 1e-3:
+            misses.append(f"macro {name} lies outside the core")
+        wanted = "FN" if index % 2 == 0 else "N"
+        if orient != wanted:
+            misses.append(f"macro {name} is {orient}, its place in the row wants {wanted}")
+        pattern = key if index < MACROS // 2 else value
+        if not pattern.search(name):
+            misses.append(f"macro {name} stands in the {'west' if index < MACROS // 2 else 'east'} half")
+    for (name_a, _, a, _, _), (name_b, _, b, _, _) in zip(macros, macros[1:]):
+        if overlaps(a, b):
+            misses.append(f"macros {name_a} and {name_b} overlap")
+
+    # Keep-outs: no row within the halo of a macro, and after legalization no
+    # cell either.
+    keepouts = [(m[2][0] - halo + 1e-3, m[2][1] - halo + 1e-3, m[2][2] + halo - 1e-3, m[2][3]) for m in macros]
+    for row in design["rows"]:
+        box = (row[0], row[1], row[2], row[1] + 0.27)
+        for keepout, macro in zip(keepouts, macros):
+            if overlaps(box, keepout):
+                misses.append(f"a row at y {row[1]} enters the keep-out of {macro[0]}")
+                break
+    crowded = 0
+    for name, master, x, y, orient, status in design["components"] if arguments.legal else []:
+        w, h, kind = sizes[master]
+        if status == "UNPLACED" or kind.startswith("BLOCK"):
+            continue
+        box = footprint(x, y, orient, w, h)
+        if any(overlaps(box, keepout) for keepout in keepouts):
+            crowded += 1
+    if crowded:
+        misses.append(f"{crowded} cells lie in macro keep-outs")
+
+    # Pins: every signal pin on the spine edge, on the pin layer.
+    for port, (layer, place, supply) in design["pins"].items():
+        if supply:
+            if layer != TOP_SUPPLY_LAYER:
+                misses.append(f"supply pin {port} is on {layer}")
+            continue
+        if place is None:
+            misses.append(f"pin {port} is not placed")
+            continue
+        edge = {abs(place[1] - y0): "south", abs(place[1] - y1): "north",
+                abs(place[0] - x0): "west", abs(place[0] - x1): "east"}[min(
+                    abs(place[1] - y0), abs(place[1] - y1), abs(place[0] - x0), abs(place[0] - x1))]
+        if edge != PIN_EDGE or pins.get(port) != PIN_EDGE:
+            misses.append(f"pin {port} is on the {edge} edge")
+        if layer != settings["pin_layer"]:
+            misses.append(f"pin {port} is on {layer}, not {settings['pin_layer']}")
+
+    # Scan: one chain per scan port, each in one clock domain, all flops in.
+    chains = {}
+    for line in Path(arguments.chains).read_text().splitlines()[1:]:
+        fields = line.split()
+        chains[int(fields[0])] = (fields[1], int(fields[2]))
+    planned = dict(re.findall(r"(\w+) \{([\d ]+)\}", settings["scan_ports"]))
+    for domain, indexes in planned.items():
+        for index in map(int, indexes.split()):
+            if index not in chains:
+                misses.append(f"no chain on scan port {index}")
+            elif chains[index][0] != domain:
+                misses.append(f"chain {index} is clocked by {chains[index][0]}, planned {domain}")
+    if set(chains) - {int(i) for indexes in planned.values() for i in indexes.split()}:
+        misses.append("chains on scan ports that the settings don't plan")
+    flops = sum(1 for c in design["components"] if c[1].startswith("SDF"))
+    plain = sum(1 for c in design["components"] if re.match(r"DFF[HL]Q", c[1]))
+    if plain:
+        misses.append(f"{plain} plain flops are left out of the scan chains")
+    if sum(length for _, length in chains.values()) != flops:
+        misses.append(f"chains hold {sum(l for _, l in chains.values())} flops, the design {flops}")
+    if design["scan_inputs"] != flops:
+        misses.append(f"{flops - design['scan_inputs']} scan inputs are unconnected")
+    lengths = [length for _, length in chains.values()]
+    if lengths and max(lengths) - min(lengths) > 1:
+        misses.append(f"chains are unbalanced: {min(lengths)} to {max(lengths)} flops")
+    print(f"{len(macros)} macros, {len(design['pins'])} pins, {len(chains)} chains of {min(lengths, default=0)}"
+          f" to {max(lengths, default=0)} flops")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--pins", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--legal", action="store_true", help="cells are legalized: hold them to the keep-outs too")
+    arguments = parser.parse_args()
+
+    misses = []
+    try:
+        check(arguments, misses)
+    except (OSError, KeyError, ValueError, AttributeError, Unreadable) as error:
+        print(f"check_floorplan: cannot run: {error!r}")
+        sys.exit(2)
+    for miss in misses:
+        print(f"MISS: {miss}")
+    print(f"check_floorplan: {'FAIL' if misses else 'PASS'} ({len(misses)} misses)")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()

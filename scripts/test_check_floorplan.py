@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+# =============================================================================
+# test_check_floorplan.py : the floorplan check must fail on bad layouts
+# =============================================================================
+"""The floorplan check on a placed DEF and on faulty copies of it."""
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+
+def run(arguments, def_file):
+    command = [sys.executable, "scripts/check_floorplan.py", "--def", str(def_file), "--config", arguments.config,
+               "--pins", arguments.pins, "--chains", arguments.chains]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout.strip().splitlines()
+
+
+def turned_macro(text):
+    match = re.search(r"^(\s*- \S+ fakeram_256x64 \+ FIXED \( -?\d+ -?\d+ \) )(FN|N)( ;)", text, re.M)
+    return text[:match.start(2)] + ("N" if match.group(2) == "FN" else "FN") + text[match.end(2):]
+
+
+def moved_pin(text):
+    height = re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ (-?\d+) \)", text).group(1)
+    pins = text.index("\nPINS")
+    match = re.compile(r"(- query_data\[5\] .*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)( \) )(\w+)", re.S).search(text, pins)
+    return text[:match.start(2)] + height + text[match.end(2):match.start(4)] + "S" + text[match.end(4):]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--pins", required=True)
+    parser.add_argument("--chains", required=True)
+    arguments = parser.parse_args()
+
+    text = arguments.def_file.read_text()
+    folder = arguments.def_file.parent / "bad_floorplans"
+    folder.mkdir(exist_ok=True)
+    cases = [("placed design", arguments.def_file, 0)]
+    for name, fault in (("macro turned", turned_macro), ("pin on the north edge", moved_pin)):
+        path = folder / (name.replace(" ", "_") + ".def")
+        path.write_text(fault(text))
+        cases.append((name, path, 1))
+
+    passed = failed = 0
+    for name, path, expected in cases:
+        code, lines = run(arguments, path)
+        good = code == expected
+        passed += good
+        failed += not good
+        print(f"{'ok  ' if good else 'BAD '} {name}: exit {code}, expected {expected}")
+        for line in lines:
+            print(f"       {line}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(0 if failed == 0 else 1)
+
+
+if __name__ == "__main__":
+    main()
