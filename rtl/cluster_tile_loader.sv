@@ -89,28 +89,50 @@ module cluster_tile_loader (
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      tile_valid     <= '0;
-      tile_factor    <= '0;
       load_open      <= 1'b0;
       load_partition <= '0;
-    end else if (clear_tiles) begin
-      tile_valid <= '0;
-    end else begin
+    end else if (!clear_tiles) begin
       if (head_valid && head_abort) begin
         load_open <= 1'b0;
       end
-      if (head_pop && head_invalidate) begin
-        tile_valid[head_other] <= 1'b0;
-      end
       if (head_pop && head_open) begin
-        tile_valid[head_partition]           <= 1'b0;
-        tile_factor[3 * head_partition +: 3] <= stride_factor[3 * head_partition +: 3];
-        load_open                            <= 1'b1;
-        load_partition                       <= head_partition;
+        load_open      <= 1'b1;
+        load_partition <= head_partition;
       end
       if (head_pop && head_close) begin
-        tile_valid[head_partition] <= 1'b1;
-        load_open                  <= 1'b0;
+        load_open <= 1'b0;
+      end
+    end
+  end
+
+  // Each partition's flag and stride factor are written from constant
+  // indices, which every tool reads alike.
+  for (genvar p = 0; p < 4; p++) begin : g_tile
+    logic opened;
+    logic closed;
+    logic dropped;
+
+    assign opened  = head_pop & head_open & (head_partition == 2'(p));
+    assign closed  = head_pop & head_close & (head_partition == 2'(p));
+    assign dropped = head_pop & head_invalidate & (head_other == 2'(p));
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        tile_valid[p]           <= 1'b0;
+        tile_factor[3 * p +: 3] <= 3'd0;
+      end else if (clear_tiles) begin
+        tile_valid[p] <= 1'b0;
+      end else begin
+        if (dropped) begin
+          tile_valid[p] <= 1'b0;
+        end
+        if (opened) begin
+          tile_valid[p]           <= 1'b0;
+          tile_factor[3 * p +: 3] <= stride_factor[3 * p +: 3];
+        end
+        if (closed) begin
+          tile_valid[p] <= 1'b1;
+        end
       end
     end
   end
