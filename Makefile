@@ -19,8 +19,15 @@ CLUSTER_RTL = rtl/sram_256x64.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_syn
 .PHONY: help
 help:
 	@echo "segment          partition: synthesis to detailed placement and timing"
-	@echo "segment-views    partition LEF and Liberty views for the top"
+	@echo "segment-route    partition: clock tree, routing, fill and routed timing"
+	@echo "segment-gds      partition GDS and layout picture"
+	@echo "segment-views    partition LEF and Liberty views for the top, from the routed partition"
+	@echo "segment-signoff  full sign-off of the partition"
 	@echo "cluster          top: synthesis to detailed placement and timing"
+	@echo "cluster-route    top: clock tree, routing, fill and routed timing"
+	@echo "cluster-gds      top GDS with the partitions merged, and layout picture"
+	@echo "cluster-signoff  full sign-off of the top"
+	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "ci-flow          partition through global placement, scan and checks, equivalence, early sign-off"
 	@echo "check-floorplan  floorplan and scan check of the placed partition"
 	@echo "test-floorplan   the same check on its bad inputs, each of which must fail"
@@ -31,13 +38,14 @@ help:
 # -----------------------------------------------------------------------------
 # Model, cases and bench
 # -----------------------------------------------------------------------------
-SIGNOFF_JOBS ?= 8
-BENCH_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 4
 
 .PHONY: ci model-test cases check-cases bench bench-segment bench-cluster
 
-# The test command of the README: everything CI runs, in order of cost.
-ci: model-test check-cases bench ci-flow
+# The test command of the README: the quick checks first, then both levels'
+# bench sign-off and the CI flow side by side.
+ci: model-test check-cases
+	$(MAKE) --no-print-directory -j 3 bench-segment bench-cluster ci-flow
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -51,10 +59,10 @@ check-cases:
 bench: bench-segment bench-cluster
 
 bench-segment:
-	signoff run signoff/attn_segment.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_segment
+	signoff run signoff/attn_segment.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_segment
 
 bench-cluster:
-	signoff run signoff/attn_cluster.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_cluster
+	signoff run signoff/attn_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_cluster
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -120,18 +128,85 @@ $(SEGMENT)/timing.done: $(SEGMENT)/7_detail_place.odb flow/common/timing.tcl con
 	@cat $(SEGMENT)/summary_func.rpt $(SEGMENT)/summary_shift.rpt
 	@touch $@
 
-# Views for the top: one session a corner, from constraints without drivers.
+# -----------------------------------------------------------------------------
+# Partition clock tree to GDS
+# -----------------------------------------------------------------------------
+# Stages behind the tree time every corner that repair must meet, with
+# propagated clocks and port budgets at the mean arrival.
+SEGMENT_ROUTED = $(SEGMENT_PNR) FLOW_CORNERS="ss ff" FLOW_CLOCK_TREE=1
+
+.PHONY: segment-route segment-gds segment-signoff
+segment-route: $(SEGMENT)/routed_timing.done
+segment-gds: $(SEGMENT)/attn_segment.gds $(SEGMENT)/attn_segment.png
+
+$(SEGMENT)/8_clock_tree.odb: $(SEGMENT)/7_detail_place.odb flow/common/clock_tree.tcl $(SEGMENT_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/clock_tree.tcl -> $@"
+	@$(SEGMENT_PNR) FLOW_INPUT=$< FLOW_CORNERS="ss ff" $(PNR) flow/common/clock_tree.tcl > $(SEGMENT)/logs/8_clock_tree.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/8_clock_tree.log; false)
+
+$(SEGMENT)/9_global_route.odb: $(SEGMENT)/8_clock_tree.odb flow/common/global_route.tcl $(SEGMENT_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/global_route.tcl -> $@"
+	@$(SEGMENT_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/global_route.tcl > $(SEGMENT)/logs/9_global_route.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/9_global_route.log; false)
+
+$(SEGMENT)/10_detail_route.odb: $(SEGMENT)/9_global_route.odb flow/common/detail_route.tcl $(SEGMENT_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/detail_route.tcl -> $@"
+	@$(SEGMENT_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/detail_route.tcl > $(SEGMENT)/logs/10_detail_route.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/10_detail_route.log; false)
+	@! grep -q . $(SEGMENT)/route_drc.rpt || (echo "router left violations in $(SEGMENT)/route_drc.rpt"; false)
+
+$(SEGMENT)/11_final.odb: $(SEGMENT)/10_detail_route.odb flow/common/final.tcl $(SEGMENT_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/final.tcl -> $@"
+	@$(SEGMENT_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/final.tcl > $(SEGMENT)/logs/11_final.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/11_final.log; false)
+$(SEGMENT)/11_final.def $(SEGMENT)/11_final.spef $(SEGMENT)/11_final.v: $(SEGMENT)/11_final.odb ;
+
+$(SEGMENT)/routed_timing.done: $(SEGMENT)/11_final.odb flow/common/timing.tcl scripts/clock_arrival.tcl \
+                               constraints/attn_segment.shift.sdc
+	@mkdir -p $(SEGMENT)/routed
+	@for mode in func shift; do \
+	    echo "  $(PNR_TOOL) flow/common/timing.tcl -> $(SEGMENT)/routed/summary_$$mode.rpt"; \
+	    $(SEGMENT_ROUTED) FLOW_OUTPUT=$(SEGMENT)/routed FLOW_INPUT=$< FLOW_SPEF=$(SEGMENT)/11_final.spef \
+	        FLOW_MODE=$$mode FLOW_SDC=constraints/attn_segment.$$mode.sdc \
+	        $(PNR) flow/common/timing.tcl > $(SEGMENT)/logs/12_timing_$$mode.log 2>&1 \
+	        || { tail -5 $(SEGMENT)/logs/12_timing_$$mode.log; exit 1; }; \
+	done
+	@echo "  $(PNR_TOOL) scripts/clock_arrival.tcl -> $(SEGMENT)/routed/clock_arrival.rpt"
+	@$(SEGMENT_PNR) FLOW_OUTPUT=$(SEGMENT)/routed FLOW_INPUT=$< FLOW_CORNERS="ss tt ff" FLOW_CLOCK_TREE=1 \
+	    FLOW_SPEF=$(SEGMENT)/11_final.spef $(PNR) scripts/clock_arrival.tcl > $(SEGMENT)/logs/12_clock_arrival.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/12_clock_arrival.log; false)
+	@cat $(SEGMENT)/routed/summary_func.rpt $(SEGMENT)/routed/summary_shift.rpt $(SEGMENT)/routed/clock_arrival.rpt
+	@touch $@
+
+$(SEGMENT)/attn_segment.gds: $(SEGMENT)/11_final.def flow/gds_merge.py
+	@echo "  flow/gds_merge.py -> $@"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $< --top attn_segment --tech $(LAYOUT_TECH) --lef $(FLOW_LEFS) \
+	    --gds $(CELL_GDS) --allow-empty '$(EMPTY_CELLS)' --out $@ > $(SEGMENT)/logs/13_gds.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/13_gds.log; false)
+
+# The picture is written by the open tool itself, which has a display.
+$(SEGMENT)/attn_segment.png: $(SEGMENT)/11_final.def flow/picture.tcl
+	@echo "  openroad flow/picture.tcl -> $@"
+	@QT_QPA_PLATFORM=offscreen FLOW_INPUT=$< PICTURE=$@ PICTURE_WIDTH=600 \
+	    openroad -exit flow/picture.tcl > $(SEGMENT)/logs/13_picture.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/13_picture.log; false)
+
+segment-signoff: $(SEGMENT)/attn_segment.gds
+	signoff run signoff/attn_segment.toml -j $(SIGNOFF_JOBS)
+
+# Views for the top: one session a corner, from constraints without drivers,
+# on the routed partition and its extracted parasitics.
 segment-views: $(SEGMENT)/attn_segment_ss.lib $(SEGMENT)/attn_segment_ff.lib $(SEGMENT)/attn_segment_tt.lib \
                $(SEGMENT)/attn_segment.lef
 
 $(SEGMENT)/views.sdc: constraints/attn_segment.func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(SEGMENT)/attn_segment_%.lib: $(SEGMENT)/7_detail_place.odb $(SEGMENT)/views.sdc flow/common/views.tcl
+$(SEGMENT)/attn_segment_%.lib: $(SEGMENT)/11_final.odb $(SEGMENT)/views.sdc flow/common/views.tcl
 	@echo "  $(PNR_TOOL) flow/common/views.tcl -> $@"
-	@$(SEGMENT_PNR) FLOW_INPUT=$< FLOW_CORNERS=$* FLOW_SDC=$(SEGMENT)/views.sdc FLOW_VIEW=$* \
-	    $(PNR) flow/common/views.tcl > $(SEGMENT)/logs/9_views_$*.log 2>&1 \
-	    || (tail -5 $(SEGMENT)/logs/9_views_$*.log; false)
+	@$(SEGMENT_PNR) FLOW_INPUT=$< FLOW_CORNERS=$* FLOW_SDC=$(SEGMENT)/views.sdc FLOW_VIEW=$* FLOW_CLOCK_TREE=1 \
+	    FLOW_SPEF=$(SEGMENT)/11_final.spef $(PNR) flow/common/views.tcl > $(SEGMENT)/logs/14_views_$*.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/14_views_$*.log; false)
 
 $(SEGMENT)/attn_segment.lef: $(SEGMENT)/attn_segment_ss.lib
 
@@ -209,6 +284,85 @@ $(CLUSTER)/timing.done: $(CLUSTER)/7_detail_place.odb flow/common/timing.tcl con
 	    || (tail -5 $(CLUSTER)/logs/8_timing_shift.log; false)
 	@cat $(CLUSTER)/summary_func.rpt $(CLUSTER)/summary_shift.rpt
 	@touch $@
+
+# -----------------------------------------------------------------------------
+# Top clock tree to GDS
+# -----------------------------------------------------------------------------
+CLUSTER_ROUTED = $(CLUSTER_PNR) FLOW_CORNERS="ss ff" FLOW_CLOCK_TREE=1
+CLUSTER_VIEWS  = $(SEGMENT)/attn_segment_ss.lib $(SEGMENT)/attn_segment_ff.lib
+
+.PHONY: cluster-route cluster-gds cluster-signoff
+cluster-route: $(CLUSTER)/routed_timing.done
+cluster-gds: $(CLUSTER)/attn_cluster.gds $(CLUSTER)/attn_cluster.png
+
+$(CLUSTER)/8_clock_tree.odb: $(CLUSTER)/7_detail_place.odb flow/common/clock_tree.tcl $(CLUSTER_VIEWS) $(CLUSTER_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/clock_tree.tcl -> $@"
+	@$(CLUSTER_PNR) FLOW_INPUT=$< FLOW_CORNERS="ss ff" $(PNR) flow/common/clock_tree.tcl > $(CLUSTER)/logs/8_clock_tree.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/8_clock_tree.log; false)
+
+$(CLUSTER)/9_global_route.odb: $(CLUSTER)/8_clock_tree.odb flow/common/global_route.tcl $(CLUSTER_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/global_route.tcl -> $@"
+	@$(CLUSTER_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/global_route.tcl > $(CLUSTER)/logs/9_global_route.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/9_global_route.log; false)
+
+$(CLUSTER)/10_detail_route.odb: $(CLUSTER)/9_global_route.odb flow/common/detail_route.tcl $(CLUSTER_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/detail_route.tcl -> $@"
+	@$(CLUSTER_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/detail_route.tcl > $(CLUSTER)/logs/10_detail_route.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/10_detail_route.log; false)
+	@! grep -q . $(CLUSTER)/route_drc.rpt || (echo "router left violations in $(CLUSTER)/route_drc.rpt"; false)
+
+$(CLUSTER)/11_final.odb: $(CLUSTER)/10_detail_route.odb flow/common/final.tcl $(CLUSTER_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/final.tcl -> $@"
+	@$(CLUSTER_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/final.tcl > $(CLUSTER)/logs/11_final.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/11_final.log; false)
+$(CLUSTER)/11_final.def $(CLUSTER)/11_final.spef $(CLUSTER)/11_final.v: $(CLUSTER)/11_final.odb ;
+
+$(CLUSTER)/routed_timing.done: $(CLUSTER)/11_final.odb flow/common/timing.tcl scripts/clock_arrival.tcl \
+                               constraints/attn_cluster.shift.sdc
+	@mkdir -p $(CLUSTER)/routed
+	@for mode in func shift; do \
+	    echo "  $(PNR_TOOL) flow/common/timing.tcl -> $(CLUSTER)/routed/summary_$$mode.rpt"; \
+	    $(CLUSTER_ROUTED) FLOW_OUTPUT=$(CLUSTER)/routed FLOW_INPUT=$< FLOW_SPEF=$(CLUSTER)/11_final.spef \
+	        FLOW_MODE=$$mode FLOW_SDC=constraints/attn_cluster.$$mode.sdc \
+	        $(PNR) flow/common/timing.tcl > $(CLUSTER)/logs/12_timing_$$mode.log 2>&1 \
+	        || { tail -5 $(CLUSTER)/logs/12_timing_$$mode.log; exit 1; }; \
+	done
+	@echo "  $(PNR_TOOL) scripts/clock_arrival.tcl -> $(CLUSTER)/routed/clock_arrival.rpt"
+	@$(CLUSTER_PNR) FLOW_OUTPUT=$(CLUSTER)/routed FLOW_INPUT=$< FLOW_CORNERS="ss tt ff" FLOW_CLOCK_TREE=1 \
+	    FLOW_SPEF=$(CLUSTER)/11_final.spef $(PNR) scripts/clock_arrival.tcl > $(CLUSTER)/logs/12_clock_arrival.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/12_clock_arrival.log; false)
+	@cat $(CLUSTER)/routed/summary_func.rpt $(CLUSTER)/routed/summary_shift.rpt $(CLUSTER)/routed/clock_arrival.rpt
+	@touch $@
+
+# The partitions' own layouts go in with the cells'.
+$(CLUSTER)/attn_cluster.gds: $(CLUSTER)/11_final.def $(SEGMENT)/attn_segment.gds flow/gds_merge.py
+	@echo "  flow/gds_merge.py -> $@"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $< --top attn_cluster --tech $(LAYOUT_TECH) \
+	    --lef $(FLOW_LEFS) $(SEGMENT)/attn_segment.lef --gds $(CELL_GDS) $(SEGMENT)/attn_segment.gds \
+	    --allow-empty '$(EMPTY_CELLS)' --out $@ > $(CLUSTER)/logs/13_gds.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/13_gds.log; false)
+
+$(CLUSTER)/attn_cluster.png: $(CLUSTER)/11_final.def flow/picture.tcl
+	@echo "  openroad flow/picture.tcl -> $@"
+	@QT_QPA_PLATFORM=offscreen FLOW_INPUT=$< FLOW_LEFS="$(FLOW_LEFS) $(SEGMENT)/attn_segment.lef" PICTURE=$@ PICTURE_WIDTH=600 \
+	    openroad -exit flow/picture.tcl > $(CLUSTER)/logs/13_picture.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/13_picture.log; false)
+
+# Flat timing across the hierarchy: each level's routed netlist and parasitics.
+.PHONY: flat-timing
+flat-timing: $(CLUSTER)/11_final.odb $(SEGMENT)/11_final.odb scripts/flat_timing.tcl
+	@for mode in func shift; do \
+	    echo "  $(PNR_TOOL) scripts/flat_timing.tcl -> $(CLUSTER)/flat/summary_$$mode.rpt"; \
+	    FLOW_MODE=$$mode FLOW_OUTPUT=$(CLUSTER)/flat FLOW_SDC=constraints/attn_cluster.$$mode.sdc \
+	        FLAT_TOP_NETLIST=$(CLUSTER)/11_final.v FLAT_TOP_SPEF=$(CLUSTER)/11_final.spef \
+	        FLAT_BLOCK_NETLIST=$(SEGMENT)/11_final.v FLAT_BLOCK_SPEF=$(SEGMENT)/11_final.spef \
+	        $(PNR) scripts/flat_timing.tcl > $(CLUSTER)/logs/15_flat_$$mode.log 2>&1 \
+	        || { tail -5 $(CLUSTER)/logs/15_flat_$$mode.log; exit 1; }; \
+	    cat $(CLUSTER)/flat/summary_$$mode.rpt; \
+	done
+
+cluster-signoff: $(CLUSTER)/attn_cluster.gds
+	signoff run signoff/attn_cluster.toml -j $(SIGNOFF_JOBS)
 
 # -----------------------------------------------------------------------------
 # Checks

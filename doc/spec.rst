@@ -253,6 +253,24 @@ query at once. The last group of a walk is issued only after the merge has
 taken the previous result, so the single result register is never
 overwritten.
 
+The latencies of the partition as built are listed below, at LANES = 2.
+
+.. table:: Partition latencies
+
+   ====================================================== ==================
+   Interval                                               Cycles
+   ====================================================== ==================
+   Key index registered (G1) to lane input register (G6)  5
+   Key walk of a full tile                                512
+   walk_start to walk_start, back-to-back full tiles      517
+   walk_start to result_valid, full tile                  544
+   Value addresses after the key addresses (G2)           2 x LANES + 20
+   result_block to result_data                            2
+   ====================================================== ==================
+
+walk_idle falls two cycles after walk_start, so walk_start is never pulsed
+in the cycle after another.
+
 6 Top
 =====
 
