@@ -225,8 +225,17 @@ module cluster_output_buffer (
     end
     if (capture_high) begin
       out_data[255:128] <= {read_high, read_low};
-      out_last          <= capture_last;
-      out_error         <= capture_error;
+    end
+  end
+
+  // Framing outputs are control outputs, so they are known from reset on.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      out_last  <= 1'b0;
+      out_error <= 1'b0;
+    end else if (capture_high) begin
+      out_last  <= capture_last;
+      out_error <= capture_error;
     end
   end
 
