@@ -1,0 +1,13 @@
+# =============================================================================
+# measure.mk : simulator command of the measurement scripts
+# =============================================================================
+
+MEASURE_THREADS ?= 4
+
+# -----------------------------------------------------------------------------
+# Four-state simulation
+# -----------------------------------------------------------------------------
+# Netlists start from X; cells come from the generated models, without
+# specify blocks. {files} and {top} are filled in by the scripts.
+MEASURE_SIM_TOOL := poppy
+MEASURE_SIM       = $(MEASURE_SIM_TOOL) sim -nospecify --threads $(MEASURE_THREADS) -f {files} --top {top}
