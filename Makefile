@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include measure.mk
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:

@@ -1,0 +1,207 @@
+# =============================================================================
+# measure.mk : the project's own measurements of the netlists
+# =============================================================================
+
+include tools/measure.mk
+
+MEASURE_PYTHON ?= python3
+MEASURE_STAGE  ?= 7_detail_place
+MEASURE        := $(BUILD)/measure
+MEASURE_OUT     = $(MEASURE)/$(MEASURE_STAGE)
+MEASURE_TESTS   = $(MEASURE)/tests
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+# Netlists are written from each level's DEF of the stage, so a placed and a
+# routed database are measured alike. Final netlists may be given instead.
+MEASURE_SEGMENT_DEF     ?= $(BUILD)/attn_segment/$(MEASURE_STAGE).def
+MEASURE_CLUSTER_DEF     ?= $(BUILD)/attn_cluster/$(MEASURE_STAGE).def
+MEASURE_SEGMENT_NETLIST ?= $(MEASURE_OUT)/attn_segment.v
+MEASURE_CLUSTER_NETLIST ?= $(MEASURE_OUT)/attn_cluster.v
+MEASURE_BLOCK_LEF       ?= $(BUILD)/attn_segment/attn_segment.lef
+MEASURE_BLOCK_LIB       ?= $(BUILD)/attn_segment/attn_segment_tt.lib
+MEASURE_NETLISTS         = $(MEASURE_CLUSTER_NETLIST) $(MEASURE_SEGMENT_NETLIST)
+MEASURE_CELLS            = $(MEASURE_OUT)/cells.v
+MEASURE_MACRO_MODEL     := tb/models/fakeram_256x64.sv
+MEASURE_MODELS           = $(MEASURE_CELLS) $(MEASURE_MACRO_MODEL)
+
+# Parasitics are the stage's own SPEF where the flow wrote one, else an
+# estimate from the placement.
+MEASURE_SEGMENT_SPEF ?= $(firstword $(wildcard $(BUILD)/attn_segment/$(MEASURE_STAGE).spef) $(MEASURE_OUT)/attn_segment.spef)
+MEASURE_CLUSTER_SPEF ?= $(firstword $(wildcard $(BUILD)/attn_cluster/$(MEASURE_STAGE).spef) $(MEASURE_OUT)/attn_cluster.spef)
+
+MEASURE_RTL       = $(sort $(wildcard rtl/*.sv)) $(MEASURE_MACRO_MODEL) tb/models/ICGx1_ASAP7_75t_L.sv
+MEASURE_BENCH    := tb/attn_port_checks.sv tb/attn_cluster_tb.sv
+MEASURE_PERIOD   := +period_ns=0.8889
+MEASURE_CONTROLS := fill_ready query_ready out_valid out_last out_error apb_pready apb_pslverr
+
+# -----------------------------------------------------------------------------
+# Simulator builds
+# -----------------------------------------------------------------------------
+# Verilator for the bench runs: the C++ is compiled without optimisation,
+# which builds minutes faster than it runs slower.
+MEASURE_NO_OPT    := -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0'
+MEASURE_VERILATOR  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                     -j $(MEASURE_THREADS) --top-module {top} -Mdir {folder}/obj -o sim -f {files}
+MEASURE_RTL_BUILD  = $(MEASURE_VERILATOR) --trace $(MEASURE_NO_OPT)
+MEASURE_GATE_BUILD = $(MEASURE_VERILATOR) --trace-saif --trace-underscore --x-initial unique --x-assign unique \
+                     --output-split 20000 --output-split-cfuncs 500 $(MEASURE_NO_OPT)
+MEASURE_GATE_RUN  := +verilator+seed+1 +verilator+rand+reset+2 $(MEASURE_PERIOD)
+MEASURE_STA       := sta -no_splash -exit {script}
+
+# -----------------------------------------------------------------------------
+# Generated inputs
+# -----------------------------------------------------------------------------
+# The flow's databases are never prerequisites, so a measurement never starts
+# a flow stage. Each input is remade in its recipe when a source is newer.
+measure_stale = [ ! -f $(1) ] || [ -n "$$(find $(2) -newer $(1) 2>/dev/null)" ]
+measure_need  = for file in $(1); do [ -f $$file ] || { echo "FAIL measure: $$file does not exist"; exit 1; }; done
+
+.PHONY: measure-force
+measure-force: ;
+
+$(MEASURE_OUT)/attn_segment.v: measure-force
+	@$(call measure_need,$(MEASURE_SEGMENT_DEF))
+	@if $(call measure_stale,$@,$(MEASURE_SEGMENT_DEF) scripts/measure/def_netlist.tcl); then \
+	    mkdir -p $(@D); echo "  openroad scripts/measure/def_netlist.tcl -> $@"; \
+	    MEASURE_LEFS="$(FLOW_LEFS)" MEASURE_DEF=$(MEASURE_SEGMENT_DEF) MEASURE_OUT=$@ \
+	    openroad -exit -no_splash scripts/measure/def_netlist.tcl > $(@D)/attn_segment_netlist.log 2>&1 \
+	    || { tail -5 $(@D)/attn_segment_netlist.log; rm -f $@; exit 1; }; fi
+
+$(MEASURE_OUT)/attn_cluster.v: measure-force
+	@$(call measure_need,$(MEASURE_CLUSTER_DEF) $(MEASURE_BLOCK_LEF))
+	@if $(call measure_stale,$@,$(MEASURE_CLUSTER_DEF) $(MEASURE_BLOCK_LEF) scripts/measure/def_netlist.tcl); then \
+	    mkdir -p $(@D); echo "  openroad scripts/measure/def_netlist.tcl -> $@"; \
+	    MEASURE_LEFS="$(FLOW_LEFS) $(MEASURE_BLOCK_LEF)" MEASURE_DEF=$(MEASURE_CLUSTER_DEF) MEASURE_OUT=$@ \
+	    openroad -exit -no_splash scripts/measure/def_netlist.tcl > $(@D)/attn_cluster_netlist.log 2>&1 \
+	    || { tail -5 $(@D)/attn_cluster_netlist.log; rm -f $@; exit 1; }; fi
+
+$(MEASURE_OUT)/attn_segment.spef: measure-force $(MACRO_LIB)
+	@$(call measure_need,$(MEASURE_SEGMENT_DEF))
+	@if $(call measure_stale,$@,$(MEASURE_SEGMENT_DEF) scripts/measure/estimate_spef.tcl); then \
+	    mkdir -p $(@D); echo "  openroad scripts/measure/estimate_spef.tcl -> $@"; \
+	    MEASURE_LEFS="$(FLOW_LEFS)" MEASURE_LIBS="$(TT_LIBS) $(MACRO_LIB)" MEASURE_DEF=$(MEASURE_SEGMENT_DEF) \
+	    MEASURE_OUT=$@ openroad -exit -no_splash -threads $(MEASURE_THREADS) scripts/measure/estimate_spef.tcl \
+	    > $(@D)/attn_segment_spef.log 2>&1 || { tail -5 $(@D)/attn_segment_spef.log; rm -f $@; exit 1; }; fi
+
+$(MEASURE_OUT)/attn_cluster.spef: measure-force $(MACRO_LIB)
+	@$(call measure_need,$(MEASURE_CLUSTER_DEF) $(MEASURE_BLOCK_LEF) $(MEASURE_BLOCK_LIB))
+	@if $(call measure_stale,$@,$(MEASURE_CLUSTER_DEF) $(MEASURE_BLOCK_LEF) scripts/measure/estimate_spef.tcl); then \
+	    mkdir -p $(@D); echo "  openroad scripts/measure/estimate_spef.tcl -> $@"; \
+	    MEASURE_LEFS="$(FLOW_LEFS) $(MEASURE_BLOCK_LEF)" MEASURE_LIBS="$(TT_LIBS) $(MACRO_LIB) $(MEASURE_BLOCK_LIB)" \
+	    MEASURE_DEF=$(MEASURE_CLUSTER_DEF) MEASURE_OUT=$@ \
+	    openroad -exit -no_splash -threads $(MEASURE_THREADS) scripts/measure/estimate_spef.tcl \
+	    > $(@D)/attn_cluster_spef.log 2>&1 || { tail -5 $(@D)/attn_cluster_spef.log; rm -f $@; exit 1; }; fi
+
+$(MEASURE_OUT)/cells.v: $(filter $(MEASURE_OUT)/%,$(MEASURE_NETLISTS)) measure-force
+	@$(call measure_need,$(MEASURE_NETLISTS))
+	@if $(call measure_stale,$@,$(MEASURE_NETLISTS) scripts/measure/cell_models.py); then \
+	    mkdir -p $(@D); $(MEASURE_PYTHON) scripts/measure/cell_models.py --netlist $(MEASURE_NETLISTS) \
+	    --liberty $(TT_LIBS) --skip fakeram_256x64 --out $@; fi
+
+# Prerequisites that this file makes; given netlists and SPEF are only read.
+MEASURE_MADE_NETLISTS = $(filter $(MEASURE_OUT)/%,$(MEASURE_NETLISTS)) $(MEASURE_CELLS)
+MEASURE_MADE_SPEF     = $(filter $(MEASURE_OUT)/%,$(MEASURE_SEGMENT_SPEF) $(MEASURE_CLUSTER_SPEF))
+
+# -----------------------------------------------------------------------------
+# Measurements
+# -----------------------------------------------------------------------------
+MEASURE_CHECKS := scan reset gating slvt idle power
+
+.PHONY: measure $(addprefix measure-,$(MEASURE_CHECKS)) test-measure
+
+# Every measurement runs, and the target fails if any of them failed.
+measure:
+	@failed=""; for check in $(MEASURE_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) measure-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "measurements failed:$$failed"; exit 1; fi
+
+# Both levels run, and the target fails if either failed.
+measure-scan: $(MEASURE_MADE_NETLISTS)
+	@status=0; \
+	$(MEASURE_PYTHON) scripts/measure/scan_shift.py --netlist $(MEASURE_SEGMENT_NETLIST) --top attn_segment \
+	    --models $(MEASURE_MODELS) --clock clk --hold scan_en=1 rst_n=1 --report $(BUILD)/attn_segment/scan_chains.rpt \
+	    --simulator "$(MEASURE_SIM)" --work $(MEASURE_OUT)/scan_segment || status=1; \
+	$(MEASURE_PYTHON) scripts/measure/scan_shift.py --netlist $(MEASURE_NETLISTS) --top attn_cluster \
+	    --models $(MEASURE_MODELS) --clock clk pclk --hold scan_en=1 scan_mode=1 rst_n=1 presetn=1 \
+	    --report $(BUILD)/attn_cluster/scan_chains.rpt --simulator "$(MEASURE_SIM)" --work $(MEASURE_OUT)/scan_cluster \
+	    || status=1; \
+	exit $$status
+
+measure-reset: $(MEASURE_MADE_NETLISTS)
+	$(MEASURE_PYTHON) scripts/measure/reset_x.py --netlist $(MEASURE_NETLISTS) --top attn_cluster \
+	    --models $(MEASURE_MODELS) --clock clk=0.8889 pclk=10 --reset rst_n=clk presetn=pclk \
+	    --outputs $(MEASURE_CONTROLS) --macros 36 --simulator "$(MEASURE_SIM)" --work $(MEASURE_OUT)/reset
+
+measure-gating: $(MEASURE_MADE_NETLISTS)
+	$(MEASURE_PYTHON) scripts/measure/gated_flops.py --netlist $(MEASURE_NETLISTS) --top attn_cluster \
+	    --models $(MEASURE_MODELS) --bar 95
+
+measure-slvt: $(MEASURE_MADE_NETLISTS)
+	$(MEASURE_PYTHON) scripts/measure/slvt_share.py --netlist $(MEASURE_NETLISTS) --top attn_cluster \
+	    --macros fakeram_256x64 --bar 25
+
+measure-idle:
+	$(MEASURE_PYTHON) scripts/measure/idle_enables.py --files $(MEASURE_RTL) $(MEASURE_BENCH) --bench attn_cluster_tb \
+	    --plusargs +test=idle $(MEASURE_PERIOD) --window idle_start_ns idle_end_ns --macros 36 \
+	    --build "$(MEASURE_RTL_BUILD)" --work $(MEASURE)/idle
+
+measure-power: $(MACRO_LIB) $(MEASURE_MADE_NETLISTS) $(MEASURE_MADE_SPEF)
+	$(MEASURE_PYTHON) scripts/measure/power_ratio.py --netlist $(MEASURE_NETLISTS) --top attn_cluster \
+	    --models $(MEASURE_MODELS) --bench-files $(MEASURE_BENCH) --bench attn_cluster_tb \
+	    --run "full:+test=sustained $(MEASURE_GATE_RUN):full_load_start_ns:full_load_end_ns" \
+	          "idle:+test=idle $(MEASURE_GATE_RUN):idle_start_ns:idle_end_ns" \
+	          "one:+test=one_partition $(MEASURE_GATE_RUN):one_start_ns:one_end_ns" \
+	    --bar idle=15 one=40 --liberty $(TT_LIBS) $(MACRO_LIB) --sdc scripts/measure/power.sdc \
+	    --spef =$(MEASURE_CLUSTER_SPEF) $(foreach copy,0 1 2 3,u_seg$(copy)=$(MEASURE_SEGMENT_SPEF)) \
+	    --build "$(MEASURE_GATE_BUILD)" --sta "$(MEASURE_STA)" --jobs $(MEASURE_THREADS) --work $(MEASURE_OUT)/power
+
+# -----------------------------------------------------------------------------
+# Own tests
+# -----------------------------------------------------------------------------
+# Each script must pass on the small design and fail on its bad input.
+MEASURE_TINY     := scripts/measure/tests/tiny.v
+MEASURE_TINY_TB  := scripts/measure/tests/tiny_tb.sv
+MEASURE_BAD      := tests/cases/measure
+MEASURE_TINY_RUN := +verilator+seed+1 +verilator+rand+reset+2
+MEASURE_TINY_RUNS = "full:+test=sustained $(MEASURE_TINY_RUN):full_load_start_ns:full_load_end_ns" \
+                    "idle:+test=idle $(MEASURE_TINY_RUN):idle_start_ns:idle_end_ns" \
+                    "one:+test=one_partition $(MEASURE_TINY_RUN):one_start_ns:one_end_ns"
+MEASURE_TINY_MODELS = $(MEASURE_TESTS)/cells.v $(MEASURE_MACRO_MODEL)
+
+# $(call measure_pair,SCRIPT,GOOD ARGUMENTS,BAD ARGUMENTS,COMMON ARGUMENTS)
+define measure_pair
+	$(MEASURE_PYTHON) scripts/measure/$(1) $(2) $(4)
+	! $(MEASURE_PYTHON) scripts/measure/$(1) $(3) $(4)
+	@echo "$(1) fails on its bad input, as it must"
+endef
+
+$(MEASURE_TESTS)/cells.v: $(MEASURE_TINY) $(wildcard $(MEASURE_BAD)/*.v) scripts/measure/cell_models.py
+	@mkdir -p $(@D)
+	$(MEASURE_PYTHON) scripts/measure/cell_models.py --netlist $(MEASURE_TINY) $(wildcard $(MEASURE_BAD)/*.v) \
+	    --liberty $(TT_LIBS) --skip fakeram_256x64 --out $@
+
+test-measure: $(MEASURE_TESTS)/cells.v $(MACRO_LIB)
+	$(call measure_pair,scan_shift.py,--netlist $(MEASURE_TINY) --work $(MEASURE_TESTS)/scan_good,\
+	    --netlist $(MEASURE_BAD)/scan_gate_test_low.v --work $(MEASURE_TESTS)/scan_bad,\
+	    --top tiny --models $(MEASURE_TINY_MODELS) --clock clk --hold scan_en=1 rst_n=1 --simulator "$(MEASURE_SIM)")
+	$(call measure_pair,reset_x.py,--netlist $(MEASURE_TINY) --work $(MEASURE_TESTS)/reset_good,\
+	    --netlist $(MEASURE_BAD)/reset_ready_unreset.v --work $(MEASURE_TESTS)/reset_bad,\
+	    --top tiny --models $(MEASURE_TINY_MODELS) --clock clk=1 --reset rst_n=clk --outputs ready --macros 1 \
+	    --simulator "$(MEASURE_SIM)")
+	$(call measure_pair,gated_flops.py,--netlist $(MEASURE_TINY),--netlist $(MEASURE_BAD)/gating_no_gate.v,\
+	    --top tiny --models $(MEASURE_TINY_MODELS))
+	$(call measure_pair,slvt_share.py,--netlist $(MEASURE_TINY),--netlist $(MEASURE_BAD)/slvt_most_cells.v,\
+	    --top tiny --macros fakeram_256x64)
+	$(call measure_pair,idle_enables.py,\
+	    --files $(MEASURE_TINY_MODELS) $(MEASURE_TINY) $(MEASURE_TINY_TB) --work $(MEASURE_TESTS)/idle_good,\
+	    --files $(MEASURE_TINY_MODELS) $(MEASURE_TINY) $(MEASURE_BAD)/idle_counter_runs_tb.sv --work $(MEASURE_TESTS)/idle_bad,\
+	    --bench tiny_tb --plusargs +test=idle --window idle_start_ns idle_end_ns --macros 1 --build "$(MEASURE_RTL_BUILD)")
+	$(call measure_pair,power_ratio.py,--bench-files $(MEASURE_TINY_TB) --work $(MEASURE_TESTS)/power_good,\
+	    --bench-files $(MEASURE_BAD)/idle_counter_runs_tb.sv --work $(MEASURE_TESTS)/power_bad,\
+	    --netlist $(MEASURE_TINY) --top tiny --models $(MEASURE_TINY_MODELS) --bench tiny_tb --run $(MEASURE_TINY_RUNS) \
+	    --liberty $(TT_LIBS) $(MACRO_LIB) --sdc scripts/measure/tests/tiny.sdc --build "$(MEASURE_GATE_BUILD)" \
+	    --sta "$(MEASURE_STA)")
+	@echo "measurement scripts: every script passes its small design and fails its bad input"
