@@ -37,7 +37,42 @@ foreach inst [$block getInsts] {
     [$scan findITerm SE] connect $enable
     incr swapped
 }
+
+# Clock gates inferred by synthesis have their test enable tied low, which
+# would hold their registers still during shift. Every gate takes scan_en,
+# and a tie cell left without loads is removed.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICGx} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set old [$test_pin getNet]
+    if {$old eq $enable} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable
+    incr gates
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            if {$driver ne "" && [regexp {^TIE} [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+}
 global_connect
-puts "scan flops: $swapped swapped, $kept other flops kept"
+puts "scan flops: $swapped swapped, $kept other flops kept; $gates clock gates joined to scan_en"
 
 save_stage 4_scan_swap
