@@ -17,6 +17,7 @@ module attn_cluster_tb;
   localparam int PROGRAM_LINES   = 4096;
   localparam int WATCHDOG_CYCLES = 100_000;
   localparam int APB_WAIT_LIMIT  = 20_000;
+  localparam int RELEASE_EDGES   = 19;
 
   // register offsets
   localparam logic [7:0] REG_ID          = 8'h00;
@@ -359,7 +360,9 @@ module attn_cluster_tb;
   typedef enum int {
     EXPECT_LINE,
     EXPECT_ZERO,
-    EXPECT_EITHER
+    EXPECT_EITHER,
+    EXPECT_RECORD,
+    EXPECT_RECORDED
   } expect_kind_t;
 
   typedef struct {
@@ -377,6 +380,12 @@ module attn_cluster_tb;
   longint       result_cycle [$];
   realtime      result_time  [$];
 
+  // results kept by slot, for cases whose expectation is another run's result
+  logic [1023:0] recorded_data  [int];
+  bit            recorded_error [int];
+  logic [1023:0] record_buffer;
+  logic          record_error;
+
   task automatic check_beat();
     expectation_t current;
     logic [255:0] expected_data;
@@ -390,7 +399,10 @@ module attn_cluster_tb;
       return;
     end
     current   = expect_queue[0];
-    line_data = expect_lines[current.line][256 * beat_index +: 256];
+    line_data = '0;
+    if (current.kind == EXPECT_LINE || current.kind == EXPECT_EITHER) begin
+      line_data = expect_lines[current.line][256 * beat_index +: 256];
+    end
 
     // a result that may be refused picks its form on the first beat
     if (beat_index == 0 && current.kind == EXPECT_EITHER) begin
@@ -402,6 +414,22 @@ module attn_cluster_tb;
       expected_data  = '0;
       expected_error = 1'b1;
       label          = $sformatf("result %0d (refused, zeros)", results_checked);
+    end else if (current.kind == EXPECT_RECORD) begin
+      if (beat_index == 0) begin
+        record_error = out_error;
+      end
+      record_buffer[256 * beat_index +: 256] = out_data;
+      expected_data  = out_data;
+      expected_error = record_error;
+      label          = $sformatf("result %0d (recorded as slot %0d)", results_checked, current.line);
+    end else if (current.kind == EXPECT_RECORDED) begin
+      if (!recorded_data.exists(current.line)) begin
+        fail($sformatf("result %0d compared with slot %0d, which holds no result", results_checked, current.line));
+        return;
+      end
+      expected_data  = recorded_data[current.line][256 * beat_index +: 256];
+      expected_error = recorded_error[current.line] | current.error;
+      label          = $sformatf("result %0d (same as slot %0d)", results_checked, current.line);
     end else begin
       expected_data  = line_data;
       expected_error = current.error;
@@ -425,6 +453,10 @@ module attn_cluster_tb;
     end
 
     if (beat_index == 3) begin
+      if (current.kind == EXPECT_RECORD) begin
+        recorded_data[current.line]  = record_buffer;
+        recorded_error[current.line] = record_error;
+      end
       last_result_zero = (current.kind == EXPECT_ZERO) || (current.kind == EXPECT_EITHER && either_zero);
       void'(expect_queue.pop_front());
       results_checked++;
@@ -544,6 +576,15 @@ module attn_cluster_tb;
     return {8'd128, 8'(lanes), 8'd1, 8'd0};
   endfunction
 
+  function automatic logic [31:0] seg_value(input int start, input int stride, input int dilation, input int limit);
+    return {8'(limit), 8'(dilation), 8'(stride), 8'(start)};
+  endfunction
+
+  task automatic write_walk(input int partition, input int start, input int stride, input int dilation,
+                            input int limit);
+    write_register(REG_SEG0 + 8'(4 * partition), seg_value(start, stride, dilation, limit));
+  endtask
+
   // STATUS and ERROR trail the core by up to three pclk cycles
   task automatic settle();
     repeat (8) @(posedge pclk);
@@ -651,6 +692,20 @@ module attn_cluster_tb;
     entry.error = error;
     expect_queue.push_back(entry);
   endtask
+
+  // with error set, a recorded result is expected with out_error forced high
+  task automatic push_expect_slot(input expect_kind_t kind, input int slot, input bit error = 1'b0);
+    expectation_t entry;
+    entry.kind  = kind;
+    entry.line  = slot;
+    entry.error = error;
+    expect_queue.push_back(entry);
+  endtask
+
+  function automatic bit slots_equal(input int first, input int second);
+    return recorded_data.exists(first) && recorded_data.exists(second) &&
+           recorded_data[first] === recorded_data[second] && recorded_error[first] === recorded_error[second];
+  endfunction
 
   task automatic wait_results();
     while (expect_queue.size() != 0 || fill_queue.size() != 0 || query_queue.size() != 0) begin
@@ -819,6 +874,29 @@ module attn_cluster_tb;
     rst_n = 1'b1;
   endtask
 
+  // Clock edges from the rst_n release to the first edge at which each ready
+  // is seen high, as the stream drivers sample it.
+  task automatic check_release_latency();
+    int fill_edges;
+    int query_edges;
+    fill_edges  = 0;
+    query_edges = 0;
+    for (int count = 1; count <= 64 && (fill_edges == 0 || query_edges == 0); count++) begin
+      @(posedge clk);
+      if (fill_edges == 0 && fill_ready === 1'b1) begin
+        fill_edges = count;
+      end
+      if (query_edges == 0 && query_ready === 1'b1) begin
+        query_edges = count;
+      end
+    end
+    $display("rst_n release: fill_ready high at edge %0d, query_ready at edge %0d", fill_edges, query_edges);
+    if (fill_edges != RELEASE_EDGES || query_edges != RELEASE_EDGES) begin
+      fail($sformatf("rst_n release: fill_ready high at edge %0d and query_ready at edge %0d, expected %0d",
+                     fill_edges, query_edges, RELEASE_EDGES));
+    end
+  endtask
+
   task automatic power_on_reset();
     logic [31:0] id;
     phase = "power-on reset";
@@ -831,6 +909,7 @@ module attn_cluster_tb;
     presetn = 1'b1;
     repeat (4) @(posedge clk);
     release_core_reset();
+    check_release_latency();
     out_hold = 1'b0;
     repeat (40) @(posedge clk);
 
@@ -892,6 +971,27 @@ module attn_cluster_tb;
     result_time.delete();
     run_program("sustained");
     report_stream("full_load_start_ns", "full_load_end_ns", 1'b1);
+    check_start_spacing();
+  endtask
+
+  // Full-tile queries start at most eight cycles further apart than the key
+  // walk, and the results leave at the start spacing.
+  task automatic check_start_spacing();
+    longint widest;
+    int     where;
+    widest = 0;
+    where  = 0;
+    for (int k = 1; k < result_cycle.size(); k++) begin
+      if (result_cycle[k] - result_cycle[k - 1] > widest) begin
+        widest = result_cycle[k] - result_cycle[k - 1];
+        where  = k;
+      end
+    end
+    $display("widest result spacing %0d cycles, before result %0d", widest, where);
+    if (widest > 1024 / lanes + 8) begin
+      fail($sformatf("results %0d and %0d are %0d cycles apart, above %0d", where - 1, where, widest,
+                     1024 / lanes + 8));
+    end
   endtask
 
   task automatic run_one_partition();
@@ -899,6 +999,100 @@ module attn_cluster_tb;
     result_time.delete();
     run_program("one_partition");
     report_stream("one_start_ns", "one_end_ns", 1'b0);
+    run_fill_ordering();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fill barrier and commits against a refill, partition 0 alone
+  // --------------------------------------------------------------------------
+  task automatic run_fill_ordering();
+    int tile [4];
+    int query;
+
+    run_basic();
+    tile  = case_tile;
+    query = case_queries[0];
+    write_register(REG_CONTROL, 32'h1);
+    sync();
+
+    // slots 0 to 2: default walk, limit 64 and dilation 1 on the basic tile
+    phase = "fill ordering references";
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORD, 0);
+    wait_results();
+    write_walk(0, 0, 1, lanes, 64);
+    sync();
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORD, 1);
+    wait_results();
+    write_walk(0, 0, 1, 1, 128);
+    sync();
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORD, 2);
+    wait_results();
+    if (slots_equal(0, 1) || slots_equal(0, 2)) begin
+      fail("the walk settings leave the result unchanged, so the ordering cases check nothing");
+    end
+
+    // A dilation-1 walk reads slower than the fill writes, so a first beat
+    // let through early overwrites keys that the walk has yet to read.
+    phase = "first fill beat behind a dilation-1 walk";
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORDED, 2);
+    push_tile(0, tile[1], 1'b0);
+    wait_results();
+    wait_fill_drained();
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORD, 3);
+    wait_results();
+    if (slots_equal(2, 3)) begin
+      fail("the other tile gives the same result, so the barrier case checks nothing");
+    end
+    push_tile(0, tile[0], 1'b1);
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORDED, 2);
+    wait_results();
+
+    // commit while a first beat waits behind a walk, with a query after the beat
+    phase = "commit while a first fill beat waits";
+    write_walk(0, 0, 1, lanes, 128);
+    sync();
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORDED, 0);
+    push_tile(0, tile[0], 1'b1);
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORDED, 0);
+    write_walk(0, 0, 1, lanes, 64);
+    wait_results();
+    sync();
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORDED, 1);
+    wait_results();
+
+    // commit while a tile is half filled, with a query waiting for its close
+    phase = "commit while a tile is half filled";
+    write_walk(0, 0, 1, lanes, 128);
+    sync();
+    for (int i = 0; i < 256; i++) begin
+      push_fill_beat(0, i, tile_lines[512 * tile[0] + i], 1'b0, i == 0);
+    end
+    wait_fill_drained();
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORDED, 0);
+    write_walk(0, 0, 1, lanes, 64);
+    repeat (200) @(posedge clk);
+    check_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002);
+    for (int i = 256; i < 512; i++) begin
+      push_fill_beat(0, i, tile_lines[512 * tile[0] + i], i == 511, 1'b0);
+    end
+    wait_results();
+    sync();
+    check_tiles(4'b1111);
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORDED, 1);
+    wait_results();
+    check_errors(32'h0);
+    restore_defaults();
   endtask
 
   task automatic run_idle();
@@ -939,6 +1133,80 @@ module attn_cluster_tb;
 
   task automatic run_patterns();
     run_program("patterns");
+    run_short_walks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // short walks back to back against the same queries one at a time
+  // --------------------------------------------------------------------------
+  // Each query is first run alone and its result kept, then the queries run
+  // back to back, where walks, results and merges of neighbours overlap.
+  task automatic short_walk_round(input string name, input int queries [$], input int count, input int slot_base,
+                                  input int hold_cycles, input int stall_percent);
+    int waited;
+    phase = $sformatf("%s, one at a time", name);
+    out_stall_percent = 0;
+    foreach (queries[k]) begin
+      push_query(queries[k], 1'b1);
+      push_expect_slot(EXPECT_RECORD, slot_base + k);
+      wait_results();
+    end
+
+    phase = $sformatf("%s, back to back", name);
+    out_hold = (hold_cycles > 0);
+    out_stall_percent = stall_percent;
+    for (int k = 0; k < count; k++) begin
+      push_query(queries[k % queries.size()], 1'b0);
+      push_expect_slot(EXPECT_RECORDED, slot_base + k % queries.size());
+    end
+    if (hold_cycles > 0) begin
+      waited = 0;
+      while (query_queue.size() != 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%0d query beats not taken with the output stalled", query_queue.size()));
+        end
+      end
+      repeat (hold_cycles) @(posedge clk);
+      out_hold = 1'b0;
+    end
+    wait_results();
+    out_stall_percent = 0;
+  endtask
+
+  task automatic run_short_walks();
+    int queries [$];
+
+    restore_defaults();
+    run_program("sustained", 1'b0);
+    sync();
+    for (int k = 0; k < 16; k++) begin
+      queries.push_back(case_queries[k]);
+    end
+
+    // one group each (dilation 127), output stalled past both buffers
+    for (int p = 0; p < 4; p++) begin
+      write_walk(p, 1 + 9 * p, 1 + 2 * p, 127, 128);
+    end
+    sync();
+    short_walk_round("one-group walks", queries, 48, 0, 3000, 0);
+
+    // two groups each, the second group issued before the merge takes the first result
+    for (int p = 0; p < 4; p++) begin
+      write_walk(p, p, 1, 64, 128);
+    end
+    sync();
+    short_walk_round("two-group walks", queries, 32, 100, 0, 0);
+
+    // one to four groups, with random output stalls
+    for (int p = 0; p < 4; p++) begin
+      write_walk(p, 3 * p, 1, 32, 32 * (p + 1));
+    end
+    sync();
+    short_walk_round("unequal short walks", queries, 32, 200, 0, 30);
+    check_errors(32'h0);
+    restore_defaults();
   endtask
 
   task automatic run_backpressure();
@@ -947,6 +1215,48 @@ module attn_cluster_tb;
     out_stall_percent = 45;
     run_program("backpressure");
     sync();
+    fill_gap_percent  = 0;
+    query_gap_percent = 0;
+    out_stall_percent = 0;
+    run_closing_edges();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // beats at the edges where the cluster goes idle
+  // --------------------------------------------------------------------------
+  // After the last result of a burst the gated branches stop a few cycles
+  // later. A refill and a query are offered at every offset across that
+  // window. The refill writes the same tile, so the results stay those of
+  // the basic case, and a lost or repeated beat shows as a framing error.
+  task automatic run_closing_edges();
+    int tile [4];
+    int queries [$];
+    int expects [$];
+    bit errors [$];
+
+    run_basic();
+    tile    = case_tile;
+    queries = case_queries;
+    expects = case_expects;
+    errors  = case_errors;
+    for (int offset = 0; offset < 28; offset++) begin
+      phase = $sformatf("beats %0d cycles after the last result", offset);
+      push_query(queries[offset % 2], 1'b0);
+      push_expect(EXPECT_LINE, expects[offset % 2], errors[offset % 2]);
+      wait_results();
+      repeat (offset) @(posedge clk);
+      push_tile(offset % 4, tile[offset % 4], 1'b0);
+      push_query(queries[2], 1'b0);
+      push_expect(EXPECT_LINE, expects[2], errors[2]);
+      wait_results();
+      wait_fill_drained();
+    end
+    phase = "after the closing-edge sweep";
+    push_query(queries[3], 1'b1);
+    push_expect(EXPECT_LINE, expects[3], errors[3]);
+    sync();
+    check_tiles(4'b1111);
+    check_errors(32'h0);
   endtask
 
   task automatic run_errors();
@@ -1044,6 +1354,61 @@ module attn_cluster_tb;
     push_expect(EXPECT_ZERO, 0, 1'b1);
     sync();
     check_errors(ERROR_QUERY | ERROR_WALK);
+    clear_errors();
+
+    // other partition inside an open tile, with a query accepted in between
+    // The query accepted before the stray beat still walks the old tile of
+    // partition 1, so it gives partition 1's result with out_error high.
+    phase = "fill from another partition with a query waiting";
+    run_basic();
+    write_register(REG_CONTROL, 32'h2);
+    sync();
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORD, 300);
+    wait_results();
+    write_register(REG_CONTROL, 32'h3);
+    sync();
+    for (int i = 0; i < 100; i++) begin
+      push_fill_beat(0, i, tile_lines[512 * tile[0] + i], 1'b0, i == 0);
+    end
+    wait_fill_started();
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORDED, 300, 1'b1);
+    push_fill_beat(1, 0, tile_lines[512 * tile[1]], 1'b0, 1'b1);
+    wait_results();
+    push_query(query, 1'b1);
+    push_expect(EXPECT_ZERO, 0, 1'b1);
+    sync();
+    check_errors(ERROR_FILL | ERROR_WALK);
+    check_tiles(4'b1100);
+    clear_errors();
+
+    // keys only, fill_last on beat 255
+    phase = "keys-only refill";
+    write_register(REG_CONTROL, 32'h4);
+    sync();
+    for (int i = 0; i < 256; i++) begin
+      push_fill_beat(2, i, tile_lines[512 * tile[2] + i], i == 255, i == 0);
+    end
+    wait_fill_drained();
+    push_query(query, 1'b1);
+    push_expect(EXPECT_ZERO, 0, 1'b1);
+    sync();
+    check_errors(ERROR_FILL | ERROR_WALK);
+    check_tiles(4'b1000);
+    clear_errors();
+
+    // every accepted walk field reads back
+    phase = "walk registers read back";
+    for (int p = 0; p < 4; p++) begin
+      write_walk(p, 5 + 30 * p, 3 + 2 * p, 7 + p, 120 - p);
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_register(REG_SEG0 + 8'(4 * p), seg_value(5 + 30 * p, 3 + 2 * p, 7 + p, 120 - p));
+    end
+    write_walk(3, 127, 127, 127, 128);
+    check_register(REG_SEG0 + 8'd12, seg_value(127, 127, 127, 128));
+    sync();
     clear_errors();
 
     // later traffic unaffected
@@ -1414,6 +1779,19 @@ module attn_cluster_tb;
     end
 
     phase = "traffic after MBIST";
+    run_basic();
+
+    // the core reset clears the done flag of a finished MBIST
+    phase = "MBIST done cleared by rst_n";
+    write_register(REG_MBIST_START, 32'h1);
+    wait_mbist_done();
+    assert_core_reset();
+    repeat (8) @(posedge clk);
+    release_core_reset();
+    repeat (40) @(posedge clk);
+    settle();
+    check_register(REG_STATUS, 32'h0000_0001, 32'h0000_00FF);
+    check_errors(32'h0);
     run_basic();
   endtask
 
