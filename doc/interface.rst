@@ -117,7 +117,10 @@ framing error (ERROR bit 2). The cases are listed below.
 
 An aborted tile closes at once, and the loader then expects a first beat. A
 query that waits for the aborted tile is released and its walk on that
-partition is refused (section 6.3).
+partition is refused (section 6.3). The invalidation of the other partition
+in an interleaved beat is ordered like a first beat: a query accepted before
+the stray beat still walks that partition's old tile, and a query accepted
+after it is refused there.
 
 3.3 Fill barrier
 ----------------
@@ -262,8 +265,10 @@ domain running.
 
 A transfer in the cycle in which a reset asserts is not taken, because every
 ready and valid output is qualified by its domain's synchronized reset after
-its register. A beat offered in the first cycle after the synchronized release
-is accepted when ready is high in that cycle.
+its register. The core's synchronized release is followed by 16 cycles in
+which every clock gate is held open, so after rst_n rises fill_ready and
+query_ready are first high at the 19th rising edge of clk. A beat offered in
+that cycle is accepted.
 
 8 Registers
 ===========
