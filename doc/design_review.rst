@@ -10,7 +10,8 @@ requirements and the plan, in three readings: ordinary operation, limits and
 mode changes, and budgets. A second reading of the plan added the cases of
 section 2. Each row gives the failing case, its severity, the fix in the
 specification, and the test or run that covers it. The status column says
-whether that test has run on the design and passed.
+whether that test has run on the design and passed. Rows still open are
+listed with their figures in the README.
 
 1.1 Ordinary operation
 ----------------------
@@ -22,19 +23,19 @@ The findings on ordinary operation are listed below.
    ==== ===== ========================================= ========================================= ============================================ ==========
    ID   Sev.  Failing case                              Fix                                       Test or run                                  Status
    ==== ===== ========================================= ========================================= ============================================ ==========
-   O1   high  The value walk trails the scores, so M    Each group's weights, dM and first flag   Model test of rising maxima and M jumps;     open
+   O1   high  The value walk trails the scores, so M    Each group's weights, dM and first flag   Model test of rising maxima and M jumps;     passed
               and the weights move on before the value  travel with the value addresses. A block  +test=patterns and +test=sustained compare
               path uses them, and a group's share is    is shifted by its own group's dM when it  all 64 dimensions; assertion on the group
               scaled by a later group's M.              is written (spec 4.4, 5).                 state of each block write
-   O2   med   One exponent for 64 accumulators loses    Eight blocks with exponents taken from    Model error-bound test on random and         open
+   O2   med   One exponent for 64 accumulators loses    Eight blocks with exponents taken from    Model error-bound test on random and         passed
               small values. A 16-bit score cannot hold  the tile, a 24-bit mantissa, and a score  small-magnitude vectors
               a raw dot product.                        scale register with saturation (4.2,
                                                         4.4). The error bound is stated (4.7).
-   O3   med   Walks of unequal length overrun one       All active partitions start together,     +test=patterns with unequal limits and       open
+   O3   med   Walks of unequal length overrun one       All active partitions start together,     +test=patterns with unequal limits and       passed
               result register, so the merge pairs       once each has ended its key walk; the     back-to-back queries
               results of different queries.             last group waits for the previous result
                                                         to be taken (5).
-   O4   low   The macro's own input register was        G3 is the macro's input register; the     RTL assertion on index-to-lane latency;      open
+   O4   low   The macro's own input register was        G3 is the macro's input register; the     RTL assertion on index-to-lane latency;      passed
               left out, making the gather seven edges.  gather is six cycles (5).                 timing report of the G2-to-macro path
    ==== ===== ========================================= ========================================= ============================================ ==========
 
@@ -52,17 +53,17 @@ The findings on limits, errors and mode changes are listed below.
               units unclocked in reset, and a           enable open for 16 cycles after release;  cycles; +test=resets with valid held high
               registered ready takes a beat in the      ready and valid are qualified by the      across the assertion
               cycle the reset asserts.                  synchronized reset (spec 7, interface 7).
-   L2   high  A refused walk gives no output and hangs  A refused walk returns an empty slot with +test=errors: exactly one output per query,   open
+   L2   high  A refused walk gives no output and hangs  A refused walk returns an empty slot with +test=errors: exactly one output per query,   passed
               the merge; dilation 0 never ends; limit   out_error; stride 0, dilation 0, start    ERROR bits, watchdog
               132 wraps; 512 visits overflow.           above 127 and limit above 128 are
                                                         refused at the write; sums cover 512
                                                         visits (interface 6.3, 8.1).
-   L3   med   A fill does not order queries: queries    A fill is a barrier for its partition,    +test=backpressure with a head change and    open
+   L3   med   A fill does not order queries: queries    A fill is a barrier for its partition,    +test=backpressure with a head change and    passed
               of the next head run on the old tile.     framed by fill_last (interface 3.3).      overlapping streams
-   L4   med   The commit is unsafe against an APB reset Four-phase request and acknowledge with   +test=resets pulsing presetn during a        open
+   L4   med   The commit is unsafe against an APB reset Four-phase request and acknowledge with   +test=resets pulsing presetn during a        passed
               and against writes during a commit; a     held data; writes wait while pending; s   pending commit
               stride change mid-fill mixes rotations.   latched at the first beat.
-   L5   med   MBIST during traffic collides with walks  MBIST starts only when idle, holds ready  +test=mbist started mid-traffic, then a      open
+   L5   med   MBIST during traffic collides with walks  MBIST starts only when idle, holds ready  +test=mbist started mid-traffic, then a      passed
               and leaves zeroed tiles marked valid.     low and invalidates every tile.           query after done
    ==== ===== ========================================= ========================================= ============================================ ==========
 
@@ -79,16 +80,16 @@ The findings on budgets are listed below.
    B1   high  Bumps of one rail 70.7 um apart give 2.3  0.4% inside a partition and 2.0% at the   Floorplan-stage drop estimate at both        open
               to 3.6% of drop at the top alone.         top; wide M8 and M9 straps; sources at    levels; sign-off ir at both levels and the
                                                         every strap crossing under a pad.         sum of the two drops
-   B2   med   Pin channels of 9 um get no taps from     The floorplan script places taps in the   signoff --early on the placed partition;     open
+   B2   med   Pin channels of 9 um get no taps from     The floorplan script places taps in the   signoff --early on the placed partition;     passed
               stock tap insertion.                      channel rows.                             the CI floorplan check
    B3   med   An outline at 54% has no room for cell    The outline is derived again after the    A flow run through routing before the        open
               growth and hold buffers.                  first synthesis and frozen at RTL freeze. outline is frozen; the utilization check
-   B4   med   The gate-enable flop on the ungated root  The enable flop sits on a balanced        signoff timing on attn_segment (port skew)   open
+   B4   med   The gate-enable flop on the ungated root  The enable flop sits on a balanced        signoff timing on attn_segment (port skew)   passed
               branch is far ahead of the mean arrival.  ungated branch with about 600 ps to the
                                                         gate.
-   B5   low   56,000 and 34,000 read as planned sizes.  None: the limits are ceilings, and LANES  Cell counts against 28,000 and 17,000 in     open
+   B5   low   56,000 and 34,000 read as planned sizes.  None: the limits are ceilings, and LANES  Cell counts against 28,000 and 17,000 in     passed
                                                         targets 28,000 cells.                     the README
-   B6   med   The macro Liberty charges power on every  The flow and sign-off use a build-time    signoff power on the first routed level      open
+   B6   med   The macro Liberty charges power on every  The flow and sign-off use a build-time    signoff power on the first routed level      passed
               clock edge, and sign-off adds 1.5 mW on   copy of the macro view without internal
               top.                                      power.
    ==== ===== ========================================= ========================================= ============================================ ==========
@@ -104,26 +105,26 @@ Each held for the plan, and each is answered in the specification.
    ==== ===== ========================================= ========================================= ============================================ ==========
    ID   Sev.  Failing case                              Fix                                       Test or run                                  Status
    ==== ===== ========================================= ========================================= ============================================ ==========
-   R1   high  Starting only after the merge has taken   The next walk starts when every key walk  +test=sustained cycles_per_query;            open
+   R1   high  Starting only after the merge has taken   The next walk starts when every key walk  +test=sustained cycles_per_query;            passed
               the result misses the rate, while         has ended; its last group issues only     +test=patterns with one-group walks and
               starting without a bubble lets a short    after the previous result was taken       +test=backpressure with a stalled output
               walk overwrite the single result          (spec 5).
               register.
-   R2   high  A commit waiting for queries that wait    A commit applies after every query        Directed test: commit during an open tile    open
+   R2   high  A commit waiting for queries that wait    A commit applies after every query        Directed test: commit during an open tile    passed
               for an open tile deadlocks.               accepted before it has started; only the  with a waiting query
                                                         first beat of a new tile is held back
                                                         (interface 6.4).
-   R3   high  Interleaved tiles of two partitions with  Tiles are contiguous; a beat of another   +test=errors, interleaved partition inside   open
+   R3   high  Interleaved tiles of two partitions with  Tiles are contiguous; a beat of another   +test=errors, interleaved partition inside   passed
               a query between them deadlock.            partition inside an open tile is          an open tile
                                                         discarded and both tiles are invalid
                                                         (interface 3.2).
-   R4   high  A beat arriving as a branch clock stops   Stream port registers are on the          +test=backpressure and +test=idle with       open
+   R4   high  A beat arriving as a branch clock stops   Stream port registers are on the          +test=backpressure and +test=idle with       passed
               is lost.                                  always-on clock, with ready the inverse   beats at random phases against idle
                                                         of full (spec 8).
-   R5   med   A keys-only refill leaves a valid tile    A tile is all 512 key and value beats     +test=errors with an early fill_last         open
+   R5   med   A keys-only refill leaves a valid tile    A tile is all 512 key and value beats     +test=errors with an early fill_last         passed
               with two layouts.                         with one fill_last; valid is cleared at
                                                         the first beat (interface 3.2).
-   R6   high  MBIST can start over a query accepted     The core decides the start after holding  +test=mbist start racing a query            open
+   R6   high  MBIST can start over a query accepted     The core decides the start after holding  +test=mbist start racing a query            passed
               after APB sampled idle.                   ready low and checking for work; the APB
                                                         write waits for the answer (interface
                                                         6.4).

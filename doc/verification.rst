@@ -30,6 +30,18 @@ watchdog ends a run that stops making progress.
                         errors
    ==================== ==================================================== ==========================================
 
+Besides the case programs, the runs carry directed checks. Every run checks
+that fill_ready and query_ready first rise at the 19th clk edge after reset
+release. sustained checks that consecutive results are at most 1,024 / LANES
++ 8 cycles apart. one_partition refills a partition right behind a walk and
+commits a SEG0 write while a first beat waits. patterns runs one-group walks
+back to back behind a long output stall. backpressure offers fill and query
+beats at every cycle after a burst, while the branch clocks stop. errors
+covers refused writes, framing errors of both streams, interleaved tiles and
+a keys-only refill, and reads back every SEGp register. resets and mbist are
+directed throughout. cycles_per_query is measured at the output, from the
+first to the last result's out_last, divided by the results less one.
+
 2 Case files
 ============
 
