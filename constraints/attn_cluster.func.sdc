@@ -70,17 +70,37 @@ set_input_delay {*}$core -max 100 [get_ports rst_n]
 set_input_delay {*}$core -min 0   [get_ports rst_n]
 set_input_delay {*}$apb  -max 100 [get_ports presetn]
 set_input_delay {*}$apb  -min 0   [get_ports presetn]
+# An input delay counts from its reference register's clock arrival, which
+# -ignore_clock_latency leaves in the launch, so the bounds from the reset
+# pins below add that arrival back. Before the tree it is 0.
+# Synthesis knows no scenes, and one timer lists scenes by object, another
+# by name.
+proc latest_mean_arrival {clock} {
+    set names {}
+    if {[info commands ::sta::scenes] ne ""} {
+        foreach scene [sta::scenes] {
+            if {[catch {$scene name} name]} {
+                set name $scene
+            }
+            lappend names $name
+        }
+    }
+    if {[llength $names] < 2} {
+        return [mean_clock_arrival $clock]
+    }
+    tcl::mathfunc::max 0.0 {*}[lmap name $names { mean_clock_arrival $clock $name }]
+}
 # rst_n asserts asynchronously and, through the core reset synchronizer's
 # clear arcs, drops the ready and valid outputs at once. That assertion has
 # no clock edge, so its way from pin to pin is bounded to one core period,
 # on top of the output budget.
-set_max_delay 1333.9 -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
+set_max_delay [expr {1333.9 + [latest_mean_arrival clk]}] -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
 # The same asynchronous paths have no hold relation to the core clock.
 set_false_path -hold -from [get_ports rst_n] -to [all_outputs]
 # presetn asserts asynchronously and, through the APB reset synchronizer's
 # clear arcs, reaches core registers (the APB status synchronizers): that
 # path is bounded like a crossing, to one core period.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
+set_max_delay [expr {888.9 + [latest_mean_arrival pclk]}] -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
 # The same path into the core clock has no hold relation to it.
 set_false_path -hold -from [get_ports presetn] -to [get_clocks clk]
 

@@ -30,6 +30,12 @@ CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_2
 
 SYNTH_LIBS := $(SS_LIBS) $(MACRO_LIB)
 
+# Layouts for the GDS merge; the macro ships none and stays a black box.
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+EMPTY_CELLS := fakeram_256x64
+PYTHON_EXE  ?= python3
+
 export PLATFORM_DIR FLOW_THREADS
 export FLOW_SS_LIBS   = $(SS_LIBS) $(MACRO_LIB)
 export FLOW_FF_LIBS   = $(FF_LIBS) $(MACRO_LIB)

@@ -7,3 +7,17 @@ cluster-place-1,attn_cluster,cluster_power_grid.rst,timing (placed),-10.8,-18.8,
 cluster-place-2,attn_cluster,cluster_power_grid.rst,timing (placed),5.9,0.0,18.7,,,20830,,86.4,1.06,0.88,"M8 over partition and spine M6 pins, plain channels, empty strips by the spine macros"
 cluster-place-3,attn_cluster,placed_timing.rst,timing (placed),-75.6,-264.7,18.5,,,20457,,86.4,1.20,1.09,"reset and scan ports given budgets; rst_n to ready outputs over budget"
 cluster-place-4,attn_cluster,placed_timing.rst,timing (placed),79.7,0.0,18.5,,,20362,,86.4,1.20,1.09,"rst_n assertion to outputs bounded pin to pin"
+segment-route-1,attn_segment,segment_route.rst,routed and filled,52.3,0.0,7.7,0,0,,,,,,"clock tree mean 236.8 ps at SS, skew 21.3 ps; sign-off electrical failed: 8 ports drive logic unbuffered"
+segment-route-2,attn_segment,segment_route.rst,routed and filled,41.2,0.0,6.3,0,0,33936,5357.2,51.6,0.26,,"every port buffered; whole sign-off passed but record; FF hold 7.1 ps in sign-off"
+segment-route-3,attn_segment,segment_route.rst,routed and filled,41.2,0.0,11.7,0,0,35099,,51.9,,,"repair on extracted routed wires, 1163 hold buffers"
+cluster-route-1,attn_cluster,cluster_route.rst,clock tree,-104.9,-286.7,10.0,,,,,,,,"rst_n to outputs bound lost the reference register's latency behind the tree"
+cluster-route-2,attn_cluster,cluster_route.rst,global route (failed),,,,failed,,,,,,,"M7 over the partitions taken by M6 to M8 stacks; 99 fill nets found no track"
+cluster-route-3,attn_cluster,cluster_route.rst,global route (failed),,,,1578,,,,,1.18,1.74,"M7 strap pairs every 5.12 um (10.24 um gave 1.93% on VSS); pins under the straps"
+cluster-route-4,attn_cluster,cluster_route.rst,detailed route,47.5,0.0,10.0,9,127,,,,1.18,1.74,"north and south pins clear of the M7 straps; spine pins collide"
+cluster-route-5,attn_cluster,cluster_route.rst,detailed route,38.9,0.0,10.0,11,49,,,,1.18,1.74,"spine pins up to three tracks apart; some on the spine's M6 straps"
+cluster-route-6,attn_cluster,cluster_route.rst,routed and filled,58.0,0.0,-4.1,11,0,30031,,86.8,1.38,1.74,"spine pins clear of the spine's M6 straps"
+cluster-route-7,attn_cluster,cluster_route.rst,routed and filled,58.2,0.0,9.3,11,0,31508,,86.9,1.38,1.74,"repair on extracted routed wires"
+cluster-route-8,attn_cluster,cluster_route.rst,routed and filled,49.6,0.0,10.7,11,0,32084,,86.9,1.38,1.74,"final partition views; flat timing setup 41.2 ps, FF hold 10.7 ps"
+segment-signoff-1,attn_segment,segment_route.rst,sign-off PASS,46.3,0.0,11.2,0,0,35099,5425.0,51.9,0.26,,"whole run with --record, 27 checks passed; drop is the worse net"
+cluster-route-9,attn_cluster,cluster_route.rst,routed and filled,-42.7,-92.9,10.6,26,0,32534,,87.0,,,"every port buffer held as placed: HB1xp67 on long output wires"
+cluster-route-10,attn_cluster,cluster_route.rst,routed and filled,48.3,0.0,13.1,18,0,32501,,86.9,1.06,1.74,"only buffers that buffer_ports passed over are held; new output buffer RTL; flat setup 41.2 ps, FF hold 11.7 ps"

@@ -6,7 +6,8 @@ design = "designs/attn_segment.json"
 
 [files]
 synth = "build/attn_segment/1_synth.v"
-def = "build/attn_segment/7_detail_place.def"
+def = "build/attn_segment/11_final.def"
+gds = "build/attn_segment/attn_segment.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -34,6 +34,10 @@ set tap_master        TAPCELL_ASAP7_75t_L
 set tap_distance      25
 set channel_row_width 14
 set pin_pitch_tracks  2
+# Query and output pins fill the spine's edges. At two tracks apart their
+# vias down from M6 collide at the die edge, so they stand up to three apart.
+set spine_pin_tracks  3
+set spine_pin_margin  0.5
 set south_pin_span    120
 
 # -----------------------------------------------------------------------------
@@ -60,6 +64,15 @@ set m9_width          1.6
 set m9_pitch          8.0
 set m9_offset         1.0
 set stack_cut_pitch   0.114
+# M7 over the partitions: a VDD and VSS pair every 5.12 um leaves 75% of
+# the tracks to signals. Wider cut pitch between M6 and M7 keeps V6 spacing.
+set m7_width          0.544
+set m7_pitch          5.12
+set m7_offset         2.56
+set m6_cut_pitch      0.078
+# Pins on M6 and M7 keep this much more than half a strap's width from the
+# centre of a strap of their layer.
+set strap_pin_gap     0.128
 set partition_pin_pitch 2.7
 set cover_width       0.8
 # The platform gives M8 and M9 no resistance; these are the extraction rules' values.
@@ -86,3 +99,26 @@ set sync_first_stage  {*.stage1*}
 # -----------------------------------------------------------------------------
 set place_density     0.60
 set setup_margin      0
+# Setup repair removed the buffer that apb_penable drove before the port
+# buffers went in, and sign-off then found that port driving logic straight.
+set keep_port_buffers 1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The partitions' clock pins are sinks whose insertion their views give, so
+# the tree balances the top's registers against the partitions' own.
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew    25
+set tree_setup_margin 10
+set tree_hold_margin  10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustment  0.25
+set route_setup_margin 10
+set route_hold_margin 10
+set fill_masters      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -141,10 +141,36 @@ source flow/common/channel_taps.tcl
 set south_low  [expr {$partition_width + $row_channel / 2 - $south_pin_span / 2}]
 set south_high [expr {$partition_width + $row_channel / 2 + $south_pin_span / 2}]
 set spans [format {{"west": [%s, %s], "east": [%s, %s], "south": [%s, %s]}} \
-    [expr {$spine_low + 2}] [expr {$spine_high - 2}] [expr {$spine_low + 2}] [expr {$spine_high - 2}] $south_low $south_high]
+    [expr {$spine_low + $spine_pin_margin}] [expr {$spine_high - $spine_pin_margin}] \
+    [expr {$spine_low + $spine_pin_margin}] [expr {$spine_high - $spine_pin_margin}] $south_low $south_high]
 set layers {{"west": ["M6", 0.064, 0.016], "east": ["M6", 0.064, 0.016], "north": ["M7", 0.064, 0.016], "south": ["M7", 0.064, 0.016]}}
+
+# North and south pins leave the M7 tracks free under the grid's M7 straps
+# over the partitions, since their wires go straight down M7 there.
+set strap_clearance [expr {$m7_width / 2 + $strap_pin_gap}]
+set straps {}
+foreach partition_x [list 0 $east_x] {
+    for {set centre [expr {$partition_x + $m7_offset}]} {$centre < $partition_x + $partition_width} \
+        {set centre [expr {$centre + $m7_pitch / 2}]} {
+        lappend straps [format {[%.4f, %.4f]} [expr {$centre - $strap_clearance}] [expr {$centre + $strap_clearance}]]
+    }
+}
+# Query and output pins on M6 likewise keep clear of the spine's M6 straps.
+set strap_clearance [expr {$m6_width / 2 + $strap_pin_gap}]
+set half_pitch [expr {round($m8_pitch * 500)}]
+set spine_offset [expr {(round(($partition_height + $spine_height / 2) * 1000) % $half_pitch) / 1000.0}]
+set spine_straps {}
+for {set centre $spine_offset} {$centre < $spine_high} {set centre [expr {$centre + $m6_pitch / 2}]} {
+    if {$centre > $spine_low} {
+        lappend spine_straps [format {[%.4f, %.4f]} [expr {$centre - $strap_clearance}] [expr {$centre + $strap_clearance}]]
+    }
+}
+set avoid [format {{"north": [%s], "south": [%s], "west": [%s], "east": [%s]}} \
+    [join $straps ,] [join $straps ,] [join $spine_straps ,] [join $spine_straps ,]]
 exec python3 flow/pins.py --netlist $input --top $design --die $die_width $die_height \
-    --layers $layers --spans $spans --spacing $pin_pitch_tracks --tcl $output/pins.tcl --json $output/pins.json
+    --layers $layers --spans $spans --spacing $pin_pitch_tracks --avoid $avoid \
+    --edge-spacing [format {{"west": %d, "east": %d}} $spine_pin_tracks $spine_pin_tracks] \
+    --tcl $output/pins.tcl --json $output/pins.json
 source $output/pins.tcl
 
 save_stage 2_floorplan

@@ -41,9 +41,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 # -----------------------------------------------------------------------------
 # Partitions and macros
 # -----------------------------------------------------------------------------
-# Over each partition the M8 straps lie on its M6 pins, net on net, and via
-# stacks join them along their length. The partition's pins are symmetric
-# about its middle, so one strap pattern serves upright and mirrored copies.
+# Over each partition the M8 straps lie on its M6 pins, net on net. The
+# partition's pins are symmetric about its middle, so one strap pattern
+# serves upright and mirrored copies. They are joined through short M7
+# straps across them: stacks along the whole length would leave M7, which
+# the fill and APB wires need over the partitions, without a free track.
 set half_pitch [expr {round($partition_pin_pitch * 500)}]
 set cover_centre [expr {(round($partition_height * 1000) % (2 * $half_pitch)) / 2}]
 if {$cover_centre < round($m6_width * 1000)} {
@@ -55,7 +57,10 @@ set cover_offset [expr {$cover_centre / 1000.0}]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_master -halo {1.0 0 1.0 0}
 add_pdn_stripe -grid partitions -layer M8 -width $cover_width -pitch $partition_pin_pitch -offset $cover_offset \
     -spacing [expr {$partition_pin_pitch / 2 - $cover_width}]
-add_pdn_connect -grid partitions -layers {M6 M8} -cut_pitch $stack_cut_pitch
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
+    -spacing [expr {$m7_pitch / 2 - $m7_width}]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_cut_pitch
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $stack_cut_pitch
 # The macros' supply rails run on M4, under M5 straps of their own.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -halo "$macro_halo"

@@ -69,3 +69,24 @@ set sync_first_stage  {*.stage1*}
 # -----------------------------------------------------------------------------
 set place_density     0.62
 set setup_margin      0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree is routed; the platform's
+# default clock wire is over twice as resistive.
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew    25
+# Hold reads a few ps worse inside the top's flat timing than in the block alone.
+set tree_setup_margin 10
+set tree_hold_margin  10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustment  0.25
+set route_setup_margin 10
+set route_hold_margin 10
+set fill_masters      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

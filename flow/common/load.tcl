@@ -42,8 +42,14 @@ if {[file extension $input] eq ".odb"} {
 
 set_dont_use $dont_use
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : $sdc_func}]
+# Behind a built tree the port budgets count from the registers' mean arrival.
+set ::clock_tree_built [info exists ::env(FLOW_CLOCK_TREE)]
 read_sdc $sdc_file
 source $platform/setRC.tcl
+if {$::clock_tree_built} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_propagated_clock [all_clocks]
+}
 
 # Scan shift paths get hold repair alongside the functional ones, so the
 # flow leaves the scan enable free that the functional constraints hold low.

@@ -7,7 +7,14 @@ source flow/common/load.tcl
 
 set mode   $::env(FLOW_MODE)
 set report $output/timing_$mode.rpt
-estimate_parasitics -placement
+# Routed stages give their extracted parasitics, placed ones are estimated.
+if {[info exists ::env(FLOW_SPEF)]} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(FLOW_SPEF)
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Checks and slack
@@ -37,6 +44,9 @@ set flops 0
 set taps 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     set used [expr {$used + $area}]
     if {[$master isBlock]} {

@@ -5,7 +5,11 @@
 source flow/common/load.tcl
 
 set corner $::env(FLOW_VIEW)
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name ${design}_$corner $output/${design}_$corner.lib
 
 if {$corner eq "ss"} {

@@ -1,0 +1,280 @@
+================================
+jewelry-attn physical design
+================================
+
+1 Design
+========
+
+The cluster is built in two levels on ASAP7. The segment partition
+(attn_segment) is placed, routed and signed off once, and the top
+(attn_cluster) places four copies of it, two upright in the north row and two
+mirrored (MX) in the south row, around a horizontal spine that holds the top's
+own logic and its four buffer macros. Both levels use LVT cells, with SLVT
+cells where timing repair needs them. Signals route up to M6 in the partition
+and up to M7 at the top, and M8 and M9 carry power only.
+
+The flow is a sequence of stage scripts under ``flow/``, one database a stage,
+run by make. The steps and the tool that runs each are listed in the tools
+folder's README. Every layout run is pinned to eight threads.
+
+2 Partition floorplan
+=====================
+
+2.1 Outline
+-----------
+
+The partition is a rectangle of 177.984 x 120.960 um (1.47:1). Its width is a
+multiple of 1.728 um and its height of 8.64 um, so that the placement site
+(0.054 um), the row (0.27 um) and the M6 and M7 pitches (0.064 um) repeat on
+both axes, and the mirrored copies at the top stay on track. The outline is
+derived from the synthesized netlist at LANES = 2, sized for 54% utilization
+on the routed partition, as listed below.
+
+.. table:: Partition outline derivation
+
+   ============================ ================
+   Item                         Area (um2)
+   ============================ ================
+   Logic cells, synthesized     4,385.2
+   Scan netlist                 4,926.8
+   Grown by 1.15 to routing     5,665.8
+   Macro hold buffers           215.8
+   Macros (8)                   5,617.9
+   Outline                      177.984 x 120.960 um
+   Utilization, projected       53.8%
+   ============================ ================
+
+The hold buffers are five BUFx2 at each of the 74 inputs of each macro. The
+rows start 0.54 um above the south edge, so that the lowest rail has vias to
+the grid.
+
+2.2 Macros and pins
+-------------------
+
+The eight banks (fakeram_256x64, 16.72 x 42.0 um) stand in one row along the
+north edge, key banks in the west half and value banks in the east half. Each
+pair stands MY then R0, so that the two pin edges face each other across one
+channel of 11.056 um. The channel rows are narrower than the tap step, so the
+floorplan script checks each of them and adds a tap where none stands.
+
+Every partition pin lies on the south edge, on M5, four tracks (0.192 um)
+apart, in groups ordered by data flow: query, configuration, scan, clock and
+reset, tile, BIST and result.
+
+3 Partition power grid
+======================
+
+The grid is listed below. The M6 straps are the partition's supply pins. They
+are spaced evenly and placed symmetric about the partition's middle, so a
+mirrored copy puts each net's straps where an upright copy has them.
+
+.. table:: Partition grid
+
+   ======= =========== =========== ================================
+   Layer   Width (um)  Pitch (um)  Use
+   ======= =========== =========== ================================
+   M1, M2  0.018       0.27        Rails along the rows
+   M5      0.12        2.7         Straps, across the macros' M4 rails
+   M6      0.288       2.7         Straps, block pins
+   ======= =========== =========== ================================
+
+The pitch is a VDD and VSS pair. The partition's share of the static drop is
+0.4% of the supply. The floorplan estimate, at an activity of 0.2 and 1.63 mW
+for each macro, reads 0.24% on VDD and 0.22% on VSS.
+
+4 Partition clock tree
+======================
+
+4.1 Structure
+-------------
+
+The partition clock enters at ``clk`` on the south edge and drives two loads:
+the root clock gate (``u_clock_gate.u_icg``, ICGx1), behind which every other
+register and every macro of the partition sits, and the gate's enable flop
+(``clock_enable``), loaded from ``clock_on``. The tree builder balances that
+ungated branch against the gated tree, so the enable flop reaches the mean
+arrival like any other port register, and the path from it to the gate keeps
+about 600 ps of the 888.9 ps period.
+
+The tree is built from BUFx4, BUFx8 and BUFx12 LVT buffers with a BUFx12 root,
+and a skew bound of 25 ps. Clock wires are estimated on M5, where they are
+routed, because the platform's default clock wire is over twice as resistive.
+
+4.2 Timing behind the tree
+--------------------------
+
+Once the tree stands, the constraints are read again, so that the port budgets
+count from the registers' mean arrival at each corner. Setup is then repaired
+at SS and hold at SS and FF, each with a margin of 10 ps, because a partition
+path reads a few ps worse inside the top's flat timing than alone. The macros'
+inputs need 50 ps of hold at every corner, which takes up the hold buffers
+that the outline allowed for.
+
+4.3 Figures
+-----------
+
+The tree on the routed partition, with extracted parasitics, gives the figures
+below. The mean and skew are over every register clock pin, with the macros
+and the clock gate left out. The port offset is the largest distance of a
+register on a port path from the mean, against the 44.4 ps that sign-off
+allows.
+
+.. table:: Partition clock tree, routed
+
+   ======= =========== ============ =========== ===========================
+   Corner  Mean (ps)   Skew (ps)    Port (ps)   Farthest port register
+   ======= =========== ============ =========== ===========================
+   SS      235.2       23.4         15.7        clock_enable
+   TT      171.6       19.7         14.0        clock_enable
+   FF      135.8       17.4         12.5        clock_enable
+   ======= =========== ============ =========== ===========================
+
+The tree has 146 buffers and a depth of 6 to 9. The figures come from
+``scripts/clock_arrival.tcl``. Sign-off reads the same tree as a mean of
+235.8 ps at SS, a skew of 22.3 ps, a port register offset of 15.8 ps and a
+clock slew of 26.7 ps at TT, against a limit of 60 ps.
+
+5 Partition routing
+===================
+
+Signals route on M2 to M6 and clocks on M4 to M6, with 25% of each layer's
+capacity held back in global routing. Timing is repaired again on the global
+routes and once more on the extracted detailed routes, with incremental
+routing after each repair. Every row is then filled with plain filler cells
+(decap cells over routed wires can break spacing), and the taps stay.
+
+6 Top floorplan
+===============
+
+6.1 Outline
+-----------
+
+The die is 364.608 x 293.760 um. It holds two rows of two partitions, with a
+plain channel of 8.64 um between the partitions of a row and a spine of
+51.84 um between the rows. The north row (u_seg0 west, u_seg1 east) stands upright with its
+macros along the die's north edge, and the south row (u_seg2, u_seg3) is
+mirrored, so that every partition's pins face the spine. The channels hold no
+rows. The spine holds the top's logic, the query buffer macros at its west
+end and the output buffer macros at its east end, each pair with its pin
+edges facing across a channel of 8.928 um. The strips above and below these
+macros are too low for the grid to reach and hold no rows.
+
+6.2 Pins
+--------
+
+The pins are placed as listed below. Fill and APB wires cross the partitions
+on M7, so their pins avoid the M7 tracks under the grid's M7 straps (section
+7). Query and output pins fill the spine's edges on M6 and keep clear of the
+spine's M6 straps.
+
+.. table:: Top pins
+
+   ========== ======= =========================================== ===============
+   Edge       Layer   Ports                                       Spacing
+   ========== ======= =========================================== ===============
+   North      M7      fill stream                                 2 tracks
+   South      M7      APB, pclk, presetn, scan, clk, rst_n        2 tracks
+   West       M6      query stream, within the spine              up to 3 tracks
+   East       M6      output stream, within the spine             up to 3 tracks
+   ========== ======= =========================================== ===============
+
+At two tracks apart, the vias from neighbouring M6 pins down to M5 collided at
+the die's edge, so the spine's pins spread over its whole height, as far
+apart as the free tracks allow, up to three tracks.
+
+7 Top power grid
+================
+
+The top's grid carries the partition's rails and straps in the spine, and a
+mesh on M8 and M9 over the whole die, fed by bumps. Its layers are listed
+below.
+
+.. table:: Top grid
+
+   ======= =========== =========== ===============================================
+   Layer   Width (um)  Pitch (um)  Use
+   ======= =========== =========== ===============================================
+   M1, M2  0.018       0.27        Rails along the spine's rows
+   M5      0.12        5.4         Spine straps, and straps over the spine macros
+   M6      0.288       5.4         Spine straps
+   M7      0.544       5.12        Over the partitions, joining their M6 pins to M8
+   M8      1.6         5.4         Mesh, on the spine's M6 straps
+   M8      0.8         2.7         Over the partitions, on their M6 pins
+   M9      1.6         8.0         Mesh
+   ======= =========== =========== ===============================================
+
+Over each partition, M8 straps lie on its M6 pins, net on net. They are joined
+by M7 straps that cross them, with vias at every crossing. A stack along the
+whole length of each M6 pin would leave M7, which the fill and APB wires need
+over the partitions, without one free track. The M7 straps leave 75% of the
+tracks to signals. Vias between M6 and M7 use a cut pitch of 0.078 um and
+those above M7 one of 0.114 um, to keep the deck's via spacing.
+
+Bumps lie on a 50 um grid, with VDD and VSS alternating in a checkerboard.
+Each bump feeds its net at every crossing of that net's M8 and M9 straps under
+its 16 um pad. The top's share of the static drop is 2.0% of the supply. The
+floorplan estimate, with each partition at 50 mW lumped at its pins, reads
+1.06% on VDD and 1.74% on VSS.
+
+8 Top clock tree
+================
+
+The core clock enters at the south channel. The tree builder takes the four
+partition clock pins as sinks whose insertion their timing views give (about
+230 to 270 ps at SS), and balances the top's own registers against the
+partitions' registers. The top's root clock gates (loader, query buffer,
+merge, output buffer and MBIST) sit at their branch roots. The APB clock has a
+tree of its own. The settings are the partition's.
+
+.. table:: Top clock tree, routed
+
+   ======= ============ =========== =========== ===================
+   Corner  Mean (ps)    Skew (ps)   Port (ps)   Partition pins (ps)
+   ======= ============ =========== =========== ===================
+   SS      423.3        21.7        11.2        197.6 to 203.3
+   TT      311.6        21.4        11.1        145.4 to 151.8
+   FF      248.1        20.5        10.6        116.1 to 122.6
+   ======= ============ =========== =========== ===================
+
+With the partition's own mean insertion (235.8 ps at SS and 136.5 ps at FF),
+the partitions' registers sit 10 to 16 ps after the top's at SS and 5 to 11 ps
+at FF. Timed flat, from both levels' routed netlists and parasitics, the
+cluster meets setup by 41.2 ps at SS and hold by 11.7 ps at FF.
+
+9 Top routing
+=============
+
+Signals route on M2 to M7 and clocks on M4 to M7. The partitions are
+obstructions on M1 to M6, so only M7 crosses them. Repair and fill follow
+the partition's steps.
+
+10 Views and hand-off
+=====================
+
+The partition's views for the top are written from the routed partition and
+its extracted parasitics, one session a corner, from the functional
+constraints without their driving cells. A view written with several corners
+loaded takes the slow clock-to-output at every corner, and a driving cell on
+the clock port adds its delay to every arc.
+
+.. table:: Hand-off files of each level
+
+   ============================ =====================================================
+   File                         Content
+   ============================ =====================================================
+   ``11_final.def``, ``.odb``   Routed and filled layout
+   ``11_final.v``               Final netlist (``11_final_power.v`` with supplies)
+   ``11_final.spef``            Extracted parasitics, one set for every corner
+   ``LEVEL.gds``                GDS with cells as instances (section 10.1)
+   ``attn_segment.lef``         Partition abstract
+   ``attn_segment_CORNER.lib``  Partition timing views at SS, TT and FF
+   ============================ =====================================================
+
+10.1 GDS
+--------
+
+The GDS is streamed from the routed DEF by ``flow/gds_merge.py`` in KLayout,
+with the platform's layer map. Each cell's LEF view is replaced by its own
+layout from the platform's GDS, so every cell stays an instance. The top takes
+the partition's GDS in the same way. The memory macro ships no layout and is
+kept as an empty cell (a black box), which sign-off reads by its LEF pins.
