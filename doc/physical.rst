@@ -124,15 +124,15 @@ allows.
    ======= =========== ============ =========== ===========================
    Corner  Mean (ps)   Skew (ps)    Port (ps)   Farthest port register
    ======= =========== ============ =========== ===========================
-   SS      235.2       23.4         15.7        clock_enable
-   TT      171.6       19.7         14.0        clock_enable
-   FF      135.8       17.4         12.5        clock_enable
+   SS      238.4       25.5         18.2        clock_enable
+   TT      173.9       21.1         15.4        clock_enable
+   FF      137.4       18.0         13.0        clock_enable
    ======= =========== ============ =========== ===========================
 
-The tree has 146 buffers and a depth of 6 to 9. The figures come from
-``scripts/clock_arrival.tcl``. Sign-off reads the same tree as a mean of
-235.8 ps at SS, a skew of 22.3 ps, a port register offset of 15.8 ps and a
-clock slew of 26.7 ps at TT, against a limit of 60 ps.
+The tree has 257 buffers and a depth of 6 to 9. The figures come from
+``scripts/clock_arrival.tcl``. On the layout before the clock gates' test
+enables were joined to ``scan_en``, sign-off read the mean within 1 ps of the
+flow's, and a clock slew of 26.7 ps at TT against a limit of 60 ps.
 
 5 Partition routing
 ===================
@@ -214,7 +214,7 @@ Bumps lie on a 50 um grid, with VDD and VSS alternating in a checkerboard.
 Each bump feeds its net at every crossing of that net's M8 and M9 straps under
 its 16 um pad. The top's share of the static drop is 2.0% of the supply. The
 floorplan estimate, with each partition at 50 mW lumped at its pins, reads
-1.06% on VDD and 1.74% on VSS.
+1.27% on VDD and 1.74% on VSS.
 
 8 Top clock tree
 ================
@@ -231,15 +231,18 @@ tree of its own. The settings are the partition's.
    ======= ============ =========== =========== ===================
    Corner  Mean (ps)    Skew (ps)   Port (ps)   Partition pins (ps)
    ======= ============ =========== =========== ===================
-   SS      423.3        21.7        11.2        197.6 to 203.3
-   TT      311.6        21.4        11.1        145.4 to 151.8
-   FF      248.1        20.5        10.6        116.1 to 122.6
+   SS      460.7        25.1        11.3        217.4 to 227.0
+   TT      339.9        23.9        11.6        159.8 to 169.0
+   FF      271.1        23.6        11.7        127.3 to 136.3
    ======= ============ =========== =========== ===================
 
-With the partition's own mean insertion (235.8 ps at SS and 136.5 ps at FF),
-the partitions' registers sit 10 to 16 ps after the top's at SS and 5 to 11 ps
-at FF. Timed flat, from both levels' routed netlists and parasitics, the
-cluster meets setup by 41.2 ps at SS and hold by 11.7 ps at FF.
+With the partition's own mean insertion (238.4 ps at SS and 137.4 ps at FF),
+the partitions' registers sit within 10 ps of the top's mean at every corner.
+Timed flat, from both levels' routed netlists and parasitics, the cluster
+meets setup by 39.1 ps at SS and hold by 3.7 ps at FF. The worst hold paths
+flat are the top's input ports, whose budget then counts from a mean arrival
+that takes in the partitions' registers (246 ps at FF, against the top's own
+271 ps).
 
 9 Top routing
 =============

@@ -126,9 +126,56 @@ functional mode, it reads setup +41.2 ps at SS and hold +27.6 ps at SS and
 +11.7 ps at FF, the worst setup path being the partition's own. Shift mode
 meets setup by 1.46 ns.
 
-7 Open
+7 Sign-off of the top
+=====================
+
+The whole run on the layout of the row "Port buffers kept, new RTL" ended
+``SIGNOFF FAIL attn_cluster``, 25 checks passed, in 84 minutes. Setup slack
+read +49.1 ps and hold +12.8 ps, the clock 424 ps of mean latency with 23.6 ps
+of skew and a port register offset of 12.9 ps. Static drop read 0.72% at the
+bump sources, which with the partition's 0.26% stays inside the 2.4% that the
+two levels share, at 120.8 mW. Crossings passed with the entries above. The
+failing items are these:
+
+.. code-block:: text
+
+   FAIL  drc     rule/V6.S.1-2-3: 43459 of 'Min. spacing between V6 : 45nm'
+                 rule/M7.W.2: 51 of 'Max. horizontal width of M7 : 640nm'
+                 rule/M4.S.2: 16 of 'Min. horizontal spacing between M4 : 40nm'
+   FAIL  levels  attn_segment: report.json says PASS, but changed since: rtl/cluster_output_buffer.sv
+   FAIL  gatesim final/test=errors: BENCH FAIL result 18 (refused, zeros) dimension 0:
+                 got 0xbeb4 expected 0x0000
+   ERROR coverage run test=errors of attn_cluster_tb does not pass (same line)
+
+Every V6 and M7 marker lies in the spine (y 120 to 173 um), none over the
+partitions. They come from the spine's via stacks from M6 to M8: their cuts
+stand closer than 45 nm, and each stack's M7 landing is a horizontal bar
+along the M6 strap, wider than M7 allows. The partitions' M7 straps, with
+vias at their crossings, give neither. The cure is the same joint in the
+spine, through M7 straps. The M4 markers lie inside the south-east
+partition, where the partition's own run checked only 47 of its 234 windows.
+``levels`` fails because the partition's run read the older output buffer
+RTL. The bench passes on the RTL, and the synthesized netlist passes
+``test=errors`` from every start, while the final netlist and the coverage
+build fail it alike. The testbench file was being edited while the run went
+on, so this is left to the bench's owner.
+
+8 Scan enable at the clock gates
+================================
+
+After the run the scan swap stage was changed to join every clock gate's
+test enable to ``scan_en``. Both levels were rebuilt with it on the current
+RTL. The partition reads setup +39.1 ps, FF hold +11.6 ps and a port register
+offset of 18.2 ps at SS. The top reads setup +53.7 ps and FF hold +10.0 ps,
+and its mean arrival rises to 460.7 ps at SS, matching the partitions' later
+insertion. Timed flat, hold at FF drops to +3.7 ps on the top's input ports,
+whose budget then counts from a mean that takes in the partitions' registers.
+Neither level has been signed off in this state.
+
+9 Open
 ======
 
 The drop estimate lumps each partition's current at one node, as before. The
-cluster RTL changed during these runs (the output buffer's reset), so the last
-row is on the RTL that the last sign-off run read.
+spine's M6 to M8 joint breaks V6 spacing and the M7 width limit, and the M4
+markers inside the partition are not yet traced. The partition's sign-off
+must run again on the current RTL and scan stage before the top's.

@@ -21,3 +21,6 @@ cluster-route-8,attn_cluster,cluster_route.rst,routed and filled,49.6,0.0,10.7,1
 segment-signoff-1,attn_segment,segment_route.rst,sign-off PASS,46.3,0.0,11.2,0,0,35099,5425.0,51.9,0.26,,"whole run with --record, 27 checks passed; drop is the worse net"
 cluster-route-9,attn_cluster,cluster_route.rst,routed and filled,-42.7,-92.9,10.6,26,0,32534,,87.0,,,"every port buffer held as placed: HB1xp67 on long output wires"
 cluster-route-10,attn_cluster,cluster_route.rst,routed and filled,48.3,0.0,13.1,18,0,32501,,86.9,1.06,1.74,"only buffers that buffer_ports passed over are held; new output buffer RTL; flat setup 41.2 ps, FF hold 11.7 ps"
+cluster-signoff-1,attn_cluster,cluster_route.rst,sign-off FAIL,49.1,0.0,12.8,18,,32501,4049.9,86.9,,,"drc (V6 spacing and M7 width in the spine's M6 to M8 stacks; M4 spacing in u_seg3), levels (partition run older than the cluster RTL), gatesim and coverage test=errors"
+segment-route-4,attn_segment,segment_route.rst,routed and filled,39.1,0.0,11.6,0,0,33921,,51.7,0.24,0.22,"clock gates' test enable joined to scan_en in the scan swap stage; not signed off"
+cluster-route-11,attn_cluster,cluster_route.rst,routed and filled,53.7,0.0,10.0,15,0,30834,,86.8,1.27,1.74,"rebuilt on the new partition; flat setup 39.1 ps, FF hold 3.7 ps on input ports; not signed off"

@@ -99,7 +99,18 @@ The run took 36 minutes with eight jobs. DRC ran on 47 of the die's 234
 windows and found nothing beyond the 12 rules that stock blocks break. LVS
 traced every wire to the cells' pins, with the memory macros as black boxes.
 
-5 Open
+5 Scan enable at the clock gates
+================================
+
+After the sign-off run the scan swap stage was changed to join every clock
+gate's test enable to ``scan_en``. The partition rebuilt with it reads setup
++39.1 ps at SS, hold +11.6 ps at FF, 33,921 cells at 51.7% and a port
+register offset of 18.2 ps, with a tree of 257 buffers (146 before). Its
+sign-off run above no longer stands for the current scripts, and the top's
+run also found it older than the cluster RTL that its bench reads, so it
+must run again.
+
+6 Open
 ======
 
 The routed utilization is 51.9%, below the 54% +- 2 that the outline was
