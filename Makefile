@@ -34,6 +34,7 @@ help:
 	@echo "test-floorplan   the same check on its bad inputs, each of which must fail"
 	@echo "clean-flow       remove the flow's build folders"
 	@echo "ci               model tests, case check, bench sign-off and the CI flow"
+	@echo "signoff          every level to GDS, whole sign-off, flat timing and own measurements"
 	@echo "bench            sign-off of both levels' bench, design, lock and mutants"
 
 # -----------------------------------------------------------------------------
@@ -364,6 +365,22 @@ flat-timing: $(CLUSTER)/11_final.odb $(SEGMENT)/11_final.odb scripts/flat_timing
 
 cluster-signoff: $(CLUSTER)/attn_cluster.gds
 	signoff run signoff/attn_cluster.toml -j $(SIGNOFF_JOBS)
+
+# -----------------------------------------------------------------------------
+# Whole sign-off
+# -----------------------------------------------------------------------------
+.PHONY: signoff
+
+# Every level to GDS and its whole sign-off run, partition first, then flat
+# timing and the project's own measurements on the routed layouts. Each step
+# runs even when one before it failed; the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory segment-signoff || status=1; \
+	$(MAKE) --no-print-directory cluster-signoff || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory measure MEASURE_STAGE=11_final || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -91,3 +91,28 @@ the old tile, and a query issued after it runs on the new tile.
 Every configuration write is followed by a SYNC before the next FILL or
 QUERY, because the core applies a commit only after the write has crossed to
 the core clock.
+
+3 Surviving mutants
+===================
+
+The mutant checks pass at both levels, with 27 of 30 and 19 of 20 mutants
+caught at the top and 26 of 30 and 18 of 20 in the partition. The survivors
+of the last runs are listed below with the reason no test at the ports
+catches them yet.
+
+.. table:: Surviving mutants
+
+   ========= ================================================ ===============================================
+   Level     Mutant                                           Reason
+   ========= ================================================ ===============================================
+   Top       MBIST fail capture edge                          Fail bits are 0 unless a memory is faulty
+   Top       BIST comparator of bank 2 against background 0   Needs a faulty memory
+   Top       Partition 1 clock held on                        Changes power only
+   Top       MBIST done flag not cleared by the core reset    Reloaded one core cycle later, before APB reads
+   Partition Last-group flag of the weights                   Not yet shown at the ports
+   Partition Bit 23 of the rescaled sum                       No walk at LANES 2 sets it (sum below 2^23)
+   Partition Group fields taken at word 1 or every word       Fields are equal for all words of a group
+   Partition Block exponent bit of byte 0                     Needs a case with every value exponent at most 1
+   Partition Bank enable at every word                        Changes chip enables only
+   Partition Softmax busy term                                Other busy terms cover the gap
+   ========= ================================================ ===============================================
