@@ -129,3 +129,20 @@ Each held for the plan, and each is answered in the specification.
                                                         write waits for the answer (interface
                                                         6.4).
    ==== ===== ========================================= ========================================= ============================================ ==========
+
+3 Changes since the review
+==========================
+
+One change to the plan came from the layout. It has not had its own review
+yet, so its row stays open.
+
+.. table:: Changes since the review
+
+   ==== ===== ========================================= ========================================= ============================================ ==========
+   ID   Sev.  Failing case                              Fix                                       Test or run                                  Status
+   ==== ===== ========================================= ========================================= ============================================ ==========
+   C1   high  Via stacks from the partitions' M6 pins   M7 strap pairs every 5.12 um over the     Global route without overflow; top sign-off  open
+              to the M8 mesh took every M7 track over   partitions join M6 to M8, against the     drc and ir (V6 and M7 width markers remain
+              the partitions, so global routing of the  plan's rule of no M7 straps; top pins     in the spine's stacks)
+              top failed.                               stay clear of the strap tracks.
+   ==== ===== ========================================= ========================================= ============================================ ==========

@@ -69,15 +69,17 @@ the reason each is not caught at the ports, in the verification plan
 
 ## Documents
 
+The documents are kept in doc/ as reStructuredText, and the runs in runs/.
+
 | Document | Content |
 |---|---|
-| doc/spec.rst | Specification: walk, bank layout, arithmetic, pipeline, clocking, test |
-| doc/interface.rst | Ports, streams, registers, resets and the outcome of every conflict |
-| doc/physical.rst | Floorplan, power grid, clock tree and their derivation |
-| doc/verification.rst | Testbench runs, FIGURE lines and case-file formats |
-| doc/design_review.rst | Review findings, their fixes and the tests that cover them |
-| tools/README.rst | Tool versions and which tool runs each step |
-| runs/ | Runs table (runs.csv) and a record of each run that decided something |
+| jewelry-attn dilated sparse attention cluster | Specification: walk, bank layout, arithmetic, pipeline, clocking, test |
+| jewelry-attn cluster interface | Ports, streams, registers, resets and the outcome of every conflict |
+| jewelry-attn physical design | Floorplan, power grid, clock tree and their derivation |
+| jewelry-attn verification plan | Testbench runs, directed checks, case files and surviving mutants |
+| jewelry-attn design review results | Review findings, their fixes and the tests that cover them |
+| tools : synthesis, layout and equivalence | Tool versions and which tool runs each step (in tools/) |
+| Runs table and records | One row a run, and a record of each run that decided something |
 
 ## Building and testing
 
