@@ -59,7 +59,8 @@ figures and causes, stand in signoff/pending:
 - levels: the partition's PASS predates the output-buffer reset and the
   scan-enable change, so both levels need a whole run again.
 - Gate simulation of test=errors on the top's final netlist, run while the
-  testbench was being edited; it is to be repeated with the committed bench.
+  testbench was being edited. The committed bench passes that run on the
+  same netlist from two random starts; the whole run is to be repeated.
 - Routed partition utilization of 51.7% against 54% within 2 points. The
   outline is derived again at RTL freeze.
 
