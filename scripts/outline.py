@@ -8,6 +8,11 @@ The placed cell area is taken as the scan netlist's area times the growth to
 routing, plus hold buffers at the macro inputs, taps and the macros. The core
 is sized for the target utilization as a 3:2 rectangle, with the width a
 multiple of 1.728 um and the height of 8.64 um.
+
+With --routed, the area is instead read from the routed partition's timing
+summary (cells, taps and macros as placed), and the outline is the one on the
+grid steps whose utilization and aspect lie furthest inside their bands
+(54% +- 2 points, 3:2 +- 0.05), the worse of the two deciding.
 """
 
 import argparse
@@ -34,15 +39,45 @@ def read_cells(report):
     return cells
 
 
+def routed_outline(arguments):
+    """Outline for the target utilization from the routed cells' area, taps included."""
+    text = Path(arguments.report).read_text()
+    match = re.search(r"utilization ([\d.]+)% \(([\d.]+) of ([\d.]+) um2\)", text)
+    if not match:
+        raise SystemExit(f"FAIL outline: no utilization line with areas in {arguments.report}")
+    used = float(match.group(2))
+    core = used / arguments.utilization
+    height = math.sqrt(core / 1.5)
+    best = None
+    for rows in range(max(1, math.floor(height / HEIGHT_STEP) - 1), math.ceil(height / HEIGHT_STEP) + 2):
+        tall = rows * HEIGHT_STEP
+        for columns in range(max(1, math.floor(1.5 * tall / WIDTH_STEP) - 8), math.ceil(1.5 * tall / WIDTH_STEP) + 9):
+            wide = columns * WIDTH_STEP
+            utilization = used / (wide * (tall - arguments.core_margin))
+            # Each target counts against its band (2 points of utilization,
+            # 0.05 of aspect), and the worse of the two decides.
+            score = max(abs(utilization - arguments.utilization) / 0.02, abs(wide / tall - 1.5) / 0.05)
+            if best is None or score < best[0]:
+                best = (score, wide, tall, utilization)
+    _, width, height, utilization = best
+    print(f"routed cells       {used:10.1f} um2 at {match.group(1)}% of {float(match.group(3)):.1f} um2")
+    print(f"outline            {width:.3f} x {height:.3f} um ({width / height:.3f}:1), utilization {100 * utilization:.1f}%")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("report", help="cell report of the synthesis")
+    parser.add_argument("report", help="cell report of the synthesis, or with --routed the routed timing summary")
+    parser.add_argument("--routed", action="store_true", help="size from the routed area in the timing summary")
+    parser.add_argument("--core-margin", type=float, default=0.54, help="rows kept off the south edge, um")
     parser.add_argument("--growth", type=float, default=1.15)
     parser.add_argument("--hold-buffers", type=int, default=5, help="buffers per macro input")
     parser.add_argument("--utilization", type=float, default=0.54)
     parser.add_argument("--tap-pitch", type=float, default=25.0)
     arguments = parser.parse_args()
 
+    if arguments.routed:
+        routed_outline(arguments)
+        return
     cells = read_cells(arguments.report)
     macros = sum(count for name, (count, _) in cells.items() if name == MACRO["name"])
     macro_area = macros * MACRO["width"] * MACRO["height"]

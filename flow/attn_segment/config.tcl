@@ -11,10 +11,12 @@ set dont_use          {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Derived by scripts/outline.py from the synthesis at LANES = 2. Width
+# Frozen at RTL freeze: derived by scripts/outline.py --routed from the
+# routed partition's area (11,081.5 um2 in the 171.072 um wide run), for
+# 54% and 3:2 within their bands. Width
 # is a multiple of 1.728 um (site 0.054, M7 pitch 0.064) and height of
 # 8.64 um (row 0.27, M6 pitch 0.064), so mirrored copies stay on track.
-set die_width         177.984
+set die_width         176.256
 set die_height        120.960
 # Rows start two rows above the south edge, so the edge rail has vias.
 set core_margin_south 0.54
@@ -24,8 +26,11 @@ set key_bank_pattern  {gen_bank\\?\[[0-3]\\?\]}
 set value_bank_pattern {gen_bank\\?\[[4-7]\\?\]}
 set macro_halo        1.08
 # Growth of the placed cells to routing, and room for hold buffers at each
-# macro's 74 inputs (five BUFx2 each); the outline was sized with both.
-set routed_growth     1.15
+# macro's 74 inputs (five BUFx2 each), by which the CI check projects the
+# placed partition to its routed utilization. Placement already holds the
+# repaired netlist: from detailed placement to routing the cells grew by
+# 225 um2 in all (171.072 um wide run), about the hold buffers' room.
+set routed_growth     1.00
 set hold_buffer_area  27.0
 set tap_master        TAPCELL_ASAP7_75t_L
 set tap_distance      25

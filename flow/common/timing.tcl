@@ -64,6 +64,8 @@ foreach inst [$block getInsts] {
         incr flops
     }
 }
-puts $summary [format "cells %d (flops %d, taps %d apart)  SLVT %.1f%%  utilization %.1f%%" \
-    $cells $flops $taps [expr {100.0 * $slvt / max($cells, 1)}] [expr {100.0 * $used / $core_area}]]
+set um2 [expr {1.0 / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}]
+puts $summary [format "cells %d (flops %d, taps %d apart)  SLVT %.1f%%  utilization %.1f%% (%.1f of %.1f um2)" \
+    $cells $flops $taps [expr {100.0 * $slvt / max($cells, 1)}] [expr {100.0 * $used / $core_area}] \
+    [expr {$used * $um2}] [expr {$core_area * $um2}]]
 close $summary
