@@ -187,6 +187,14 @@ sources.VDD = [
   ["M9", 85.000, 99.630],
   ["M9", 85.000, 100.980],
   ["M9", 85.000, 102.330],
+  ["M9", 173.000, 90.180],
+  ["M9", 173.000, 91.530],
+  ["M9", 173.000, 94.230],
+  ["M9", 173.000, 95.580],
+  ["M9", 173.000, 96.930],
+  ["M9", 173.000, 99.630],
+  ["M9", 173.000, 100.980],
+  ["M9", 173.000, 102.330],
   ["M9", 181.000, 90.180],
   ["M9", 181.000, 91.530],
   ["M9", 181.000, 94.230],
@@ -195,14 +203,6 @@ sources.VDD = [
   ["M9", 181.000, 99.630],
   ["M9", 181.000, 100.980],
   ["M9", 181.000, 102.330],
-  ["M9", 189.000, 90.180],
-  ["M9", 189.000, 91.530],
-  ["M9", 189.000, 94.230],
-  ["M9", 189.000, 95.580],
-  ["M9", 189.000, 96.930],
-  ["M9", 189.000, 99.630],
-  ["M9", 189.000, 100.980],
-  ["M9", 189.000, 102.330],
   ["M9", 277.000, 90.180],
   ["M9", 277.000, 91.530],
   ["M9", 277.000, 94.230],
@@ -251,6 +251,14 @@ sources.VDD = [
   ["M9", 85.000, 199.530],
   ["M9", 85.000, 202.230],
   ["M9", 85.000, 203.580],
+  ["M9", 173.000, 191.430],
+  ["M9", 173.000, 192.780],
+  ["M9", 173.000, 194.130],
+  ["M9", 173.000, 196.830],
+  ["M9", 173.000, 198.180],
+  ["M9", 173.000, 199.530],
+  ["M9", 173.000, 202.230],
+  ["M9", 173.000, 203.580],
   ["M9", 181.000, 191.430],
   ["M9", 181.000, 192.780],
   ["M9", 181.000, 194.130],
@@ -259,14 +267,6 @@ sources.VDD = [
   ["M9", 181.000, 199.530],
   ["M9", 181.000, 202.230],
   ["M9", 181.000, 203.580],
-  ["M9", 189.000, 191.430],
-  ["M9", 189.000, 192.780],
-  ["M9", 189.000, 194.130],
-  ["M9", 189.000, 196.830],
-  ["M9", 189.000, 198.180],
-  ["M9", 189.000, 199.530],
-  ["M9", 189.000, 202.230],
-  ["M9", 189.000, 203.580],
   ["M9", 277.000, 191.430],
   ["M9", 277.000, 192.780],
   ["M9", 277.000, 194.130],
@@ -357,42 +357,48 @@ sources.VDD = [
   ["M9", 333.000, 253.530],
 ]
 sources.VSS = [
+  ["M9", 73.000, 38.880],
+  ["M9", 73.000, 41.580],
+  ["M9", 73.000, 44.280],
+  ["M9", 73.000, 46.980],
+  ["M9", 73.000, 49.680],
+  ["M9", 73.000, 52.380],
   ["M9", 81.000, 38.880],
   ["M9", 81.000, 41.580],
   ["M9", 81.000, 44.280],
   ["M9", 81.000, 46.980],
   ["M9", 81.000, 49.680],
   ["M9", 81.000, 52.380],
-  ["M9", 89.000, 38.880],
-  ["M9", 89.000, 41.580],
-  ["M9", 89.000, 44.280],
-  ["M9", 89.000, 46.980],
-  ["M9", 89.000, 49.680],
-  ["M9", 89.000, 52.380],
   ["M9", 177.000, 38.880],
   ["M9", 177.000, 41.580],
   ["M9", 177.000, 44.280],
   ["M9", 177.000, 46.980],
   ["M9", 177.000, 49.680],
   ["M9", 177.000, 52.380],
+  ["M9", 178.996, 38.880],
+  ["M9", 178.996, 41.580],
+  ["M9", 178.996, 44.280],
+  ["M9", 178.996, 46.980],
+  ["M9", 178.996, 49.680],
+  ["M9", 178.996, 52.380],
   ["M9", 185.000, 38.880],
   ["M9", 185.000, 41.580],
   ["M9", 185.000, 44.280],
   ["M9", 185.000, 46.980],
   ["M9", 185.000, 49.680],
   ["M9", 185.000, 52.380],
+  ["M9", 273.000, 38.880],
+  ["M9", 273.000, 41.580],
+  ["M9", 273.000, 44.280],
+  ["M9", 273.000, 46.980],
+  ["M9", 273.000, 49.680],
+  ["M9", 273.000, 52.380],
   ["M9", 281.000, 38.880],
   ["M9", 281.000, 41.580],
   ["M9", 281.000, 44.280],
   ["M9", 281.000, 46.980],
   ["M9", 281.000, 49.680],
   ["M9", 281.000, 52.380],
-  ["M9", 289.000, 38.880],
-  ["M9", 289.000, 41.580],
-  ["M9", 289.000, 44.280],
-  ["M9", 289.000, 46.980],
-  ["M9", 289.000, 49.680],
-  ["M9", 289.000, 52.380],
   ["M9", 25.000, 90.180],
   ["M9", 25.000, 92.880],
   ["M9", 25.000, 95.580],
@@ -441,24 +447,27 @@ sources.VSS = [
   ["M9", 337.000, 98.280],
   ["M9", 337.000, 100.980],
   ["M9", 337.000, 103.680],
+  ["M9", 73.000, 141.480],
+  ["M9", 73.000, 146.880],
+  ["M9", 73.000, 152.280],
   ["M9", 81.000, 141.480],
   ["M9", 81.000, 146.880],
   ["M9", 81.000, 152.280],
-  ["M9", 89.000, 141.480],
-  ["M9", 89.000, 146.880],
-  ["M9", 89.000, 152.280],
   ["M9", 177.000, 141.480],
   ["M9", 177.000, 146.880],
   ["M9", 177.000, 152.280],
+  ["M9", 178.996, 141.480],
+  ["M9", 178.996, 146.880],
+  ["M9", 178.996, 152.280],
   ["M9", 185.000, 141.480],
   ["M9", 185.000, 146.880],
   ["M9", 185.000, 152.280],
+  ["M9", 273.000, 141.480],
+  ["M9", 273.000, 146.880],
+  ["M9", 273.000, 152.280],
   ["M9", 281.000, 141.480],
   ["M9", 281.000, 146.880],
   ["M9", 281.000, 152.280],
-  ["M9", 289.000, 141.480],
-  ["M9", 289.000, 146.880],
-  ["M9", 289.000, 152.280],
   ["M9", 25.000, 190.080],
   ["M9", 25.000, 192.780],
   ["M9", 25.000, 195.480],
@@ -507,40 +516,46 @@ sources.VSS = [
   ["M9", 337.000, 198.180],
   ["M9", 337.000, 200.880],
   ["M9", 337.000, 203.580],
+  ["M9", 73.000, 241.380],
+  ["M9", 73.000, 244.080],
+  ["M9", 73.000, 246.780],
+  ["M9", 73.000, 249.480],
+  ["M9", 73.000, 252.180],
+  ["M9", 73.000, 254.880],
   ["M9", 81.000, 241.380],
   ["M9", 81.000, 244.080],
   ["M9", 81.000, 246.780],
   ["M9", 81.000, 249.480],
   ["M9", 81.000, 252.180],
   ["M9", 81.000, 254.880],
-  ["M9", 89.000, 241.380],
-  ["M9", 89.000, 244.080],
-  ["M9", 89.000, 246.780],
-  ["M9", 89.000, 249.480],
-  ["M9", 89.000, 252.180],
-  ["M9", 89.000, 254.880],
   ["M9", 177.000, 241.380],
   ["M9", 177.000, 244.080],
   ["M9", 177.000, 246.780],
   ["M9", 177.000, 249.480],
   ["M9", 177.000, 252.180],
   ["M9", 177.000, 254.880],
+  ["M9", 178.996, 241.380],
+  ["M9", 178.996, 244.080],
+  ["M9", 178.996, 246.780],
+  ["M9", 178.996, 249.480],
+  ["M9", 178.996, 252.180],
+  ["M9", 178.996, 254.880],
   ["M9", 185.000, 241.380],
   ["M9", 185.000, 244.080],
   ["M9", 185.000, 246.780],
   ["M9", 185.000, 249.480],
   ["M9", 185.000, 252.180],
   ["M9", 185.000, 254.880],
+  ["M9", 273.000, 241.380],
+  ["M9", 273.000, 244.080],
+  ["M9", 273.000, 246.780],
+  ["M9", 273.000, 249.480],
+  ["M9", 273.000, 252.180],
+  ["M9", 273.000, 254.880],
   ["M9", 281.000, 241.380],
   ["M9", 281.000, 244.080],
   ["M9", 281.000, 246.780],
   ["M9", 281.000, 249.480],
   ["M9", 281.000, 252.180],
   ["M9", 281.000, 254.880],
-  ["M9", 289.000, 241.380],
-  ["M9", 289.000, 244.080],
-  ["M9", 289.000, 246.780],
-  ["M9", 289.000, 249.480],
-  ["M9", 289.000, 252.180],
-  ["M9", 289.000, 254.880],
 ]

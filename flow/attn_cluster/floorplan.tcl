@@ -155,6 +155,13 @@ foreach partition_x [list 0 $east_x] {
         lappend straps [format {[%.4f, %.4f]} [expr {$centre - $strap_clearance}] [expr {$centre + $strap_clearance}]]
     }
 }
+# The spine's own M7 straps run the whole height of the channel between the
+# partitions, on the same pattern from the die's origin.
+for {set centre $m7_offset} {$centre < $east_x} {set centre [expr {$centre + $m7_pitch / 2}]} {
+    if {$centre > $partition_width} {
+        lappend straps [format {[%.4f, %.4f]} [expr {$centre - $strap_clearance}] [expr {$centre + $strap_clearance}]]
+    }
+}
 # Query and output pins on M6 likewise keep clear of the spine's M6 straps.
 set strap_clearance [expr {$m6_width / 2 + $strap_pin_gap}]
 set half_pitch [expr {round($m8_pitch * 500)}]

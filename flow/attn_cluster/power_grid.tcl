@@ -29,13 +29,19 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset \
     -spacing [expr {$m6_pitch / 2 - $m6_width}]
+# M6 and M8 run the same way, so they are joined through M7 strap pairs
+# across them, as over the partitions: stacks along the straps put V6 cuts
+# closer than 45 nm and M7 bars wider than 640 nm (V6.S.1-2-3 and M7.W.2).
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
+    -spacing [expr {$m7_pitch / 2 - $m7_width}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
     -spacing [expr {$m8_pitch / 2 - $m8_width}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # -----------------------------------------------------------------------------
