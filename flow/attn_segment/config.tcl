@@ -28,9 +28,10 @@ set macro_halo        1.08
 # Growth of the placed cells to routing, and room for hold buffers at each
 # macro's 74 inputs (five BUFx2 each), by which the CI check projects the
 # placed partition to its routed utilization. Placement already holds the
-# repaired netlist: from detailed placement to routing the cells grew by
-# 225 um2 in all (171.072 um wide run), about the hold buffers' room.
-set routed_growth     1.00
+# repaired netlist: from the scan-stitched placement that CI checks to
+# routing, the cells grew by the hold buffers' room and 1.7% besides
+# (segment-route-6).
+set routed_growth     1.02
 set hold_buffer_area  27.0
 set tap_master        TAPCELL_ASAP7_75t_L
 set tap_distance      25
