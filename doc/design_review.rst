@@ -124,7 +124,7 @@ Each held for the plan, and each is answered in the specification.
    R5   med   A keys-only refill leaves a valid tile    A tile is all 512 key and value beats     +test=errors with an early fill_last         passed
               with two layouts.                         with one fill_last; valid is cleared at
                                                         the first beat (interface 3.2).
-   R6   high  MBIST can start over a query accepted     The core decides the start after holding  +test=mbist start racing a query            passed
+   R6   high  MBIST can start over a query accepted     The core decides the start after holding  +test=mbist start racing a query             passed
               after APB sampled idle.                   ready low and checking for work; the APB
                                                         write waits for the answer (interface
                                                         6.4).
@@ -133,16 +133,18 @@ Each held for the plan, and each is answered in the specification.
 3 Changes since the review
 ==========================
 
-One change to the plan came from the layout. It has not had its own review
-yet, so its row stays open.
+One change to the plan came from the layout. It has not had a review of its
+own yet, so its row stays open.
 
 .. table:: Changes since the review
 
    ==== ===== ========================================= ========================================= ============================================ ==========
    ID   Sev.  Failing case                              Fix                                       Test or run                                  Status
    ==== ===== ========================================= ========================================= ============================================ ==========
-   C1   high  Via stacks from the partitions' M6 pins   M7 strap pairs every 5.12 um over the     Global route without overflow; top sign-off  open
-              to the M8 mesh took every M7 track over   partitions join M6 to M8, against the     drc and ir (V6 and M7 width markers remain
-              the partitions, so global routing of the  plan's rule of no M7 straps; top pins     in the spine's stacks)
-              top failed.                               stay clear of the strap tracks.
+   C1   high  Via stacks from the partitions' M6 pins   M7 strap pairs every 5.12 um over the     Global and detailed route clean              open
+              to the M8 mesh took every M7 track over   whole die join M6 (partition pins and     (cluster-route-13); top sign-off drc and ir
+              the partitions, so global routing of the  spine straps) to M8, against the plan's   (cluster-signoff-2).
+              top failed; in the spine the same stacks  rule of no M7 straps; top pins stay clear
+              broke V6 spacing and M7 width             of the strap tracks.
+              (cluster-signoff-1).
    ==== ===== ========================================= ========================================= ============================================ ==========

@@ -75,15 +75,15 @@ The address and data fields are defined below.
 
 .. table:: Fill beat fields
 
-   =================== =========================================================
-   Field               Content
-   =================== =========================================================
-   fill_addr[10:9]     Partition p (0 to 3)
-   fill_addr[8]        0 for keys, 1 for values
-   fill_addr[7:3]      Row group q (0 to 31)
-   fill_addr[2:0]      Word w (0 to 7)
+   ===================== =========================================================
+   Field                 Content
+   ===================== =========================================================
+   fill_addr[10:9]       Partition p (0 to 3)
+   fill_addr[8]          0 for keys, 1 for values
+   fill_addr[7:3]        Row group q (0 to 31)
+   fill_addr[2:0]        Word w (0 to 7)
    fill_data[64j+63:64j] Word w of key (or value) 4q+j, for j = 0 to 3
-   =================== =========================================================
+   ===================== =========================================================
 
 3.2 Tile framing
 ----------------

@@ -94,7 +94,7 @@ aligned to a fixed point with its least significant bit at 2^-8:
 
    p = (-1)^(Sq xor Sk) x floor(mq x mk x 2^(eq+ek-2) / 2^10)
 
-The magnitude is truncated before the sign is applied. |p| is below 2^26.
+The magnitude is truncated before the sign is applied. ``|p|`` is below 2^26.
 The dot product is the sum of the 64 products, a signed 33-bit value d with
 its least significant bit at 2^-8.
 
@@ -155,7 +155,7 @@ when group g writes it:
 
 where first is true for the first group of the walk and dM_g is the dM of
 group g. The shift and the terms use the weights and dM of the same group,
-which travel with the value addresses. |t| is below 2^14, so 512 key visits
+which travel with the value addresses. ``|t|`` is below 2^14, so 512 key visits
 fit the 24-bit mantissa.
 
 4.5 Partition result
@@ -202,10 +202,10 @@ Let a = SCALE / 2^16 and e0 = (2^(a/2 + 2^-8) - 1) / 2 + 0.00025, which is
 0.034 at the reset scale. While no score saturates, every output dimension n
 of block b meets
 
-   |out_n - ref_n| <= 0.004 |ref_n| + 1.01 e0 V_n + (K + 2)(3.25 V_n + 2.01 x 2^(X_b-5)) / L
+   \|out_n - ref_n\| <= 0.004 \|ref_n\| + 1.01 e0 V_n + (K + 2)(3.25 V_n + 2.01 x 2^(X_b-5)) / L
 
 against float64 attention with weights 2^(a x q.k) over the same key visits.
-V_n is the largest |v_n| among the visited values, K the number of unmasked
+V_n is the largest ``|v_n|`` among the visited values, K the number of unmasked
 key visits of the merged partitions, L the merged sum of section 4.6 and X_b
 the largest x_b of the merged partitions. The e0 term comes from truncated
 products and the score floor, and the 1/L terms from bits lost at each visit

@@ -47,11 +47,11 @@ The estimates before and after are listed below.
    ================================= ========== ========== =============
    Grid                              VDD (%)    VSS (%)    Power (mW)
    ================================= ========== ========== =============
-   Stacks from M9, first run         25.0      51.3       169
-   M8 on partition pins, channels    27.5      9.8        181
-   M8 on spine M6                    1.12      50.7       181
-   Symmetric pins, 0.8 um covers     1.02      0.85       181
-   Last run                          1.20      1.09       221
+   Stacks from M9, first run         25.0       51.3       169
+   M8 on partition pins, channels    27.5       9.8        181
+   M8 on spine M6                    1.12       50.7       181
+   Symmetric pins, 0.8 um covers     1.02       0.85       181
+   Last run                          1.20       1.09       221
    ================================= ========== ========== =============
 
 With the partition's 0.21% the estimate stays inside the 2.4% that the two

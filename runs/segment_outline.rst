@@ -1,6 +1,6 @@
-=====================================
+======================================
 Partition outline from first synthesis
-=====================================
+======================================
 
 1 Run
 =====
