@@ -23,30 +23,39 @@ folder's README. Every layout run is pinned to eight threads.
 2.1 Outline
 -----------
 
-The partition is a rectangle of 177.984 x 120.960 um (1.47:1). Its width is a
-multiple of 1.728 um and its height of 8.64 um, so that the placement site
-(0.054 um), the row (0.27 um) and the M6 and M7 pitches (0.064 um) repeat on
-both axes, and the mirrored copies at the top stay on track. The outline is
-derived from the synthesized netlist at LANES = 2, sized for 54% utilization
-on the routed partition, as listed below.
+The partition is a rectangle of 176.256 x 120.960 um (1.457:1), frozen at RTL
+freeze. Its width is a multiple of 1.728 um and its height of 8.64 um, so
+that the placement site (0.054 um), the row (0.27 um) and the M6 and M7
+pitches (0.064 um) repeat on both axes, and the mirrored copies at the top
+stay on track.
 
-.. table:: Partition outline derivation
+The first outline was derived from the synthesized netlist, from 1.15 times
+the scan netlist's cell area plus the macro hold buffers, for 54% on the
+routed partition (177.984 x 120.960 um at LANES = 2). Routed, that partition
+held 11,082.5 um2 of cells, taps and macros, 51.7% of its core, so the
+outline was derived again from the routed area by ``scripts/outline.py
+--routed``: among the outlines on the grid steps it takes the one whose
+utilization (54% within 2 points) and aspect (3:2 within 0.05) lie furthest
+inside their bands, the worse of the two deciding. No outline on these steps
+meets both targets exactly: 120.96 um is the only height near the target
+area, and at it 3:2 gives 50.7% while 54% gives 1.41:1. The runs are listed
+below (records in runs/).
 
-   ============================ ================
-   Item                         Area (um2)
-   ============================ ================
-   Logic cells, synthesized     4,385.2
-   Scan netlist                 4,926.8
-   Grown by 1.15 to routing     5,665.8
-   Macro hold buffers           215.8
-   Macros (8)                   5,617.9
-   Outline                      177.984 x 120.960 um
-   Utilization, projected       53.8%
-   ============================ ================
+.. table:: Partition outline at freeze
 
-The hold buffers are five BUFx2 at each of the 74 inputs of each macro. The
-rows start 0.54 um above the south edge, so that the lowest rail has vias to
-the grid.
+   ================= =================== ============ ================== ==========
+   Run               Outline (um)        Aspect       Routed utilization Note
+   ================= =================== ============ ================== ==========
+   segment-route-4   177.984 x 120.960   1.471        51.7%              below band
+   segment-route-5   171.072 x 120.960   1.414        53.8%              aspect off
+   segment-route-6   176.256 x 120.960   1.457        52.2%              frozen
+   ================= =================== ============ ================== ==========
+
+The derivation from segment-route-5's routed area (11,081.5 um2) gives the
+same frozen outline. The rows start 0.54 um above the south edge, so that the
+lowest rail has vias to the grid. The CI check projects the placed partition
+to routing by the growth measured between detailed placement and routing
+(225 um2 of buffers, about the room kept for the macros' hold buffers).
 
 2.2 Macros and pins
 -------------------
@@ -80,7 +89,7 @@ mirrored copy puts each net's straps where an upright copy has them.
 
 The pitch is a VDD and VSS pair. The partition's share of the static drop is
 0.4% of the supply. The floorplan estimate, at an activity of 0.2 and 1.63 mW
-for each macro, reads 0.24% on VDD and 0.22% on VSS.
+for each macro, reads 0.27% on VDD and 0.23% on VSS (segment-route-6).
 
 4 Partition clock tree
 ======================
@@ -119,20 +128,20 @@ and the clock gate left out. The port offset is the largest distance of a
 register on a port path from the mean, against the 44.4 ps that sign-off
 allows.
 
-.. table:: Partition clock tree, routed
+.. table:: Partition clock tree, routed (segment-route-6)
 
    ======= =========== ============ =========== ===========================
    Corner  Mean (ps)   Skew (ps)    Port (ps)   Farthest port register
    ======= =========== ============ =========== ===========================
-   SS      238.4       25.5         18.2        clock_enable
-   TT      173.9       21.1         15.4        clock_enable
-   FF      137.4       18.0         13.0        clock_enable
+   SS      238.4       19.9         8.7         u_bank_array.bist_fail[1]
+   TT      175.0       16.5         7.0         clock_enable
+   FF      138.8       13.6         6.0         u_bank_array.bist_fail[1]
    ======= =========== ============ =========== ===========================
 
-The tree has 257 buffers and a depth of 6 to 9. The figures come from
-``scripts/clock_arrival.tcl``. On the layout before the clock gates' test
-enables were joined to ``scan_en``, sign-off read the mean within 1 ps of the
-flow's, and a clock slew of 26.7 ps at TT against a limit of 60 ps.
+The tree has 208 buffers. The figures come from ``scripts/clock_arrival.tcl``.
+Sign-off (segment-signoff-2) read a mean of 237.5 ps at SS, a skew of
+19.6 ps, a port register offset of 8.9 ps and a clock slew of 26.2 ps at TT
+against a limit of 60 ps.
 
 5 Partition routing
 ===================
@@ -149,7 +158,7 @@ routing after each repair. Every row is then filled with plain filler cells
 6.1 Outline
 -----------
 
-The die is 364.608 x 293.760 um. It holds two rows of two partitions, with a
+The die is 350.784 x 293.760 um. It holds two rows of two partitions, with a
 plain channel of 8.64 um between the partitions of a row and a spine of
 51.84 um between the rows. The north row (u_seg0 west, u_seg1 east) stands upright with its
 macros along the die's north edge, and the south row (u_seg2, u_seg3) is
@@ -197,24 +206,32 @@ below.
    M1, M2  0.018       0.27        Rails along the spine's rows
    M5      0.12        5.4         Spine straps, and straps over the spine macros
    M6      0.288       5.4         Spine straps
-   M7      0.544       5.12        Over the partitions, joining their M6 pins to M8
+   M7      0.544       5.12        Everywhere, joining M6 (the spine's straps and the
+                                   partitions' pins) to M8
    M8      1.6         5.4         Mesh, on the spine's M6 straps
    M8      0.8         2.7         Over the partitions, on their M6 pins
    M9      1.6         8.0         Mesh
    ======= =========== =========== ===============================================
 
-Over each partition, M8 straps lie on its M6 pins, net on net. They are joined
-by M7 straps that cross them, with vias at every crossing. A stack along the
-whole length of each M6 pin would leave M7, which the fill and APB wires need
-over the partitions, without one free track. The M7 straps leave 75% of the
-tracks to signals. Vias between M6 and M7 use a cut pitch of 0.078 um and
-those above M7 one of 0.114 um, to keep the deck's via spacing.
+Over each partition, M8 straps lie on its M6 pins, net on net, and in the
+spine and the channels the mesh's M8 lies on the spine's M6 straps. Both are
+joined by M7 straps that cross them, with vias at every crossing. A stack
+along the whole length of each M6 strap would leave M7, which the fill and
+APB wires need over the partitions and the spine's north-south wires need
+between the rows, without one free track; in the spine, where such stacks
+were first used, they also put V6 cuts closer than the deck's 45 nm and left
+M7 bars wider than its 640 nm (run cluster-signoff-1). The M7 straps leave
+75% of the tracks to signals. Vias between M6 and M7 use a cut pitch of
+0.078 um and those above M7 one of 0.114 um, to keep the deck's via spacing.
+The spine's M7 straps follow one pattern from the die's origin, and the
+north and south pins in the channel between the partitions keep clear of
+them too.
 
 Bumps lie on a 50 um grid, with VDD and VSS alternating in a checkerboard.
 Each bump feeds its net at every crossing of that net's M8 and M9 straps under
 its 16 um pad. The top's share of the static drop is 2.0% of the supply. The
 floorplan estimate, with each partition at 50 mW lumped at its pins, reads
-1.27% on VDD and 1.74% on VSS.
+1.20% on VDD and 1.50% on VSS (cluster-route-13).
 
 8 Top clock tree
 ================
@@ -226,23 +243,22 @@ partitions' registers. The top's root clock gates (loader, query buffer,
 merge, output buffer and MBIST) sit at their branch roots. The APB clock has a
 tree of its own. The settings are the partition's.
 
-.. table:: Top clock tree, routed
+.. table:: Top clock tree, routed (cluster-route-13)
 
    ======= ============ =========== =========== ===================
    Corner  Mean (ps)    Skew (ps)   Port (ps)   Partition pins (ps)
    ======= ============ =========== =========== ===================
-   SS      460.7        25.1        11.3        217.4 to 227.0
-   TT      339.9        23.9        11.6        159.8 to 169.0
-   FF      271.1        23.6        11.7        127.3 to 136.3
+   SS      432.9        30.5        8.0         213.1 to 214.0
+   TT      318.9        25.9        7.6         158.0 to 160.6
+   FF      253.8        23.3        8.0         126.5 to 130.3
    ======= ============ =========== =========== ===================
 
-With the partition's own mean insertion (238.4 ps at SS and 137.4 ps at FF),
-the partitions' registers sit within 10 ps of the top's mean at every corner.
-Timed flat, from both levels' routed netlists and parasitics, the cluster
-meets setup by 39.1 ps at SS and hold by 3.7 ps at FF. The worst hold paths
-flat are the top's input ports, whose budget then counts from a mean arrival
-that takes in the partitions' registers (246 ps at FF, against the top's own
-271 ps).
+With the partition's own mean insertion (238.4 ps at SS and 138.8 ps at FF),
+the partitions' registers sit 19 ps after the top's mean at SS and 11 to
+15 ps after it at FF. Timed flat, from both levels' routed netlists and
+parasitics (``make flat-timing``), the cluster meets setup by 40.0 ps at SS
+and hold by 9.1 ps at FF, the worst hold path being a scan-path hop between
+two of the output buffer's write registers.
 
 9 Top routing
 =============
