@@ -100,124 +100,80 @@ reason = "the refusal is set with the MBIST start acknowledge and held until the
 [power]
 sources.VDD = [
   ["M9", 29.000, 40.230],
-  ["M9", 29.000, 41.580],
   ["M9", 29.000, 42.930],
   ["M9", 29.000, 45.630],
-  ["M9", 29.000, 46.980],
   ["M9", 29.000, 48.330],
   ["M9", 29.000, 51.030],
-  ["M9", 29.000, 52.380],
   ["M9", 29.000, 53.730],
   ["M9", 37.000, 40.230],
-  ["M9", 37.000, 41.580],
   ["M9", 37.000, 42.930],
   ["M9", 37.000, 45.630],
-  ["M9", 37.000, 46.980],
   ["M9", 37.000, 48.330],
   ["M9", 37.000, 51.030],
-  ["M9", 37.000, 52.380],
   ["M9", 37.000, 53.730],
   ["M9", 125.000, 40.230],
-  ["M9", 125.000, 41.580],
   ["M9", 125.000, 42.930],
   ["M9", 125.000, 45.630],
-  ["M9", 125.000, 46.980],
   ["M9", 125.000, 48.330],
   ["M9", 125.000, 51.030],
-  ["M9", 125.000, 52.380],
   ["M9", 125.000, 53.730],
   ["M9", 133.000, 40.230],
-  ["M9", 133.000, 41.580],
   ["M9", 133.000, 42.930],
   ["M9", 133.000, 45.630],
-  ["M9", 133.000, 46.980],
   ["M9", 133.000, 48.330],
   ["M9", 133.000, 51.030],
-  ["M9", 133.000, 52.380],
   ["M9", 133.000, 53.730],
   ["M9", 229.000, 40.230],
-  ["M9", 229.000, 41.580],
   ["M9", 229.000, 42.930],
   ["M9", 229.000, 45.630],
-  ["M9", 229.000, 46.980],
   ["M9", 229.000, 48.330],
   ["M9", 229.000, 51.030],
-  ["M9", 229.000, 52.380],
   ["M9", 229.000, 53.730],
   ["M9", 237.000, 40.230],
-  ["M9", 237.000, 41.580],
   ["M9", 237.000, 42.930],
   ["M9", 237.000, 45.630],
-  ["M9", 237.000, 46.980],
   ["M9", 237.000, 48.330],
   ["M9", 237.000, 51.030],
-  ["M9", 237.000, 52.380],
   ["M9", 237.000, 53.730],
   ["M9", 325.000, 40.230],
-  ["M9", 325.000, 41.580],
   ["M9", 325.000, 42.930],
   ["M9", 325.000, 45.630],
-  ["M9", 325.000, 46.980],
   ["M9", 325.000, 48.330],
   ["M9", 325.000, 51.030],
-  ["M9", 325.000, 52.380],
   ["M9", 325.000, 53.730],
   ["M9", 333.000, 40.230],
-  ["M9", 333.000, 41.580],
   ["M9", 333.000, 42.930],
   ["M9", 333.000, 45.630],
-  ["M9", 333.000, 46.980],
   ["M9", 333.000, 48.330],
   ["M9", 333.000, 51.030],
-  ["M9", 333.000, 52.380],
   ["M9", 333.000, 53.730],
-  ["M9", 77.000, 90.180],
   ["M9", 77.000, 91.530],
   ["M9", 77.000, 94.230],
-  ["M9", 77.000, 95.580],
   ["M9", 77.000, 96.930],
   ["M9", 77.000, 99.630],
-  ["M9", 77.000, 100.980],
   ["M9", 77.000, 102.330],
-  ["M9", 85.000, 90.180],
   ["M9", 85.000, 91.530],
   ["M9", 85.000, 94.230],
-  ["M9", 85.000, 95.580],
   ["M9", 85.000, 96.930],
   ["M9", 85.000, 99.630],
-  ["M9", 85.000, 100.980],
   ["M9", 85.000, 102.330],
-  ["M9", 173.000, 90.180],
   ["M9", 173.000, 91.530],
   ["M9", 173.000, 94.230],
-  ["M9", 173.000, 95.580],
   ["M9", 173.000, 96.930],
   ["M9", 173.000, 99.630],
-  ["M9", 173.000, 100.980],
   ["M9", 173.000, 102.330],
   ["M9", 181.000, 90.180],
-  ["M9", 181.000, 91.530],
-  ["M9", 181.000, 94.230],
   ["M9", 181.000, 95.580],
-  ["M9", 181.000, 96.930],
-  ["M9", 181.000, 99.630],
   ["M9", 181.000, 100.980],
-  ["M9", 181.000, 102.330],
-  ["M9", 277.000, 90.180],
   ["M9", 277.000, 91.530],
   ["M9", 277.000, 94.230],
-  ["M9", 277.000, 95.580],
   ["M9", 277.000, 96.930],
   ["M9", 277.000, 99.630],
-  ["M9", 277.000, 100.980],
   ["M9", 277.000, 102.330],
-  ["M9", 285.000, 90.180],
   ["M9", 285.000, 91.530],
   ["M9", 285.000, 94.230],
-  ["M9", 285.000, 95.580],
   ["M9", 285.000, 96.930],
   ["M9", 285.000, 99.630],
-  ["M9", 285.000, 100.980],
   ["M9", 285.000, 102.330],
   ["M9", 29.000, 144.180],
   ["M9", 29.000, 149.580],
@@ -236,124 +192,80 @@ sources.VDD = [
   ["M9", 333.000, 144.180],
   ["M9", 333.000, 149.580],
   ["M9", 77.000, 191.430],
-  ["M9", 77.000, 192.780],
   ["M9", 77.000, 194.130],
   ["M9", 77.000, 196.830],
-  ["M9", 77.000, 198.180],
   ["M9", 77.000, 199.530],
   ["M9", 77.000, 202.230],
-  ["M9", 77.000, 203.580],
   ["M9", 85.000, 191.430],
-  ["M9", 85.000, 192.780],
   ["M9", 85.000, 194.130],
   ["M9", 85.000, 196.830],
-  ["M9", 85.000, 198.180],
   ["M9", 85.000, 199.530],
   ["M9", 85.000, 202.230],
-  ["M9", 85.000, 203.580],
   ["M9", 173.000, 191.430],
-  ["M9", 173.000, 192.780],
   ["M9", 173.000, 194.130],
   ["M9", 173.000, 196.830],
-  ["M9", 173.000, 198.180],
   ["M9", 173.000, 199.530],
   ["M9", 173.000, 202.230],
-  ["M9", 173.000, 203.580],
-  ["M9", 181.000, 191.430],
   ["M9", 181.000, 192.780],
-  ["M9", 181.000, 194.130],
-  ["M9", 181.000, 196.830],
   ["M9", 181.000, 198.180],
-  ["M9", 181.000, 199.530],
-  ["M9", 181.000, 202.230],
   ["M9", 181.000, 203.580],
   ["M9", 277.000, 191.430],
-  ["M9", 277.000, 192.780],
   ["M9", 277.000, 194.130],
   ["M9", 277.000, 196.830],
-  ["M9", 277.000, 198.180],
   ["M9", 277.000, 199.530],
   ["M9", 277.000, 202.230],
-  ["M9", 277.000, 203.580],
   ["M9", 285.000, 191.430],
-  ["M9", 285.000, 192.780],
   ["M9", 285.000, 194.130],
   ["M9", 285.000, 196.830],
-  ["M9", 285.000, 198.180],
   ["M9", 285.000, 199.530],
   ["M9", 285.000, 202.230],
-  ["M9", 285.000, 203.580],
   ["M9", 29.000, 240.030],
-  ["M9", 29.000, 241.380],
   ["M9", 29.000, 242.730],
   ["M9", 29.000, 245.430],
-  ["M9", 29.000, 246.780],
   ["M9", 29.000, 248.130],
   ["M9", 29.000, 250.830],
-  ["M9", 29.000, 252.180],
   ["M9", 29.000, 253.530],
   ["M9", 37.000, 240.030],
-  ["M9", 37.000, 241.380],
   ["M9", 37.000, 242.730],
   ["M9", 37.000, 245.430],
-  ["M9", 37.000, 246.780],
   ["M9", 37.000, 248.130],
   ["M9", 37.000, 250.830],
-  ["M9", 37.000, 252.180],
   ["M9", 37.000, 253.530],
   ["M9", 125.000, 240.030],
-  ["M9", 125.000, 241.380],
   ["M9", 125.000, 242.730],
   ["M9", 125.000, 245.430],
-  ["M9", 125.000, 246.780],
   ["M9", 125.000, 248.130],
   ["M9", 125.000, 250.830],
-  ["M9", 125.000, 252.180],
   ["M9", 125.000, 253.530],
   ["M9", 133.000, 240.030],
-  ["M9", 133.000, 241.380],
   ["M9", 133.000, 242.730],
   ["M9", 133.000, 245.430],
-  ["M9", 133.000, 246.780],
   ["M9", 133.000, 248.130],
   ["M9", 133.000, 250.830],
-  ["M9", 133.000, 252.180],
   ["M9", 133.000, 253.530],
   ["M9", 229.000, 240.030],
-  ["M9", 229.000, 241.380],
   ["M9", 229.000, 242.730],
   ["M9", 229.000, 245.430],
-  ["M9", 229.000, 246.780],
   ["M9", 229.000, 248.130],
   ["M9", 229.000, 250.830],
-  ["M9", 229.000, 252.180],
   ["M9", 229.000, 253.530],
   ["M9", 237.000, 240.030],
-  ["M9", 237.000, 241.380],
   ["M9", 237.000, 242.730],
   ["M9", 237.000, 245.430],
-  ["M9", 237.000, 246.780],
   ["M9", 237.000, 248.130],
   ["M9", 237.000, 250.830],
-  ["M9", 237.000, 252.180],
   ["M9", 237.000, 253.530],
   ["M9", 325.000, 240.030],
-  ["M9", 325.000, 241.380],
   ["M9", 325.000, 242.730],
   ["M9", 325.000, 245.430],
-  ["M9", 325.000, 246.780],
   ["M9", 325.000, 248.130],
   ["M9", 325.000, 250.830],
-  ["M9", 325.000, 252.180],
   ["M9", 325.000, 253.530],
   ["M9", 333.000, 240.030],
-  ["M9", 333.000, 241.380],
   ["M9", 333.000, 242.730],
   ["M9", 333.000, 245.430],
-  ["M9", 333.000, 246.780],
   ["M9", 333.000, 248.130],
   ["M9", 333.000, 250.830],
-  ["M9", 333.000, 252.180],
   ["M9", 333.000, 253.530],
 ]
 sources.VSS = [
@@ -369,18 +281,9 @@ sources.VSS = [
   ["M9", 81.000, 46.980],
   ["M9", 81.000, 49.680],
   ["M9", 81.000, 52.380],
-  ["M9", 177.000, 38.880],
-  ["M9", 177.000, 41.580],
-  ["M9", 177.000, 44.280],
-  ["M9", 177.000, 46.980],
-  ["M9", 177.000, 49.680],
-  ["M9", 177.000, 52.380],
   ["M9", 178.996, 38.880],
-  ["M9", 178.996, 41.580],
   ["M9", 178.996, 44.280],
-  ["M9", 178.996, 46.980],
   ["M9", 178.996, 49.680],
-  ["M9", 178.996, 52.380],
   ["M9", 185.000, 38.880],
   ["M9", 185.000, 41.580],
   ["M9", 185.000, 44.280],
@@ -456,9 +359,6 @@ sources.VSS = [
   ["M9", 177.000, 141.480],
   ["M9", 177.000, 146.880],
   ["M9", 177.000, 152.280],
-  ["M9", 178.996, 141.480],
-  ["M9", 178.996, 146.880],
-  ["M9", 178.996, 152.280],
   ["M9", 185.000, 141.480],
   ["M9", 185.000, 146.880],
   ["M9", 185.000, 152.280],
@@ -528,17 +428,8 @@ sources.VSS = [
   ["M9", 81.000, 249.480],
   ["M9", 81.000, 252.180],
   ["M9", 81.000, 254.880],
-  ["M9", 177.000, 241.380],
-  ["M9", 177.000, 244.080],
-  ["M9", 177.000, 246.780],
-  ["M9", 177.000, 249.480],
-  ["M9", 177.000, 252.180],
-  ["M9", 177.000, 254.880],
-  ["M9", 178.996, 241.380],
   ["M9", 178.996, 244.080],
-  ["M9", 178.996, 246.780],
   ["M9", 178.996, 249.480],
-  ["M9", 178.996, 252.180],
   ["M9", 178.996, 254.880],
   ["M9", 185.000, 241.380],
   ["M9", 185.000, 244.080],
