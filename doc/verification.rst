@@ -20,7 +20,8 @@ watchdog ends a run that stops making progress.
    +test=idle           Idle with APB traffic                                idle_start_ns, idle_end_ns
    +test=one_partition  Only u_seg0 active                                   one_start_ns, one_end_ns
    +test=patterns       Every stride factor, starts, dilations, limits,
-                        empty walks, unequal limits, rising maxima
+                        empty walks, unequal limits, rising maxima, value
+                        blocks graded in exponent
    +test=backpressure   Random gaps on all three streams, overlapping fill
                         and query streams
    +test=resets         Each reset alone in mid-traffic, an access in the
@@ -96,9 +97,22 @@ the core clock.
 ===================
 
 The mutant checks pass at both levels, with 27 of 30 and 19 of 20 mutants
-caught at the top and 26 of 30 and 18 of 20 in the partition. The survivors
+caught at the top and 27 of 30 and 18 of 20 in the partition. The survivors
 of the last runs are listed below with the reason no test at the ports
 catches them yet.
+
+One survivor of the partition's earlier draws got a better test: a stuck
+bit of byte 0 in one level of the block exponent's compare
+(``segment_block_exponent``) changed nothing, because every case tile had a
+larger exponent elsewhere in each block. patterns now ends with a tile whose
+value blocks reach exponent fields of 1, 4, 5, 8, 9, 12, 13 and 14, with
+dimension 0 of each block at its maximum, so that each level of the compare
+decides some block. The same mutant, written by hand at level 0, then fails
+only patterns (the first result of the new tile, one step in dimension 3),
+at levels 4 and 13 it fails the older runs too, and the partition's mutant
+check catches the drawn mutant in patterns. At levels 2, 6 and 10 the
+stuck bit is already set in every field that could change the compare, so
+no input can show it there.
 
 .. table:: Surviving mutants
 
@@ -112,7 +126,6 @@ catches them yet.
    Partition Last-group flag of the weights                   Not yet shown at the ports
    Partition Bit 23 of the rescaled sum                       No walk at LANES 2 sets it (sum below 2^23)
    Partition Group fields taken at word 1 or every word       Fields are equal for all words of a group
-   Partition Block exponent bit of byte 0                     Needs a case with every value exponent at most 1
    Partition Bank enable at every word                        Changes chip enables only
    Partition Softmax busy term                                Other busy terms cover the gap
    ========= ================================================ ===============================================

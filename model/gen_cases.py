@@ -212,6 +212,17 @@ def patterns(builder, stimulus):
     run(0x9, [walk(1, 10, 3, 128), None, None, walk(2, 12, 6, 113)], 3)
     run(0xF, [walk(0, 2, lanes, 128), walk(0, 32, lanes, 128), walk(0, 64, lanes, 128), walk(0, 4, 8, 75)],
         6, ("rise", "high", "low", "high", "low"))
+
+    # values whose largest exponent field differs from block to block, from
+    # the floor (1) up to 14, so that each level of the block exponent's
+    # compare decides some block's exponent
+    builder.configure(0xF, [walk(0, 2, lanes, 128), walk(0, 1, lanes, 128), walk(0, 64, lanes, 128),
+                            walk(0, 4, lanes, 128)])
+    tiles[1] = stimulus.tile("graded", landmarks=True)
+    builder.fill(1, tiles[1])
+    builder.sync()
+    run(0x2, [None, walk(0, 1, lanes, 128), None, None], 3)
+    run(0xF, [walk(0, 2, lanes, 128), walk(3, 1, 5, 100), walk(0, 64, lanes, 128), walk(0, 4, 8, 75)], 2)
     builder.sync()
     builder.end()
 

@@ -9,6 +9,9 @@ from model.cluster import Tile
 
 NAN_CODES = (0x7F, 0xFF)
 
+# Largest exponent field of each value block in a "graded" tile
+GRADED_FIELDS = (1, 4, 5, 8, 9, 12, 13, 14)
+
 # Dimensions reserved in tiles made with landmarks=True. The landmark queries
 # read only these, so their maxima are known in advance.
 RISE_DIMENSION = 63
@@ -51,6 +54,20 @@ class Stimulus:
             magnitude = (1.0 + self.rng.random(shape)) * 2.0 ** -5
             sign = self.rng.choice((-1.0, 1.0), shape)
             return arith.encode_fp8(sign * magnitude)
+        if style == "graded":
+            # Block b holds exponent fields up to GRADED_FIELDS[b] and no
+            # more, with dimension 0 of the block at that field in every key.
+            # Each level of the exponent compare then has a block whose
+            # maximum sits at or just below it (specification, section 4.4).
+            codes = np.zeros(shape, dtype=np.uint8)
+            sign = self.rng.choice((-1.0, 1.0), shape)
+            for block, field in enumerate(GRADED_FIELDS):
+                columns = slice(block * arith.BLOCK_WIDTH, (block + 1) * arith.BLOCK_WIDTH)
+                top = 2.0 ** (field - 7)
+                magnitude = self.rng.random((arith.TILE_KEYS, arith.BLOCK_WIDTH)) * 1.9 * top
+                magnitude[:, 0] = (1.0 + 0.875 * self.rng.random(arith.TILE_KEYS)) * top
+                codes[:, columns] = arith.encode_fp8(sign[:, columns] * magnitude)
+            return codes
         if style == "uniform":
             return self.rng.integers(0, 256, shape).astype(np.uint8)
         block_scales = 2.0 ** self.rng.integers(-7, 7, arith.BLOCKS)
