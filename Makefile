@@ -28,6 +28,7 @@ help:
 	@echo "cluster-route    top: clock tree, routing, fill and routed timing"
 	@echo "cluster-gds      top GDS with the partitions merged, and layout picture"
 	@echo "cluster-signoff  full sign-off of the top"
+	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "ci-flow          partition through global placement, scan and checks, equivalence, early sign-off"
 	@echo "check-floorplan  floorplan and scan check of the placed partition"
@@ -366,18 +367,34 @@ flat-timing: $(CLUSTER)/11_final.odb $(SEGMENT)/11_final.odb scripts/flat_timing
 cluster-signoff: $(CLUSTER)/attn_cluster.gds
 	signoff run signoff/attn_cluster.toml -j $(SIGNOFF_JOBS)
 
+# The top's drc counts M4 markers inside the partitions' memory macros, on
+# tracks that a macro pin and the macro's own supply rail share, which the
+# partition's run takes as the abstract's own (a 'tool:' row in
+# signoff/pending). This check stands in: it places every such marker of the
+# last whole run in a macro's pin-to-rail gap, and fails on any other.
+NESTED_MARKER_ARGS = --top-def $(CLUSTER)/11_final.def --block-def $(SEGMENT)/11_final.def --macro-lef $(MACRO_LEF)
+.PHONY: nested-markers test-nested-markers
+nested-markers: test-nested-markers
+	python3 scripts/nested_macro_markers.py --violations $(BUILD)/signoff/attn_cluster/drc/violations.txt \
+	    $(NESTED_MARKER_ARGS)
+
+test-nested-markers:
+	python3 scripts/test_nested_macro_markers.py $(NESTED_MARKER_ARGS) --work $(CLUSTER)/nested_markers
+
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
 .PHONY: signoff
 
-# Every level to GDS and its whole sign-off run, partition first, then flat
-# timing and the project's own measurements on the routed layouts. Each step
+# Every level to GDS and its whole sign-off run, partition first, the check
+# that stands in for the top's nested macro markers, then flat timing and
+# the project's own measurements on the routed layouts. Each step
 # runs even when one before it failed; the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory segment-signoff || status=1; \
 	$(MAKE) --no-print-directory cluster-signoff || status=1; \
+	$(MAKE) --no-print-directory nested-markers || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_STAGE=11_final || status=1; \
 	exit $$status
