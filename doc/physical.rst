@@ -158,7 +158,7 @@ routing after each repair. Every row is then filled with plain filler cells
 6.1 Outline
 -----------
 
-The die is 350.784 x 293.760 um. It holds two rows of two partitions, with a
+The die is 361.152 x 293.760 um. It holds two rows of two partitions, with a
 plain channel of 8.64 um between the partitions of a row and a spine of
 51.84 um between the rows. The north row (u_seg0 west, u_seg1 east) stands upright with its
 macros along the die's north edge, and the south row (u_seg2, u_seg3) is

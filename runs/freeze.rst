@@ -65,7 +65,7 @@ with setup +23.9 ps and FF hold +10.0 ps; on the frozen partition
    ================================ ==================
    Figure                           Value
    ================================ ==================
-   Die                              350.784 x 293.760 um
+   Die                              361.152 x 293.760 um
    Setup, SS                        +31.3 ps
    Hold, SS / FF                    +30.1 / +9.1 ps
    Cells (own)                      30,181 (4,450 flops)

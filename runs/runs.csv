@@ -27,5 +27,5 @@ cluster-route-11,attn_cluster,cluster_route.rst,routed and filled,53.7,0.0,10.0,
 segment-route-5,attn_segment,freeze.rst,routed and filled,39.7,0.0,11.7,4,0,34117,,53.8,0.21,0.22,"outline 171.072 x 120.960 um from the routed area at 54%; aspect 1.414, outside 3:2 +- 0.05"
 segment-route-6,attn_segment,freeze.rst,routed and filled,40.0,0.0,10.6,2,0,34000,,52.2,0.27,0.23,"frozen outline 176.256 x 120.960 um (1.457:1); rebuilt in a scratch folder, same DEF, netlist and GDS"
 cluster-route-12,attn_cluster,freeze.rst,routed and filled,23.9,0.0,10.0,13,0,31531,,87.0,1.19,1.81,"spine M6 joined to M8 through M7 strap pairs; on the 171.072 um partition"
-cluster-route-13,attn_cluster,freeze.rst,routed and filled,31.3,0.0,9.1,11,0,30181,,86.8,1.20,1.50,"frozen partition, die 350.784 x 293.760 um; flat setup 40.0 ps, FF hold 9.1 ps"
+cluster-route-13,attn_cluster,freeze.rst,routed and filled,31.3,0.0,9.1,11,0,30181,,86.8,1.20,1.50,"frozen partition, die 361.152 x 293.760 um; flat setup 40.0 ps, FF hold 9.1 ps"
 segment-signoff-2,attn_segment,freeze.rst,sign-off PASS,49.5,0.0,10.4,2,0,34000,5381.4,52.2,0.24,,"whole run with --record on segment-route-6, 27 checks passed"
