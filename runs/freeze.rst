@@ -136,3 +136,87 @@ between the memory macros' M4 signal pins and their own M4 supply rails,
 which the fakeram LEF puts 24 nm beyond 35 of the 139 signal pins on the same
 track; the router's wire ends flush with the pin. Sign-off takes these as
 the abstract's own and does not count them.
+
+5 Top sign-off
+==============
+
+A run with ``--only drc`` on cluster-route-13 (before the whole run) found
+the spine clean: no V6 spacing and no M7 width marker. What it counted was
+16 M4.S.2 markers, all inside bank 7 of u_seg0 and u_seg2:
+
+.. code-block:: text
+
+   FAIL  drc   rule/M4.S.2: 16 of 'Min. horizontal spacing between M4 : 40nm' at
+               (159.60, 37.34) in attn_cluster, (159.56, 37.34) in attn_cluster, ...
+         note: the deck ran on 222 of the die's 1110 windows; --seed draws others
+
+Each lies on a track that one of the macro's M4 signal pins shares with the
+macro's own M4 supply rail. The fakeram LEF puts 35 of its 139 signal pins on
+such tracks, 24 nm short of the rail; the router's wire ends flush with the
+pin, and the partition grid's via pads sit on the rail 39 nm further on. The
+partition's own run draws the black box's pins and takes markers among them
+as the abstract's own; its raw reports hold the same markers (for example at
+27.392, 82.464 um, bank 1) and its drc passed. At the top, a black box inside
+a hardened partition is not drawn, and the markers count. The item is a
+'tool:' row in signoff/pending, and ``make nested-markers`` stands in: it
+maps every marker of the rule through the partition's and the macro's
+placements and fails on any that lies off such a track.
+
+.. code-block:: text
+
+   fakeram_256x64: 35 signal pins share their track with a supply rail
+        8  u_seg0/u_bank_array.gen_bank\[7\].u_bank.u_macro
+        8  u_seg2/u_bank_array.gen_bank\[7\].u_bank.u_macro
+   PASS nested macro markers: 16 of 16 M4.S.2 markers lie in a macro's pin-to-rail gap
+
+The first whole run on cluster-route-13 (cluster-signoff-2) was stopped
+after 63 minutes, with drc, mutants and levels unfinished. Every other check
+had passed but two: ir stopped on a feed point that lay on no wire of its
+net, and gatesim (now passing test=errors on the final netlist) failed only
+on its stale pending row.
+
+.. code-block:: text
+
+   ERROR ir       error drop/VSS: power.sources: ['M9', 178.996, 141.48] lies on no wire of VSS
+   FAIL  gatesim  fail pending/*: nothing fails under the pending row attn_cluster:gatesim: remove the row
+
+The grid stage had paired every M9 strap under a bump with every M8 strap of
+the same net anywhere on the die. Over the partitions the M8 under a VDD
+bump's pad is often VSS, and pdngen had left one VSS M9 strap in the channel
+in two pieces around the spine, so the list named points where no crossing
+is. The stage now keeps a point only where both straps of the net are there:
+168 VDD and 180 VSS points, against 256 and 201 before. Its database came
+out byte for byte the same, so the layout stands. With the new points the
+top's drop reads 0.82% (``--only ir``), against 0.72% in cluster-signoff-1,
+and with the partition's 0.24% the two levels use 1.06% of the 2.4% they
+share.
+
+The whole run on the same layout with the new points and the graded
+patterns case (cluster-signoff-3, with ``--record``) ended
+``SIGNOFF OPEN attn_cluster``: 28 checks passed, and drc is open only on the
+'tool:' row above, in 75 minutes with six jobs. ``make nested-markers``
+placed all 16 markers of that run.
+
+.. table:: Top sign-off (cluster-signoff-3)
+
+   ================================ ==================
+   Figure                           Value
+   ================================ ==================
+   Setup slack, SS                  +43.6 ps
+   Hold slack, SS / TT / FF         +31.3 / +18.5 / +8.2 ps
+   Shift mode setup, SS             +1.43 ns
+   Clock latency, SS                437.8 ps
+   Clock skew                       29.7 ps
+   Port register offset             8.2 ps (limit 44.4)
+   Clock slew, TT                   33.9 ps (limit 60)
+   Static drop                      0.82% (limit 2.0%; 1.06% with the partition's)
+   Power, full load                 121.9 mW (partitions and macros 117.1)
+   Cells, synthesized / placed      16,816 / 30,181 (all levels 124,658 synthesized)
+   Coverage, lines and branches     99.3%, 98.4%
+   Mutants, all and control         27 of 30, 19 of 20
+   DRC                              16 M4.S.2 markers ('tool:' row), LVS clean
+   ================================ ==================
+
+The levels check found the partition's PASS (segment-signoff-2) on the same
+GDS and RTL. gatesim ran every bench run on the final netlist, MBIST
+included, and passed.

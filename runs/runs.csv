@@ -29,3 +29,5 @@ segment-route-6,attn_segment,freeze.rst,routed and filled,40.0,0.0,10.6,2,0,3400
 cluster-route-12,attn_cluster,freeze.rst,routed and filled,23.9,0.0,10.0,13,0,31531,,87.0,1.19,1.81,"spine M6 joined to M8 through M7 strap pairs; on the 171.072 um partition"
 cluster-route-13,attn_cluster,freeze.rst,routed and filled,31.3,0.0,9.1,11,0,30181,,86.8,1.20,1.50,"frozen partition, die 361.152 x 293.760 um; flat setup 40.0 ps, FF hold 9.1 ps"
 segment-signoff-2,attn_segment,freeze.rst,sign-off PASS,49.5,0.0,10.4,2,0,34000,5381.4,52.2,0.24,,"whole run with --record on segment-route-6, 27 checks passed"
+cluster-signoff-2,attn_cluster,freeze.rst,sign-off stopped,,,,11,16,30181,,86.8,,,"stopped at 63 min; ir stopped on a feed point on no wire (source list fixed); gatesim passes; drc from the --only run: 16 M4.S.2 markers inside partition macros"
+cluster-signoff-3,attn_cluster,freeze.rst,sign-off OPEN,43.6,0.0,8.2,11,16,30181,3932.7,,0.82,,"whole run with --record, 28 checks passed; drc open on the tool: row (16 M4.S.2 markers inside partition macros, placed by make nested-markers)"

@@ -1,4 +1,26 @@
 name,figure,value
+attn_cluster,bench_cycles_per_query,518
+attn_cluster,bench_full_load_end_ns,17928
+attn_cluster,bench_full_load_start_ns,4575
+attn_cluster,bench_idle_end_ns,17564
+attn_cluster,bench_idle_start_ns,15044
+attn_cluster,bench_lanes,2
+attn_cluster,bench_one_end_ns,15629
+attn_cluster,bench_one_start_ns,2275
+attn_cluster,cell_area_um2,3932.72
+attn_cluster,core_area_um2,16986.5
+attn_cluster,die_area_um2,106092
+attn_cluster,excepted_endpoints,816
+attn_cluster,exceptions,16
+attn_cluster,hold_slack_ns,0.008226
+attn_cluster,max_delays_ns,13.7501
+attn_cluster,period_ns,0.8889
+attn_cluster,power_mw,121.881
+attn_cluster,setup_slack_ns,0.043553
+attn_cluster,synth_cells,16816
+attn_cluster,tile_cycles,1036
+attn_cluster,timed_endpoints,23678
+attn_cluster,wire_length_um,427601
 attn_segment,bench_cycles_per_query,518
 attn_segment,bench_full_load_end_ns,17928
 attn_segment,bench_full_load_start_ns,4575

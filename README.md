@@ -13,60 +13,93 @@ and two output-buffer macros at the top.
 
 ![The routed cluster top with its four partitions](doc/images/attn_cluster.png)
 
+## Status
+
+Not signed off, and short of it by one item that the sign-off command
+itself can't serve. The partition's whole run ends **SIGNOFF PASS**
+(segment-signoff-2). The top's whole run ends **SIGNOFF OPEN**
+(cluster-signoff-3): 28 checks pass, and drc is open on one pending row,
+whose reason starts with 'tool:' (see Open items). Flat timing across both
+levels meets setup and hold in both modes.
+
+**RTL freeze** is declared: the RTL under `rtl/` is frozen as of commit
+a341d3b, the last commit that changed it. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+**Frozen outline.** Partition 176.256 x 120.960 um (1.457:1, 52.2% routed
+utilization); die 361.152 x 293.760 um, with a channel of 8.64 um between
+the partitions of a row and a spine of 51.84 um. The outline was derived
+from the routed partition's area (physical design document, section 2.1).
+
 ## Targets and results
 
-The table below compares the specification's targets with the results. The
-sign-off figures come from the last whole run of each level (runs/ records
-segment-signoff-1 and cluster-signoff-1). The partition was signed off before
-the scan stage joined every clock gate's test enable to scan_en (commit
-94ed51d), so the figures of the layouts rebuilt since (segment-route-4 and
-cluster-route-11, commit 0fff178) are given beside them and are not signed
-off. The project's own measurements ran on those rebuilt layouts.
+Sign-off figures come from the last whole run of each level:
+segment-signoff-2 (SIGNOFF PASS) and cluster-signoff-3 (SIGNOFF OPEN), both
+on the layouts that commit d8c1cb1 builds (runs/freeze.rst, runs/runs.csv).
+segment-signoff-2 ran before the patterns case gained its graded value
+blocks; the partition's mutants were run again with it (`--only mutants`).
+Flow figures are segment-route-6 and cluster-route-13; the project's own
+measurements ran on those routed layouts with
+`make measure MEASURE_STAGE=11_final`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +46.3 ps partition, +49.1 ps top; rebuilt +39.1 and +53.7 ps; flat +39.1 ps | sign-off slack; flow; flat timing |
-| Hold at SS and FF | 8 ps uncertainty | +11.2 ps partition, +12.8 ps top (FF); flat +3.7 ps (FF) | sign-off slack; flat timing |
-| Shift mode setup | 10 ns | +1.50 ns top | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +49.5 ps, top +43.6 ps; flat +40.0 ps | sign-off slack; flat timing |
+| Hold at SS and FF | 8 ps uncertainty | partition +10.4 ps (FF), top +8.2 ps (FF); flat +9.1 ps (FF) | sign-off slack; flat timing |
+| Shift mode setup | 10 ns | partition +5.68 ns, top +1.43 ns | sign-off slack |
 | Gather lanes | 2 to 4 | 2 (nearest the cell estimate) | bench, ID register |
 | Tile time | 1,024 / LANES, at most 1,056 cycles | 518 x 2 = 1,036 cycles | bench (cycles_per_query) |
-| Cells, partition | about 28,000 | 26,985 at synthesis (LANES 4: 36,706; 3: 31,770) | synthesis |
-| Cells, top's own logic | about 17,000 | 16,929 at synthesis | synthesis |
-| Cells, all levels | about 129,000 | 124,729 at synthesis | sign-off (all_levels_cells) |
-| SLVT share | at most 25% | 8.97% of instances | own script, rebuilt layouts |
-| Flops behind clock gates | at least 95% | 96.19% (partition 99.99%, top 70.9%) | own script, rebuilt layouts |
-| Idle / full-load standard-cell power | at most 15% | 4.5% | own script, placed layouts |
-| One-partition / full-load power | at most 40% | 29.7% | own script, placed layouts |
+| Cells, partition | about 28,000 | 26,977 at synthesis (LANES 4: 36,706; 3: 31,770) | sign-off (synth_cells) |
+| Cells, top's own logic | about 17,000 | 16,816 at synthesis | sign-off (synth_cells) |
+| Cells, all levels | about 129,000 | 124,658 at synthesis | sign-off (all_levels_cells) |
+| Placed cells, all levels | about 129,000 instances | 166,181 standard cells (4 x 34,000 + 30,181, taps and fill apart), after scan, clock trees, repair and hold buffers | flow; own script (SLVT share) |
+| SLVT share | at most 25% | 9.48% of instances | own script |
+| Flops behind clock gates | at least 95% | 96.19% (partition 99.99%, top 70.85%) | own script |
+| Idle / full-load standard-cell power | at most 15% | 6.3% (3.96 of 63.19 mW at TT) | own script, final netlists with parasitics |
+| One-partition / full-load power | at most 40% | 31.7% (20.01 of 63.19 mW) | own script, final netlists with parasitics |
 | Macros enabled in idle | none | 0 of 36 | own script |
-| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | 0.26% + 0.72% = 0.98% | sign-off ir |
-| Partition utilization, routed | 54% within 2 points | 51.9% (rebuilt 51.7%), a miss | sign-off placement |
-| Partition outline, 3:2 | about 170 x 113 um | 177.984 x 120.960 um (1.47:1) | floorplan |
-| Top die and channels | channels at most 12 um | 364.608 x 293.760 um, channels 8.64 um | floorplan |
-| Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script, rebuilt layouts |
+| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | 0.24% + 0.82% = 1.06% | sign-off ir |
+| Partition utilization, routed | 54% within 2 points | 52.2% | sign-off placement |
+| Partition outline | 3:2 | 176.256 x 120.960 um (1.457:1) | floorplan |
+| Top die and channels | channels at most 12 um | 361.152 x 293.760 um, channels 8.64 um | floorplan |
+| Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| DRC and LVS | clean | partition clean; top 43,526 DRC markers, LVS clean | sign-off drc, lvs |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% and 98.4%; top 27/30 and 19/20, partition 26/30 and 18/20 | sign-off coverage, mutants |
+| MBIST on the final netlist | passes | passes on the top's final netlist (partitions as RTL there) and on the partition's | sign-off gatesim (test=mbist) |
+| DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.4% branches; top 27/30 and 19/20, partition 27/30 and 18/20 (with the graded case, --only run) | sign-off coverage, mutants |
 
-## Status
+## Open items
 
-Not signed off. The partition passed a whole sign-off run (SIGNOFF PASS,
-segment-signoff-1) before the scan-enable change; its rebuilt layout has not
-been run again. The top's whole run ended SIGNOFF FAIL. Its open items, with
-figures and causes, stand in signoff/pending:
+Each stands in signoff/pending with its figure and cause.
 
-- DRC at the top: 43,459 via-spacing markers (V6) and 51 M7 width markers in
-  the spine's M6-to-M8 via stacks, and 16 M4 spacing markers inside u_seg3.
-- levels: the partition's PASS predates the output-buffer reset and the
-  scan-enable change, so both levels need a whole run again.
-- Gate simulation of test=errors on the top's final netlist, run while the
-  testbench was being edited. The committed bench passes that run on the
-  same netlist from two random starts; the whole run is to be repeated.
-- Routed partition utilization of 51.7% against 54% within 2 points. The
-  outline is derived again at RTL freeze.
+- **drc at the top, rule M4.S.2 ('tool:')**: 16 markers, all inside the
+  memory macros of two partitions, on tracks that a macro's M4 signal pin
+  shares with its own M4 supply rail, which the macro's LEF puts 24 nm
+  beyond the pin. The partition's run takes such markers as the macro
+  abstract's own and passes; the top's run does not do so for a macro
+  inside a hardened partition. `make nested-markers` stands in and places
+  all 16 (runs/freeze.rst, section 5). The top stays open on this row.
 
-RTL freeze is not declared yet. Mutants that still survive are listed, with
-the reason each is not caught at the ports, in the verification plan
-(section 3).
+Weaknesses found and not yet mended:
+
+- The repair on the extracted routed database (timing ECO and incremental
+  routing) is the second half of the detailed-route stage script, not a
+  stage with a database of its own.
+- Partition mutants that survive (the last-group flag of the weights, an
+  unreachable bit of the rescaled sum at LANES 2, group fields equal for all
+  words, chip enables and a redundant busy term) and the top's (MBIST fail
+  capture and comparator, which need a faulty memory, a partition clock held
+  on, the MBIST done flag) are listed with reasons in the verification plan,
+  section 3.
+- The change C1 (M7 strap pairs over the whole die, against the plan's rule
+  of no M7 straps) has had no review of its own (design review results,
+  section 3).
+- The top's floorplan drop estimate warns that on each net 4 partition pins
+  have metal that no wire or via joins to a source (0.0% of their area, at
+  most at u_seg0); sign-off's grid, ir and lvs passed. Not traced further.
+- The top's clock tree reads 29.7 ps of skew in sign-off, over the 25 ps
+  bound the tree builder was given; no limit applies, and port registers sit
+  within 8.2 ps of the mean.
 
 ## Documents
 
@@ -95,10 +128,11 @@ early sign-off of both levels.
 | Target | What it does |
 |---|---|
 | `make ci` | Everything CI runs |
-| `make signoff` | Every level to GDS, its whole sign-off, flat timing and the project's own measurements |
+| `make signoff` | Every level to GDS, its whole sign-off, the nested-marker check, flat timing and the project's own measurements |
 | `make segment`, `make cluster` | Each level from synthesis through detailed placement and timing |
 | `make segment-gds`, `make cluster-gds` | Clock tree, routing, fill, GDS and picture |
 | `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of one level |
+| `make nested-markers` | Places the top's M4 markers inside the partitions' macros (stands in for drc there) |
 | `make flat-timing` | Top and partitions timed flat from their routed netlists |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
 | `make cases` | Regenerate the testbench cases from the reference model |
