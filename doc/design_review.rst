@@ -49,7 +49,7 @@ The findings on limits, errors and mode changes are listed below.
    ==== ===== ========================================= ========================================= ============================================ ==========
    ID   Sev.  Failing case                              Fix                                       Test or run                                  Status
    ==== ===== ========================================= ========================================= ============================================ ==========
-   L1   high  Gate enables reset to 0 leave gated       The synchronized reset forces every gate  Four-state netlist run after 16 reset        open
+   L1   high  Gate enables reset to 0 leave gated       The synchronized reset forces every gate  Four-state netlist run after 16 reset        passed
               units unclocked in reset, and a           enable open for 16 cycles after release;  cycles; +test=resets with valid held high
               registered ready takes a beat in the      ready and valid are qualified by the      across the assertion
               cycle the reset asserts.                  synchronized reset (spec 7, interface 7).
@@ -77,12 +77,12 @@ The findings on budgets are listed below.
    ==== ===== ========================================= ========================================= ============================================ ==========
    ID   Sev.  Failing case                              Fix                                       Test or run                                  Status
    ==== ===== ========================================= ========================================= ============================================ ==========
-   B1   high  Bumps of one rail 70.7 um apart give 2.3  0.4% inside a partition and 2.0% at the   Floorplan-stage drop estimate at both        open
+   B1   high  Bumps of one rail 70.7 um apart give 2.3  0.4% inside a partition and 2.0% at the   Floorplan-stage drop estimate at both        passed
               to 3.6% of drop at the top alone.         top; wide M8 and M9 straps; sources at    levels; sign-off ir at both levels and the
                                                         every strap crossing under a pad.         sum of the two drops
    B2   med   Pin channels of 9 um get no taps from     The floorplan script places taps in the   signoff --early on the placed partition;     passed
               stock tap insertion.                      channel rows.                             the CI floorplan check
-   B3   med   An outline at 54% has no room for cell    The outline is derived again after the    A flow run through routing before the        open
+   B3   med   An outline at 54% has no room for cell    The outline is derived again after the    A flow run through routing before the        passed
               growth and hold buffers.                  first synthesis and frozen at RTL freeze. outline is frozen; the utilization check
    B4   med   The gate-enable flop on the ungated root  The enable flop sits on a balanced        signoff timing on attn_segment (port skew)   passed
               branch is far ahead of the mean arrival.  ungated branch with about 600 ps to the
@@ -133,8 +133,9 @@ Each held for the plan, and each is answered in the specification.
 3 Changes since the review
 ==========================
 
-One change to the plan came from the layout. It has not had a review of its
-own yet, so its row stays open.
+One change to the plan came from the layout. Its runs passed (no V6 or M7
+marker in cluster-signoff-3), but it has not had a review of its own yet, so
+its row stays open.
 
 .. table:: Changes since the review
 
@@ -143,7 +144,7 @@ own yet, so its row stays open.
    ==== ===== ========================================= ========================================= ============================================ ==========
    C1   high  Via stacks from the partitions' M6 pins   M7 strap pairs every 5.12 um over the     Global and detailed route clean              open
               to the M8 mesh took every M7 track over   whole die join M6 (partition pins and     (cluster-route-13); top sign-off drc and ir
-              the partitions, so global routing of the  spine straps) to M8, against the plan's   (cluster-signoff-2).
+              the partitions, so global routing of the  spine straps) to M8, against the plan's   (cluster-signoff-3).
               top failed; in the spine the same stacks  rule of no M7 straps; top pins stay clear
               broke V6 spacing and M7 width             of the strap tracks.
               (cluster-signoff-1).
