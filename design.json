@@ -47,7 +47,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=mbist",
-      "+test=errors"
+      "+test=errors",
+      "+test=mbist_fault +fault_macro=u_seg0.u_bank_array.gen_bank[2] +fault_word=77 +fault_bit=41 +fault_value=1"
     ]
   },
   "spec": "doc/spec.rst",

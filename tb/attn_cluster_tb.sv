@@ -18,6 +18,9 @@ module attn_cluster_tb;
   localparam int WATCHDOG_CYCLES = 100_000;
   localparam int APB_WAIT_LIMIT  = 20_000;
   localparam int RELEASE_EDGES   = 19;
+  localparam int MACROS          = 36;
+  localparam int MARCH_ACCESSES  = 10 * 256;
+  localparam int TOP_GROUP       = 4;
 
   // register offsets
   localparam logic [7:0] REG_ID          = 8'h00;
@@ -197,6 +200,12 @@ module attn_cluster_tb;
   end
 
   // pclk runs at 10 ns with a phase that no clk edge repeats
+  realtime pclk_edge;
+
+  always @(posedge pclk) begin
+    pclk_edge = $realtime;
+  end
+
   initial begin
     pclk = 1'b0;
     #(3.372ns);
@@ -604,6 +613,104 @@ module attn_cluster_tb;
   task automatic check_tiles(input logic [3:0] expected);
     settle();
     check_register(REG_STATUS, {24'h0, expected, 4'h0}, 32'h0000_00F0);
+  endtask
+
+  // ==========================================================================
+  // Macro activity and faults
+  // ==========================================================================
+  // The memory model counts the clock edges and enabled edges of each macro
+  // instance. An instance belongs to partition p when its path holds
+  // u_seg<p>, as the flattened names of a netlist do too, and to the top
+  // otherwise.
+
+  longint enabled_mark [$];
+
+  function automatic bit contains(input string text, input string part);
+    for (int at = 0; at + part.len() <= text.len(); at++) begin
+      if (text.substr(at, at + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int macro_group(input int index);
+    for (int p = 0; p < 4; p++) begin
+      if (contains(fakeram_256x64_activity::instance_path[index], $sformatf("u_seg%0d.", p))) begin
+        return p;
+      end
+    end
+    return TOP_GROUP;
+  endfunction
+
+  function automatic string group_name(input int group);
+    return (group == TOP_GROUP) ? "the top" : $sformatf("partition %0d", group);
+  endfunction
+
+  // RTL path below dut of macro n as MBIST numbers it
+  function automatic string macro_path(input int macro);
+    case (macro)
+      32:      return "u_query_buffer.u_low.u_macro";
+      33:      return "u_query_buffer.u_high.u_macro";
+      34:      return "u_output_buffer.u_low.u_macro";
+      35:      return "u_output_buffer.u_high.u_macro";
+      default: return $sformatf("u_seg%0d.u_bank_array.gen_bank[%0d].u_bank.u_macro", macro / 8, macro % 8);
+    endcase
+  endfunction
+
+  function automatic logic [MACROS-1:0] macros_named(input string text);
+    logic [MACROS-1:0] named;
+    named = '0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      named[macro] = contains({"attn_cluster_tb.dut.", macro_path(macro)}, text);
+    end
+    return named;
+  endfunction
+
+  task automatic check_macro_count();
+    if (fakeram_256x64_activity::instance_path.size() != MACROS) begin
+      fail($sformatf("%0d memory macro instances, expected %0d", fakeram_256x64_activity::instance_path.size(),
+                     MACROS));
+    end
+  endtask
+
+  task automatic count_clock_edges(output longint edges [5]);
+    foreach (edges[group]) begin
+      edges[group] = 0;
+    end
+    foreach (fakeram_256x64_activity::clock_edges[index]) begin
+      int group;
+      group = macro_group(index);
+      edges[group] += fakeram_256x64_activity::clock_edges[index];
+    end
+  endtask
+
+  // no clock edge on the macros of a stopped group
+  task automatic check_stopped(input longint earlier [5], input longint later [5], input logic [4:0] stopped,
+                               input string window);
+    for (int group = 0; group < 5; group++) begin
+      if (stopped[group] && later[group] != earlier[group]) begin
+        fail($sformatf("%0d clock edges on the macros of %s during %s, where its clock is stopped",
+                       later[group] - earlier[group], group_name(group), window));
+      end
+    end
+  endtask
+
+  task automatic mark_enabled_edges();
+    enabled_mark = fakeram_256x64_activity::enabled_edges;
+  endtask
+
+  // enabled edges of each macro of a group since the mark
+  task automatic check_enabled_edges(input int group, input longint expected, input string window);
+    longint count;
+    foreach (fakeram_256x64_activity::enabled_edges[index]) begin
+      count = fakeram_256x64_activity::enabled_edges[index] - enabled_mark[index];
+      if ((group == -1 || macro_group(index) == group) && count != expected) begin
+        fail($sformatf("%s enabled on %0d clock edges during %s, expected %0d",
+                       fakeram_256x64_activity::instance_path[index], count, window, expected));
+        return;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1652,7 +1759,7 @@ module attn_cluster_tb;
   // mbist
   // --------------------------------------------------------------------------
 
-  task automatic wait_mbist_done();
+  task automatic wait_mbist_done(input logic [MACROS-1:0] failing = '0);
     logic [31:0] status;
     realtime     started;
     started = $realtime;
@@ -1665,8 +1772,90 @@ module attn_cluster_tb;
         fail($sformatf("MBIST not done, STATUS 0x%08h", status));
       end
     end
+    check_register(REG_MBIST_FAIL0, failing[31:0]);
+    check_register(REG_MBIST_FAIL1, {28'h0, failing[35:32]});
+  endtask
+
+  // A core reset clears the done flag at its first clk edge, and a STATUS
+  // read passes through the synchronizer at its own first pclk edge. The
+  // reset is placed half to one and a half clk periods before a pclk edge,
+  // and the read that starts at that edge must show done low.
+  task automatic reset_after_mbist();
+    realtime period;
+    realtime gap;
+    if (apb_busy) begin
+      fail("APB busy before the aligned core reset");
+    end
+    period = (clk_high_ps + clk_low_ps) * 1ps;
+    forever begin
+      @(posedge clk);
+      gap = pclk_edge + 10ns - ($realtime + period);
+      if (gap >= 0.5 * period && gap < 1.5 * period) begin
+        break;
+      end
+    end
+    #(clk_high_ps * 0.6 * 1ps);
+    rst_n = 1'b0;
+    @(posedge clk);
+    check_register(REG_STATUS, 32'h0, 32'h0000_0008);
+    repeat (8) @(posedge clk);
+    release_core_reset();
+    repeat (40) @(posedge clk);
+    settle();
+    check_register(REG_STATUS, 32'h0000_0001, 32'h0000_00FF);
+    check_errors(32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MBIST with a stuck bit from the memory model
+  // --------------------------------------------------------------------------
+  // Exactly the faulty macro's fail flag is set. The flags are APB registers,
+  // so a core reset leaves them and presetn clears them.
+  task automatic run_mbist_fault();
+    string             name;
+    logic [MACROS-1:0] expected;
+    int                placed;
+
+    phase = "fault placement";
+    if (!$value$plusargs("fault_macro=%s", name)) begin
+      fail("mbist_fault needs +fault_macro");
+      return;
+    end
+    check_macro_count();
+    expected = macros_named(name);
+    placed = 0;
+    foreach (fakeram_256x64_activity::instance_faulty[index]) begin
+      placed += int'(fakeram_256x64_activity::instance_faulty[index]);
+    end
+    if (expected == '0 || placed != $countones(expected)) begin
+      fail($sformatf("+fault_macro=%s names %0d macros by their RTL paths and %0d instances", name,
+                     $countones(expected), placed));
+      return;
+    end
+
+    // every macro run through March C- once, the faulty one flagged
+    phase = "MBIST with a stuck bit";
+    mark_enabled_edges();
+    write_register(REG_MBIST_START, 32'h1);
+    wait_mbist_done(expected);
+    check_enabled_edges(-1, MARCH_ACCESSES, "MBIST");
+    check_register(REG_STATUS, 32'h0000_0008, 32'h0000_000C);
+
+    phase = "rst_n after a failing MBIST";
+    reset_after_mbist();
+    check_register(REG_MBIST_FAIL0, expected[31:0]);
+    check_register(REG_MBIST_FAIL1, {28'h0, expected[35:32]});
+
+    phase = "presetn after a failing MBIST";
+    @(posedge pclk);
+    #(3.3ns);
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #(4.7ns);
+    presetn = 1'b1;
     check_register(REG_MBIST_FAIL0, 32'h0);
     check_register(REG_MBIST_FAIL1, 32'h0);
+    check_errors(32'h0);
   endtask
 
   task automatic run_mbist();
@@ -1785,13 +1974,7 @@ module attn_cluster_tb;
     phase = "MBIST done cleared by rst_n";
     write_register(REG_MBIST_START, 32'h1);
     wait_mbist_done();
-    assert_core_reset();
-    repeat (8) @(posedge clk);
-    release_core_reset();
-    repeat (40) @(posedge clk);
-    settle();
-    check_register(REG_STATUS, 32'h0000_0001, 32'h0000_00FF);
-    check_errors(32'h0);
+    reset_after_mbist();
     run_basic();
   endtask
 
@@ -1862,6 +2045,7 @@ module attn_cluster_tb;
       "errors":        run_errors();
       "resets":        run_resets();
       "mbist":         run_mbist();
+      "mbist_fault":   run_mbist_fault();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
