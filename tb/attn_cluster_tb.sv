@@ -275,6 +275,7 @@ module attn_cluster_tb;
   int case_expects [$];
   bit case_errors  [$];
   int case_tile    [4];
+  int case_fills   [4];
 
   // ==========================================================================
   // Fill stream driver
@@ -899,11 +900,15 @@ module attn_cluster_tb;
     case_expects.delete();
     case_errors.delete();
     foreach (case_tile[p]) begin
-      case_tile[p] = -1;
+      case_tile[p]  = -1;
+      case_fills[p] = 0;
     end
     for (int pc = 0; pc < PROGRAM_LINES && program_lines[pc][63:56] != OP_END; pc++) begin
       case (program_lines[pc][63:56])
-        OP_FILL:   case_tile[program_lines[pc][33:32]] = int'(program_lines[pc][31:0]);
+        OP_FILL: begin
+          case_tile[program_lines[pc][33:32]] = int'(program_lines[pc][31:0]);
+          case_fills[program_lines[pc][33:32]]++;
+        end
         OP_QUERY:  case_queries.push_back(int'(program_lines[pc][31:0]));
         OP_EXPECT: begin
           case_expects.push_back(int'(program_lines[pc][31:0]));
@@ -1101,10 +1106,25 @@ module attn_cluster_tb;
     end
   endtask
 
+  // Partitions 1 to 3 are neither active nor filled, so their clocks stay
+  // stopped. Each bank of partition 0 is enabled once for each row that a
+  // fill writes and a full-tile walk reads: 256 per tile and per query.
   task automatic run_one_partition();
+    longint earlier [5];
+    longint later   [5];
+
     result_cycle.delete();
     result_time.delete();
+    check_macro_count();
+    count_clock_edges(earlier);
+    mark_enabled_edges();
     run_program("one_partition");
+    count_clock_edges(later);
+    check_stopped(earlier, later, 5'b01110, "the one_partition case");
+    phase = "bank enables of the one_partition case";
+    check_register(REG_CONTROL, 32'h1);
+    check_register(REG_SEG0, seg_value(0, 1, lanes, 128));
+    check_enabled_edges(0, 256 * (case_fills[0] + case_queries.size()), "the one_partition case");
     report_stream("one_start_ns", "one_end_ns", 1'b0);
     run_fill_ordering();
   endtask
@@ -1206,6 +1226,8 @@ module attn_cluster_tb;
     realtime     window_start;
     int          start_ns;
     int          end_ns;
+    longint      earlier [5];
+    longint      later   [5];
 
     run_program("idle");
     run_basic();
@@ -1213,6 +1235,8 @@ module attn_cluster_tb;
 
     // only register reads in the window
     phase = "idle window";
+    check_macro_count();
+    count_clock_edges(earlier);
     start_ns = $rtoi($realtime / 1ns) + 1;
     window_start = $realtime;
     while ($realtime - window_start < 2500ns) begin
@@ -1226,6 +1250,8 @@ module attn_cluster_tb;
       check_register(REG_ERROR, 32'h0);
     end
     end_ns = $rtoi($realtime / 1ns);
+    count_clock_edges(later);
+    check_stopped(earlier, later, 5'b11111, "the idle window");
     if (end_ns - start_ns < 2000) begin
       fail("idle window shorter than 2 us");
     end
