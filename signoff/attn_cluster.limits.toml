@@ -93,3 +93,9 @@ max = 4
 figure = "tile_cycles"
 value = "bench_cycles_per_query * bench_lanes"
 max = 1056
+
+# Outline at RTL freeze: 2x2 of 3:2 partitions at 54%, channels and spine as frozen
+# (about 361 x 287 um with an 8.64 um channel and a 51.84 um spine)
+[[goal]]
+figure = "die_area_um2"
+max = 104000

@@ -35,3 +35,15 @@ from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 corner = "TT"
 macro_mw.fakeram_256x64 = 1.5
+
+# Outline at RTL freeze: a 3:2 rectangle at 54% routed utilization
+# (11,083 um2 of cells, taps and macros routed at 52.2% give about 20,620 um2 at 54%)
+[[goal]]
+figure = "die_area_um2"
+max = 20750
+
+[[goal]]
+figure = "partition_aspect"
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515
