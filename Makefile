@@ -152,47 +152,54 @@ $(SEGMENT)/9_global_route.odb: $(SEGMENT)/8_clock_tree.odb flow/common/global_ro
 	@$(SEGMENT_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/global_route.tcl > $(SEGMENT)/logs/9_global_route.log 2>&1 \
 	    || (tail -5 $(SEGMENT)/logs/9_global_route.log; false)
 
-$(SEGMENT)/10_detail_route.odb: $(SEGMENT)/9_global_route.odb flow/common/detail_route.tcl $(SEGMENT_DEPS)
+$(SEGMENT)/10_detail_route.odb: $(SEGMENT)/9_global_route.odb flow/common/detail_route.tcl flow/common/extraction.tcl \
+                             $(SEGMENT_DEPS)
 	@echo "  $(PNR_TOOL) flow/common/detail_route.tcl -> $@"
 	@$(SEGMENT_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/detail_route.tcl > $(SEGMENT)/logs/10_detail_route.log 2>&1 \
 	    || (tail -5 $(SEGMENT)/logs/10_detail_route.log; false)
 	@! grep -q . $(SEGMENT)/route_drc.rpt || (echo "router left violations in $(SEGMENT)/route_drc.rpt"; false)
 
-$(SEGMENT)/11_final.odb: $(SEGMENT)/10_detail_route.odb flow/common/final.tcl $(SEGMENT_DEPS)
-	@echo "  $(PNR_TOOL) flow/common/final.tcl -> $@"
-	@$(SEGMENT_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/final.tcl > $(SEGMENT)/logs/11_final.log 2>&1 \
-	    || (tail -5 $(SEGMENT)/logs/11_final.log; false)
-$(SEGMENT)/11_final.def $(SEGMENT)/11_final.spef $(SEGMENT)/11_final.v: $(SEGMENT)/11_final.odb ;
+$(SEGMENT)/11_eco.odb: $(SEGMENT)/10_detail_route.odb flow/common/eco.tcl flow/common/extraction.tcl $(SEGMENT_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/eco.tcl -> $@"
+	@$(SEGMENT_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/eco.tcl > $(SEGMENT)/logs/11_eco.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/11_eco.log; false)
+	@! grep -q . $(SEGMENT)/route_drc.rpt || (echo "router left violations in $(SEGMENT)/route_drc.rpt"; false)
 
-$(SEGMENT)/routed_timing.done: $(SEGMENT)/11_final.odb flow/common/timing.tcl scripts/clock_arrival.tcl \
+$(SEGMENT)/12_final.odb: $(SEGMENT)/11_eco.odb flow/common/final.tcl $(SEGMENT_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/final.tcl -> $@"
+	@$(SEGMENT_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/final.tcl > $(SEGMENT)/logs/12_final.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/12_final.log; false)
+$(SEGMENT)/12_final.def $(SEGMENT)/12_final.spef $(SEGMENT)/12_final.v: $(SEGMENT)/12_final.odb ;
+
+$(SEGMENT)/routed_timing.done: $(SEGMENT)/12_final.odb flow/common/timing.tcl scripts/clock_arrival.tcl \
                                constraints/attn_segment.shift.sdc
 	@mkdir -p $(SEGMENT)/routed
 	@for mode in func shift; do \
 	    echo "  $(PNR_TOOL) flow/common/timing.tcl -> $(SEGMENT)/routed/summary_$$mode.rpt"; \
-	    $(SEGMENT_ROUTED) FLOW_OUTPUT=$(SEGMENT)/routed FLOW_INPUT=$< FLOW_SPEF=$(SEGMENT)/11_final.spef \
+	    $(SEGMENT_ROUTED) FLOW_OUTPUT=$(SEGMENT)/routed FLOW_INPUT=$< FLOW_SPEF=$(SEGMENT)/12_final.spef \
 	        FLOW_MODE=$$mode FLOW_SDC=constraints/attn_segment.$$mode.sdc \
-	        $(PNR) flow/common/timing.tcl > $(SEGMENT)/logs/12_timing_$$mode.log 2>&1 \
-	        || { tail -5 $(SEGMENT)/logs/12_timing_$$mode.log; exit 1; }; \
+	        $(PNR) flow/common/timing.tcl > $(SEGMENT)/logs/13_timing_$$mode.log 2>&1 \
+	        || { tail -5 $(SEGMENT)/logs/13_timing_$$mode.log; exit 1; }; \
 	done
 	@echo "  $(PNR_TOOL) scripts/clock_arrival.tcl -> $(SEGMENT)/routed/clock_arrival.rpt"
 	@$(SEGMENT_PNR) FLOW_OUTPUT=$(SEGMENT)/routed FLOW_INPUT=$< FLOW_CORNERS="ss tt ff" FLOW_CLOCK_TREE=1 \
-	    FLOW_SPEF=$(SEGMENT)/11_final.spef $(PNR) scripts/clock_arrival.tcl > $(SEGMENT)/logs/12_clock_arrival.log 2>&1 \
-	    || (tail -5 $(SEGMENT)/logs/12_clock_arrival.log; false)
+	    FLOW_SPEF=$(SEGMENT)/12_final.spef $(PNR) scripts/clock_arrival.tcl > $(SEGMENT)/logs/13_clock_arrival.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/13_clock_arrival.log; false)
 	@cat $(SEGMENT)/routed/summary_func.rpt $(SEGMENT)/routed/summary_shift.rpt $(SEGMENT)/routed/clock_arrival.rpt
 	@touch $@
 
-$(SEGMENT)/attn_segment.gds: $(SEGMENT)/11_final.def flow/gds_merge.py
+$(SEGMENT)/attn_segment.gds: $(SEGMENT)/12_final.def flow/gds_merge.py
 	@echo "  flow/gds_merge.py -> $@"
 	@$(PYTHON_EXE) flow/gds_merge.py --def $< --top attn_segment --tech $(LAYOUT_TECH) --lef $(FLOW_LEFS) \
-	    --gds $(CELL_GDS) --allow-empty '$(EMPTY_CELLS)' --out $@ > $(SEGMENT)/logs/13_gds.log 2>&1 \
-	    || (tail -5 $(SEGMENT)/logs/13_gds.log; false)
+	    --gds $(CELL_GDS) --allow-empty '$(EMPTY_CELLS)' --out $@ > $(SEGMENT)/logs/14_gds.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/14_gds.log; false)
 
 # The picture is written by the open tool itself, which has a display.
-$(SEGMENT)/attn_segment.png: $(SEGMENT)/11_final.def flow/picture.tcl
+$(SEGMENT)/attn_segment.png: $(SEGMENT)/12_final.def flow/picture.tcl
 	@echo "  openroad flow/picture.tcl -> $@"
 	@QT_QPA_PLATFORM=offscreen FLOW_INPUT=$< PICTURE=$@ PICTURE_WIDTH=600 \
-	    openroad -exit flow/picture.tcl > $(SEGMENT)/logs/13_picture.log 2>&1 \
-	    || (tail -5 $(SEGMENT)/logs/13_picture.log; false)
+	    openroad -exit flow/picture.tcl > $(SEGMENT)/logs/14_picture.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/14_picture.log; false)
 
 segment-signoff: $(SEGMENT)/attn_segment.gds
 	signoff run signoff/attn_segment.toml -j $(SIGNOFF_JOBS)
@@ -205,11 +212,11 @@ segment-views: $(SEGMENT)/attn_segment_ss.lib $(SEGMENT)/attn_segment_ff.lib $(S
 $(SEGMENT)/views.sdc: constraints/attn_segment.func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(SEGMENT)/attn_segment_%.lib: $(SEGMENT)/11_final.odb $(SEGMENT)/views.sdc flow/common/views.tcl
+$(SEGMENT)/attn_segment_%.lib: $(SEGMENT)/12_final.odb $(SEGMENT)/views.sdc flow/common/views.tcl
 	@echo "  $(PNR_TOOL) flow/common/views.tcl -> $@"
 	@$(SEGMENT_PNR) FLOW_INPUT=$< FLOW_CORNERS=$* FLOW_SDC=$(SEGMENT)/views.sdc FLOW_VIEW=$* FLOW_CLOCK_TREE=1 \
-	    FLOW_SPEF=$(SEGMENT)/11_final.spef $(PNR) flow/common/views.tcl > $(SEGMENT)/logs/14_views_$*.log 2>&1 \
-	    || (tail -5 $(SEGMENT)/logs/14_views_$*.log; false)
+	    FLOW_SPEF=$(SEGMENT)/12_final.spef $(PNR) flow/common/views.tcl > $(SEGMENT)/logs/15_views_$*.log 2>&1 \
+	    || (tail -5 $(SEGMENT)/logs/15_views_$*.log; false)
 
 $(SEGMENT)/attn_segment.lef: $(SEGMENT)/attn_segment_ss.lib
 
@@ -308,59 +315,66 @@ $(CLUSTER)/9_global_route.odb: $(CLUSTER)/8_clock_tree.odb flow/common/global_ro
 	@$(CLUSTER_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/global_route.tcl > $(CLUSTER)/logs/9_global_route.log 2>&1 \
 	    || (tail -5 $(CLUSTER)/logs/9_global_route.log; false)
 
-$(CLUSTER)/10_detail_route.odb: $(CLUSTER)/9_global_route.odb flow/common/detail_route.tcl $(CLUSTER_DEPS)
+$(CLUSTER)/10_detail_route.odb: $(CLUSTER)/9_global_route.odb flow/common/detail_route.tcl flow/common/extraction.tcl \
+                             $(CLUSTER_DEPS)
 	@echo "  $(PNR_TOOL) flow/common/detail_route.tcl -> $@"
 	@$(CLUSTER_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/detail_route.tcl > $(CLUSTER)/logs/10_detail_route.log 2>&1 \
 	    || (tail -5 $(CLUSTER)/logs/10_detail_route.log; false)
 	@! grep -q . $(CLUSTER)/route_drc.rpt || (echo "router left violations in $(CLUSTER)/route_drc.rpt"; false)
 
-$(CLUSTER)/11_final.odb: $(CLUSTER)/10_detail_route.odb flow/common/final.tcl $(CLUSTER_DEPS)
-	@echo "  $(PNR_TOOL) flow/common/final.tcl -> $@"
-	@$(CLUSTER_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/final.tcl > $(CLUSTER)/logs/11_final.log 2>&1 \
-	    || (tail -5 $(CLUSTER)/logs/11_final.log; false)
-$(CLUSTER)/11_final.def $(CLUSTER)/11_final.spef $(CLUSTER)/11_final.v: $(CLUSTER)/11_final.odb ;
+$(CLUSTER)/11_eco.odb: $(CLUSTER)/10_detail_route.odb flow/common/eco.tcl flow/common/extraction.tcl $(CLUSTER_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/eco.tcl -> $@"
+	@$(CLUSTER_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/eco.tcl > $(CLUSTER)/logs/11_eco.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/11_eco.log; false)
+	@! grep -q . $(CLUSTER)/route_drc.rpt || (echo "router left violations in $(CLUSTER)/route_drc.rpt"; false)
 
-$(CLUSTER)/routed_timing.done: $(CLUSTER)/11_final.odb flow/common/timing.tcl scripts/clock_arrival.tcl \
+$(CLUSTER)/12_final.odb: $(CLUSTER)/11_eco.odb flow/common/final.tcl $(CLUSTER_DEPS)
+	@echo "  $(PNR_TOOL) flow/common/final.tcl -> $@"
+	@$(CLUSTER_ROUTED) FLOW_INPUT=$< $(PNR) flow/common/final.tcl > $(CLUSTER)/logs/12_final.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/12_final.log; false)
+$(CLUSTER)/12_final.def $(CLUSTER)/12_final.spef $(CLUSTER)/12_final.v: $(CLUSTER)/12_final.odb ;
+
+$(CLUSTER)/routed_timing.done: $(CLUSTER)/12_final.odb flow/common/timing.tcl scripts/clock_arrival.tcl \
                                constraints/attn_cluster.shift.sdc
 	@mkdir -p $(CLUSTER)/routed
 	@for mode in func shift; do \
 	    echo "  $(PNR_TOOL) flow/common/timing.tcl -> $(CLUSTER)/routed/summary_$$mode.rpt"; \
-	    $(CLUSTER_ROUTED) FLOW_OUTPUT=$(CLUSTER)/routed FLOW_INPUT=$< FLOW_SPEF=$(CLUSTER)/11_final.spef \
+	    $(CLUSTER_ROUTED) FLOW_OUTPUT=$(CLUSTER)/routed FLOW_INPUT=$< FLOW_SPEF=$(CLUSTER)/12_final.spef \
 	        FLOW_MODE=$$mode FLOW_SDC=constraints/attn_cluster.$$mode.sdc \
-	        $(PNR) flow/common/timing.tcl > $(CLUSTER)/logs/12_timing_$$mode.log 2>&1 \
-	        || { tail -5 $(CLUSTER)/logs/12_timing_$$mode.log; exit 1; }; \
+	        $(PNR) flow/common/timing.tcl > $(CLUSTER)/logs/13_timing_$$mode.log 2>&1 \
+	        || { tail -5 $(CLUSTER)/logs/13_timing_$$mode.log; exit 1; }; \
 	done
 	@echo "  $(PNR_TOOL) scripts/clock_arrival.tcl -> $(CLUSTER)/routed/clock_arrival.rpt"
 	@$(CLUSTER_PNR) FLOW_OUTPUT=$(CLUSTER)/routed FLOW_INPUT=$< FLOW_CORNERS="ss tt ff" FLOW_CLOCK_TREE=1 \
-	    FLOW_SPEF=$(CLUSTER)/11_final.spef $(PNR) scripts/clock_arrival.tcl > $(CLUSTER)/logs/12_clock_arrival.log 2>&1 \
-	    || (tail -5 $(CLUSTER)/logs/12_clock_arrival.log; false)
+	    FLOW_SPEF=$(CLUSTER)/12_final.spef $(PNR) scripts/clock_arrival.tcl > $(CLUSTER)/logs/13_clock_arrival.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/13_clock_arrival.log; false)
 	@cat $(CLUSTER)/routed/summary_func.rpt $(CLUSTER)/routed/summary_shift.rpt $(CLUSTER)/routed/clock_arrival.rpt
 	@touch $@
 
 # The partitions' own layouts go in with the cells'.
-$(CLUSTER)/attn_cluster.gds: $(CLUSTER)/11_final.def $(SEGMENT)/attn_segment.gds flow/gds_merge.py
+$(CLUSTER)/attn_cluster.gds: $(CLUSTER)/12_final.def $(SEGMENT)/attn_segment.gds flow/gds_merge.py
 	@echo "  flow/gds_merge.py -> $@"
 	@$(PYTHON_EXE) flow/gds_merge.py --def $< --top attn_cluster --tech $(LAYOUT_TECH) \
 	    --lef $(FLOW_LEFS) $(SEGMENT)/attn_segment.lef --gds $(CELL_GDS) $(SEGMENT)/attn_segment.gds \
-	    --allow-empty '$(EMPTY_CELLS)' --out $@ > $(CLUSTER)/logs/13_gds.log 2>&1 \
-	    || (tail -5 $(CLUSTER)/logs/13_gds.log; false)
+	    --allow-empty '$(EMPTY_CELLS)' --out $@ > $(CLUSTER)/logs/14_gds.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/14_gds.log; false)
 
-$(CLUSTER)/attn_cluster.png: $(CLUSTER)/11_final.def flow/picture.tcl
+$(CLUSTER)/attn_cluster.png: $(CLUSTER)/12_final.def flow/picture.tcl
 	@echo "  openroad flow/picture.tcl -> $@"
 	@QT_QPA_PLATFORM=offscreen FLOW_INPUT=$< FLOW_LEFS="$(FLOW_LEFS) $(SEGMENT)/attn_segment.lef" PICTURE=$@ PICTURE_WIDTH=600 \
-	    openroad -exit flow/picture.tcl > $(CLUSTER)/logs/13_picture.log 2>&1 \
-	    || (tail -5 $(CLUSTER)/logs/13_picture.log; false)
+	    openroad -exit flow/picture.tcl > $(CLUSTER)/logs/14_picture.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/14_picture.log; false)
 
 # Flat timing across the hierarchy: each level's routed netlist and parasitics.
 .PHONY: flat-timing
-flat-timing: $(CLUSTER)/11_final.odb $(SEGMENT)/11_final.odb scripts/flat_timing.tcl
+flat-timing: $(CLUSTER)/12_final.odb $(SEGMENT)/12_final.odb scripts/flat_timing.tcl
 	@for mode in func shift; do \
 	    echo "  $(PNR_TOOL) scripts/flat_timing.tcl -> $(CLUSTER)/flat/summary_$$mode.rpt"; \
 	    FLOW_MODE=$$mode FLOW_OUTPUT=$(CLUSTER)/flat FLOW_SDC=constraints/attn_cluster.$$mode.sdc \
-	        FLAT_TOP_NETLIST=$(CLUSTER)/11_final.v FLAT_TOP_SPEF=$(CLUSTER)/11_final.spef \
-	        FLAT_BLOCK_NETLIST=$(SEGMENT)/11_final.v FLAT_BLOCK_SPEF=$(SEGMENT)/11_final.spef \
-	        $(PNR) scripts/flat_timing.tcl > $(CLUSTER)/logs/15_flat_$$mode.log 2>&1 \
-	        || { tail -5 $(CLUSTER)/logs/15_flat_$$mode.log; exit 1; }; \
+	        FLAT_TOP_NETLIST=$(CLUSTER)/12_final.v FLAT_TOP_SPEF=$(CLUSTER)/12_final.spef \
+	        FLAT_BLOCK_NETLIST=$(SEGMENT)/12_final.v FLAT_BLOCK_SPEF=$(SEGMENT)/12_final.spef \
+	        $(PNR) scripts/flat_timing.tcl > $(CLUSTER)/logs/16_flat_$$mode.log 2>&1 \
+	        || { tail -5 $(CLUSTER)/logs/16_flat_$$mode.log; exit 1; }; \
 	    cat $(CLUSTER)/flat/summary_$$mode.rpt; \
 	done
 
@@ -372,7 +386,7 @@ cluster-signoff: $(CLUSTER)/attn_cluster.gds
 # partition's run takes as the abstract's own (a 'tool:' row in
 # signoff/pending). This check stands in: it places every such marker of the
 # last whole run in a macro's pin-to-rail gap, and fails on any other.
-NESTED_MARKER_ARGS = --top-def $(CLUSTER)/11_final.def --block-def $(SEGMENT)/11_final.def --macro-lef $(MACRO_LEF)
+NESTED_MARKER_ARGS = --top-def $(CLUSTER)/12_final.def --block-def $(SEGMENT)/12_final.def --macro-lef $(MACRO_LEF)
 .PHONY: nested-markers test-nested-markers
 nested-markers: test-nested-markers
 	python3 scripts/nested_macro_markers.py --violations $(BUILD)/signoff/attn_cluster/drc/violations.txt \
@@ -396,7 +410,7 @@ signoff:
 	$(MAKE) --no-print-directory cluster-signoff || status=1; \
 	$(MAKE) --no-print-directory nested-markers || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory measure MEASURE_STAGE=11_final || status=1; \
+	$(MAKE) --no-print-directory measure MEASURE_STAGE=12_final || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ design = "design.json"
 
 [files]
 synth = "build/attn_cluster/1_synth.v"
-def = "build/attn_cluster/11_final.def"
+def = "build/attn_cluster/12_final.def"
 gds = "build/attn_cluster/attn_cluster.gds"
 
 # -----------------------------------------------------------------------------

@@ -13,13 +13,13 @@ global_connect
 check_placement -report_file_name $output/placement_faults.rpt
 
 # The database is written ahead of extraction, which drops the router's patches.
-save_stage 11_final
-write_verilog $output/11_final.v
-write_verilog -include_pwr_gnd $output/11_final_power.v
+save_stage 12_final
+write_verilog $output/12_final.v
+write_verilog -include_pwr_gnd $output/12_final_power.v
 
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so one file serves every corner.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output/11_final.spef
+write_spef $output/12_final.spef

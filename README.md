@@ -40,7 +40,7 @@ segment-signoff-2 ran before the patterns case gained its graded value
 blocks; the partition's mutants were run again with it (`--only mutants`).
 Flow figures are segment-route-6 and cluster-route-13; the project's own
 measurements ran on those routed layouts with
-`make measure MEASURE_STAGE=11_final`.
+`make measure MEASURE_STAGE=12_final`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
