@@ -10,9 +10,11 @@ is sized for the target utilization as a 3:2 rectangle, with the width a
 multiple of 1.728 um and the height of 8.64 um.
 
 With --routed, the area is instead read from the routed partition's timing
-summary (cells, taps and macros as placed), and the outline is the one on the
-grid steps whose utilization and aspect lie furthest inside their bands
-(54% +- 2 points, 3:2 +- 0.05), the worse of the two deciding.
+summary (cells, taps and macros as placed), and the outline is the one whose
+utilization and aspect lie furthest inside their bands (54% +- 1 point, 3:2
++- 1%), the worse of the two deciding. Its width is a multiple of 1.728 um
+and its height a whole number of rows: a mirrored copy is put on the top's
+tracks by its origin, which the top's floorplan computes.
 """
 
 import argparse
@@ -26,6 +28,9 @@ BUFFER_AREA = 0.0729
 TAP_AREA = 0.02916
 WIDTH_STEP = 1.728
 HEIGHT_STEP = 8.64
+ROW_HEIGHT = 0.27
+UTILIZATION_BAND = 0.01
+ASPECT_BAND = 0.015
 
 
 def read_cells(report):
@@ -49,19 +54,24 @@ def routed_outline(arguments):
     core = used / arguments.utilization
     height = math.sqrt(core / 1.5)
     best = None
-    for rows in range(max(1, math.floor(height / HEIGHT_STEP) - 1), math.ceil(height / HEIGHT_STEP) + 2):
-        tall = rows * HEIGHT_STEP
-        for columns in range(max(1, math.floor(1.5 * tall / WIDTH_STEP) - 8), math.ceil(1.5 * tall / WIDTH_STEP) + 9):
-            wide = columns * WIDTH_STEP
+    for rows in range(math.floor(0.9 * height / ROW_HEIGHT), math.ceil(1.1 * height / ROW_HEIGHT)):
+        tall = round(rows * ROW_HEIGHT, 3)
+        for columns in range(max(1, math.floor(1.4 * tall / WIDTH_STEP)), math.ceil(1.6 * tall / WIDTH_STEP)):
+            wide = round(columns * WIDTH_STEP, 3)
+            if arguments.max_area and wide * tall > arguments.max_area:
+                continue
             utilization = used / (wide * (tall - arguments.core_margin))
-            # Each target counts against its band (2 points of utilization,
-            # 0.05 of aspect), and the worse of the two decides.
-            score = max(abs(utilization - arguments.utilization) / 0.02, abs(wide / tall - 1.5) / 0.05)
+            # Each target counts against its band, and the worse of the two decides.
+            score = max(abs(utilization - arguments.utilization) / UTILIZATION_BAND,
+                        abs(wide / tall - 1.5) / ASPECT_BAND)
             if best is None or score < best[0]:
                 best = (score, wide, tall, utilization)
+    if best is None or best[0] > 1:
+        raise SystemExit("FAIL outline: no outline lies inside both bands")
     _, width, height, utilization = best
     print(f"routed cells       {used:10.1f} um2 at {match.group(1)}% of {float(match.group(3)):.1f} um2")
-    print(f"outline            {width:.3f} x {height:.3f} um ({width / height:.3f}:1), utilization {100 * utilization:.1f}%")
+    print(f"outline            {width:.3f} x {height:.3f} um ({width / height:.4f}:1, {width * height:.1f} um2), "
+          f"utilization {100 * utilization:.2f}%")
 
 
 def main():
@@ -72,6 +82,7 @@ def main():
     parser.add_argument("--growth", type=float, default=1.15)
     parser.add_argument("--hold-buffers", type=int, default=5, help="buffers per macro input")
     parser.add_argument("--utilization", type=float, default=0.54)
+    parser.add_argument("--max-area", type=float, default=0.0, help="largest die area, um2 (0: none)")
     parser.add_argument("--tap-pitch", type=float, default=25.0)
     arguments = parser.parse_args()
 

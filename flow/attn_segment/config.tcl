@@ -11,13 +11,12 @@ set dont_use          {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Frozen at RTL freeze: derived by scripts/outline.py --routed from the
-# routed partition's area (11,081.5 um2 in the 171.072 um wide run), for
-# 54% and 3:2 within their bands. Width
-# is a multiple of 1.728 um (site 0.054, M7 pitch 0.064) and height of
-# 8.64 um (row 0.27, M6 pitch 0.064), so mirrored copies stay on track.
+# Derived by scripts/outline.py --routed from the routed partition's area
+# (11,082.8 um2 in segment-route-6) for 54% and 3:2 within their bands. The
+# width is a multiple of 1.728 um (site 0.054, M7 pitch 0.064) and the height
+# a whole number of rows; the top puts each copy on its tracks by its origin.
 set die_width         176.256
-set die_height        120.960
+set die_height        117.450
 # Rows start two rows above the south edge, so the edge rail has vias.
 set core_margin_south 0.54
 set macro_master      fakeram_256x64
@@ -56,6 +55,12 @@ set m5_pitch          2.7
 set m5_offset         0.300
 set m6_width          0.288
 set m6_pitch          2.7
+# The top feeds the M6 pins by via stacks in columns across the partition,
+# both nets in each column; the partition's drop is measured from the same
+# points. Columns stand on M7 tracks (offset 0.016, pitch 0.064).
+set stack_pitch       10.24
+set m7_track_offset   0.016
+set m7_track_pitch    0.064
 set ir_budget_pct     0.4
 set supply_volts      0.70
 set drop_activity     0.2

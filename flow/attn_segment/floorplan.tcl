@@ -37,7 +37,9 @@ set master       [[ord::get_db] findMaster $macro_master]
 set macro_width  [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
 set channel      [expr {($die_width - 8 * $macro_width) / 4.0}]
-set macro_y      [expr {$die_height - $macro_height}]
+# The macros' M4 pins lie on tracks when the origin is on the M4 pitch, so
+# the row stands as high as that allows, up to 0.048 um below the edge.
+set macro_y      [expr {floor(($die_height - $macro_height) / 0.048 + 1e-6) * 0.048}]
 
 foreach name $banks slot {0 1 2 3 4 5 6 7} {
     set pair [expr {$slot / 2}]
