@@ -3,7 +3,8 @@
 # check_floorplan.py : floorplan and scan targets of a placed partition
 # =============================================================================
 """Hold a placed partition DEF and the flow's settings to the floorplan and
-scan targets. Exit 1 on any miss, and 2 when an input can't be read."""
+scan targets, or with --grid a top's DEF to its power-grid rule. Exit 1 on
+any miss, and 2 when an input can't be read."""
 
 import argparse
 import gzip
@@ -19,8 +20,10 @@ LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # Targets of the partition
-UTILIZATION = (0.52, 0.56)
-ASPECT = (1.45, 1.55)
+UTILIZATION = (0.53, 0.55)
+ASPECT = (1.485, 1.515)
+ROW_HEIGHT = 0.27
+M4_PITCH = 0.048
 TOP_SIGNAL_LAYER = "M6"
 TOP_SUPPLY_LAYER = "M6"
 PIN_EDGE = "south"
@@ -112,7 +115,7 @@ def check(arguments, misses):
         misses.append(f"die {width} x {height} um differs from the settings")
     if not ASPECT[0] <= width / height <= ASPECT[1]:
         misses.append(f"aspect {width / height:.3f} is not 3:2 with the long side horizontal")
-    for step, size in ((1.728, width), (8.64, height)):
+    for step, size in ((1.728, width), (ROW_HEIGHT, height)):
         if abs(size / step - round(size / step)) > 1e-6:
             misses.append(f"{size} um is no multiple of {step} um")
     top_signal = settings["signal_layers"].split("-")[1]
@@ -153,7 +156,7 @@ def check(arguments, misses):
     placed = (cells + taps + macro_area) / core_area
     print(f"utilization placed {100 * placed:.1f}%, routed (x{growth} and hold buffers) {100 * projected:.1f}%")
     if not UTILIZATION[0] <= projected <= UTILIZATION[1]:
-        misses.append(f"routed utilization {100 * projected:.1f}% is outside 54% +- 2")
+        misses.append(f"routed utilization {100 * projected:.1f}% is outside 54% +- 1")
 
     # Macros: one row on the north edge, key banks west and value banks east,
     # in facing pairs (FN then N) with a pin channel between each pair.
@@ -166,7 +169,7 @@ def check(arguments, misses):
     for index, (name, master, box, orient, status) in enumerate(macros):
         if status not in ("FIXED", "FIRM", "COVER"):
             misses.append(f"macro {name} is not fixed")
-        if abs(box[3] - y1) > 1e-3:
+        if not -1e-3 < y1 - box[3] < M4_PITCH:
             misses.append(f"macro {name} is not on the north edge")
         if box[0] < core[0] - 1e-3 or box[2] > core[2] + 1e-3 or box[1] < core[1] - 1e-3:
             misses.append(f"macro {name} lies outside the core")
@@ -246,19 +249,89 @@ def check(arguments, misses):
           f" to {max(lengths, default=0)} flops")
 
 
+def via_extents(text, units):
+    """Extent on each metal layer of the DEF's generated vias, by via name."""
+    extents = {}
+    section = text[text.index("\nVIAS"):text.index("END VIAS")] if "\nVIAS" in text else ""
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        body = match.group(2)
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+        if layers:
+            cut = [int(v) for v in re.search(r"\+ CUTSIZE (\d+) (\d+)", body).groups()]
+            spacing = [int(v) for v in re.search(r"\+ CUTSPACING (\d+) (\d+)", body).groups()]
+            enclosure = [int(v) for v in re.search(r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", body).groups()]
+            rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", body)
+            rows, columns = (int(v) for v in rowcol.groups()) if rowcol else (1, 1)
+            array = (columns * cut[0] + (columns - 1) * spacing[0], rows * cut[1] + (rows - 1) * spacing[1])
+            extents[match.group(1)] = {
+                layers.group(1): ((array[0] + 2 * enclosure[0]) / units, (array[1] + 2 * enclosure[1]) / units),
+                layers.group(3): ((array[0] + 2 * enclosure[2]) / units, (array[1] + 2 * enclosure[3]) / units)}
+        else:
+            extents[match.group(1)] = {}
+            for layer, *box in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body):
+                x0, y0, x1, y1 = (int(v) for v in box)
+                extents[match.group(1)][layer] = (abs(x1 - x0) / units, abs(y1 - y0) / units)
+    return extents
+
+
+def check_grid(arguments, misses):
+    """No supply shape on the given layer is longer than one via landing."""
+    settings = read_settings(arguments.config)
+    landing = float(settings["stack_landing"])
+    layer = arguments.grid_layer
+    text = Path(arguments.def_file).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    vias = via_extents(text, units)
+    special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+    shapes = longest = 0
+    for net in re.finditer(r"^\s*- (\S+)(.*?);", special, re.M | re.S):
+        body = net.group(2)
+        if "+ USE POWER" not in body and "+ USE GROUND" not in body:
+            continue
+        for wire in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)(.*?)(?=\s+NEW |\s*\+ USE|\s*$)", body, re.S):
+            points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)(?: -?\d+)? \)", wire.group(3))]
+            via = re.search(r"\) (\w+)\s*$", wire.group(3).strip() + " ")
+            if wire.group(1) == layer and len(points) >= 2:
+                width = int(wire.group(2)) / units
+                length = max(abs(points[-1][0] - points[0][0]), abs(points[-1][1] - points[0][1])) / units + width
+                shapes += 1
+                longest = max(longest, length)
+                if length > landing + 1e-6:
+                    misses.append(f"{net.group(1)} has a {layer} wire {length:.3f} um long at "
+                                  f"({points[0][0] / units:.3f}, {points[0][1] / units:.3f})")
+            for name in re.findall(r"\) (\w+)", wire.group(3)):
+                if name not in vias:
+                    continue
+                extent = vias[name].get(layer)
+                if extent:
+                    shapes += 1
+                    longest = max(longest, *extent)
+                    if max(extent) > landing + 1e-6:
+                        misses.append(f"{net.group(1)} has a via {name} whose {layer} shape is "
+                                      f"{extent[0]:.3f} x {extent[1]:.3f} um")
+    print(f"{shapes} supply shapes on {layer}, {len(misses)} longer than one landing ({landing:.3f} um), "
+          f"longest {longest:.3f} um")
+    if len(misses) > 20:
+        misses[20:] = [f"... and {len(misses) - 20} more"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--pins", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--pins")
+    parser.add_argument("--chains")
     parser.add_argument("--legal", action="store_true", help="cells are legalized: hold them to the keep-outs too")
+    parser.add_argument("--grid", action="store_true", help="check only the supply shapes of a top's grid")
+    parser.add_argument("--grid-layer", default="M7")
     arguments = parser.parse_args()
+    if not arguments.grid and not (arguments.pins and arguments.chains):
+        parser.error("--pins and --chains are needed without --grid")
 
     misses = []
     try:
-        check(arguments, misses)
-    except (OSError, KeyError, ValueError, AttributeError, Unreadable) as error:
+        (check_grid if arguments.grid else check)(arguments, misses)
+    except (OSError, KeyError, ValueError, AttributeError, IndexError, Unreadable) as error:
         print(f"check_floorplan: cannot run: {error!r}")
         sys.exit(2)
     for miss in misses:
