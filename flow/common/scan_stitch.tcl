@@ -73,29 +73,52 @@ if {$unclocked} {
 # Each domain's flops are cut into vertical strips of equal count, one a chain,
 # west to east. A chain climbs the west half of its strip and comes back down
 # the east half, so both ends stay near the south edge. Falling-edge flops lead.
+# Flops behind one clock gate follow each other: a hop between two leaves of
+# the tree sees their skew, which at the fast corner needed hold buffers on
+# two hops in five when the order went by location alone.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc order_strip {members} {
-    set xs [lsort -integer [lmap member $members { lindex [centre [lindex $member 0]] 0 }]]
+    set groups {}
+    foreach member $members {
+        set net [[[lindex $member 0] findITerm CLK] getNet]
+        dict lappend groups [$net getName] $member
+    }
+    set placed {}
+    foreach group [dict keys $groups] {
+        set xs 0
+        set ys 0
+        set entries {}
+        foreach member [dict get $groups $group] {
+            lassign [centre [lindex $member 0]] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+            lappend entries [list [lindex $member 1] $y [lindex $member 0]]
+        }
+        set count [llength $entries]
+        lappend placed [list [expr {$xs / $count}] [expr {$ys / $count}] $entries]
+    }
+    set xs [lsort -integer [lmap group $placed { lindex $group 0 }]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
     set up {}
     set down {}
-    foreach member $members {
-        lassign [centre [lindex $member 0]] x y
-        set entry [list [lindex $member 1] $y $x [lindex $member 0]]
+    foreach group $placed {
+        lassign $group x y entries
         if {$x < $middle} {
-            lappend up $entry
+            lappend up [list $y [lsort -integer -increasing -index 1 $entries]]
         } else {
-            lappend down $entry
+            lappend down [list $y [lsort -integer -decreasing -index 1 $entries]]
         }
     }
-    set up   [lsort -integer -increasing -index 1 $up]
-    set down [lsort -integer -decreasing -index 1 $down]
-    set chain [lsort -integer -decreasing -index 0 [concat $up $down]]
-    lmap entry $chain { lindex $entry 3 }
+    set chain {}
+    foreach group [concat [lsort -integer -increasing -index 0 $up] [lsort -integer -decreasing -index 0 $down]] {
+        lappend chain {*}[lindex $group 1]
+    }
+    set chain [lsort -integer -decreasing -index 0 $chain]
+    lmap entry $chain { lindex $entry 2 }
 }
 
 proc net_of {block iterm prefix} {
