@@ -23,39 +23,44 @@ folder's README. Every layout run is pinned to eight threads.
 2.1 Outline
 -----------
 
-The partition is a rectangle of 176.256 x 120.960 um (1.457:1), frozen at RTL
-freeze. Its width is a multiple of 1.728 um and its height of 8.64 um, so
-that the placement site (0.054 um), the row (0.27 um) and the M6 and M7
-pitches (0.064 um) repeat on both axes, and the mirrored copies at the top
-stay on track.
+The partition is a rectangle of 176.256 x 117.450 um (1.5007:1), frozen at
+RTL freeze and derived again at closure. Its width is a multiple of
+1.728 um, so that the placement site (0.054 um) and the M5 and M7 pitches
+(0.048 and 0.064 um) repeat across it, and its height is a whole number of
+rows (435 of 0.27 um). The height need not repeat the horizontal layers'
+pitches: the top puts each copy on its own tracks by the copy's origin
+(section 6.1).
 
 The first outline was derived from the synthesized netlist, from 1.15 times
 the scan netlist's cell area plus the macro hold buffers, for 54% on the
 routed partition (177.984 x 120.960 um at LANES = 2). Routed, that partition
 held 11,082.5 um2 of cells, taps and macros, 51.7% of its core, so the
 outline was derived again from the routed area by ``scripts/outline.py
---routed``: among the outlines on the grid steps it takes the one whose
-utilization (54% within 2 points) and aspect (3:2 within 0.05) lie furthest
-inside their bands, the worse of the two deciding. No outline on these steps
-meets both targets exactly: 120.96 um is the only height near the target
-area, and at it 3:2 gives 50.7% while 54% gives 1.41:1. The runs are listed
-below (records in runs/).
+--routed``. Among the outlines with the width on its 1.728 um step and the
+height in whole rows, it takes the one whose utilization (54% within
+1 point) and aspect (3:2 within 1%) lie furthest inside their bands, the
+worse of the two deciding. At freeze the height was held to 8.64 um steps,
+on which no outline meets both targets (176.256 x 120.960 um, 52.2% at
+1.457:1, was the best). From segment-route-6's routed area (11,082.8 um2),
+the row steps give 176.256 x 117.450 um, 53.78% at 1.5007:1 and
+20,701 um2 of die. The runs are listed below (records in runs/).
 
-.. table:: Partition outline at freeze
+.. table:: Partition outline
 
    ================= =================== ============ ================== ==========
    Run               Outline (um)        Aspect       Routed utilization Note
    ================= =================== ============ ================== ==========
    segment-route-4   177.984 x 120.960   1.471        51.7%              below band
    segment-route-5   171.072 x 120.960   1.414        53.8%              aspect off
-   segment-route-6   176.256 x 120.960   1.457        52.2%              frozen
+   segment-route-6   176.256 x 120.960   1.457        52.2%              frozen at RTL freeze
+   segment-route-7   176.256 x 117.450   1.5007       see runs/          closure outline
    ================= =================== ============ ================== ==========
 
-The derivation from segment-route-5's routed area (11,081.5 um2) gives the
-same frozen outline. The rows start 0.54 um above the south edge, so that the
-lowest rail has vias to the grid. The CI check projects the placed partition
-to routing by the growth measured between detailed placement and routing
-(225 um2 of buffers, about the room kept for the macros' hold buffers).
+The rows start 0.54 um above the south edge, so that the lowest rail has vias
+to the grid. The CI check projects the placed partition to routing by the
+growth measured between detailed placement and routing (225 um2 of buffers,
+about the room kept for the macros' hold buffers), and holds the projection
+to 54% within 1 point and the outline to 3:2 within 1%.
 
 2.2 Macros and pins
 -------------------
@@ -88,8 +93,33 @@ mirrored copy puts each net's straps where an upright copy has them.
    ======= =========== =========== ================================
 
 The pitch is a VDD and VSS pair. The partition's share of the static drop is
-0.4% of the supply. The floorplan estimate, at an activity of 0.2 and 1.63 mW
-for each macro, reads 0.27% on VDD and 0.23% on VSS (segment-route-6).
+0.4% of the supply.
+
+3.1 Supply points
+-----------------
+
+The top feeds the M6 pins through discrete via stacks (section 7), which
+stand in 17 columns 10.24 um apart (160 M7 tracks), centred on the partition
+with the first at x = 6.224 um and each on an M7 track. Every column holds a
+stack on every M6 pin it crosses, of both nets, so the columns are the only
+M7 tracks that the grid takes over the partition. The power-grid stage
+writes these points (731 on VDD, 748 on VSS) to ``supply_points.csv``, from
+which the top places its stacks, and to ``power_sources.toml``, which the
+partition's sign-off configuration carries as its feed points. The
+partition's drop is therefore measured from the points where the top's
+current enters, not from its whole pin metal.
+
+The column pitch follows from the drop budget. At full load the partition
+takes 27.6 mW (segment-signoff-2), 39.4 mA from 43 VDD pins 176 um long, or
+5.2 uA/um of pin on average; near the macro row it is about twice that, so
+10 uA/um is taken. A pin of 0.288 um on M6 (0.38 ohm a square, 1.32 ohm/um)
+fed at both ends of a span P drops by q r P^2 / 8 in the middle, ignoring the
+M5 straps that share the current. The partition's own drop with its whole
+pin metal as the source was 0.24% (segment-signoff-2), which leaves 0.16%
+(1.12 mV) of its 0.4%. That margin alone would allow P = 26 um; 10.24 um
+spends 0.17 mV (0.025%) of it, a sixth, and puts 54 uA through each stack.
+The floorplan estimate fed from the stack points, at an activity of 0.2 and
+1.63 mW for each macro, reads 0.22% (segment-route-7).
 
 4 Partition clock tree
 ======================
@@ -158,23 +188,38 @@ routing after each repair. Every row is then filled with plain filler cells
 6.1 Outline
 -----------
 
-The die is 361.152 x 293.760 um. It holds two rows of two partitions, with a
+The die is 361.152 x 286.794 um. It holds two rows of two partitions, with a
 plain channel of 8.64 um between the partitions of a row and a spine of
-51.84 um between the rows. The north row (u_seg0 west, u_seg1 east) stands upright with its
-macros along the die's north edge, and the south row (u_seg2, u_seg3) is
-mirrored, so that every partition's pins face the spine. The channels hold no
-rows. The spine holds the top's logic, the query buffer macros at its west
-end and the output buffer macros at its east end, each pair with its pin
-edges facing across a channel of 8.928 um. The strips above and below these
-macros are too low for the grid to reach and hold no rows.
+about 51.84 um between the rows. The north row (u_seg0 west, u_seg1 east)
+stands upright with its macros along the die's north edge, and the south row
+(u_seg2, u_seg3) is mirrored, so that every partition's pins face the spine.
+
+Each copy is put on the top's tracks by its origin, which the floorplan script
+computes from the track offsets. An upright copy at y keeps an inner track
+at offset t on the top's track when y is a multiple of the pitch; the north
+row's y is taken as a multiple of 0.192 um, which serves M4 (0.048 um) and M6
+(0.064 um) together. A mirrored copy at y maps an inner track at t to
+y + H - t, which must fall on the top's track at t: for M6 (t = 0.016 um,
+pitch 0.064 um) that is y + H = 0.032 um modulo 0.064 um. M4 would need
+y + H = 0.024 um modulo 0.048 um, which no y meets together with M6, so the
+mirrored row keeps M6, the layer of the partition's supply pins and its
+highest signal layer. With H = 117.450 um the south row stands at
+y = 0.022 um, the spine runs from 117.472 um to 169.344 um (51.872 um, the
+first multiple of 0.192 um at least 51.84 um above it), and the north row
+stands at 169.344 um.
+
+The channels hold no rows. The spine holds the top's logic, the query buffer
+macros at its west end and the output buffer macros at its east end, each
+pair with its pin edges facing across a channel of 8.928 um. The strips above
+and below these macros are too low for the grid to reach and hold no rows.
 
 6.2 Pins
 --------
 
 The pins are placed as listed below. Fill and APB wires cross the partitions
-on M7, so their pins avoid the M7 tracks under the grid's M7 straps (section
-7). Query and output pins fill the spine's edges on M6 and keep clear of the
-spine's M6 straps.
+on M7, so their pins keep clear of the M7 tracks that the partitions' stack
+columns take (section 7). Query and output pins fill the spine's edges on M6
+and keep clear of the spine's M6 straps.
 
 .. table:: Top pins
 
@@ -195,8 +240,9 @@ apart as the free tracks allow, up to three tracks.
 ================
 
 The top's grid carries the partition's rails and straps in the spine, and a
-mesh on M8 and M9 over the whole die, fed by bumps. Its layers are listed
-below.
+mesh on M8 and M9 over the whole die, fed by bumps. M7 carries signals only:
+its only supply shapes are the landings of via stacks, each 0.544 x 0.8 um.
+The layers are listed below.
 
 .. table:: Top grid
 
@@ -206,32 +252,48 @@ below.
    M1, M2  0.018       0.27        Rails along the spine's rows
    M5      0.12        5.4         Spine straps, and straps over the spine macros
    M6      0.288       5.4         Spine straps
-   M7      0.544       5.12        Everywhere, joining M6 (the spine's straps and the
-                                   partitions' pins) to M8
+   M7      0.544       (landings)  Stack landings only, 0.8 um long
    M8      1.6         5.4         Mesh, on the spine's M6 straps
    M8      0.8         2.7         Over the partitions, on their M6 pins
    M9      1.6         8.0         Mesh
    ======= =========== =========== ===============================================
 
-Over each partition, M8 straps lie on its M6 pins, net on net, and in the
-spine and the channels the mesh's M8 lies on the spine's M6 straps. Both are
-joined by M7 straps that cross them, with vias at every crossing. A stack
-along the whole length of each M6 strap would leave M7, which the fill and
-APB wires need over the partitions and the spine's north-south wires need
-between the rows, without one free track; in the spine, where such stacks
-were first used, they also put V6 cuts closer than the deck's 45 nm and left
-M7 bars wider than its 640 nm (run cluster-signoff-1). The M7 straps leave
-75% of the tracks to signals. Vias between M6 and M7 use a cut pitch of
-0.078 um and those above M7 one of 0.114 um, to keep the deck's via spacing.
-The spine's M7 straps follow one pattern from the die's origin, and the
-north and south pins in the channel between the partitions keep clear of
-them too.
+7.1 Joins to M8
+---------------
+
+M6 and M8 both run east-west, so a via stack along a pair of them becomes an
+M7 bar as long as the pair. The first top grid had such stacks in the spine,
+which put V6 cuts closer than the deck's 45 nm and left M7 bars wider than
+640 nm (run cluster-signoff-1); the grid that followed joined M6 to M8
+through M7 strap pairs every 5.12 um over the whole die, which took a fifth
+of M7. The plan allows M7 no power straps, so the joins are now discrete
+stacks: V6 cuts (7 x 4 at 0.078 um) from the M6 strap, an M7 landing of
+0.544 x 0.8 um, and V7 cuts (5 x 7 at 0.114 um) up to M8. These are the via
+arrays of the strap-pair grid, which passed the deck's via spacing and width
+rules (cluster-signoff-3); only the M7 between them is gone.
+
+Over each partition, M8 straps of 0.8 um lie on its M6 pins, net on net, and
+a stack stands on each of the partition's supply points (section 3.1),
+mapped through the copy's origin and orientation. The partition's pins are
+symmetric about its middle and the columns do not depend on y, so one list
+serves upright and mirrored copies. The columns take about 10 of every 160
+M7 tracks over the partitions, against 34 with the strap pairs.
+
+In the spine the cell grid is joined where its layers cross: a stack stands
+where an M5 strap crosses an M6 strap of the same net under the M8 mesh
+strap that lies on it, so current goes from M8 straight down to the M5 strap
+and the rails. Every second such M5 strap of a net carries a stack, 10.8 um
+apart along each M6 strap. The spine's load is about 5 uA/um of M6 strap
+(11.3 mW: 4.8 mW of the top's cells in cluster-signoff-3 and four macros at
+1.63 mW, over 9 straps a net 361 um long), which drops by 0.1 mV (0.014%)
+between stacks at that pitch. The channels carry the mesh only.
+
+7.2 Bumps and drop
+------------------
 
 Bumps lie on a 50 um grid, with VDD and VSS alternating in a checkerboard.
 Each bump feeds its net at every crossing of that net's M8 and M9 straps under
-its 16 um pad. The top's share of the static drop is 2.0% of the supply. The
-floorplan estimate, with each partition at 50 mW lumped at its pins, reads
-1.20% on VDD and 1.50% on VSS (cluster-route-13).
+its 16 um pad. The top's share of the static drop is 2.0% of the supply.
 
 8 Top clock tree
 ================
@@ -281,9 +343,9 @@ the clock port adds its delay to every arc.
    ============================ =====================================================
    File                         Content
    ============================ =====================================================
-   ``11_final.def``, ``.odb``   Routed and filled layout
-   ``11_final.v``               Final netlist (``11_final_power.v`` with supplies)
-   ``11_final.spef``            Extracted parasitics, one set for every corner
+   ``12_final.def``, ``.odb``   Routed and filled layout
+   ``12_final.v``               Final netlist (``12_final_power.v`` with supplies)
+   ``12_final.spef``            Extracted parasitics, one set for every corner
    ``LEVEL.gds``                GDS with cells as instances (section 10.1)
    ``attn_segment.lef``         Partition abstract
    ``attn_segment_CORNER.lib``  Partition timing views at SS, TT and FF
