@@ -30,6 +30,7 @@ help:
 	@echo "cluster-signoff  full sign-off of the top"
 	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
+	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
 	@echo "ci-flow          partition through global placement, scan and checks, equivalence, early sign-off"
 	@echo "check-floorplan  floorplan and scan check of the placed partition"
 	@echo "test-floorplan   the same check on its bad inputs, each of which must fail"
@@ -380,6 +381,39 @@ nested-markers: test-nested-markers
 
 test-nested-markers:
 	python3 scripts/test_nested_macro_markers.py $(NESTED_MARKER_ARGS) --work $(CLUSTER)/nested_markers
+
+# -----------------------------------------------------------------------------
+# IR-drop maps
+# -----------------------------------------------------------------------------
+# One picture a level and net from the last sign-off run's drop files, drawn
+# on the DEF that run read. The titles name the runs, so both must be given:
+#   make ir-maps SEGMENT_IR_RUN=segment-signoff-N CLUSTER_IR_RUN=cluster-signoff-M
+# numpy's BLAS starts a thread for every core at import, and the maps need none.
+IR_MAP          = OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/ir_map.py
+IR_MAP_DIR     ?= doc/images
+SEGMENT_IR_RUN ?=
+CLUSTER_IR_RUN ?=
+
+# $(call ir_maps,LEVEL,RUN,LEFS)
+define ir_maps
+	@for net in VDD VSS; do \
+	    ground=; [ $$net = VSS ] && ground=--ground; \
+	    $(IR_MAP) --level $(1) --net $$net $$ground --run "$(2)" --limits signoff/$(1).limits.toml \
+	        --voltage $(BUILD)/signoff/$(1)/ir/$$net.voltage.csv --report $(BUILD)/signoff/$(1)/report.json \
+	        --def $(BUILD)/$(1)/11_final.def --lef $(3) --out $(IR_MAP_DIR)/ir_$(1)_$$net.png || exit 1; \
+	done
+endef
+
+.PHONY: ir-maps test-ir-map
+ir-maps:
+	@[ -n "$(SEGMENT_IR_RUN)" ] && [ -n "$(CLUSTER_IR_RUN)" ] \
+	    || { echo "FAIL ir maps: name the runs, SEGMENT_IR_RUN=... CLUSTER_IR_RUN=..."; exit 1; }
+	$(call ir_maps,attn_segment,$(SEGMENT_IR_RUN),$(MACRO_LEF))
+	$(call ir_maps,attn_cluster,$(CLUSTER_IR_RUN),$(MACRO_LEF) $(SEGMENT)/attn_segment.lef)
+
+# A small made-up layout must draw, and each bad input must fail.
+test-ir-map:
+	OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/test_ir_map.py --work $(BUILD)/tests/ir_map
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
