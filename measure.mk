@@ -34,6 +34,7 @@ MEASURE_CLUSTER_SPEF ?= $(firstword $(wildcard $(BUILD)/attn_cluster/$(MEASURE_S
 MEASURE_RTL       = $(sort $(wildcard rtl/*.sv)) $(MEASURE_MACRO_MODEL) tb/models/ICGx1_ASAP7_75t_L.sv
 MEASURE_BENCH    := tb/attn_port_checks.sv tb/attn_cluster_tb.sv
 MEASURE_PERIOD   := +period_ns=0.8889
+MEASURE_BARS     := idle=15 one=40
 MEASURE_CONTROLS := fill_ready query_ready out_valid out_last out_error apb_pready apb_pslverr
 
 # -----------------------------------------------------------------------------
@@ -109,7 +110,7 @@ MEASURE_MADE_SPEF     = $(filter $(MEASURE_OUT)/%,$(MEASURE_SEGMENT_SPEF) $(MEAS
 # -----------------------------------------------------------------------------
 MEASURE_CHECKS := scan reset gating slvt idle power
 
-.PHONY: measure $(addprefix measure-,$(MEASURE_CHECKS)) test-measure
+.PHONY: measure $(addprefix measure-,$(MEASURE_CHECKS)) test-measure test-power-table
 
 # Every measurement runs, and the target fails if any of them failed.
 measure:
@@ -154,9 +155,19 @@ measure-power: $(MACRO_LIB) $(MEASURE_MADE_NETLISTS) $(MEASURE_MADE_SPEF)
 	    --run "full:+test=sustained $(MEASURE_GATE_RUN):full_load_start_ns:full_load_end_ns" \
 	          "idle:+test=idle $(MEASURE_GATE_RUN):idle_start_ns:idle_end_ns" \
 	          "one:+test=one_partition $(MEASURE_GATE_RUN):one_start_ns:one_end_ns" \
-	    --bar idle=15 one=40 --liberty $(TT_LIBS) $(MACRO_LIB) --sdc scripts/measure/power.sdc \
+	    --bar $(MEASURE_BARS) --liberty $(TT_LIBS) $(MACRO_LIB) --sdc scripts/measure/power.sdc \
 	    --spef =$(MEASURE_CLUSTER_SPEF) $(foreach copy,0 1 2 3,u_seg$(copy)=$(MEASURE_SEGMENT_SPEF)) \
-	    --build "$(MEASURE_GATE_BUILD)" --sta "$(MEASURE_STA)" --jobs $(MEASURE_THREADS) --work $(MEASURE_OUT)/power
+	    --build "$(MEASURE_GATE_BUILD)" --sta "$(MEASURE_STA)" --jobs $(MEASURE_THREADS) --work $(MEASURE_OUT)/power \
+	    --table $(MEASURE_OUT)/power_groups.csv
+
+# The power results by group into the physical design document and the
+# README, from the last measure-power; the layouts measured must be named:
+#   make power-table MEASURE_STAGE=11_final POWER_RUN="cluster-route-N and segment-route-M"
+.PHONY: power-table
+power-table:
+	@[ -n "$(POWER_RUN)" ] || { echo "FAIL power table: name the layouts measured, POWER_RUN=..."; exit 1; }
+	$(MEASURE_PYTHON) scripts/measure/power_table.py --groups $(MEASURE_OUT)/power_groups.csv --run "$(POWER_RUN)" \
+	    --bar $(MEASURE_BARS) --rst doc/physical.rst --markdown README.md
 
 # -----------------------------------------------------------------------------
 # Own tests
@@ -183,7 +194,7 @@ $(MEASURE_TESTS)/cells.v: $(MEASURE_TINY) $(wildcard $(MEASURE_BAD)/*.v) scripts
 	$(MEASURE_PYTHON) scripts/measure/cell_models.py --netlist $(MEASURE_TINY) $(wildcard $(MEASURE_BAD)/*.v) \
 	    --liberty $(TT_LIBS) --skip fakeram_256x64 --out $@
 
-test-measure: $(MEASURE_TESTS)/cells.v $(MACRO_LIB)
+test-measure: $(MEASURE_TESTS)/cells.v $(MACRO_LIB) test-power-table
 	$(call measure_pair,scan_shift.py,--netlist $(MEASURE_TINY) --work $(MEASURE_TESTS)/scan_good,\
 	    --netlist $(MEASURE_BAD)/scan_gate_test_low.v --work $(MEASURE_TESTS)/scan_bad,\
 	    --top tiny --models $(MEASURE_TINY_MODELS) --clock clk --hold scan_en=1 rst_n=1 --simulator "$(MEASURE_SIM)")
@@ -199,9 +210,16 @@ test-measure: $(MEASURE_TESTS)/cells.v $(MACRO_LIB)
 	    --files $(MEASURE_TINY_MODELS) $(MEASURE_TINY) $(MEASURE_TINY_TB) --work $(MEASURE_TESTS)/idle_good,\
 	    --files $(MEASURE_TINY_MODELS) $(MEASURE_TINY) $(MEASURE_BAD)/idle_counter_runs_tb.sv --work $(MEASURE_TESTS)/idle_bad,\
 	    --bench tiny_tb --plusargs +test=idle --window idle_start_ns idle_end_ns --macros 1 --build "$(MEASURE_RTL_BUILD)")
-	$(call measure_pair,power_ratio.py,--bench-files $(MEASURE_TINY_TB) --work $(MEASURE_TESTS)/power_good,\
+	$(call measure_pair,power_ratio.py,--bench-files $(MEASURE_TINY_TB) --work $(MEASURE_TESTS)/power_good \
+	    --table $(MEASURE_TESTS)/power_good/power_groups.csv,\
 	    --bench-files $(MEASURE_BAD)/idle_counter_runs_tb.sv --work $(MEASURE_TESTS)/power_bad,\
 	    --netlist $(MEASURE_TINY) --top tiny --models $(MEASURE_TINY_MODELS) --bench tiny_tb --run $(MEASURE_TINY_RUNS) \
 	    --liberty $(TT_LIBS) $(MACRO_LIB) --sdc scripts/measure/tests/tiny.sdc --build "$(MEASURE_GATE_BUILD)" \
-	    --sta "$(MEASURE_STA)")
+	    --sta "$(MEASURE_STA)" --jobs $(MEASURE_THREADS))
+	$(MEASURE_PYTHON) scripts/measure/power_table.py --groups $(MEASURE_TESTS)/power_good/power_groups.csv \
+	    --run "small design" --bar $(MEASURE_BARS)
 	@echo "measurement scripts: every script passes its small design and fails its bad input"
+
+# The power table from made-up power reports, and its bad inputs
+test-power-table:
+	$(MEASURE_PYTHON) scripts/measure/tests/test_power_table.py --work $(MEASURE_TESTS)/power_table

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import csv
 import os
 import shlex
 import sys
@@ -26,6 +27,31 @@ def parse_power(text):
             except ValueError:
                 pass
     return groups
+
+
+def parse_groups(text):
+    """Internal, switching, leakage and total power of each group, in watts."""
+    groups = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if fields and fields[0] in GROUPS and len(fields) >= 5:
+            try:
+                groups[fields[0]] = tuple(float(value) for value in fields[1:5])
+            except ValueError:
+                pass
+    return groups
+
+
+def write_table(path, windows):
+    """One row a window and group, in mW, for power_table.py."""
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["window", "start_ns", "end_ns", "group", "internal_mw", "switching_mw", "leakage_mw",
+                         "total_mw"])
+        for name, start, end, groups in windows:
+            for group in GROUPS:
+                if group in groups:
+                    writer.writerow([name, start, end, group] + ["%.6f" % (1e3 * value) for value in groups[group]])
 
 
 def parse_annotation(text):
@@ -81,6 +107,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4, help="simulations at a time")
     parser.add_argument("--annotated", type=float, default=95.0, help="least share of pins with read activity, percent")
+    parser.add_argument("--table", help="CSV file for each window's report_power groups")
     arguments = parser.parse_args()
 
     label = "standard-cell power %s" % arguments.top
@@ -138,6 +165,7 @@ def main():
         return run[0], code, output, log, start, end
 
     reports = {}
+    tables = []
     with ThreadPoolExecutor(max_workers=min(arguments.jobs, len(runs))) as pool:
         sessions = list(pool.map(power, runs, results))
     for name, code, output, log, start, end in sessions:
@@ -151,6 +179,9 @@ def main():
             return 1
         cells = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
         reports[name] = (cells, groups, start, end, annotated, total)
+        tables.append((name, start, end, parse_groups(output)))
+    if arguments.table:
+        write_table(arguments.table, tables)
 
     if "full" not in reports:
         print("FAIL %s: no run named full" % label)
