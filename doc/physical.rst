@@ -297,3 +297,34 @@ with the platform's layer map. Each cell's LEF view is replaced by its own
 layout from the platform's GDS, so every cell stays an instance. The top takes
 the partition's GDS in the same way. The memory macro ships no layout and is
 kept as an empty cell (a black box), which sign-off reads by its LEF pins.
+
+11 Power
+========
+
+The three power results are measured on the final netlists of both levels,
+the partitions included, over the windows that the sign-off bench prints
+(verification plan, section 1), by ``make measure-power``. The 1.5 mW that
+the specification assumes for each macro at one access per cycle is not in
+this measurement. Sign-off counts it in its own power figure, so macro power
+there is an estimate.
+
+.. power-table begin: make power-table rewrites this table
+
+The power of the three windows of the sign-off bench (runs test=sustained,
+test=idle and test=one_partition) is listed below in mW, at TT with
+extracted parasitics and activity from gate-level simulation of the final
+netlists (cluster-route-13 and segment-route-6). The macro column is what
+the macros' view charges, which is their leakage only, and the ratio is that
+of the standard cells.
+
+.. table:: Power by window (mW)
+
+   ============= ================ ========== ============= ====== ============== ====== ===================
+   Load          Window (ns)      Sequential Combinational Clock  Standard cells Macros Of full load
+   ============= ================ ========== ============= ====== ============== ====== ===================
+   Full load     4,575 to 17,928  22.361     19.187        21.650 63.190         4.640
+   Idle          15,044 to 17,564 1.643      0.325         1.989  3.956          4.640  6.3% (at most 15%)
+   One partition 2,275 to 15,629  7.117      5.300         7.589  20.005         4.640  31.7% (at most 40%)
+   ============= ================ ========== ============= ====== ============== ====== ===================
+
+.. power-table end

@@ -68,6 +68,23 @@ measurements ran on those routed layouts with
 | DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.4% branches; top 27/30 and 19/20, partition 27/30 and 18/20 (with the graded case, --only run) | sign-off coverage, mutants |
 
+<!-- power-table begin: make power-table rewrites this table -->
+
+The power of the three windows of the sign-off bench (runs test=sustained,
+test=idle and test=one_partition) is listed below in mW, at TT with
+extracted parasitics and activity from gate-level simulation of the final
+netlists (cluster-route-13 and segment-route-6). The macro column is what
+the macros' view charges, which is their leakage only, and the ratio is that
+of the standard cells.
+
+| Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load |
+|---|---|---|---|---|---|---|---|
+| Full load | 4,575 to 17,928 | 22.361 | 19.187 | 21.650 | 63.190 | 4.640 |  |
+| Idle | 15,044 to 17,564 | 1.643 | 0.325 | 1.989 | 3.956 | 4.640 | 6.3% (at most 15%) |
+| One partition | 2,275 to 15,629 | 7.117 | 5.300 | 7.589 | 20.005 | 4.640 | 31.7% (at most 40%) |
+
+<!-- power-table end -->
+
 ## Open items
 
 Each stands in signoff/pending with its figure and cause.
