@@ -48,7 +48,7 @@ SIGNOFF_JOBS ?= 4
 
 # The test command of the README: the quick checks first, then both levels'
 # bench sign-off and the CI flow side by side.
-ci: model-test check-cases
+ci: model-test check-cases test-ir-map test-power-table
 	$(MAKE) --no-print-directory -j 3 bench-segment bench-cluster ci-flow
 
 model-test:

@@ -134,10 +134,11 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's tests and the
-check of the committed cases, then, side by side, the bench sign-off of both
-levels (lock, design, bench and mutants, and coverage at the top) and the CI
-flow: the partition from synthesis through global placement and scan
+The test command is `make ci`. It runs the reference model's tests, the
+check of the committed cases and the tests of the IR-drop map and power
+table scripts on their made-up inputs, then, side by side, the bench
+sign-off of both levels (lock, design, bench and mutants, and coverage at
+the top) and the CI flow: the partition from synthesis through global placement and scan
 stitching with its placed checks, the floorplan and scan check and its
 failing inputs, equivalence of the stitched netlist with the RTL, and the
 early sign-off of both levels.
@@ -152,6 +153,8 @@ early sign-off of both levels.
 | `make nested-markers` | Places the top's M4 markers inside the partitions' macros (stands in for drc there) |
 | `make flat-timing` | Top and partitions timed flat from their routed netlists |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
+| `make ir-maps` | IR-drop maps of both levels into doc/images from the last sign-off runs (runs named on the command line) |
+| `make power-table` | The power table of the physical design document and this README from the last power measurement |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
 Results go to `build/`, which is never committed.
