@@ -1,0 +1,436 @@
+======================================
+jewelry-attn cluster integration notes
+======================================
+
+1 Design
+========
+
+The attn_cluster block computes one attention head for one query at a time,
+and the accelerator carries 24 copies of it. Each copy is a hard block with
+its own bumps and its own clock and reset pins. The chip reaches it over three 256-bit
+valid/ready streams on the core clock (fill, query and output) and a 32-bit
+APB port on its own clock. Inside are four segment partitions (attn_segment,
+instances u_seg0 to u_seg3), the top's own logic and 36 fakeram_256x64
+macros, built on ASAP7 at a core clock of 1.125 GHz and a supply of 0.70 V.
+
+The function is given in the specification (jewelry-attn dilated sparse
+attention cluster), and the ports, streams and registers in the interface
+document (jewelry-attn cluster interface). This document gives what the chip
+must provide around each copy and what it can rely on at the block's edge.
+Figures that follow from the final layout are marked ``TBD-...`` and are
+listed in section 13.
+
+The files for the chip are listed below. They are written under ``build/``
+by the make targets named in the README.
+
+.. table:: Files for the chip
+
+   ================================ ===================================================
+   File                             Content
+   ================================ ===================================================
+   ``attn_cluster/*.gds``           GDS with the partitions and cells as instances. The
+                                    memory macro ships no layout and stays an empty
+                                    cell (physical design document, section 10.1)
+   ``attn_cluster/11_final.def``    Routed and filled layout of the top
+   ``attn_cluster/11_final.v``      Final netlist of the top, instantiating attn_segment
+   ``attn_segment/11_final.v``      Final netlist of the partition
+   ``11_final.spef`` of each level  Extracted parasitics
+   Functional and shift constraints ``constraints/attn_cluster.func.sdc`` and
+                                    ``attn_cluster.shift.sdc``
+   ================================ ===================================================
+
+The top has no abstract (LEF) and no timing views of its own yet (section 13).
+
+2 Outline and placement
+=======================
+
+The block is a rectangle with its origin at the south-west corner. It holds
+two rows of two partitions around a horizontal spine, as listed below
+(physical design document, section 6).
+
+.. table:: Outline
+
+   ========================= ============================================================
+   Figure                    Value
+   ========================= ============================================================
+   Block outline             ``TBD-die``
+   Partition outline         ``TBD-outline``, four copies
+   North row                 u_seg0 (west) and u_seg1 (east), upright, macros along the
+                             block's north edge
+   South row                 u_seg2 (west) and u_seg3 (east), mirrored (MX), macros
+                             along the block's south edge
+   Channel between the       8.64 um, wires only
+   partitions of a row
+   Spine                     ``TBD-spine`` high, between the rows. It holds the top's
+                             logic, the two query buffer macros at its west end and the
+                             two output buffer macros at its east end
+   Macros                    36 fakeram_256x64 (16.72 x 42.00 um), eight in each
+                             partition and four in the spine
+   ========================= ============================================================
+
+3 Pins
+======
+
+Every signal pin lies on the block's edge, as a shape of 0.032 x 0.070 um
+whose long side crosses the edge, and every input and output is registered
+next to its pin inside the block. The pins are placed as listed below, in
+order from west to east on the north and south edges and from south to
+north on the west and east edges.
+
+.. table:: Pins by edge
+
+   ====== ====== ================================================== ===== ============ ======================
+   Edge   Layer  Ports, in order                                    Pins  Spacing      Span (um)
+   ====== ====== ================================================== ===== ============ ======================
+   North  M7     fill_valid, fill_ready, fill_last, fill_addr,      270   2 tracks     ``TBD-pins-north``
+                 fill_data
+   South  M7     APB ports (apb_paddr to apb_pwrite, by name),      123   2 tracks     ``TBD-pins-south``
+                 presetn, pclk, then scan_mode, scan_en, scan_in,
+                 scan_out, then clk, rst_n
+   West   M6     query_valid, query_ready, query_last, query_data   259   up to 3      ``TBD-pins-west``,
+                                                                          tracks       within the spine
+   East   M6     out_valid, out_ready, out_last, out_error,         260   up to 3      ``TBD-pins-east``,
+                 out_data                                                 tracks       within the spine
+   ====== ====== ================================================== ===== ============ ======================
+
+A track is 0.064 um on M6 and M7, and buses run from bit 0 upward. The
+south edge holds three groups apart from each other, the APB group, the scan
+group and the core clock with its reset, around the channel between the
+south partitions, where the core clock tree starts (physical design
+document, section 8).
+
+4 Supply and bumps
+==================
+
+The block has one supply domain, VDD at 0.70 V and VSS, with no power
+switch. It is fed only by bumps over its own area, which land on its M9
+straps. The bump pattern that the block expects is listed below.
+
+.. table:: Bump pattern
+
+   ================ =================================================================
+   Figure           Value
+   ================ =================================================================
+   Grid             50 um square, centred on the block
+   Count            7 columns by 5 rows, 18 VDD and 17 VSS bumps
+   Pattern          Checkerboard, with VDD at the south-west bump (row 0, column 0)
+                    and wherever row plus column is even
+   First bump       ``TBD-bump-origin`` (centre of the south-west bump)
+   Pad              16 um square
+   Feed points      Every crossing of the bump's own net's M8 and M9 straps under its
+                    pad, ``TBD-feed-points``
+   ================ =================================================================
+
+The nearest bump of the same net is 70.7 um away. The block's supply pins
+are ``TBD-supply-pins``. The layers of the top's grid are listed below, each
+pitch being that of a VDD and VSS pair (physical design document, section 7).
+
+.. table:: Top grid
+
+   ======= =========== =========== ==========================================================
+   Layer   Width (um)  Pitch (um)  Use
+   ======= =========== =========== ==========================================================
+   M1, M2  0.018       0.27        Rails along the rows
+   M5      0.12        5.4         Spine straps, and straps over the spine macros
+   M6      0.288       5.4         Spine straps. The partitions' M6 straps (2.7 um pitch)
+                                   are their supply pins
+   M7      ``TBD-m7``  ``TBD-m7``  Landings of the via stacks from M6 to M8 only, no straps
+   M8      1.6         5.4         Mesh, on the spine's M6 straps
+   M8      0.8         2.7         Over the partitions, on their M6 pins
+   M9      1.6         8.0         Mesh, across the M8 straps, under the bumps
+   ======= =========== =========== ==========================================================
+
+5 Routing layers and keep-outs
+==============================
+
+The block takes every layer from M1 to M9 over its whole outline, as listed
+below, so the chip places and routes nothing over it. Only the bumps above
+M9 are the chip's, on the pattern of section 4.
+
+.. table:: Layers over the block
+
+   ========= =============================================================== ===========
+   Layer     Use inside the block                                            Chip
+   ========= =============================================================== ===========
+   M1        Cell pins and supply rails                                      Keep out
+   M2 to M6  Signals (clocks from M4), partition grids on M5 and M6          Keep out
+   M7        Top's signals and clocks, which cross the partitions,           Keep out
+             and the landings of the via stacks
+   M8, M9    Supply mesh only                                                Keep out
+   Above M9  Nothing                                                         Bumps
+   ========= =============================================================== ===========
+
+The chip's wires reach each pin from outside the block, on the pin's layer
+and straight across the edge. The block keeps no halo of its own beyond its
+outline.
+
+6 Clocks
+========
+
+The block has two clock inputs, listed below for each mode. Their settings
+come from the functional and shift constraints of the top.
+
+.. table:: Clocks
+
+   ====== ====== ===================== ========================== ======================================
+   Port   Mode   Period                Uncertainty, setup / hold  Drives
+   ====== ====== ===================== ========================== ======================================
+   clk    func   888.9 ps (1.125 GHz)  27 / 8 ps                  Core, partitions, streams, MBIST
+   pclk   func   10 ns (100 MHz)       27 / 8 ps                  APB register file
+   clk    shift  10 ns                 27 / 8 ps                  Scan chains 0 to 18
+   pclk   shift  10 ns                 27 / 8 ps                  Scan chain 19
+   ====== ====== ===================== ========================== ======================================
+
+clk and pclk are asynchronous, so the chip can drive them from unrelated
+sources. Every crossing passes through a two-stage synchronizer or a bus held
+static under a four-phase handshake, and the constraints bound each
+crossing's wire and logic delay to one core period (888.9 ps), with no hold
+relation between the clocks. Both clocks must run for an APB write that
+waits for the core, which is a configuration write while a commit is
+pending and an MBIST start (interface document, section 6.4). In shift mode
+the two clocks are applied apart.
+
+Timing is signed off with 5% on-chip variation on cells and wires, and 10%
+on the macros, whose view is typical-only. Setup and hold are checked at SS
+(0.63 V, 100 C), TT and FF, and power and IR drop are taken at TT.
+
+6.1 Clock insertion
+-------------------
+
+The port budgets count from the mean clock arrival at the block's own
+registers (section 9), not from its clock pins. The chip's clock must
+therefore reach clk and pclk earlier, by the block's insertion delay, than
+it reaches the registers on the chip's side of each port. The mean insertion
+of each clock at each corner is listed below (``TBD-run-top``).
+
+.. table:: Clock insertion from the block's pins
+
+   ====== ============================ ============================ ============================
+   Port   SS (ps)                      TT (ps)                      FF (ps)
+   ====== ============================ ============================ ============================
+   clk    ``TBD-insertion-clk-ss``     ``TBD-insertion-clk-tt``     ``TBD-insertion-clk-ff``
+   pclk   ``TBD-insertion-pclk-ss``    ``TBD-insertion-pclk-tt``    ``TBD-insertion-pclk-ff``
+   ====== ============================ ============================ ============================
+
+Every core-clock register on a port path lies within 44.4 ps (5% of the
+core period) of that mean at every corner, which sign-off checks. The
+partitions' clock pins lie inside the block and are balanced by the top's
+clock tree.
+
+7 Resets
+========
+
+Each reset is asynchronous on assertion and released through a two-stage
+synchronizer in its own clock domain, and a reset of one domain leaves the
+other running. What each reset does alone is listed below (interface
+document, section 7).
+
+.. table:: Resets
+
+   ======== ====== ==================================================================
+   Port     Clock  Effect alone
+   ======== ====== ==================================================================
+   rst_n    clk    Clears every tile's valid flag, the query and output buffers, the
+                   walks, the merge, MBIST status and the core's configuration.
+                   fill_ready, query_ready and out_valid are low from the cycle of
+                   assertion. After the synchronized release every clock gate is
+                   held open for 16 cycles, and fill_ready and query_ready first rise
+                   at the 19th rising edge of clk after rst_n rises. APB traffic goes
+                   on, and a pending commit is acknowledged without effect
+   presetn  pclk   Returns the APB holding registers to their reset values and
+                   clears the error flags, with apb_pready low while asserted. A
+                   pending commit request is dropped. The core's configuration and
+                   all stream traffic go on
+   ======== ====== ==================================================================
+
+Control flops reset synchronously, so each reset's clock must run through
+its release. In scan mode both resets bypass their synchronizers and act
+straight from their pins. The rst_n assertion reaches the ready and valid
+outputs through the synchronizer's clear, a path that the constraints bound
+pin to pin to one core period beyond the output budget.
+
+8 Modes
+=======
+
+The modes and how each is entered are listed below. scan_en and scan_mode
+are held low in every mode but scan.
+
+.. table:: Modes
+
+   ============ ========== ======== ================================== ==========================================
+   Mode         scan_mode  scan_en  Entered by                         Behaviour
+   ============ ========== ======== ================================== ==========================================
+   Functional   0          0        Releasing both resets              Fills, queries and APB accesses as in the
+                                                                       interface document
+   Idle         0          0        No open tile, no query and no      Only the scheduler's always-on part, the
+                                    result outstanding (STATUS bit 0)  synchronizers, the stream port registers
+                                                                       and the gate-enable flops see clk. No macro
+                                                                       is enabled
+   MBIST        0          0        Writing 1 to MBIST_START while     fill_ready and query_ready stay low until
+                                    idle (section 11)                  it ends
+   Scan shift   1          1        Holding both pins high             Every chain shifts at 10 ns, every clock
+                                                                       gate is open, the resets act from their
+                                                                       pins
+   Scan capture 1          0        Lowering scan_en between shifts    Flops load their functional inputs. This
+                                                                       mode has no constraints of its own
+   ============ ========== ======== ================================== ==========================================
+
+9 Port timing
+=============
+
+Each budget below is the part of the period that the chip takes outside the
+block. An input's data reaches its pin at most that long after the clock
+edge, and an output's data must be at its pin that long before the next
+edge. Both count from the mean clock arrival at the block's registers of
+that clock, at each corner (section 6.1). The minimum of every budget is
+0 ps, every input is timed as driven by a BUFx4_ASAP7_75t_L and every output
+as loaded by 10 fF.
+
+.. table:: Port budgets, functional mode
+
+   ================================================= ===== ====== ============= ================
+   Ports                                             Dir   Clock  Outside (ps)  Inside (ps)
+   ================================================= ===== ====== ============= ================
+   fill_valid, fill_data, fill_addr, fill_last       in    clk    400           461.9
+   fill_ready                                        out   clk    445           416.9
+   query_valid, query_data, query_last               in    clk    355           506.9
+   query_ready                                       out   clk    445           416.9
+   out_ready                                         in    clk    445           416.9
+   out_valid, out_data, out_last, out_error          out   clk    445           416.9
+   apb_psel, apb_penable, apb_pwrite, apb_paddr,     in    pclk   4,000         5,973
+   apb_pwdata
+   apb_prdata, apb_pready, apb_pslverr               out   pclk   4,000         5,973
+   rst_n                                             in    clk    100           761.9
+   presetn                                           in    pclk   100           9,873
+   scan_in[0] to [18], scan_out[0] to [18]           both  clk    100           761.9
+   scan_in[19], scan_out[19]                         both  pclk   100           9,873
+   ================================================= ===== ====== ============= ================
+
+The inside figure is the period less the outside budget and the 27 ps of
+setup uncertainty. The scan ports carry nothing in functional mode and get a
+token budget there. In shift mode every port has 4,000 ps outside on the
+10 ns period of its clock, which is pclk for the APB ports, presetn and
+chain 19, and clk for all the others.
+
+10 Scan
+=======
+
+The block has 20 scan chains of mux-D flops (SDFH), each within one clock
+domain. Each partition's four chains pass through its own scan ports, and no
+chain ends on a synchronizer's first stage. The chains are listed below, as
+counted in the final layouts of cluster-route-13 and segment-route-6.
+
+.. table:: Scan chains
+
+   ========== ========================== ====== ============================ ====================================
+   Chains     Ports                      Clock  Flops                        Contents
+   ========== ========================== ====== ============================ ====================================
+   0 to 15    scan_in[k], scan_out[k],   clk    1,857 for c = 0 to 2,        Chain c of partition u_seg p
+              k = 4p + c                        1,858 for c = 3
+   16         scan_in[16], scan_out[16]  clk    1,339                        The top's core-clock flops
+   17, 18     scan_in[17] to [18],       clk    1,340 each                   The top's core-clock flops
+              scan_out[17] to [18]
+   19         scan_in[19], scan_out[19]  pclk   427                          The APB flops
+   ========== ========================== ====== ============================ ====================================
+
+The 20 chains hold 34,162 flops. They shift with scan_en and scan_mode high
+at 10 ns, clk for chains 0 to 18 and pclk for chain 19, the two clocks
+applied apart. Each flop takes its scan data from the inverted output of the
+flop before it, so a pattern must follow each chain's inversions. A shift
+simulation of every chain of those layouts passed (run record Frozen
+outline, spine grid and whole runs, section 3).
+
+11 MBIST over APB
+=================
+
+The MBIST controller runs March C- over all 36 macros at once, which takes
+about 2,580 cycles of clk (2.3 us). It starts only while the block is idle
+and marks every tile invalid. The registers it uses are listed below
+(interface document, section 8).
+
+.. table:: MBIST registers
+
+   ============ ======= ====== =======================================================
+   Register     Offset  Bits   Use
+   ============ ======= ====== =======================================================
+   STATUS       0x0C    0      Idle: no open tile, no query, no result, no MBIST
+   STATUS       0x0C    2      MBIST running
+   STATUS       0x0C    3      MBIST done since the last start
+   ERROR        0x10    4      MBIST start refused (write 1 to clear)
+   MBIST_START  0x14    0      Write 1 to start
+   MBIST_FAIL0  0x18    31:0   Fail flag of macros 0 to 31
+   MBIST_FAIL1  0x1C    3:0    Fail flag of macros 32 to 35
+   ============ ======= ====== =======================================================
+
+A run takes the following steps:
+
+1. Stop sending fills and queries, drain the output stream and wait until
+   STATUS bit 0 reads 1.
+2. Write 1 to MBIST_START. The write completes once the core has decided.
+   apb_pslverr high means the start was refused, because work was still
+   outstanding, MBIST was running or the core was in reset, and sets ERROR
+   bit 4.
+3. Poll STATUS until bit 3 reads 1. Status crosses to pclk through
+   synchronizers and trails the core by up to three pclk cycles.
+4. Read MBIST_FAIL0 and MBIST_FAIL1. A set bit marks a failing macro,
+   numbered 8p + b for bank b of partition p (banks 0 to 3 hold keys and 4
+   to 7 values), 32 and 33 for the query buffer and 34 and 35 for the output
+   buffer.
+5. Load every tile again before the next query, since MBIST left them all
+   invalid.
+
+12 Power and IR drop
+====================
+
+At full load (the sign-off bench's sustained run) the block draws
+``TBD-power-full`` at TT in sign-off (``TBD-run-top``), in which each macro
+counts the 1.5 mW that the specification assumes at one access per cycle.
+The standard-cell power of the full-load, idle and one-partition windows is
+given in the physical design document, section 11.
+
+The static drop is limited to 3% of the supply on each rail at 1.25 times
+full-load power, which is 2.4% at the full-load power that sign-off uses.
+The drops of the two levels add, so the budget is shared out as listed
+below. Each level's drop counts from ideal sources, the partition's at its
+M6 supply pins and the top's at the bumps' feed points.
+
+.. table:: Static drop at full-load power
+
+   ========================= ====================== ============================ =====================
+   Part                      Budget                 Used                         Run
+   ========================= ====================== ============================ =====================
+   Partition (attn_segment)  0.4% (2.8 mV)          ``TBD-drop-partition``       ``TBD-run-partition``
+   Top (attn_cluster)        2.0% (14.0 mV)         ``TBD-drop-top``             ``TBD-run-top``
+   Both levels               2.4% (16.8 mV)         ``TBD-drop-sum``
+   Left to the chip          3% less 1.25 times     ``TBD-drop-left``
+                             both levels' drop
+   ========================= ====================== ============================ =====================
+
+What the bumps, the package and the chip's own supply network lose is not
+in these figures.
+
+13 Open items and estimates
+===========================
+
+The items below are open, or rest on assumed figures.
+
+- The floorplan and the top's grid are being rebuilt on a lower partition
+  outline, with via stacks in place of M7 straps. Every ``TBD-...`` figure
+  (outline, spine, pin spans, supply pins, bumps, M7 landings, insertion,
+  power and drop) is filled from the final runs of both levels.
+- The top has no abstract (LEF) and no timing views of its own. The flow
+  writes them for the partition only.
+- The constraints take the mean clock arrival from a helper of the sign-off
+  command (``sdc.tcl``), so a chip flow that reads them needs that file or
+  its own ``at_mean_arrival``.
+- Macro power is the assumed 1.5 mW a macro at one access per cycle, so the
+  full-load power and both drops are estimates.
+- The macro's timing view is typical-only. Sign-off derates it by 10% at
+  every corner, so timing through the macros is an estimate.
+- The top's drc was open in cluster-signoff-3 on 16 M4 spacing markers inside
+  the partitions' macros, where the sign-off command cannot judge a macro
+  inside a hardened partition and the project's own check stands in (README,
+  Open items).
+- No chip-level analysis has been run. Timing across the boundary rests on
+  the port budgets of section 9, and the drop on ideal sources at the feed
+  points.

@@ -127,6 +127,7 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 | jewelry-attn dilated sparse attention cluster | Specification: walk, bank layout, arithmetic, pipeline, clocking, test |
 | jewelry-attn cluster interface | Ports, streams, registers, resets and the outcome of every conflict |
 | jewelry-attn physical design | Floorplan, power grid, clock tree and their derivation |
+| jewelry-attn cluster integration notes | Outline, pins, bumps, layers, clocks, resets, modes, scan, port budgets, MBIST and drop shares for the chip |
 | jewelry-attn verification plan | Testbench runs, directed checks, case files and surviving mutants |
 | jewelry-attn design review results | Review findings, their fixes and the tests that cover them |
 | tools : synthesis, layout and equivalence | Tool versions and which tool runs each step (in tools/) |
