@@ -390,8 +390,8 @@ given in the physical design document, section 11.
 
 The static drop is limited to 3% of the supply on each rail at 1.25 times
 full-load power, which is 2.4% at the full-load power that sign-off uses.
-The drops of the two levels add, so the budget is shared out as listed
-below. Each level's drop counts from ideal sources, the partition's at its
+The drops of the two levels add, so the budget is split between them as
+listed below. Each level's drop counts from ideal sources, the partition's at its
 M6 supply pins and the top's at the bumps' feed points.
 
 .. table:: Static drop at full-load power
@@ -420,9 +420,9 @@ The items below are open, or rest on assumed figures.
   power and drop) is filled from the final runs of both levels.
 - The top has no abstract (LEF) and no timing views of its own. The flow
   writes them for the partition only.
-- The constraints take the mean clock arrival from a helper of the sign-off
-  command (``sdc.tcl``), so a chip flow that reads them needs that file or
-  its own ``at_mean_arrival``.
+- The constraints take the mean clock arrival from a Tcl file that comes
+  with the sign-off command (``sdc.tcl``), so a chip flow that reads them
+  needs that file or its own ``at_mean_arrival``.
 - Macro power is the assumed 1.5 mW a macro at one access per cycle, so the
   full-load power and both drops are estimates.
 - The macro's timing view is typical-only. Sign-off derates it by 10% at
