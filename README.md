@@ -68,6 +68,23 @@ measurements ran on those routed layouts with
 | DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.4% branches; top 27/30 and 19/20, partition 27/30 and 18/20 (with the graded case, --only run) | sign-off coverage, mutants |
 
+<!-- power-table begin: make power-table rewrites this table -->
+
+The power of the three windows of the sign-off bench (runs test=sustained,
+test=idle and test=one_partition) is listed below in mW, at TT with
+extracted parasitics and activity from gate-level simulation of the final
+netlists (cluster-route-13 and segment-route-6). The macro column is what
+the macros' view charges, which is their leakage only, and the ratio is that
+of the standard cells.
+
+| Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load |
+|---|---|---|---|---|---|---|---|
+| Full load | 4,575 to 17,928 | 22.361 | 19.187 | 21.650 | 63.190 | 4.640 |  |
+| Idle | 15,044 to 17,564 | 1.643 | 0.325 | 1.989 | 3.956 | 4.640 | 6.3% (at most 15%) |
+| One partition | 2,275 to 15,629 | 7.117 | 5.300 | 7.589 | 20.005 | 4.640 | 31.7% (at most 40%) |
+
+<!-- power-table end -->
+
 ## Open items
 
 Each stands in signoff/pending with its figure and cause.
@@ -110,6 +127,7 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 | jewelry-attn dilated sparse attention cluster | Specification: walk, bank layout, arithmetic, pipeline, clocking, test |
 | jewelry-attn cluster interface | Ports, streams, registers, resets and the outcome of every conflict |
 | jewelry-attn physical design | Floorplan, power grid, clock tree and their derivation |
+| jewelry-attn cluster integration notes | Outline, pins, bumps, layers, clocks, resets, modes, scan, port budgets, MBIST and drop shares for the chip |
 | jewelry-attn verification plan | Testbench runs, directed checks, case files and surviving mutants |
 | jewelry-attn design review results | Review findings, their fixes and the tests that cover them |
 | tools : synthesis, layout and equivalence | Tool versions and which tool runs each step (in tools/) |
@@ -117,10 +135,11 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's tests and the
-check of the committed cases, then, side by side, the bench sign-off of both
-levels (lock, design, bench and mutants, and coverage at the top) and the CI
-flow: the partition from synthesis through global placement and scan
+The test command is `make ci`. It runs the reference model's tests, the
+check of the committed cases and the tests of the IR-drop map and power
+table scripts on their made-up inputs, then, side by side, the bench
+sign-off of both levels (lock, design, bench and mutants, and coverage at
+the top) and the CI flow: the partition from synthesis through global placement and scan
 stitching with its placed checks, the floorplan and scan check and its
 failing inputs, equivalence of the stitched netlist with the RTL, and the
 early sign-off of both levels.
@@ -135,6 +154,8 @@ early sign-off of both levels.
 | `make nested-markers` | Places the top's M4 markers inside the partitions' macros (stands in for drc there) |
 | `make flat-timing` | Top and partitions timed flat from their routed netlists |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
+| `make ir-maps` | IR-drop maps of both levels into doc/images from the last sign-off runs (runs named on the command line) |
+| `make power-table` | The power table of the physical design document and this README from the last power measurement |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
 Results go to `build/`, which is never committed.
