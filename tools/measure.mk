@@ -11,3 +11,12 @@ MEASURE_THREADS ?= 4
 # specify blocks. {files} and {top} are filled in by the scripts.
 MEASURE_SIM_TOOL := poppy
 MEASURE_SIM       = $(MEASURE_SIM_TOOL) sim -nospecify --threads $(MEASURE_THREADS) -f {files} --top {top}
+
+# -----------------------------------------------------------------------------
+# MBIST on the final netlists
+# -----------------------------------------------------------------------------
+# Builds are held to the same thread count as the run, which they otherwise
+# exceed.
+MBIST_THREADS ?= 3
+MBIST_SIM      = $(MEASURE_SIM_TOOL) sim -nospecify --threads $(MBIST_THREADS) --build-threads $(MBIST_THREADS) \
+                 -f {files} --top {top}

@@ -33,3 +33,9 @@ EQ_JOB       := tools/equivalence.py
 # names nothing or can't be run; CI fails on any of them.
 PNR_SDC_FAULTS   := STA-0101|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
 SYNTH_SDC_FAULTS := SDC-002
+
+# Warnings that a clean read-back of the hand-off views gives: cells in
+# libraries of several corners, physical cells without timing, commands
+# that take a mode's first scene, and tied pins of the partition models.
+# The read-back fails on every other warning.
+PNR_READ_BACK_NOTES := STA-9719|ORD-2011|STA-1556|STA-3793
