@@ -2,9 +2,13 @@
 # Makefile : jewelry-attn build targets
 # =============================================================================
 
+# Stage whose databases the hand-off and the final-netlist runs read.
+FINAL_STAGE ?= 12_final
+
 include tools/tools.mk
 include flow/flow.mk
 include measure.mk
+include handoff.mk
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -30,6 +34,8 @@ help:
 	@echo "cluster-signoff  full sign-off of the top"
 	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
+	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back in the timer"
+	@echo "test-handoff     the read-back on broken views, each of which must fail"
 	@echo "ci-flow          partition through global placement, scan and checks, equivalence, early sign-off"
 	@echo "check-floorplan  floorplan and scan check of the placed partition"
 	@echo "test-floorplan   the same check on its bad inputs, each of which must fail"

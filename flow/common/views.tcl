@@ -1,5 +1,5 @@
 # =============================================================================
-# views.tcl : abstract and timing view of a placed partition
+# views.tcl : abstract and timing view of a placed level
 # =============================================================================
 
 source flow/common/load.tcl
