@@ -36,6 +36,7 @@ help:
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back in the timer"
 	@echo "test-handoff     the read-back on broken views, each of which must fail"
+	@echo "mbist-final      MBIST over APB on the final netlists, clean and with a stuck bit"
 	@echo "ci-flow          partition through global placement, scan and checks, equivalence, early sign-off"
 	@echo "check-floorplan  floorplan and scan check of the placed partition"
 	@echo "test-floorplan   the same check on its bad inputs, each of which must fail"

@@ -159,6 +159,32 @@ measure-power: $(MACRO_LIB) $(MEASURE_MADE_NETLISTS) $(MEASURE_MADE_SPEF)
 	    --build "$(MEASURE_GATE_BUILD)" --sta "$(MEASURE_STA)" --jobs $(MEASURE_THREADS) --work $(MEASURE_OUT)/power
 
 # -----------------------------------------------------------------------------
+# MBIST on the final netlists
+# -----------------------------------------------------------------------------
+# The top's final netlist with the partition's linked in, from FINAL_STAGE.
+# One run must end with every fail flag clear, and one with a stuck bit in
+# the named macro must report that macro's flag alone (MBIST numbers from
+# the cluster interface, section 8: bank b of partition p is 8p + b).
+MBIST             := $(BUILD)/mbist
+MBIST_NETLISTS     = $(BUILD)/attn_cluster/$(FINAL_STAGE).v $(BUILD)/attn_segment/$(FINAL_STAGE).v
+MBIST_FAULT_MACRO ?= u_seg2.u_bank_array.gen_bank[5]
+MBIST_FAULT_INDEX ?= 21
+
+.PHONY: mbist-final
+
+$(MBIST)/cells.v: measure-force
+	@$(call measure_need,$(MBIST_NETLISTS))
+	@if $(call measure_stale,$@,$(MBIST_NETLISTS) scripts/measure/cell_models.py); then \
+	    mkdir -p $(@D); $(MEASURE_PYTHON) scripts/measure/cell_models.py --netlist $(MBIST_NETLISTS) \
+	    --liberty $(TT_LIBS) --skip fakeram_256x64 --out $@; fi
+
+mbist-final: $(MBIST)/cells.v
+	$(MEASURE_PYTHON) scripts/measure/mbist_final.py --netlist $(MBIST_NETLISTS) --top attn_cluster \
+	    --models $(MBIST)/cells.v $(MEASURE_MACRO_MODEL) --bench tb/attn_mbist_tb.sv --bench-top attn_mbist_tb \
+	    --macros 36 --fault-macro '$(MBIST_FAULT_MACRO)' --fault-index $(MBIST_FAULT_INDEX) --plusargs $(MEASURE_PERIOD) \
+	    --simulator "$(MBIST_SIM)" --work $(MBIST)
+
+# -----------------------------------------------------------------------------
 # Own tests
 # -----------------------------------------------------------------------------
 # Each script must pass on the small design and fail on its bad input.
