@@ -10,10 +10,11 @@ HANDOFF_MODES   := func shift
 # Views of one level
 # -----------------------------------------------------------------------------
 # The flow's databases are never prerequisites, so a hand-off never starts a
-# flow stage. Each level's stamp is touched when a final file is newer, and
-# the views follow the stamp.
+# flow stage. Each level's stamp is remade when it is missing or a final file
+# is newer, which is decided as the makefile is read, so make -n tells true.
 handoff_sources = $(BUILD)/$(1)/$(FINAL_STAGE).odb $(BUILD)/$(1)/$(FINAL_STAGE).v $(BUILD)/$(1)/$(FINAL_STAGE)_power.v \
                   $(BUILD)/$(1)/$(FINAL_STAGE).spef $(BUILD)/$(1)/$(1).gds
+handoff_stale   = $(if $(wildcard $(2)),$(shell find $(call handoff_sources,$(1)) -newer $(2) 2>&1),missing)
 handoff_files   = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
@@ -23,11 +24,11 @@ handoff-force: ;
 
 # $(call handoff_level,LEVEL,PARTITION VIEWS FOLDER)
 define handoff_level
-$(HANDOFF)/$(1)/$(FINAL_STAGE).stamp: handoff-force
+$(HANDOFF)/$(1)/$(FINAL_STAGE).stamp: $(if $(call handoff_stale,$(1),$(HANDOFF)/$(1)/$(FINAL_STAGE).stamp),handoff-force)
 	@for file in $(call handoff_sources,$(1)); do \
 	    [ -f $$$$file ] || { echo "FAIL handoff: $$$$file does not exist"; exit 1; }; done
 	@mkdir -p $$(@D)
-	@if [ ! -f $$@ ] || [ -n "$$$$(find $(call handoff_sources,$(1)) -newer $$@)" ]; then touch $$@; fi
+	@touch $$@
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/$(FINAL_STAGE).stamp
 	cp $(BUILD)/$(1)/$(1).gds $$@
