@@ -270,26 +270,72 @@ the partition's steps.
 10 Views and hand-off
 =====================
 
-The partition's views for the top are written from the routed partition and
-its extracted parasitics, one session a corner, from the functional
-constraints without their driving cells. A view written with several corners
-loaded takes the slow clock-to-output at every corner, and a driving cell on
-the clock port adds its delay to every arc.
+The views of both levels are written from the final database (``12_final``)
+and its extracted parasitics. The Liberty views take one session a corner,
+from the functional constraints without their driving cells. A view written
+with several corners loaded takes the slow clock-to-output at every corner,
+and a driving cell on the clock port adds its delay to every arc. The
+partition's views feed the top's own flow. ``make handoff`` writes the set
+that each level hands off into ``build/handoff/LEVEL/``, the top's from the
+partition's hand-off views, and reads it back (section 10.1). Its files are
+listed below.
 
 .. table:: Hand-off files of each level
 
-   ============================ =====================================================
-   File                         Content
-   ============================ =====================================================
-   ``11_final.def``, ``.odb``   Routed and filled layout
-   ``11_final.v``               Final netlist (``11_final_power.v`` with supplies)
-   ``11_final.spef``            Extracted parasitics, one set for every corner
-   ``LEVEL.gds``                GDS with cells as instances (section 10.1)
-   ``attn_segment.lef``         Partition abstract
-   ``attn_segment_CORNER.lib``  Partition timing views at SS, TT and FF
-   ============================ =====================================================
+   ========================== =====================================================
+   File                       Content
+   ========================== =====================================================
+   ``LEVEL.gds``              GDS with cells as instances (section 10.2)
+   ``LEVEL.lef``              Abstract: signal pins, supply pins, obstructions
+   ``LEVEL_CORNER.lib``       Timing view at SS, TT and FF
+   ``LEVEL.v``                Final netlist (``LEVEL_power.v`` with supplies)
+   ``LEVEL_CORNER.spef``      Extracted parasitics at SS, TT and FF
+   ``LEVEL.MODE.sdc``         Constraints of the func and shift modes
+   ========================== =====================================================
 
-10.1 GDS
+The kit has one set of extraction rules, so the three SPEF files of a level
+are copies of one file. The SDC files are written by the timer from each
+mode's constraints on the final database, read as the routed timing reads
+them. The reference register of every port budget and the bounds from the
+reset pins therefore stand in them as numbers, and they need neither the
+sign-off helper nor a clock tree when they are read. The abstract blocks
+every layer that the level uses over its whole outline and carries the
+supply wiring as pins (M1, M2 and M6 in the partition, M6 to M9 at the top).
+Note that the top's timing model leaves out every exception with a ``-to`` or
+``-through`` list, such as the bounds from the reset pins, so the model can
+be tighter than the constraints there.
+
+10.1 Read-back
+--------------
+
+Each level's set is read back in a timer session of its own: the kit's LEF
+and the level's abstract, the Liberty views of all three corners (at the top
+with the partition's hand-off views as its cells), the netlist, the SPEF of
+each corner and the SDC of both modes, with one scene for each mode and
+corner. The read-back fails where the abstract or a Liberty view of the level
+has other pins than the netlist's ports, where the abstract lacks a supply
+pin or an obstruction, and on every warning of the timer except four that a
+clean read gives (tools : synthesis, layout and equivalence, section 4). A
+pin that is not found, a constraint that names nothing and a SPEF net that
+the netlist lacks are such warnings. ``make test-handoff`` breaks one file of a copy of the set
+at a time, and the read-back must fail on each case below.
+
+.. table:: Broken views of the read-back test
+
+   ======== ========================================== ===================================
+   Case     Broken file                                Read-back fails on
+   ======== ========================================== ===================================
+   liberty  Partition TT Liberty, ``clock_on`` renamed Partition: its own pin check.
+                                                       Top: the TT scene's missing arc
+   spef     Partition FF SPEF, one net renamed         The SPEF net named otherwise
+   sdc      Partition shift SDC, a false path from     The port not found
+            a port that does not exist
+   ======== ========================================== ===================================
+
+The read-back also times every scene. Its figures are kept with the run that
+made them, in the record "Hand-off views and MBIST on the final netlists".
+
+10.2 GDS
 --------
 
 The GDS is streamed from the routed DEF by ``flow/gds_merge.py`` in KLayout,

@@ -31,3 +31,6 @@ cluster-route-13,attn_cluster,freeze.rst,routed and filled,31.3,0.0,9.1,11,0,301
 segment-signoff-2,attn_segment,freeze.rst,sign-off PASS,49.5,0.0,10.4,2,0,34000,5381.4,52.2,0.24,,"whole run with --record on segment-route-6, 27 checks passed"
 cluster-signoff-2,attn_cluster,freeze.rst,sign-off stopped,,,,11,16,30181,,86.8,,,"stopped at 63 min; ir stopped on a feed point on no wire (source list fixed); gatesim passes; drc from the --only run: 16 M4.S.2 markers inside partition macros"
 cluster-signoff-3,attn_cluster,freeze.rst,sign-off OPEN,43.6,0.0,8.2,11,16,30181,3932.7,,0.82,,"whole run with --record, 28 checks passed; drc open on the tool: row (16 M4.S.2 markers inside partition macros, placed by make nested-markers)"
+segment-handoff-1,attn_segment,handoff.rst,hand-off views read back,40.0,,10.6,,,,,,,,"make handoff FINAL_STAGE=11_final on segment-route-6; Liberty and LEF the same as the flow's views"
+cluster-handoff-1,attn_cluster,handoff.rst,hand-off views read back,31.3,,9.1,,,,,,,,"make handoff FINAL_STAGE=11_final on cluster-route-13, partition views from segment-handoff-1; top Liberty and LEF new"
+cluster-mbist-1,attn_cluster,handoff.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final FINAL_STAGE=11_final; clean run passes (done after 2688 cycles, all 36 flags 0); fault run fails: the memory model has no fault plusargs yet"

@@ -64,7 +64,7 @@ measurements ran on those routed layouts with
 | Top die and channels | channels at most 12 um | 361.152 x 293.760 um, channels 8.64 um | floorplan |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | passes on the top's final netlist (partitions as RTL there) and on the partition's | sign-off gatesim (test=mbist) |
+| MBIST on the final netlist | passes | passes on the top's final netlist (partitions as RTL there) and on the partition's; on the whole final netlist the clean run passes, the run with a stuck bit waits for the memory model's fault plusargs (cluster-mbist-1) | sign-off gatesim (test=mbist); own run |
 | DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.4% branches; top 27/30 and 19/20, partition 27/30 and 18/20 (with the graded case, --only run) | sign-off coverage, mutants |
 
@@ -135,6 +135,9 @@ early sign-off of both levels.
 | `make nested-markers` | Places the top's M4 markers inside the partitions' macros (stands in for drc there) |
 | `make flat-timing` | Top and partitions timed flat from their routed netlists |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, each level read back in the timer |
+| `make test-handoff` | The read-back on broken views, each of which must fail |
+| `make mbist-final` | MBIST over APB on the top's final netlist with the partition's linked in, clean and with a stuck bit |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
 Results go to `build/`, which is never committed.
