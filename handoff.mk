@@ -11,7 +11,8 @@ HANDOFF_MODES   := func shift
 # -----------------------------------------------------------------------------
 # The flow's databases are never prerequisites, so a hand-off never starts a
 # flow stage. Each level's stamp is remade when it is missing or a final file
-# is newer, which is decided as the makefile is read, so make -n tells true.
+# is newer. That is decided as the makefile is read, so a dry run (make -n)
+# lists only the sessions that will run.
 handoff_sources = $(BUILD)/$(1)/$(FINAL_STAGE).odb $(BUILD)/$(1)/$(FINAL_STAGE).v $(BUILD)/$(1)/$(FINAL_STAGE)_power.v \
                   $(BUILD)/$(1)/$(FINAL_STAGE).spef $(BUILD)/$(1)/$(1).gds
 handoff_stale   = $(if $(wildcard $(2)),$(shell find $(call handoff_sources,$(1)) -newer $(2) 2>&1),missing)
