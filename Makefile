@@ -2,9 +2,13 @@
 # Makefile : jewelry-attn build targets
 # =============================================================================
 
+# Stage whose databases the hand-off and the final-netlist runs read.
+FINAL_STAGE ?= 12_final
+
 include tools/tools.mk
 include flow/flow.mk
 include measure.mk
+include handoff.mk
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -31,6 +35,9 @@ help:
 	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
+	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back in the timer"
+	@echo "test-handoff     the read-back on broken views, each of which must fail"
+	@echo "mbist-final      MBIST over APB on the final netlists, clean and with a stuck bit"
 	@echo "ci-flow          partition through global placement, scan and checks, equivalence, early sign-off"
 	@echo "check-floorplan  floorplan and scan check of the placed partition"
 	@echo "test-floorplan   the same check on its bad inputs, each of which must fail"
@@ -414,7 +421,7 @@ define ir_maps
 	    ground=; [ $$net = VSS ] && ground=--ground; \
 	    $(IR_MAP) --level $(1) --net $$net $$ground --run "$(2)" --limits signoff/$(1).limits.toml \
 	        --voltage $(BUILD)/signoff/$(1)/ir/$$net.voltage.csv --report $(BUILD)/signoff/$(1)/report.json \
-	        --def $(BUILD)/$(1)/11_final.def --lef $(3) --out $(IR_MAP_DIR)/ir_$(1)_$$net.png || exit 1; \
+	        --def $(BUILD)/$(1)/12_final.def --lef $(3) --out $(IR_MAP_DIR)/ir_$(1)_$$net.png || exit 1; \
 	done
 endef
 

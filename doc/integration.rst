@@ -31,10 +31,10 @@ by the make targets named in the README.
    ``attn_cluster/*.gds``           GDS with the partitions and cells as instances. The
                                     memory macro ships no layout and stays an empty
                                     cell (physical design document, section 10.1)
-   ``attn_cluster/11_final.def``    Routed and filled layout of the top
-   ``attn_cluster/11_final.v``      Final netlist of the top, instantiating attn_segment
-   ``attn_segment/11_final.v``      Final netlist of the partition
-   ``11_final.spef`` of each level  Extracted parasitics
+   ``attn_cluster/12_final.def``    Routed and filled layout of the top
+   ``attn_cluster/12_final.v``      Final netlist of the top, instantiating attn_segment
+   ``attn_segment/12_final.v``      Final netlist of the partition
+   ``12_final.spef`` of each level  Extracted parasitics
    Functional and shift constraints ``constraints/attn_cluster.func.sdc`` and
                                     ``attn_cluster.shift.sdc``
    ================================ ===================================================
