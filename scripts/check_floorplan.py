@@ -131,7 +131,7 @@ def check(arguments, misses):
     # Utilization, counted as cells, taps and macros over the core, is held
     # at the routed figure that the placed cells grow to.
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-            max(r[2] for r in design["rows"]), y1)
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + ROW_HEIGHT)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macros, cells, taps, unplaced = [], 0.0, 0.0, 0
     for name, master, x, y, orient, status in design["components"]:
@@ -169,7 +169,7 @@ def check(arguments, misses):
     for index, (name, master, box, orient, status) in enumerate(macros):
         if status not in ("FIXED", "FIRM", "COVER"):
             misses.append(f"macro {name} is not fixed")
-        if not -1e-3 < y1 - box[3] < M4_PITCH:
+        if not -1e-3 < core[3] - box[3] < M4_PITCH:
             misses.append(f"macro {name} is not on the north edge")
         if box[0] < core[0] - 1e-3 or box[2] > core[2] + 1e-3 or box[1] < core[1] - 1e-3:
             misses.append(f"macro {name} lies outside the core")

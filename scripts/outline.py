@@ -78,7 +78,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", help="cell report of the synthesis, or with --routed the routed timing summary")
     parser.add_argument("--routed", action="store_true", help="size from the routed area in the timing summary")
-    parser.add_argument("--core-margin", type=float, default=0.54, help="rows kept off the south edge, um")
+    parser.add_argument("--core-margin", type=float, default=0.81, help="rows kept off the south and north edges, um")
     parser.add_argument("--growth", type=float, default=1.15)
     parser.add_argument("--hold-buffers", type=int, default=5, help="buffers per macro input")
     parser.add_argument("--utilization", type=float, default=0.54)

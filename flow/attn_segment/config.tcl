@@ -17,8 +17,10 @@ set dont_use          {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 # a whole number of rows; the top puts each copy on its tracks by its origin.
 set die_width         176.256
 set die_height        117.450
-# Rows start two rows above the south edge, so the edge rail has vias.
+# Rows start two rows above the south edge, so the edge rail has vias, and
+# end one row below the north edge, so the top rail and its vias stay inside.
 set core_margin_south 0.54
+set core_margin_north 0.27
 set macro_master      fakeram_256x64
 # Banks 0 to 3 hold keys and 4 to 7 values (regular expressions on names).
 set key_bank_pattern  {gen_bank\\?\[[0-3]\\?\]}

@@ -8,7 +8,7 @@ source flow/common/load.tcl
 # Outline and rows
 # -----------------------------------------------------------------------------
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
-                     -core_area "0 $core_margin_south $die_width $die_height" \
+                     -core_area "0 $core_margin_south $die_width [expr {$die_height - $core_margin_north}]" \
                      -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -38,8 +38,9 @@ set macro_width  [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
 set channel      [expr {($die_width - 8 * $macro_width) / 4.0}]
 # The macros' M4 pins lie on tracks when the origin is on the M4 pitch, so
-# the row stands as high as that allows, up to 0.048 um below the edge.
-set macro_y      [expr {floor(($die_height - $macro_height) / 0.048 + 1e-6) * 0.048}]
+# the row stands as high in the core as that allows.
+set core_top     [expr {$die_height - $core_margin_north}]
+set macro_y      [expr {floor(($core_top - $macro_height) / 0.048 + 1e-6) * 0.048}]
 
 foreach name $banks slot {0 1 2 3 4 5 6 7} {
     set pair [expr {$slot / 2}]

@@ -53,14 +53,16 @@ save_stage 3_power_grid
 # Supply points
 # -----------------------------------------------------------------------------
 # Columns of the top's via stacks, centred on the partition and each on an M7
-# track, with a point on every M6 pin that a column crosses. The top places
+# track, with a point on every M6 pin that a column crosses. The outer columns
+# stand less than half a pitch from the pins' ends, which are fed from one
+# side only. The top places
 # its stacks on these points, and sign-off feeds the partition's drop there.
 set die_dbu    [ord::microns_to_dbu $die_width]
 set pitch_dbu  [ord::microns_to_dbu $stack_pitch]
 set track_dbu  [ord::microns_to_dbu $m7_track_pitch]
 set offset_dbu [ord::microns_to_dbu $m7_track_offset]
 set half_dbu   [ord::microns_to_dbu 0.272]
-set columns [expr {$die_dbu / $pitch_dbu}]
+set columns [expr {($die_dbu + $pitch_dbu - 1) / $pitch_dbu}]
 set first [expr {($die_dbu - ($columns - 1) * $pitch_dbu) / 2}]
 set first [expr {$offset_dbu + round(double($first - $offset_dbu) / $track_dbu) * $track_dbu}]
 set points [open $output/supply_points.csv w]
