@@ -32,6 +32,7 @@ help:
 	@echo "cluster-route    top: clock tree, routing, fill and routed timing"
 	@echo "cluster-gds      top GDS with the partitions merged, and layout picture"
 	@echo "cluster-signoff  full sign-off of the top"
+	@echo "cluster-picture  picture of the top with the partitions' own layouts in place"
 	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
@@ -372,6 +373,21 @@ $(CLUSTER)/attn_cluster.png: $(CLUSTER)/12_final.def flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_INPUT=$< FLOW_LEFS="$(FLOW_LEFS) $(SEGMENT)/attn_segment.lef" PICTURE=$@ PICTURE_WIDTH=600 \
 	    openroad -exit flow/picture.tcl > $(CLUSTER)/logs/14_picture.log 2>&1 \
 	    || (tail -5 $(CLUSTER)/logs/14_picture.log; false)
+
+# The whole cluster with each partition's routed layout in place of its
+# abstract. The final DEFs are no prerequisites, so the picture never starts a
+# flow stage, and the script fails on a missing one.
+CLUSTER_PICTURE := $(CLUSTER)/attn_cluster_full.png
+
+.PHONY: cluster-picture
+cluster-picture:
+	@mkdir -p $(CLUSTER)/logs
+	@echo "  flow/cluster_picture.py -> $(CLUSTER_PICTURE)"
+	@$(PYTHON_EXE) flow/cluster_picture.py --top-def $(CLUSTER)/$(FINAL_STAGE).def \
+	    --block-def $(SEGMENT)/$(FINAL_STAGE).def --block-lef $(SEGMENT)/attn_segment.lef --lef $(FLOW_LEFS) \
+	    --out $(CLUSTER_PICTURE) > $(CLUSTER)/logs/14_picture_full.log 2>&1 \
+	    || (tail -5 $(CLUSTER)/logs/14_picture_full.log; false)
+	@grep ^cluster_picture: $(CLUSTER)/logs/14_picture_full.log
 
 # Flat timing across the hierarchy: each level's routed netlist and parasitics.
 .PHONY: flat-timing

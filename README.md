@@ -152,6 +152,7 @@ early sign-off of both levels.
 | `make segment-gds`, `make cluster-gds` | Clock tree, routing, fill, GDS and picture |
 | `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of one level |
 | `make nested-markers` | Places the top's M4 markers inside the partitions' macros (stands in for drc there) |
+| `make cluster-picture` | Picture of the top with the partitions' routed layouts in place (`build/attn_cluster/attn_cluster_full.png`) |
 | `make flat-timing` | Top and partitions timed flat from their routed netlists |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
 | `make ir-maps` | IR-drop maps of both levels into doc/images from the last sign-off runs (runs named on the command line) |
