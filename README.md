@@ -1,5 +1,16 @@
 # jewelry-attn
 
+![The routed cluster with the partitions' own layouts](doc/images/attn_cluster_full.png)
+
+The routed cluster, drawn by `make cluster-picture` from the final layouts of
+the flow runs named under Targets and results, with each partition's own
+layout in place of its abstract. The eight memory macros of each partition
+are orange and the four buffer macros of the spine red, both drawn as their
+LEF outlines because the macros have no layout. The partitions (`u_seg0` to
+`u_seg3`) are outlined in white, the spine between their rows is hatched in
+yellow, and signal wiring is blue and green up to M6 and light grey on the
+top's M7.
+
 jewelry-attn is a dilated sparse attention cluster on ASAP7 at 1.125 GHz. It
 computes one attention head for one query at a time: four identical segment
 partitions (`attn_segment`, instances `u_seg0` to `u_seg3`) each score the
@@ -10,8 +21,6 @@ the 64-dimension result in BF16. The host loads tiles and queries over
 256-bit valid/ready streams and controls the cluster over APB. There are 36
 `fakeram_256x64` macros: eight banks in each partition, and two query-buffer
 and two output-buffer macros at the top.
-
-![The routed cluster top with its four partitions](doc/images/attn_cluster.png)
 
 ## Status
 
