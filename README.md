@@ -1,5 +1,16 @@
 # jewelry-attn
 
+![The routed cluster with the partitions' own layouts](doc/images/attn_cluster_full.png)
+
+The routed cluster, drawn by `make cluster-picture` from the final layouts of
+the flow runs named under Targets and results, with each partition's own
+layout in place of its abstract. The eight memory macros of each partition
+are orange and the four buffer macros of the spine red, both drawn as their
+LEF outlines because the macros have no layout. The partitions (`u_seg0` to
+`u_seg3`) are outlined in white, the spine between their rows is hatched in
+yellow, and signal wiring is blue and green up to M6 and light grey on the
+top's M7.
+
 jewelry-attn is a dilated sparse attention cluster on ASAP7 at 1.125 GHz. It
 computes one attention head for one query at a time: four identical segment
 partitions (`attn_segment`, instances `u_seg0` to `u_seg3`) each score the
@@ -10,8 +21,6 @@ the 64-dimension result in BF16. The host loads tiles and queries over
 256-bit valid/ready streams and controls the cluster over APB. There are 36
 `fakeram_256x64` macros: eight banks in each partition, and two query-buffer
 and two output-buffer macros at the top.
-
-![The routed cluster top with its four partitions](doc/images/attn_cluster.png)
 
 ## Status
 
@@ -40,7 +49,7 @@ segment-signoff-2 ran before the patterns case gained its graded value
 blocks; the partition's mutants were run again with it (`--only mutants`).
 Flow figures are segment-route-6 and cluster-route-13; the project's own
 measurements ran on those routed layouts with
-`make measure MEASURE_STAGE=11_final`.
+`make measure MEASURE_STAGE=12_final`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -64,9 +73,26 @@ measurements ran on those routed layouts with
 | Top die and channels | channels at most 12 um | 361.152 x 293.760 um, channels 8.64 um | floorplan |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | passes on the top's final netlist (partitions as RTL there) and on the partition's | sign-off gatesim (test=mbist) |
+| MBIST on the final netlist | passes | passes on the top's final netlist (partitions as RTL there) and on the partition's; on the whole final netlist the clean run passes, the run with a stuck bit waits for the memory model's fault plusargs (cluster-mbist-1) | sign-off gatesim (test=mbist); own run |
 | DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.4% branches; top 27/30 and 19/20, partition 27/30 and 18/20 (with the graded case, --only run) | sign-off coverage, mutants |
+
+<!-- power-table begin: make power-table rewrites this table -->
+
+The power of the three windows of the sign-off bench (runs test=sustained,
+test=idle and test=one_partition) is listed below in mW, at TT with
+extracted parasitics and activity from gate-level simulation of the final
+netlists (cluster-route-13 and segment-route-6). The macro column is what
+the macros' view charges, which is their leakage only, and the ratio is that
+of the standard cells.
+
+| Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load |
+|---|---|---|---|---|---|---|---|
+| Full load | 4,575 to 17,928 | 22.361 | 19.187 | 21.650 | 63.190 | 4.640 |  |
+| Idle | 15,044 to 17,564 | 1.643 | 0.325 | 1.989 | 3.956 | 4.640 | 6.3% (at most 15%) |
+| One partition | 2,275 to 15,629 | 7.117 | 5.300 | 7.589 | 20.005 | 4.640 | 31.7% (at most 40%) |
+
+<!-- power-table end -->
 
 ## Open items
 
@@ -110,6 +136,7 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 | jewelry-attn dilated sparse attention cluster | Specification: walk, bank layout, arithmetic, pipeline, clocking, test |
 | jewelry-attn cluster interface | Ports, streams, registers, resets and the outcome of every conflict |
 | jewelry-attn physical design | Floorplan, power grid, clock tree and their derivation |
+| jewelry-attn cluster integration notes | Outline, pins, bumps, layers, clocks, resets, modes, scan, port budgets, MBIST and drop shares for the chip |
 | jewelry-attn verification plan | Testbench runs, directed checks, case files and surviving mutants |
 | jewelry-attn design review results | Review findings, their fixes and the tests that cover them |
 | tools : synthesis, layout and equivalence | Tool versions and which tool runs each step (in tools/) |
@@ -117,10 +144,11 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's tests and the
-check of the committed cases, then, side by side, the bench sign-off of both
-levels (lock, design, bench and mutants, and coverage at the top) and the CI
-flow: the partition from synthesis through global placement and scan
+The test command is `make ci`. It runs the reference model's tests, the
+check of the committed cases and the tests of the IR-drop map and power
+table scripts on their made-up inputs, then, side by side, the bench
+sign-off of both levels (lock, design, bench and mutants, and coverage at
+the top) and the CI flow: the partition from synthesis through global placement and scan
 stitching with its placed checks, the floorplan and scan check and its
 failing inputs, equivalence of the stitched netlist with the RTL, and the
 early sign-off of both levels.
@@ -133,8 +161,14 @@ early sign-off of both levels.
 | `make segment-gds`, `make cluster-gds` | Clock tree, routing, fill, GDS and picture |
 | `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of one level |
 | `make nested-markers` | Places the top's M4 markers inside the partitions' macros (stands in for drc there) |
+| `make cluster-picture` | Picture of the top with the partitions' routed layouts in place (`build/attn_cluster/attn_cluster_full.png`) |
 | `make flat-timing` | Top and partitions timed flat from their routed netlists |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
+| `make ir-maps` | IR-drop maps of both levels into doc/images from the last sign-off runs (runs named on the command line) |
+| `make power-table` | The power table of the physical design document and this README from the last power measurement |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, each level read back in the timer |
+| `make test-handoff` | The read-back on broken views, each of which must fail |
+| `make mbist-final` | MBIST over APB on the top's final netlist with the partition's linked in, clean and with a stuck bit |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
 Results go to `build/`, which is never committed.
