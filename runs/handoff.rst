@@ -94,11 +94,22 @@ expected one instead, it failed on ``fail flags 0x000200000, expected
 0x000100000``, and a fault string that names all four partitions' bank 5
 was refused before any run.
 
+With the repository's memory model, which now takes the four plusargs, the
+target ran again on the same two 11_final netlists, with one simulator
+thread (cluster-mbist-2). Both runs passed, the clean run as before, and the
+fault run read exactly the flag of macro 21:
+
+.. code-block:: text
+
+   APB read  0x18 MBIST_FAIL0 0x00200000 pslverr 0
+   APB read  0x1c MBIST_FAIL1 0x00000000 pslverr 0
+   MBIST fail flag of macro 21
+   MBIST PASS fail flags 0x000200000 as expected
+   PASS MBIST final attn_cluster: 36 macros clean, and the fault in macro 21 reported over APB
+
 3 Open
 ======
 
 - Neither target has run on the 12_final layouts. Both take
   ``FINAL_STAGE=12_final`` by default.
-- The fault run with the repository's memory model waits for its fault
-  plusargs, so cluster-mbist-1 counts as a clean run only.
 - The read-back compares the abstract with the netlist, not with the GDS.

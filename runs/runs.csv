@@ -34,3 +34,4 @@ cluster-signoff-3,attn_cluster,freeze.rst,sign-off OPEN,43.6,0.0,8.2,11,16,30181
 segment-handoff-1,attn_segment,handoff.rst,hand-off views read back,40.0,,10.6,,,,,,,,"make handoff FINAL_STAGE=11_final on segment-route-6; Liberty and LEF the same as the flow's views"
 cluster-handoff-1,attn_cluster,handoff.rst,hand-off views read back,31.3,,9.1,,,,,,,,"make handoff FINAL_STAGE=11_final on cluster-route-13, partition views from segment-handoff-1; top Liberty and LEF new"
 cluster-mbist-1,attn_cluster,handoff.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final FINAL_STAGE=11_final; clean run passes (done after 2688 cycles, all 36 flags 0); fault run fails: the memory model has no fault plusargs yet"
+cluster-mbist-2,attn_cluster,handoff.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final on the 11_final netlists of cluster-mbist-1 with the memory model's fault plusargs; clean run and fault run pass (flag of macro 21 alone)"

@@ -73,7 +73,7 @@ measurements ran on those routed layouts with
 | Top die and channels | channels at most 12 um | 361.152 x 293.760 um, channels 8.64 um | floorplan |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | passes on the top's final netlist (partitions as RTL there) and on the partition's; on the whole final netlist the clean run passes, the run with a stuck bit waits for the memory model's fault plusargs (cluster-mbist-1) | sign-off gatesim (test=mbist); own run |
+| MBIST on the final netlist | passes | passes on the top's final netlist (partitions as RTL there) and on the partition's; on the whole final netlist the clean run and the run with a stuck bit in macro 21 pass (cluster-mbist-2) | sign-off gatesim (test=mbist); own run |
 | DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.4% branches; top 27/30 and 19/20, partition 27/30 and 18/20 (with the graded case, --only run) | sign-off coverage, mutants |
 
