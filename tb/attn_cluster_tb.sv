@@ -200,12 +200,6 @@ module attn_cluster_tb;
   end
 
   // pclk runs at 10 ns with a phase that no clk edge repeats
-  realtime pclk_edge;
-
-  always @(posedge pclk) begin
-    pclk_edge = $realtime;
-  end
-
   initial begin
     pclk = 1'b0;
     #(3.372ns);
@@ -215,6 +209,13 @@ module attn_cluster_tb;
       pclk = 1'b0;
       #(5ns);
     end
+  end
+
+  // time of the last pclk edge
+  realtime pclk_edge;
+
+  always @(posedge pclk) begin
+    pclk_edge = $realtime;
   end
 
   always @(posedge clk) begin
@@ -701,7 +702,7 @@ module attn_cluster_tb;
     enabled_mark = fakeram_256x64_activity::enabled_edges;
   endtask
 
-  // enabled edges of each macro of a group since the mark
+  // enabled edges of each macro of a group since the mark, group -1 for all
   task automatic check_enabled_edges(input int group, input longint expected, input string window);
     longint count;
     foreach (fakeram_256x64_activity::enabled_edges[index]) begin
