@@ -6,7 +6,8 @@ jewelry-attn verification plan
 ================
 
 The self-checking testbench (tb/attn_cluster_tb.sv) drives the block through
-its ports only and compares every output beat with the reference model. Each
+its ports and compares every output beat with the reference model. Below the
+ports it reads only the memory model's activity record (section 1.1). Each
 run is selected by a plusarg and ends with BENCH PASS or BENCH FAIL. A
 watchdog ends a run that stops making progress.
 
@@ -29,19 +30,94 @@ watchdog ends a run that stops making progress.
    +test=mbist          All 36 macros, start mid-traffic, query after done
    +test=errors         Refused configurations, refused walks, framing
                         errors
+   +test=mbist_fault    MBIST with bit 41 of word 77 stuck at 1 in bank 2 of
+                        u_seg0 (macro 2), then a core reset and an APB reset
    ==================== ==================================================== ==========================================
 
 Besides the case programs, the runs carry directed checks. Every run checks
 that fill_ready and query_ready first rise at the 19th clk edge after reset
 release. sustained checks that consecutive results are at most 1,024 / LANES
-+ 8 cycles apart. one_partition refills a partition right behind a walk and
-commits a SEG0 write while a first beat waits. patterns runs one-group walks
-back to back behind a long output stall. backpressure offers fill and query
-beats at every cycle after a burst, while the branch clocks stop. errors
-covers refused writes, framing errors of both streams, interleaved tiles and
-a keys-only refill, and reads back every SEGp register. resets and mbist are
-directed throughout. cycles_per_query is measured at the output, from the
-first to the last result's out_last, divided by the results less one.
++ 8 cycles apart. idle requires that no memory macro sees a clock edge in its
+window. one_partition requires that the macros of partitions 1 to 3 see no
+clock edge during its case, and that each bank of partition 0 is enabled on
+exactly 256 clock edges for each tile filled and each full-tile query, which
+are the rows that a fill writes and a walk reads in one bank. It then refills
+a partition right behind a walk and commits a SEG0 write while a first beat
+waits. patterns runs one-group walks back to back behind a long output
+stall. backpressure offers fill and query beats at every cycle after a burst,
+while the branch clocks stop. errors covers refused writes, framing errors of
+both streams, interleaved tiles and a keys-only refill, and reads back every
+SEGp register. resets and mbist are directed throughout. cycles_per_query is
+measured at the output, from the first to the last result's out_last,
+divided by the results less one.
+
+mbist and mbist_fault end with a core reset after a finished MBIST. The core
+clears the done flag at the first clk edge of the reset, and a STATUS read
+passes the flag through the synchronizer at the read's own first pclk edge.
+The reset is therefore placed so that a pclk edge follows that clk edge by
+half to one and a half clk periods, and a STATUS read started at that pclk
+edge must show done low. mbist_fault also checks that every macro is enabled
+on exactly 2,560 clock edges during MBIST (March C-, ten operations on each
+of 256 words), that exactly the faulty macro's fail flag is set, that the
+fail flags keep their value through the core reset and that presetn clears
+them.
+
+1.1 Memory model
+----------------
+
+The macros are simulated with tb/models/fakeram_256x64.sv, which the sign-off
+also uses for the netlists. The model places a stuck bit on request, with the
+plusargs below.
+
+.. table:: Fault plusargs
+
+   ==================== =======================================================
+   Plusarg              Meaning
+   ==================== =======================================================
+   +fault_macro=TEXT    The fault goes into every instance whose path, as %m
+                        prints it, contains TEXT
+   +fault_word=N        Word 0 to 255
+   +fault_bit=N         Bit 0 to 63
+   +fault_value=0|1     Value that the bit reads as
+   ==================== =======================================================
+
+A missing or out-of-range value ends the run with $error. Without
++fault_macro no instance is faulty and the model is unchanged.
+
+Verilator and the project's other simulator both print an escaped netlist
+name through %m without its backslash and trailing space, so ``\u_query_buffer.u_low.u_macro`` reads as
+u_query_buffer.u_low.u_macro. The sign-off's gate-level runs flatten a
+netlist and put u\_ in front of each instance name that the flattening
+creates (u_u_seg0 at the top, u_u_bank_array inside a partition). The
+substrings below name exactly one macro in the RTL, in the top's netlist with
+the partitions as RTL, and in the top's netlist with the partition's netlist
+linked in, as ``make mbist-final`` runs it. Inside a partition netlist that
+the sign-off has flattened, only the part from gen_bank on is left, and it
+names bank b of every partition.
+
+.. table:: Macro names
+
+   ============================ =================================================
+   Macro, as the interface      Substring of the instance path
+   numbers them
+   ============================ =================================================
+   8p + b, p 0 to 3, b 0 to 7   u_seg<p>.u_bank_array.gen_bank[<b>]
+   32                           u_query_buffer.u_low
+   33                           u_query_buffer.u_high
+   34                           u_output_buffer.u_low
+   35                           u_output_buffer.u_high
+   ============================ =================================================
+
+mbist_fault takes its expected fail flags from +fault_macro and the RTL paths
+of this table, and fails when the number of faulty instances differs, so on
+each netlist that the gate-level runs simulate it also checks that the name
+still finds its macro.
+
+Each instance also counts its clock edges and the clock edges with ce_in high
+in the package fakeram_256x64_activity. The testbench reads these counts and
+assigns each macro to partition p by the u_seg<p> in its path, or else to the
+top. The record works on netlists as well, because every netlist keeps the
+macro instances.
 
 2 Case files
 ============
@@ -96,10 +172,120 @@ the core clock.
 3 Surviving mutants
 ===================
 
-The mutant checks pass at both levels, with 27 of 30 and 19 of 20 mutants
-caught at the top and 27 of 30 and 18 of 20 in the partition. The survivors
-of the last runs are listed below with the reason no test at the ports
-catches them yet.
+The mutant checks pass at both levels. The last runs, with ``--only
+bench,mutants`` on the same draw as before, caught 30 of 30 and 20 of 20
+mutants at the top (cluster-mutants-1) and 27 of 30 and 18 of 20 in the
+partition (segment-mutants-1). Before the checks of section 1 on the macros
+and on MBIST, the top had caught 27 of 30 and 19 of 20 and the partition 27
+of 30 and 18 of 20.
+
+3.1 Caught by the new checks
+----------------------------
+
+The four survivors of the top's earlier draw are caught as listed below.
+
+.. table:: Mutants caught by the new checks
+
+   ======================================= =====================================================
+   Mutant                                  Run and failure
+   ======================================= =====================================================
+   MBIST fail flags taken on every pclk    mbist_fault. The core reset clears the controller's
+   edge while done is high                 flags while the synchronized done is still high, so
+   (cluster_apb_registers.sv:441)          MBIST_FAIL0 reads 0 after the reset instead of 0x4
+   BIST comparator of bank 2 against       mbist_fault. Every r0 of March C- misses the
+   background 0 stuck (u_seg0,             stuck-at-1 bit in bank 2 of u_seg0, so MBIST_FAIL0
+   segment_bank_array.sv:161)              reads 0 instead of 0x4
+   Partition 1 clock held on               idle and one_partition. Partition 1's macros see
+   (cluster_clock_control.sv:72)           clock edges in the idle window and during the
+                                           one_partition case
+   MBIST done flag not cleared by the      mbist and mbist_fault. The flag follows the
+   core reset (cluster_bist_start.sv:119)  controller's done, which the reset clears at the
+                                           first edge of the gated MBIST clock, so the flag
+                                           falls two clk cycles late and the STATUS read at the
+                                           first pclk edge of the reset sees it high
+   ======================================= =====================================================
+
+Each new check was seen to fail once. The mutants above, and two bad chip
+enables, were written by hand behind plusargs into a copy of the RTL kept
+outside the repository, and the runs were given wrong plusargs. The
+failures are listed below.
+
+.. table:: New checks on bad inputs
+
+   ============================ ============================== ======================================================
+   Check                        Bad input                      Failure
+   ============================ ============================== ======================================================
+   Fail flags after MBIST       Comparator of bank 2 against   register 0x18 read 0x00000000 expected 0x00000004
+                                background 0 stuck at 0        during MBIST with a stuck bit
+   Fail flags kept through      Flags taken on every edge      register 0x18 read 0x00000000 expected 0x00000004
+   the core reset               with done high                 during rst_n after a failing MBIST
+   Done low at the first pclk   Done flag without reset        register 0x0c read 0x00000008 expected 0x00000000
+   edge of the core reset                                      (mask 0x00000008), in mbist and in mbist_fault
+   Stopped partition clocks     Partition 1's hold reloaded    22680 clock edges on the macros of partition 1 during
+                                every cycle                    the idle window; 144792 during the one_partition case
+   Bank enables of partition 0  Every key bank enabled with    gen_bank[0] enabled on 16640 clock edges during the
+                                each key word                  one_partition case, expected 8448
+   Enables during MBIST         Banks enabled whenever BIST    gen_bank[0] enabled on 2578 clock edges during MBIST,
+                                owns them                      expected 2560
+   Fault placement              +fault_macro=u_seg9            +fault_macro=u_seg9 names 0 macros by their RTL paths
+                                                               and 0 instances
+   Fault plusargs               +fault_macro without           $error: +fault_macro needs a name, +fault_word=0..255,
+                                +fault_word, or +fault_bit=64  +fault_bit=0..63 and +fault_value=0|1
+   ============================ ============================== ======================================================
+
+With the same copy and no mutant, all nine runs passed, and mbist_fault also
+passed with the fault in macro 35 stuck at 0 and in bank 5 of every
+partition (four flags).
+
+3.2 Remaining survivors
+-----------------------
+
+The partition's five survivors cannot be seen at the ports, for the reasons
+below. The arguments for bit 23, the group fields, the bank enable and the
+busy term were also written as assertions into the copy of the RTL, and none
+fired in any of the nine runs.
+
+.. table:: Surviving mutants
+
+   ========= ====================================== ===========================================================
+   Level     Mutant                                 Reason
+   ========= ====================================== ===========================================================
+   Partition Last-group flag of the weights never   The flag's register is never loaded and keeps its power-up
+             loaded (segment_softmax.sv:173)        value. The mutant check starts from all ones, so the flag
+                                                    reads 1 and M and the sum are loaded after every group.
+                                                    The merge takes them as soon as the walk's result arrives,
+                                                    and the next walk, which starts only after every active
+                                                    partition has ended its key walk, brings its first group
+                                                    out of the softmax at least 2 cycles later (2.0 cycles at
+                                                    least in every run). No test can change the start state.
+                                                    From a start of zeros the drawn mutant fails sustained and
+                                                    patterns at the first result.
+   Partition Bit 23 of the rescaled sum stuck at 0  Equivalent at LANES 2. Before the rescale of group g the
+             (segment_softmax.sv:278)               sum holds at most g groups of two weights of at most 2^15,
+                                                    and g is at most 127, so it is at most 127 x 2^16 < 2^23,
+                                                    and the shift only lowers it. At LANES 3 and 4 the bit can
+                                                    be reached
+   Partition Group fields pushed at word 1 instead  Equivalent. The address generator loads the group fields
+             of word 0 (segment_value_walk.sv:76)   at word 0 and holds them over the eight words, so word 1
+                                                    pushes the same entry. The score stage reads it when the
+                                                    group's last word reaches L3 and the value walk after the
+                                                    group's weights, and the count, one cycle late, only
+                                                    feeds busy, which the G3 valid flag holds high in that
+                                                    cycle. No input gives a group unequal fields across its
+                                                    words, because its keys, limit and stride factor change
+                                                    only between groups, so no case can be written
+   Partition Bank enable loaded at every word       Equivalent. The bank enables follow from the group's keys,
+             (segment_address_generator.sv:178)     limit and stride factor, which change only at a group's
+                                                    end or a walk's start, so words 1 to 7 load the value
+                                                    that word 0 loaded. The bank enable counts of
+                                                    one_partition pass with it
+   Partition Softmax busy term stuck at 0           Equivalent. group_valid, delta_valid, rescale_valid and
+             (segment_softmax.sv:300)               weight_active are high only between the push of their
+                                                    group into the value walk's queue, at its first G2 word,
+                                                    and the group's value start, two cycles after its last
+                                                    weight lane. The queue count is not zero in all that
+                                                    time, so the value walk's own busy covers the term
+   ========= ====================================== ===========================================================
 
 One survivor of the partition's earlier draws got a better test: a stuck
 bit of byte 0 in one level of the block exponent's compare
@@ -113,19 +299,3 @@ at levels 4 and 13 it fails the older runs too, and the partition's mutant
 check catches the drawn mutant in patterns. At levels 2, 6 and 10 the
 stuck bit is already set in every field that could change the compare, so
 no input can show it there.
-
-.. table:: Surviving mutants
-
-   ========= ================================================ ===============================================
-   Level     Mutant                                           Reason
-   ========= ================================================ ===============================================
-   Top       MBIST fail capture edge                          Fail bits are 0 unless a memory is faulty
-   Top       BIST comparator of bank 2 against background 0   Needs a faulty memory
-   Top       Partition 1 clock held on                        Changes power only
-   Top       MBIST done flag not cleared by the core reset    Reloaded one core cycle later, before APB reads
-   Partition Last-group flag of the weights                   Not yet shown at the ports
-   Partition Bit 23 of the rescaled sum                       No walk at LANES 2 sets it (sum below 2^23)
-   Partition Group fields taken at word 1 or every word       Fields are equal for all words of a group
-   Partition Bank enable at every word                        Changes chip enables only
-   Partition Softmax busy term                                Other busy terms cover the gap
-   ========= ================================================ ===============================================

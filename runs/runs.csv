@@ -35,3 +35,5 @@ segment-handoff-1,attn_segment,handoff.rst,hand-off views read back,40.0,,10.6,,
 cluster-handoff-1,attn_cluster,handoff.rst,hand-off views read back,31.3,,9.1,,,,,,,,"make handoff FINAL_STAGE=11_final on cluster-route-13, partition views from segment-handoff-1; top Liberty and LEF new"
 cluster-mbist-1,attn_cluster,handoff.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final FINAL_STAGE=11_final; clean run passes (done after 2688 cycles, all 36 flags 0); fault run fails: the memory model has no fault plusargs yet"
 cluster-mbist-2,attn_cluster,handoff.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final on the 11_final netlists of cluster-mbist-1 with the memory model's fault plusargs; clean run and fault run pass (flag of macro 21 alone)"
+segment-mutants-1,attn_segment,,bench and mutants,,,,,,,,,,,"--only bench,mutants with the macro and MBIST checks; 27 of 30 and 18 of 20 caught, the same five survivors (verification plan, section 3)"
+cluster-mutants-1,attn_cluster,,bench and mutants,,,,,,,,,,,"--only bench,mutants with the macro and MBIST checks and +test=mbist_fault; 30 of 30 and 20 of 20 caught"

@@ -75,7 +75,7 @@ measurements ran on those routed layouts with
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
 | MBIST on the final netlist | passes | passes on the top's final netlist (partitions as RTL there) and on the partition's; on the whole final netlist the clean run and the run with a stuck bit in macro 21 pass (cluster-mbist-2) | sign-off gatesim (test=mbist); own run |
 | DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.4% branches; top 27/30 and 19/20, partition 27/30 and 18/20 (with the graded case, --only run) | sign-off coverage, mutants |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.4% branches; top 30/30 and 20/20 (cluster-mutants-1), partition 27/30 and 18/20 (segment-mutants-1) | sign-off coverage, mutants |
 
 <!-- power-table begin: make power-table rewrites this table -->
 
@@ -111,12 +111,11 @@ Weaknesses found and not yet mended:
 - The repair on the extracted routed database (timing ECO and incremental
   routing) is the second half of the detailed-route stage script, not a
   stage with a database of its own.
-- Partition mutants that survive (the last-group flag of the weights, an
-  unreachable bit of the rescaled sum at LANES 2, group fields equal for all
-  words, chip enables and a redundant busy term) and the top's (MBIST fail
-  capture and comparator, which need a faulty memory, a partition clock held
-  on, the MBIST done flag) are listed with reasons in the verification plan,
-  section 3.
+- Five partition mutants survive (segment-mutants-1). Four are equivalent
+  at LANES 2 (a bit of the rescaled sum, group fields pushed at word 1, bank
+  enables loaded at every word, a redundant busy term), and the weights'
+  last-group flag shows only from a start of zeros, which the mutant check
+  does not use. The reasons are in the verification plan, section 3.
 - The change C1 (M7 strap pairs over the whole die, against the plan's rule
   of no M7 straps) has had no review of its own (design review results,
   section 3).
