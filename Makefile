@@ -34,6 +34,7 @@ help:
 	@echo "cluster-signoff  full sign-off of the top"
 	@echo "cluster-picture  picture of the top with the partitions' own layouts in place"
 	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
+	@echo "check-grid       no supply shape on the top's M7 longer than one via landing"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
 	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back in the timer"
@@ -452,13 +453,24 @@ ir-maps:
 test-ir-map:
 	OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/test_ir_map.py --work $(BUILD)/tests/ir_map
 
+# The top's grid takes no power strap on M7: each supply shape there is at
+# most one via landing. The check runs on the final layout, and must fail on
+# a copy with one landing drawn as a strap.
+.PHONY: check-grid test-check-grid
+check-grid: test-check-grid
+	python3 scripts/check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl
+
+test-check-grid:
+	python3 scripts/test_check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl
+
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
 .PHONY: signoff
 
 # Every level to GDS and its whole sign-off run, partition first, the check
-# that stands in for the top's nested macro markers, then flat timing and
+# that stands in for the top's nested macro markers, the top's grid check,
+# then flat timing and
 # the project's own measurements on the routed layouts. Each step
 # runs even when one before it failed; the target fails if any did.
 signoff:
@@ -466,6 +478,7 @@ signoff:
 	$(MAKE) --no-print-directory segment-signoff || status=1; \
 	$(MAKE) --no-print-directory cluster-signoff || status=1; \
 	$(MAKE) --no-print-directory nested-markers || status=1; \
+	$(MAKE) --no-print-directory check-grid || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_STAGE=12_final || status=1; \
 	exit $$status

@@ -53,11 +53,13 @@ the row steps give 176.256 x 117.450 um, 53.78% at 1.5007:1 and
    segment-route-4   177.984 x 120.960   1.471        51.7%              below band
    segment-route-5   171.072 x 120.960   1.414        53.8%              aspect off
    segment-route-6   176.256 x 120.960   1.457        52.2%              frozen at RTL freeze
-   segment-route-7   176.256 x 117.450   1.5007       see runs/          closure outline
+   segment-route-9   176.256 x 117.450   1.5007       53.4%              closure outline
    ================= =================== ============ ================== ==========
 
 The rows start 0.54 um above the south edge, so that the lowest rail has vias
-to the grid. The CI check projects the placed partition to routing by the
+to the grid, and end 0.27 um below the north edge, so that the top rail, its
+vias and the straps that reach them stay inside the outline (they reached
+23 nm past it in segment-route-7). The core is 176.256 x 116.640 um. The CI check projects the placed partition to routing by the
 growth measured between detailed placement and routing (225 um2 of buffers,
 about the room kept for the macros' hold buffers), and holds the projection
 to 54% within 1 point and the outline to 3:2 within 1%.
@@ -68,7 +70,8 @@ to 54% within 1 point and the outline to 3:2 within 1%.
 The eight banks (fakeram_256x64, 16.72 x 42.0 um) stand in one row along the
 north edge, key banks in the west half and value banks in the east half. Each
 pair stands MY then R0, so that the two pin edges face each other across one
-channel of 11.056 um. The channel rows are narrower than the tap step, so the
+channel of 10.624 um. The row stands at the core's top edge, on the M4 pitch
+(0.048 um) so that the macros' M4 pins lie on tracks. The channel rows are narrower than the tap step, so the
 floorplan script checks each of them and adds a tap where none stands.
 
 Every partition pin lies on the south edge, on M5, four tracks (0.192 um)
@@ -99,27 +102,30 @@ The pitch is a VDD and VSS pair. The partition's share of the static drop is
 -----------------
 
 The top feeds the M6 pins through discrete via stacks (section 7), which
-stand in 17 columns 10.24 um apart (160 M7 tracks), centred on the partition
-with the first at x = 6.224 um and each on an M7 track. Every column holds a
+stand in 18 columns 10.24 um apart (160 M7 tracks), centred on the partition
+with the first at x = 1.104 um and each on an M7 track. Every column holds a
 stack on every M6 pin it crosses, of both nets, so the columns are the only
 M7 tracks that the grid takes over the partition. The power-grid stage
-writes these points (731 on VDD, 748 on VSS) to ``supply_points.csv``, from
+writes these points (774 on VDD, 792 on VSS) to ``supply_points.csv``, from
 which the top places its stacks, and to ``power_sources.toml``, which the
 partition's sign-off configuration carries as its feed points. The
 partition's drop is therefore measured from the points where the top's
 current enters, not from its whole pin metal.
 
 The column pitch follows from the drop budget. At full load the partition
-takes 27.6 mW (segment-signoff-2), 39.4 mA from 43 VDD pins 176 um long, or
-5.2 uA/um of pin on average; near the macro row it is about twice that, so
-10 uA/um is taken. A pin of 0.288 um on M6 (0.38 ohm a square, 1.32 ohm/um)
-fed at both ends of a span P drops by q r P^2 / 8 in the middle, ignoring the
-M5 straps that share the current. The partition's own drop with its whole
-pin metal as the source was 0.24% (segment-signoff-2), which leaves 0.16%
-(1.12 mV) of its 0.4%. That margin alone would allow P = 26 um; 10.24 um
-spends 0.17 mV (0.025%) of it, a sixth, and puts 54 uA through each stack.
-The floorplan estimate fed from the stack points, at an activity of 0.2 and
-1.63 mW for each macro, reads 0.22% (segment-route-7).
+took 27.6 mW (segment-signoff-2), 39.4 mA from 43 VDD pins 176 um long, or
+5.2 uA/um of pin on average; with each cell's power on its nearest pin, the
+densest span carries about 19 uA/um. A pin of 0.288 um on M6 (0.38 ohm a
+square, 1.32 ohm/um) fed at both ends of a span P drops by q r P^2 / 8 in the
+middle, ignoring the M5 straps that share the current. The partition's own
+drop with its whole pin metal as the source was 0.24% (segment-signoff-2),
+which leaves 0.16% (1.12 mV) of its 0.4%. At 19 uA/um that margin allows
+P = 19 um; 10.24 um spends 0.33 mV (0.05%) of it and puts about 50 uA through
+each stack. The number of columns is the pin length over the pitch, rounded
+up, so the outer columns stand 1.1 um from the pins' ends, which are fed
+from one side only (q r L^2 / 2 = 0.015 mV there). The floorplan estimate
+fed from the stack points, at an activity of 0.2 and 1.63 mW for each macro,
+reads 0.31% on VDD and 0.24% on VSS (segment-route-9).
 
 4 Partition clock tree
 ======================
@@ -188,7 +194,7 @@ routing after each repair. Every row is then filled with plain filler cells
 6.1 Outline
 -----------
 
-The die is 361.152 x 286.794 um. It holds two rows of two partitions, with a
+The die is 361.152 x 286.794 um (103,577 um2). It holds two rows of two partitions, with a
 plain channel of 8.64 um between the partitions of a row and a spine of
 about 51.84 um between the rows. The north row (u_seg0 west, u_seg1 east)
 stands upright with its macros along the die's north edge, and the south row
@@ -206,7 +212,12 @@ mirrored row keeps M6, the layer of the partition's supply pins and its
 highest signal layer. With H = 117.450 um the south row stands at
 y = 0.022 um, the spine runs from 117.472 um to 169.344 um (51.872 um, the
 first multiple of 0.192 um at least 51.84 um above it), and the north row
-stands at 169.344 um.
+stands at 169.344 um, its top on the die's north edge. The core is cut in
+whole rows and ends 0.054 um below that edge, so the partitions are placed
+in the database rather than by the macro placer, which keeps macros inside
+the core. A die rounded up to whole rows left a strip of 0.216 um above the
+north row, where the router jogged the fill wires on M6 and could not clear
+seven spacing faults (cluster-route-14).
 
 The channels hold no rows. The spine holds the top's logic, the query buffer
 macros at its west end and the output buffer macros at its east end, each
@@ -276,8 +287,17 @@ Over each partition, M8 straps of 0.8 um lie on its M6 pins, net on net, and
 a stack stands on each of the partition's supply points (section 3.1),
 mapped through the copy's origin and orientation. The partition's pins are
 symmetric about its middle and the columns do not depend on y, so one list
-serves upright and mirrored copies. The columns take about 10 of every 160
-M7 tracks over the partitions, against 34 with the strap pairs.
+serves upright and mirrored copies. With the LEF's spacing of 0.072 um next
+to a wide shape, each column blocks the tracks within 0.36 um of its centre,
+11 of every 160 M7 tracks over the partitions, against 34 with the strap
+pairs. The north and south pins keep 0.40 um from each column's centre.
+
+The partitions of a row have their pins at the same heights, so each row's
+M8 covers run straight across the channel between them, in place of the
+mesh's M8 there, with V8 cuts to the channel's M9 straps. The middle column
+of bumps stands over the channels, and without these bridges the covers
+ended at the partitions' edges, so the east end of u_seg0 and u_seg2 drew
+VSS from pads 40 um or more away (design review G1).
 
 In the spine the cell grid is joined where its layers cross: a stack stands
 where an M5 strap crosses an M6 strap of the same net under the M8 mesh
@@ -286,14 +306,34 @@ and the rails. Every second such M5 strap of a net carries a stack, 10.8 um
 apart along each M6 strap. The spine's load is about 5 uA/um of M6 strap
 (11.3 mW: 4.8 mW of the top's cells in cluster-signoff-3 and four macros at
 1.63 mW, over 9 straps a net 361 um long), which drops by 0.1 mV (0.014%)
-between stacks at that pitch. The channels carry the mesh only.
+between stacks at that pitch. Between the rows the channels carry the mesh's
+M9 and the bridged covers, and no stack.
 
 7.2 Bumps and drop
 ------------------
 
 Bumps lie on a 50 um grid, with VDD and VSS alternating in a checkerboard.
 Each bump feeds its net at every crossing of that net's M8 and M9 straps under
-its 16 um pad. The top's share of the static drop is 2.0% of the supply.
+its 16 um pad (192 points on VDD and 180 on VSS). The top's share of the
+static drop is 2.0% of the supply. The floorplan estimate, with each
+partition at 50 mW lumped at its pins and the spine's cells on a rough
+placement at an activity of 0.2, reads 1.29% on VDD and 1.78% on VSS
+(cluster-route-15), against 1.20% and 1.50% on the strap-pair grid
+(cluster-route-13).
+
+Both the estimate and sign-off's ir take each partition as one load on its
+pins, so neither measures the drop at the stacks where each partition's
+current enters. The design review's own distributed model of this grid, with
+each partition's cells at their placed positions, put the worst VSS drop at
+the stacks near 1.65% before the covers were bridged and 1.30% after, against
+0.82% from sign-off on the strap-pair grid; no check of the project's
+measures this figure (README, open items).
+
+The estimate warns that on each net 4 partition pins have metal that no wire
+or via joins to a source (0.0% of their area). These are the 0.018 um
+squares where the partition's M1 and M2 rails meet its west and east edges,
+which the abstract lists as pin shapes. They join the partition's grid
+inside it, and nothing at the top needs to reach them.
 
 8 Top clock tree
 ================

@@ -292,8 +292,10 @@ def check_grid(arguments, misses):
             points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)(?: -?\d+)? \)", wire.group(3))]
             via = re.search(r"\) (\w+)\s*$", wire.group(3).strip() + " ")
             if wire.group(1) == layer and len(points) >= 2:
+                # Special wires end at their end points, without extension.
                 width = int(wire.group(2)) / units
-                length = max(abs(points[-1][0] - points[0][0]), abs(points[-1][1] - points[0][1])) / units + width
+                length = max(abs(points[-1][0] - points[0][0]), abs(points[-1][1] - points[0][1])) / units
+                length = max(length, width)
                 shapes += 1
                 longest = max(longest, length)
                 if length > landing + 1e-6:

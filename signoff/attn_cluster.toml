@@ -99,354 +99,378 @@ reason = "the refusal is set with the MBIST start acknowledge and held until the
 # flow/attn_cluster/power_grid.tcl writes (build/attn_cluster/power_sources.toml).
 [power]
 sources.VDD = [
-  ["M9", 29.000, 40.230],
-  ["M9", 29.000, 42.930],
-  ["M9", 29.000, 45.630],
-  ["M9", 29.000, 48.330],
-  ["M9", 29.000, 51.030],
-  ["M9", 29.000, 53.730],
-  ["M9", 37.000, 40.230],
-  ["M9", 37.000, 42.930],
-  ["M9", 37.000, 45.630],
-  ["M9", 37.000, 48.330],
-  ["M9", 37.000, 51.030],
-  ["M9", 37.000, 53.730],
-  ["M9", 125.000, 40.230],
-  ["M9", 125.000, 42.930],
-  ["M9", 125.000, 45.630],
-  ["M9", 125.000, 48.330],
-  ["M9", 125.000, 51.030],
-  ["M9", 125.000, 53.730],
-  ["M9", 133.000, 40.230],
-  ["M9", 133.000, 42.930],
-  ["M9", 133.000, 45.630],
-  ["M9", 133.000, 48.330],
-  ["M9", 133.000, 51.030],
-  ["M9", 133.000, 53.730],
-  ["M9", 229.000, 40.230],
-  ["M9", 229.000, 42.930],
-  ["M9", 229.000, 45.630],
-  ["M9", 229.000, 48.330],
-  ["M9", 229.000, 51.030],
-  ["M9", 229.000, 53.730],
-  ["M9", 237.000, 40.230],
-  ["M9", 237.000, 42.930],
-  ["M9", 237.000, 45.630],
-  ["M9", 237.000, 48.330],
-  ["M9", 237.000, 51.030],
-  ["M9", 237.000, 53.730],
-  ["M9", 325.000, 40.230],
-  ["M9", 325.000, 42.930],
-  ["M9", 325.000, 45.630],
-  ["M9", 325.000, 48.330],
-  ["M9", 325.000, 51.030],
-  ["M9", 325.000, 53.730],
-  ["M9", 333.000, 40.230],
-  ["M9", 333.000, 42.930],
-  ["M9", 333.000, 45.630],
-  ["M9", 333.000, 48.330],
-  ["M9", 333.000, 51.030],
-  ["M9", 333.000, 53.730],
-  ["M9", 77.000, 91.530],
-  ["M9", 77.000, 94.230],
-  ["M9", 77.000, 96.930],
-  ["M9", 77.000, 99.630],
-  ["M9", 77.000, 102.330],
-  ["M9", 85.000, 91.530],
-  ["M9", 85.000, 94.230],
-  ["M9", 85.000, 96.930],
-  ["M9", 85.000, 99.630],
-  ["M9", 85.000, 102.330],
-  ["M9", 173.000, 91.530],
-  ["M9", 173.000, 94.230],
-  ["M9", 173.000, 96.930],
-  ["M9", 173.000, 99.630],
-  ["M9", 173.000, 102.330],
-  ["M9", 181.000, 90.180],
-  ["M9", 181.000, 95.580],
-  ["M9", 181.000, 100.980],
-  ["M9", 277.000, 91.530],
-  ["M9", 277.000, 94.230],
-  ["M9", 277.000, 96.930],
-  ["M9", 277.000, 99.630],
-  ["M9", 277.000, 102.330],
-  ["M9", 285.000, 91.530],
-  ["M9", 285.000, 94.230],
-  ["M9", 285.000, 96.930],
-  ["M9", 285.000, 99.630],
-  ["M9", 285.000, 102.330],
-  ["M9", 29.000, 144.180],
-  ["M9", 29.000, 149.580],
-  ["M9", 37.000, 144.180],
-  ["M9", 37.000, 149.580],
-  ["M9", 125.000, 144.180],
-  ["M9", 125.000, 149.580],
-  ["M9", 133.000, 144.180],
-  ["M9", 133.000, 149.580],
-  ["M9", 229.000, 144.180],
-  ["M9", 229.000, 149.580],
-  ["M9", 237.000, 144.180],
-  ["M9", 237.000, 149.580],
-  ["M9", 325.000, 144.180],
-  ["M9", 325.000, 149.580],
-  ["M9", 333.000, 144.180],
-  ["M9", 333.000, 149.580],
-  ["M9", 77.000, 191.430],
-  ["M9", 77.000, 194.130],
-  ["M9", 77.000, 196.830],
-  ["M9", 77.000, 199.530],
-  ["M9", 77.000, 202.230],
-  ["M9", 85.000, 191.430],
-  ["M9", 85.000, 194.130],
-  ["M9", 85.000, 196.830],
-  ["M9", 85.000, 199.530],
-  ["M9", 85.000, 202.230],
-  ["M9", 173.000, 191.430],
-  ["M9", 173.000, 194.130],
-  ["M9", 173.000, 196.830],
-  ["M9", 173.000, 199.530],
-  ["M9", 173.000, 202.230],
-  ["M9", 181.000, 192.780],
-  ["M9", 181.000, 198.180],
-  ["M9", 181.000, 203.580],
-  ["M9", 277.000, 191.430],
-  ["M9", 277.000, 194.130],
-  ["M9", 277.000, 196.830],
-  ["M9", 277.000, 199.530],
-  ["M9", 277.000, 202.230],
-  ["M9", 285.000, 191.430],
-  ["M9", 285.000, 194.130],
-  ["M9", 285.000, 196.830],
-  ["M9", 285.000, 199.530],
-  ["M9", 285.000, 202.230],
-  ["M9", 29.000, 240.030],
-  ["M9", 29.000, 242.730],
-  ["M9", 29.000, 245.430],
-  ["M9", 29.000, 248.130],
-  ["M9", 29.000, 250.830],
-  ["M9", 29.000, 253.530],
-  ["M9", 37.000, 240.030],
-  ["M9", 37.000, 242.730],
-  ["M9", 37.000, 245.430],
-  ["M9", 37.000, 248.130],
-  ["M9", 37.000, 250.830],
-  ["M9", 37.000, 253.530],
-  ["M9", 125.000, 240.030],
-  ["M9", 125.000, 242.730],
-  ["M9", 125.000, 245.430],
-  ["M9", 125.000, 248.130],
-  ["M9", 125.000, 250.830],
-  ["M9", 125.000, 253.530],
-  ["M9", 133.000, 240.030],
-  ["M9", 133.000, 242.730],
-  ["M9", 133.000, 245.430],
-  ["M9", 133.000, 248.130],
-  ["M9", 133.000, 250.830],
-  ["M9", 133.000, 253.530],
-  ["M9", 229.000, 240.030],
-  ["M9", 229.000, 242.730],
-  ["M9", 229.000, 245.430],
-  ["M9", 229.000, 248.130],
-  ["M9", 229.000, 250.830],
-  ["M9", 229.000, 253.530],
-  ["M9", 237.000, 240.030],
-  ["M9", 237.000, 242.730],
-  ["M9", 237.000, 245.430],
-  ["M9", 237.000, 248.130],
-  ["M9", 237.000, 250.830],
-  ["M9", 237.000, 253.530],
-  ["M9", 325.000, 240.030],
-  ["M9", 325.000, 242.730],
-  ["M9", 325.000, 245.430],
-  ["M9", 325.000, 248.130],
-  ["M9", 325.000, 250.830],
-  ["M9", 325.000, 253.530],
-  ["M9", 333.000, 240.030],
-  ["M9", 333.000, 242.730],
-  ["M9", 333.000, 245.430],
-  ["M9", 333.000, 248.130],
-  ["M9", 333.000, 250.830],
-  ["M9", 333.000, 253.530],
+  ["M9", 29.000, 37.147],
+  ["M9", 29.000, 39.847],
+  ["M9", 29.000, 42.547],
+  ["M9", 29.000, 45.247],
+  ["M9", 29.000, 47.947],
+  ["M9", 29.000, 50.647],
+  ["M9", 37.000, 37.147],
+  ["M9", 37.000, 39.847],
+  ["M9", 37.000, 42.547],
+  ["M9", 37.000, 45.247],
+  ["M9", 37.000, 47.947],
+  ["M9", 37.000, 50.647],
+  ["M9", 125.000, 37.147],
+  ["M9", 125.000, 39.847],
+  ["M9", 125.000, 42.547],
+  ["M9", 125.000, 45.247],
+  ["M9", 125.000, 47.947],
+  ["M9", 125.000, 50.647],
+  ["M9", 133.000, 37.147],
+  ["M9", 133.000, 39.847],
+  ["M9", 133.000, 42.547],
+  ["M9", 133.000, 45.247],
+  ["M9", 133.000, 47.947],
+  ["M9", 133.000, 50.647],
+  ["M9", 229.000, 37.147],
+  ["M9", 229.000, 39.847],
+  ["M9", 229.000, 42.547],
+  ["M9", 229.000, 45.247],
+  ["M9", 229.000, 47.947],
+  ["M9", 229.000, 50.647],
+  ["M9", 237.000, 37.147],
+  ["M9", 237.000, 39.847],
+  ["M9", 237.000, 42.547],
+  ["M9", 237.000, 45.247],
+  ["M9", 237.000, 47.947],
+  ["M9", 237.000, 50.647],
+  ["M9", 325.000, 37.147],
+  ["M9", 325.000, 39.847],
+  ["M9", 325.000, 42.547],
+  ["M9", 325.000, 45.247],
+  ["M9", 325.000, 47.947],
+  ["M9", 325.000, 50.647],
+  ["M9", 333.000, 37.147],
+  ["M9", 333.000, 39.847],
+  ["M9", 333.000, 42.547],
+  ["M9", 333.000, 45.247],
+  ["M9", 333.000, 47.947],
+  ["M9", 333.000, 50.647],
+  ["M9", 77.000, 85.747],
+  ["M9", 77.000, 88.447],
+  ["M9", 77.000, 91.147],
+  ["M9", 77.000, 93.847],
+  ["M9", 77.000, 96.547],
+  ["M9", 77.000, 99.247],
+  ["M9", 85.000, 85.747],
+  ["M9", 85.000, 88.447],
+  ["M9", 85.000, 91.147],
+  ["M9", 85.000, 93.847],
+  ["M9", 85.000, 96.547],
+  ["M9", 85.000, 99.247],
+  ["M9", 173.000, 85.747],
+  ["M9", 173.000, 88.447],
+  ["M9", 173.000, 91.147],
+  ["M9", 173.000, 93.847],
+  ["M9", 173.000, 96.547],
+  ["M9", 173.000, 99.247],
+  ["M9", 181.000, 85.747],
+  ["M9", 181.000, 88.447],
+  ["M9", 181.000, 91.147],
+  ["M9", 181.000, 93.847],
+  ["M9", 181.000, 96.547],
+  ["M9", 181.000, 99.247],
+  ["M9", 277.000, 85.747],
+  ["M9", 277.000, 88.447],
+  ["M9", 277.000, 91.147],
+  ["M9", 277.000, 93.847],
+  ["M9", 277.000, 96.547],
+  ["M9", 277.000, 99.247],
+  ["M9", 285.000, 85.747],
+  ["M9", 285.000, 88.447],
+  ["M9", 285.000, 91.147],
+  ["M9", 285.000, 93.847],
+  ["M9", 285.000, 96.547],
+  ["M9", 285.000, 99.247],
+  ["M9", 29.000, 138.008],
+  ["M9", 29.000, 143.408],
+  ["M9", 29.000, 148.808],
+  ["M9", 37.000, 138.008],
+  ["M9", 37.000, 143.408],
+  ["M9", 37.000, 148.808],
+  ["M9", 125.000, 138.008],
+  ["M9", 125.000, 143.408],
+  ["M9", 125.000, 148.808],
+  ["M9", 133.000, 138.008],
+  ["M9", 133.000, 143.408],
+  ["M9", 133.000, 148.808],
+  ["M9", 229.000, 138.008],
+  ["M9", 229.000, 143.408],
+  ["M9", 229.000, 148.808],
+  ["M9", 237.000, 138.008],
+  ["M9", 237.000, 143.408],
+  ["M9", 237.000, 148.808],
+  ["M9", 325.000, 138.008],
+  ["M9", 325.000, 143.408],
+  ["M9", 325.000, 148.808],
+  ["M9", 333.000, 138.008],
+  ["M9", 333.000, 143.408],
+  ["M9", 333.000, 148.808],
+  ["M9", 77.000, 187.569],
+  ["M9", 77.000, 190.269],
+  ["M9", 77.000, 192.969],
+  ["M9", 77.000, 195.669],
+  ["M9", 77.000, 198.369],
+  ["M9", 77.000, 201.069],
+  ["M9", 85.000, 187.569],
+  ["M9", 85.000, 190.269],
+  ["M9", 85.000, 192.969],
+  ["M9", 85.000, 195.669],
+  ["M9", 85.000, 198.369],
+  ["M9", 85.000, 201.069],
+  ["M9", 173.000, 187.569],
+  ["M9", 173.000, 190.269],
+  ["M9", 173.000, 192.969],
+  ["M9", 173.000, 195.669],
+  ["M9", 173.000, 198.369],
+  ["M9", 173.000, 201.069],
+  ["M9", 181.000, 187.569],
+  ["M9", 181.000, 190.269],
+  ["M9", 181.000, 192.969],
+  ["M9", 181.000, 195.669],
+  ["M9", 181.000, 198.369],
+  ["M9", 181.000, 201.069],
+  ["M9", 277.000, 187.569],
+  ["M9", 277.000, 190.269],
+  ["M9", 277.000, 192.969],
+  ["M9", 277.000, 195.669],
+  ["M9", 277.000, 198.369],
+  ["M9", 277.000, 201.069],
+  ["M9", 285.000, 187.569],
+  ["M9", 285.000, 190.269],
+  ["M9", 285.000, 192.969],
+  ["M9", 285.000, 195.669],
+  ["M9", 285.000, 198.369],
+  ["M9", 285.000, 201.069],
+  ["M9", 29.000, 236.169],
+  ["M9", 29.000, 238.869],
+  ["M9", 29.000, 241.569],
+  ["M9", 29.000, 244.269],
+  ["M9", 29.000, 246.969],
+  ["M9", 29.000, 249.669],
+  ["M9", 37.000, 236.169],
+  ["M9", 37.000, 238.869],
+  ["M9", 37.000, 241.569],
+  ["M9", 37.000, 244.269],
+  ["M9", 37.000, 246.969],
+  ["M9", 37.000, 249.669],
+  ["M9", 125.000, 236.169],
+  ["M9", 125.000, 238.869],
+  ["M9", 125.000, 241.569],
+  ["M9", 125.000, 244.269],
+  ["M9", 125.000, 246.969],
+  ["M9", 125.000, 249.669],
+  ["M9", 133.000, 236.169],
+  ["M9", 133.000, 238.869],
+  ["M9", 133.000, 241.569],
+  ["M9", 133.000, 244.269],
+  ["M9", 133.000, 246.969],
+  ["M9", 133.000, 249.669],
+  ["M9", 229.000, 236.169],
+  ["M9", 229.000, 238.869],
+  ["M9", 229.000, 241.569],
+  ["M9", 229.000, 244.269],
+  ["M9", 229.000, 246.969],
+  ["M9", 229.000, 249.669],
+  ["M9", 237.000, 236.169],
+  ["M9", 237.000, 238.869],
+  ["M9", 237.000, 241.569],
+  ["M9", 237.000, 244.269],
+  ["M9", 237.000, 246.969],
+  ["M9", 237.000, 249.669],
+  ["M9", 325.000, 236.169],
+  ["M9", 325.000, 238.869],
+  ["M9", 325.000, 241.569],
+  ["M9", 325.000, 244.269],
+  ["M9", 325.000, 246.969],
+  ["M9", 325.000, 249.669],
+  ["M9", 333.000, 236.169],
+  ["M9", 333.000, 238.869],
+  ["M9", 333.000, 241.569],
+  ["M9", 333.000, 244.269],
+  ["M9", 333.000, 246.969],
+  ["M9", 333.000, 249.669],
 ]
 sources.VSS = [
-  ["M9", 73.000, 38.880],
-  ["M9", 73.000, 41.580],
-  ["M9", 73.000, 44.280],
-  ["M9", 73.000, 46.980],
-  ["M9", 73.000, 49.680],
-  ["M9", 73.000, 52.380],
-  ["M9", 81.000, 38.880],
-  ["M9", 81.000, 41.580],
-  ["M9", 81.000, 44.280],
-  ["M9", 81.000, 46.980],
-  ["M9", 81.000, 49.680],
-  ["M9", 81.000, 52.380],
-  ["M9", 178.996, 38.880],
-  ["M9", 178.996, 44.280],
-  ["M9", 178.996, 49.680],
-  ["M9", 185.000, 38.880],
-  ["M9", 185.000, 41.580],
-  ["M9", 185.000, 44.280],
-  ["M9", 185.000, 46.980],
-  ["M9", 185.000, 49.680],
-  ["M9", 185.000, 52.380],
-  ["M9", 273.000, 38.880],
-  ["M9", 273.000, 41.580],
-  ["M9", 273.000, 44.280],
-  ["M9", 273.000, 46.980],
-  ["M9", 273.000, 49.680],
-  ["M9", 273.000, 52.380],
-  ["M9", 281.000, 38.880],
-  ["M9", 281.000, 41.580],
-  ["M9", 281.000, 44.280],
-  ["M9", 281.000, 46.980],
-  ["M9", 281.000, 49.680],
-  ["M9", 281.000, 52.380],
-  ["M9", 25.000, 90.180],
-  ["M9", 25.000, 92.880],
-  ["M9", 25.000, 95.580],
-  ["M9", 25.000, 98.280],
-  ["M9", 25.000, 100.980],
-  ["M9", 25.000, 103.680],
-  ["M9", 33.000, 90.180],
-  ["M9", 33.000, 92.880],
-  ["M9", 33.000, 95.580],
-  ["M9", 33.000, 98.280],
-  ["M9", 33.000, 100.980],
-  ["M9", 33.000, 103.680],
-  ["M9", 129.000, 90.180],
-  ["M9", 129.000, 92.880],
-  ["M9", 129.000, 95.580],
-  ["M9", 129.000, 98.280],
-  ["M9", 129.000, 100.980],
-  ["M9", 129.000, 103.680],
-  ["M9", 137.000, 90.180],
-  ["M9", 137.000, 92.880],
-  ["M9", 137.000, 95.580],
-  ["M9", 137.000, 98.280],
-  ["M9", 137.000, 100.980],
-  ["M9", 137.000, 103.680],
-  ["M9", 225.000, 90.180],
-  ["M9", 225.000, 92.880],
-  ["M9", 225.000, 95.580],
-  ["M9", 225.000, 98.280],
-  ["M9", 225.000, 100.980],
-  ["M9", 225.000, 103.680],
-  ["M9", 233.000, 90.180],
-  ["M9", 233.000, 92.880],
-  ["M9", 233.000, 95.580],
-  ["M9", 233.000, 98.280],
-  ["M9", 233.000, 100.980],
-  ["M9", 233.000, 103.680],
-  ["M9", 329.000, 90.180],
-  ["M9", 329.000, 92.880],
-  ["M9", 329.000, 95.580],
-  ["M9", 329.000, 98.280],
-  ["M9", 329.000, 100.980],
-  ["M9", 329.000, 103.680],
-  ["M9", 337.000, 90.180],
-  ["M9", 337.000, 92.880],
-  ["M9", 337.000, 95.580],
-  ["M9", 337.000, 98.280],
-  ["M9", 337.000, 100.980],
-  ["M9", 337.000, 103.680],
-  ["M9", 73.000, 141.480],
-  ["M9", 73.000, 146.880],
-  ["M9", 73.000, 152.280],
-  ["M9", 81.000, 141.480],
-  ["M9", 81.000, 146.880],
-  ["M9", 81.000, 152.280],
-  ["M9", 177.000, 141.480],
-  ["M9", 177.000, 146.880],
-  ["M9", 177.000, 152.280],
-  ["M9", 185.000, 141.480],
-  ["M9", 185.000, 146.880],
-  ["M9", 185.000, 152.280],
-  ["M9", 273.000, 141.480],
-  ["M9", 273.000, 146.880],
-  ["M9", 273.000, 152.280],
-  ["M9", 281.000, 141.480],
-  ["M9", 281.000, 146.880],
-  ["M9", 281.000, 152.280],
-  ["M9", 25.000, 190.080],
-  ["M9", 25.000, 192.780],
-  ["M9", 25.000, 195.480],
-  ["M9", 25.000, 198.180],
-  ["M9", 25.000, 200.880],
-  ["M9", 25.000, 203.580],
-  ["M9", 33.000, 190.080],
-  ["M9", 33.000, 192.780],
-  ["M9", 33.000, 195.480],
-  ["M9", 33.000, 198.180],
-  ["M9", 33.000, 200.880],
-  ["M9", 33.000, 203.580],
-  ["M9", 129.000, 190.080],
-  ["M9", 129.000, 192.780],
-  ["M9", 129.000, 195.480],
-  ["M9", 129.000, 198.180],
-  ["M9", 129.000, 200.880],
-  ["M9", 129.000, 203.580],
-  ["M9", 137.000, 190.080],
-  ["M9", 137.000, 192.780],
-  ["M9", 137.000, 195.480],
-  ["M9", 137.000, 198.180],
-  ["M9", 137.000, 200.880],
-  ["M9", 137.000, 203.580],
-  ["M9", 225.000, 190.080],
-  ["M9", 225.000, 192.780],
-  ["M9", 225.000, 195.480],
-  ["M9", 225.000, 198.180],
-  ["M9", 225.000, 200.880],
-  ["M9", 225.000, 203.580],
-  ["M9", 233.000, 190.080],
-  ["M9", 233.000, 192.780],
-  ["M9", 233.000, 195.480],
-  ["M9", 233.000, 198.180],
-  ["M9", 233.000, 200.880],
-  ["M9", 233.000, 203.580],
-  ["M9", 329.000, 190.080],
-  ["M9", 329.000, 192.780],
-  ["M9", 329.000, 195.480],
-  ["M9", 329.000, 198.180],
-  ["M9", 329.000, 200.880],
-  ["M9", 329.000, 203.580],
-  ["M9", 337.000, 190.080],
-  ["M9", 337.000, 192.780],
-  ["M9", 337.000, 195.480],
-  ["M9", 337.000, 198.180],
-  ["M9", 337.000, 200.880],
-  ["M9", 337.000, 203.580],
-  ["M9", 73.000, 241.380],
-  ["M9", 73.000, 244.080],
-  ["M9", 73.000, 246.780],
-  ["M9", 73.000, 249.480],
-  ["M9", 73.000, 252.180],
-  ["M9", 73.000, 254.880],
-  ["M9", 81.000, 241.380],
-  ["M9", 81.000, 244.080],
-  ["M9", 81.000, 246.780],
-  ["M9", 81.000, 249.480],
-  ["M9", 81.000, 252.180],
-  ["M9", 81.000, 254.880],
-  ["M9", 178.996, 244.080],
-  ["M9", 178.996, 249.480],
-  ["M9", 178.996, 254.880],
-  ["M9", 185.000, 241.380],
-  ["M9", 185.000, 244.080],
-  ["M9", 185.000, 246.780],
-  ["M9", 185.000, 249.480],
-  ["M9", 185.000, 252.180],
-  ["M9", 185.000, 254.880],
-  ["M9", 273.000, 241.380],
-  ["M9", 273.000, 244.080],
-  ["M9", 273.000, 246.780],
-  ["M9", 273.000, 249.480],
-  ["M9", 273.000, 252.180],
-  ["M9", 273.000, 254.880],
-  ["M9", 281.000, 241.380],
-  ["M9", 281.000, 244.080],
-  ["M9", 281.000, 246.780],
-  ["M9", 281.000, 249.480],
-  ["M9", 281.000, 252.180],
-  ["M9", 281.000, 254.880],
+  ["M9", 73.000, 35.797],
+  ["M9", 73.000, 38.497],
+  ["M9", 73.000, 41.197],
+  ["M9", 73.000, 43.897],
+  ["M9", 73.000, 46.597],
+  ["M9", 73.000, 49.297],
+  ["M9", 81.000, 35.797],
+  ["M9", 81.000, 38.497],
+  ["M9", 81.000, 41.197],
+  ["M9", 81.000, 43.897],
+  ["M9", 81.000, 46.597],
+  ["M9", 81.000, 49.297],
+  ["M9", 177.000, 35.797],
+  ["M9", 177.000, 38.497],
+  ["M9", 177.000, 41.197],
+  ["M9", 177.000, 43.897],
+  ["M9", 177.000, 46.597],
+  ["M9", 177.000, 49.297],
+  ["M9", 185.000, 35.797],
+  ["M9", 185.000, 38.497],
+  ["M9", 185.000, 41.197],
+  ["M9", 185.000, 43.897],
+  ["M9", 185.000, 46.597],
+  ["M9", 185.000, 49.297],
+  ["M9", 273.000, 35.797],
+  ["M9", 273.000, 38.497],
+  ["M9", 273.000, 41.197],
+  ["M9", 273.000, 43.897],
+  ["M9", 273.000, 46.597],
+  ["M9", 273.000, 49.297],
+  ["M9", 281.000, 35.797],
+  ["M9", 281.000, 38.497],
+  ["M9", 281.000, 41.197],
+  ["M9", 281.000, 43.897],
+  ["M9", 281.000, 46.597],
+  ["M9", 281.000, 49.297],
+  ["M9", 25.000, 87.097],
+  ["M9", 25.000, 89.797],
+  ["M9", 25.000, 92.497],
+  ["M9", 25.000, 95.197],
+  ["M9", 25.000, 97.897],
+  ["M9", 25.000, 100.597],
+  ["M9", 33.000, 87.097],
+  ["M9", 33.000, 89.797],
+  ["M9", 33.000, 92.497],
+  ["M9", 33.000, 95.197],
+  ["M9", 33.000, 97.897],
+  ["M9", 33.000, 100.597],
+  ["M9", 129.000, 87.097],
+  ["M9", 129.000, 89.797],
+  ["M9", 129.000, 92.497],
+  ["M9", 129.000, 95.197],
+  ["M9", 129.000, 97.897],
+  ["M9", 129.000, 100.597],
+  ["M9", 137.000, 87.097],
+  ["M9", 137.000, 89.797],
+  ["M9", 137.000, 92.497],
+  ["M9", 137.000, 95.197],
+  ["M9", 137.000, 97.897],
+  ["M9", 137.000, 100.597],
+  ["M9", 225.000, 87.097],
+  ["M9", 225.000, 89.797],
+  ["M9", 225.000, 92.497],
+  ["M9", 225.000, 95.197],
+  ["M9", 225.000, 97.897],
+  ["M9", 225.000, 100.597],
+  ["M9", 233.000, 87.097],
+  ["M9", 233.000, 89.797],
+  ["M9", 233.000, 92.497],
+  ["M9", 233.000, 95.197],
+  ["M9", 233.000, 97.897],
+  ["M9", 233.000, 100.597],
+  ["M9", 329.000, 87.097],
+  ["M9", 329.000, 89.797],
+  ["M9", 329.000, 92.497],
+  ["M9", 329.000, 95.197],
+  ["M9", 329.000, 97.897],
+  ["M9", 329.000, 100.597],
+  ["M9", 337.000, 87.097],
+  ["M9", 337.000, 89.797],
+  ["M9", 337.000, 92.497],
+  ["M9", 337.000, 95.197],
+  ["M9", 337.000, 97.897],
+  ["M9", 337.000, 100.597],
+  ["M9", 73.000, 140.708],
+  ["M9", 73.000, 146.108],
+  ["M9", 81.000, 140.708],
+  ["M9", 81.000, 146.108],
+  ["M9", 177.000, 140.708],
+  ["M9", 177.000, 146.108],
+  ["M9", 185.000, 140.708],
+  ["M9", 185.000, 146.108],
+  ["M9", 273.000, 140.708],
+  ["M9", 273.000, 146.108],
+  ["M9", 281.000, 140.708],
+  ["M9", 281.000, 146.108],
+  ["M9", 25.000, 186.219],
+  ["M9", 25.000, 188.919],
+  ["M9", 25.000, 191.619],
+  ["M9", 25.000, 194.319],
+  ["M9", 25.000, 197.019],
+  ["M9", 25.000, 199.719],
+  ["M9", 33.000, 186.219],
+  ["M9", 33.000, 188.919],
+  ["M9", 33.000, 191.619],
+  ["M9", 33.000, 194.319],
+  ["M9", 33.000, 197.019],
+  ["M9", 33.000, 199.719],
+  ["M9", 129.000, 186.219],
+  ["M9", 129.000, 188.919],
+  ["M9", 129.000, 191.619],
+  ["M9", 129.000, 194.319],
+  ["M9", 129.000, 197.019],
+  ["M9", 129.000, 199.719],
+  ["M9", 137.000, 186.219],
+  ["M9", 137.000, 188.919],
+  ["M9", 137.000, 191.619],
+  ["M9", 137.000, 194.319],
+  ["M9", 137.000, 197.019],
+  ["M9", 137.000, 199.719],
+  ["M9", 225.000, 186.219],
+  ["M9", 225.000, 188.919],
+  ["M9", 225.000, 191.619],
+  ["M9", 225.000, 194.319],
+  ["M9", 225.000, 197.019],
+  ["M9", 225.000, 199.719],
+  ["M9", 233.000, 186.219],
+  ["M9", 233.000, 188.919],
+  ["M9", 233.000, 191.619],
+  ["M9", 233.000, 194.319],
+  ["M9", 233.000, 197.019],
+  ["M9", 233.000, 199.719],
+  ["M9", 329.000, 186.219],
+  ["M9", 329.000, 188.919],
+  ["M9", 329.000, 191.619],
+  ["M9", 329.000, 194.319],
+  ["M9", 329.000, 197.019],
+  ["M9", 329.000, 199.719],
+  ["M9", 337.000, 186.219],
+  ["M9", 337.000, 188.919],
+  ["M9", 337.000, 191.619],
+  ["M9", 337.000, 194.319],
+  ["M9", 337.000, 197.019],
+  ["M9", 337.000, 199.719],
+  ["M9", 73.000, 237.519],
+  ["M9", 73.000, 240.219],
+  ["M9", 73.000, 242.919],
+  ["M9", 73.000, 245.619],
+  ["M9", 73.000, 248.319],
+  ["M9", 73.000, 251.019],
+  ["M9", 81.000, 237.519],
+  ["M9", 81.000, 240.219],
+  ["M9", 81.000, 242.919],
+  ["M9", 81.000, 245.619],
+  ["M9", 81.000, 248.319],
+  ["M9", 81.000, 251.019],
+  ["M9", 177.000, 237.519],
+  ["M9", 177.000, 240.219],
+  ["M9", 177.000, 242.919],
+  ["M9", 177.000, 245.619],
+  ["M9", 177.000, 248.319],
+  ["M9", 177.000, 251.019],
+  ["M9", 185.000, 237.519],
+  ["M9", 185.000, 240.219],
+  ["M9", 185.000, 242.919],
+  ["M9", 185.000, 245.619],
+  ["M9", 185.000, 248.319],
+  ["M9", 185.000, 251.019],
+  ["M9", 273.000, 237.519],
+  ["M9", 273.000, 240.219],
+  ["M9", 273.000, 242.919],
+  ["M9", 273.000, 245.619],
+  ["M9", 273.000, 248.319],
+  ["M9", 273.000, 251.019],
+  ["M9", 281.000, 237.519],
+  ["M9", 281.000, 240.219],
+  ["M9", 281.000, 242.919],
+  ["M9", 281.000, 245.619],
+  ["M9", 281.000, 248.319],
+  ["M9", 281.000, 251.019],
 ]

@@ -20,10 +20,16 @@ set block_views       $block_dir/attn_segment_%s.lib
 # Floorplan
 # -----------------------------------------------------------------------------
 # The die follows from the partition outline: two rows of two partitions with
-# a plain channel between them, around the spine. Channel and spine are
-# multiples of 0.192 um (M5 and M7 pitches) and 8.64 um (rows and M6).
+# a plain channel between them, around the spine. The channel is a multiple
+# of 0.192 um (M5 and M7 pitches) and 8.64 um (rows and M6). Each copy's
+# origin puts its M6 tracks on the top's: upright copies on a multiple of
+# 0.192 um (M4 and M6 together), mirrored ones where y + H - 0.016 falls on
+# an M6 track. The spine is at least the given height.
 set row_channel       8.64
 set spine_height      51.84
+set upright_step      0.192
+set m6_track_offset   0.016
+set m6_track_pitch    0.064
 set macro_master      fakeram_256x64
 # Buffer macros by the unit that holds them (regular expressions on names).
 set query_bank_pattern  {^u_query_buffer\.}
@@ -33,7 +39,10 @@ set macro_halo        1.08
 set tap_master        TAPCELL_ASAP7_75t_L
 set tap_distance      25
 set channel_row_width 14
-set pin_pitch_tracks  2
+# Fill and APB wires go straight down M7 over the partitions, beside the
+# stack columns. At two tracks apart the fill bus asked global routing for
+# more M7 than a gcell holds next to a column (cluster-route-15).
+set pin_pitch_tracks  4
 # Query and output pins fill the spine's edges. At two tracks apart their
 # vias down from M6 collide at the die edge, so they stand up to three apart.
 set spine_pin_tracks  3
@@ -51,7 +60,9 @@ set clock_layers      M4-M7
 # -----------------------------------------------------------------------------
 # The spine's own grid is the partition's (rails, M5 and M6). The M8 and M9
 # mesh carries power only. Its M8 lies on the M6 straps of the spine and on
-# the partitions' M6 pins, net on net, joined by via stacks along them.
+# the partitions' M6 pins, net on net, joined by discrete via stacks whose
+# M7 is a landing of one stack. V6 and V7 arrays keep the cut pitches that
+# pass the deck's via spacing.
 set rail_width        0.018
 set m5_width          0.12
 set m5_pitch          5.4
@@ -64,12 +75,11 @@ set m9_width          1.6
 set m9_pitch          8.0
 set m9_offset         1.0
 set stack_cut_pitch   0.114
-# M7 over the partitions: a VDD and VSS pair every 5.12 um leaves 75% of
-# the tracks to signals. Wider cut pitch between M6 and M7 keeps V6 spacing.
-set m7_width          0.544
-set m7_pitch          5.12
-set m7_offset         2.56
 set m6_cut_pitch      0.078
+set stack_width       0.544
+set stack_landing     0.8
+# In the spine every second M5 strap of a net carries stacks.
+set spine_stack_every 2
 # Pins on M6 and M7 keep this much more than half a strap's width from the
 # centre of a strap of their layer.
 set strap_pin_gap     0.128

@@ -58,17 +58,30 @@ proc clear_rows {x0 y0 x1 y1} {
 set partition        [$db findMaster $block_master]
 set partition_width  [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
-set die_width        [expr {2 * $partition_width + $row_channel}]
-set die_height       [expr {2 * $partition_height + $spine_height}]
-set spine_low        $partition_height
-set spine_high       [expr {$partition_height + $spine_height}]
+
+# Origins in whole nm. The mirrored row takes the lowest y at which its M6
+# tracks fall on the top's, the upright row the lowest multiple of the
+# upright step that leaves the spine its height.
+set height_nm [expr {round($partition_height * 1000)}]
+set offset_nm [expr {round($m6_track_offset * 1000)}]
+set pitch_nm  [expr {round($m6_track_pitch * 1000)}]
+set south_nm  [expr {((2 * $offset_nm - $height_nm) % $pitch_nm + $pitch_nm) % $pitch_nm}]
+set step_nm   [expr {round($upright_step * 1000)}]
+set low_nm    [expr {$south_nm + $height_nm}]
+set north_nm  [expr {(($low_nm + round($spine_height * 1000) + $step_nm - 1) / $step_nm) * $step_nm}]
+set south_y      [expr {$south_nm / 1000.0}]
+set spine_low    [expr {$low_nm / 1000.0}]
+set spine_high   [expr {$north_nm / 1000.0}]
+set die_width    [expr {2 * $partition_width + $row_channel}]
+set die_height   [expr {($north_nm + $height_nm) / 1000.0}]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
                      -core_area "0 0 $die_width $die_height" \
                      -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-puts [format "die %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_height $spine_low $spine_high]
+puts [format "die %.3f x %.3f um, south row at %.3f um, spine %.3f to %.3f um" \
+    $die_width $die_height $south_y $spine_low $spine_high]
 
 # -----------------------------------------------------------------------------
 # Partitions
@@ -81,15 +94,19 @@ if {[llength $partitions] != 4} {
     error "expected 4 partitions, found [llength $partitions]"
 }
 set east_x [expr {$partition_width + $row_channel}]
-foreach name $partitions place [list "0 $spine_high R0" "$east_x $spine_high R0" "0 0 MX" "$east_x 0 MX"] {
+# The core is cut in whole rows, so the north row may stand above its top
+# row; the partitions are placed in the database, which allows that.
+foreach name $partitions place [list "0 $spine_high R0" "$east_x $spine_high R0" "0 $south_y MX" "$east_x $south_y MX"] {
     lassign $place x y orient
-    place_macro -macro_name $name -location "$x $y" -orientation $orient -exact
-    [$block findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
 }
 
 # The channel between the partitions of a row is plain: wires only. Cells
 # there would hang on a few M5 straps far from the mesh.
-foreach low [list 0 $spine_high] high [list $spine_low $die_height] {
+foreach low [list $south_y $spine_high] high [list $spine_low $die_height] {
     clear_rows $partition_width $low $east_x $high
 }
 
@@ -101,7 +118,7 @@ foreach low [list 0 $spine_high] high [list $spine_low $die_height] {
 set macro        [$db findMaster $macro_master]
 set macro_width  [microns [$macro getWidth]]
 set macro_height [microns [$macro getHeight]]
-set macro_y      [expr {round(($spine_low + ($spine_height - $macro_height) / 2) / 0.048) * 0.048}]
+set macro_y      [expr {round(($spine_low + ($spine_high - $spine_low - $macro_height) / 2) / 0.048) * 0.048}]
 set pair_width   [expr {2 * $macro_width + $bank_channel}]
 
 foreach pattern [list $query_bank_pattern $output_bank_pattern] west [list 0 [expr {$die_width - $pair_width}]] {
@@ -145,27 +162,27 @@ set spans [format {{"west": [%s, %s], "east": [%s, %s], "south": [%s, %s]}} \
     [expr {$spine_low + $spine_pin_margin}] [expr {$spine_high - $spine_pin_margin}] $south_low $south_high]
 set layers {{"west": ["M6", 0.064, 0.016], "east": ["M6", 0.064, 0.016], "north": ["M7", 0.064, 0.016], "south": ["M7", 0.064, 0.016]}}
 
-# North and south pins leave the M7 tracks free under the grid's M7 straps
-# over the partitions, since their wires go straight down M7 there.
-set strap_clearance [expr {$m7_width / 2 + $strap_pin_gap}]
+# North and south pins leave free the M7 tracks of the partitions' stack
+# columns, since their wires go straight down M7 over the partitions.
+set strap_clearance [expr {$stack_width / 2 + $strap_pin_gap}]
+set columns {}
+set channel [open $block_dir/supply_points.csv]
+gets $channel
+while {[gets $channel line] >= 0} {
+    dict set columns [lindex [split $line ,] 1] 1
+}
+close $channel
 set straps {}
 foreach partition_x [list 0 $east_x] {
-    for {set centre [expr {$partition_x + $m7_offset}]} {$centre < $partition_x + $partition_width} \
-        {set centre [expr {$centre + $m7_pitch / 2}]} {
-        lappend straps [format {[%.4f, %.4f]} [expr {$centre - $strap_clearance}] [expr {$centre + $strap_clearance}]]
-    }
-}
-# The spine's own M7 straps run the whole height of the channel between the
-# partitions, on the same pattern from the die's origin.
-for {set centre $m7_offset} {$centre < $east_x} {set centre [expr {$centre + $m7_pitch / 2}]} {
-    if {$centre > $partition_width} {
+    foreach column [lsort -real [dict keys $columns]] {
+        set centre [expr {$partition_x + $column}]
         lappend straps [format {[%.4f, %.4f]} [expr {$centre - $strap_clearance}] [expr {$centre + $strap_clearance}]]
     }
 }
 # Query and output pins on M6 likewise keep clear of the spine's M6 straps.
 set strap_clearance [expr {$m6_width / 2 + $strap_pin_gap}]
 set half_pitch [expr {round($m8_pitch * 500)}]
-set spine_offset [expr {(round(($partition_height + $spine_height / 2) * 1000) % $half_pitch) / 1000.0}]
+set spine_offset [expr {(round(($spine_low + $spine_high) * 500) % $half_pitch) / 1000.0}]
 set spine_straps {}
 for {set centre $spine_offset} {$centre < $spine_high} {set centre [expr {$centre + $m6_pitch / 2}]} {
     if {$centre > $spine_low} {
