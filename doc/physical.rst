@@ -486,3 +486,53 @@ of the standard cells.
    ============= ================ ========== ============= ====== ============== ====== ===================
 
 .. power-table end
+
+12 Cell growth
+==============
+
+The flow adds cells to the synthesized netlists at each level. The table
+below sorts them by the step that added them, from the names each step gives
+its cells, and is made by ``scripts/cell_growth.py`` from the synthesized
+netlists and the final DEFs (segment-route-9 and cluster-route-17). Taps,
+end caps and fill are left out, and the all-levels column counts the
+partition four times.
+
+.. table:: Cells added by the flow
+
+   =========================================== ============== ============== ==============
+   Class                                       attn_segment   attn_cluster   All levels    
+   =========================================== ============== ============== ==============
+   Synthesized                                 26,975         16,916         124,816       
+   Removed or merged                           -720           -611           -3,491        
+   Port buffers                                714            632            3,488         
+   Design repair (slew, capacitance, length)   8              5,383          5,415         
+   Clock tree                                  143            249            821           
+   Timing repair                               2,224          2,972          11,868        
+   Hold buffers                                2,895          4,128          15,708        
+   Tie cells                                   36             3              147           
+   Placed                                      32,275         29,672         158,772       
+   =========================================== ============== ============== ==============
+
+The placed total is 158,772 against the specification's estimate of about
+129,000 instances; the estimate is not a target. Each class and its cause:
+
+* Hold buffers are the largest class. In the partition, two hops in five of
+  the scan chains needed them at the fast corner while the chains went by
+  location alone, because a hop between two leaves of the clock tree sees
+  their skew. The chains now take the flops of one clock gate in a run
+  (flow scan stitching), which took the partition's hold buffers from 4,760
+  to 3,032 and those on scan inputs from 3,067 to 797 (segment-route-7 and
+  segment-route-8). Of the top's 4,128, about 900 end on functional data
+  inputs and 670 on scan inputs; the rest feed further buffers and gates.
+* Design repair at the top (5,383, nearly all slew and load buffers) builds
+  fan-out trees for two kinds of nets: the scan enable, which reaches about
+  2,000 scan and clock-gate pins, and the select lines of the 256-bit
+  multiplexers of the query and output buffers (about 3,000 AO32 inputs).
+  These follow from the logic, not from the floorplan or the pins. Repeaters
+  on the fill and query buses, which reach all four partitions, are 31 cells
+  (17 of them on fill data), because those buses cross the partitions on M7
+  straight from their pins.
+* Timing repair (2,224 and 2,972) sizes and rebuffers paths at the slow
+  corner; the partition's cells it replaces appear as removed.
+* Port buffers are one a port, at both levels, and clock-tree buffers are
+  143 in the partition and 249 at the top.
