@@ -133,19 +133,60 @@ Each held for the plan, and each is answered in the specification.
 3 Changes since the review
 ==========================
 
-One change to the plan came from the layout. Its runs passed (no V6 or M7
-marker in cluster-signoff-3), but it has not had a review of its own yet, so
-its row stays open.
+One change to the plan came from the layout. It was replaced at closure by a
+grid that keeps to the plan, which had the review of section 4 before it was
+built.
 
 .. table:: Changes since the review
 
    ==== ===== ========================================= ========================================= ============================================ ==========
    ID   Sev.  Failing case                              Fix                                       Test or run                                  Status
    ==== ===== ========================================= ========================================= ============================================ ==========
-   C1   high  Via stacks from the partitions' M6 pins   M7 strap pairs every 5.12 um over the     Global and detailed route clean              open
-              to the M8 mesh took every M7 track over   whole die join M6 (partition pins and     (cluster-route-13); top sign-off drc and ir
-              the partitions, so global routing of the  spine straps) to M8, against the plan's   (cluster-signoff-3).
-              top failed; in the spine the same stacks  rule of no M7 straps; top pins stay clear
-              broke V6 spacing and M7 width             of the strap tracks.
-              (cluster-signoff-1).
+   C1   high  Via stacks from the partitions' M6 pins   First M7 strap pairs every 5.12 um over   Grid check (no supply shape on M7 longer     closed
+              to the M8 mesh took every M7 track over   the whole die, against the plan's rule    than one landing) fails on the strap-pair
+              the partitions, so global routing of the  of no M7 straps; at closure discrete      grid and passes on cluster-route-17;
+              top failed; in the spine the same stacks  stacks with an M7 landing of one stack    routed clean (cluster-route-17); top
+              broke V6 spacing and M7 width             each (physical design, section 7.1),      sign-off drc and ir (runs/closure.rst).
+              (cluster-signoff-1).                      reviewed in section 4.
+   ==== ===== ========================================= ========================================= ============================================ ==========
+
+4 Review of the closure grid
+============================
+
+The closure outline and the grid without M7 straps (physical design,
+sections 2.1, 3.1, 6.1 and 7) were read by a reviewer who had no part in
+them, with the specification's floorplan and power sections, the kit's LEF,
+tracks and resistances and the sign-off's DRC deck, before the top was built
+on them. The reviewer recomputed the areas, bands, track arithmetic and
+budgets, ran the deck on a test structure of the stack (only categories
+that a stock block also shows), and built a distributed model of the top's
+mesh. The findings are listed below.
+
+.. table:: Review of the closure grid
+
+   ==== ===== ========================================= ========================================= ============================================ ==========
+   ID   Sev.  Failing case                              Fix                                       Test or run                                  Status
+   ==== ===== ========================================= ========================================= ============================================ ==========
+   G1   med   The top's sign-off keeps one node per     Each row's M8 covers run across the       Covers bridged in cluster-route-17 (174      fix done;
+              partition, so it does not see the drop    channel, with V8 cuts to the channel's    bridges); the review's model read 1.30%.     distributed
+              at the stacks. A distributed model put    M9 straps, so the middle bump column      No check of the project's measures the       drop open
+              VSS at 1.65% at u_seg0's last column      feeds both partitions.                    distributed drop (README, open items).
+              under the north edge: the middle bump
+              column stands over the channel and the
+              covers stopped at the partitions' edges.
+   G2   med   The redesign gave no top floorplan drop   The estimate runs on the new grid:        cluster-route-15, physical design 7.2        passed
+              estimate, which the plan asks for before  1.29% VDD and 1.78% VSS against 2.0%,
+              the mesh is fixed.                        50 mW lumped at each partition.
+   G3   low   The pin ends beyond the outer columns     ceil(W / P) columns (18), 1.1 um from     segment-route-9; partition sign-off ir       passed
+              (6.2 um) are fed from one side, 0.26 mV;  the ends; section 3.1 states the          (runs/closure.rst)
+              the densest span carries 19 uA/um, not    density and the end term.
+              10.
+   G4   low   A 0.544 um landing blocks 11 M7 tracks    Section 7.1 states 11 tracks; the pins    Routed clean (cluster-route-17)              passed
+              with the LEF's 0.072 um spacing, so a pin keep 0.40 um from each column.
+              five tracks from a column is unroutable.
+   G5   low   The top rail, its vias and 14 M5 straps   Rows end one row below the north edge     Special wires 0.517 to 117.203 um            passed
+              reach 23 nm past the partition's north    and the macro row stands at the core's    (segment-route-9)
+              edge, and so past the die.                top.
+   G6   low   Section 2.2 gave the pin channel as       Corrected to 10.624 um.                   Document                                     passed
+              11.056 um (the 177.984 um outline).
    ==== ===== ========================================= ========================================= ============================================ ==========

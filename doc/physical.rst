@@ -384,16 +384,6 @@ listed below.
 
 .. table:: Hand-off files of each level
 
-   File                         Content
-   ============================ =====================================================
-   ``12_final.def``, ``.odb``   Routed and filled layout
-   ``12_final.v``               Final netlist (``12_final_power.v`` with supplies)
-   ``12_final.spef``            Extracted parasitics, one set for every corner
-   ``LEVEL.gds``                GDS with cells as instances (section 10.1)
-   ``attn_segment.lef``         Partition abstract
-   ``attn_segment_CORNER.lib``  Partition timing views at SS, TT and FF
-   ============================ =====================================================
-=======
    ========================== =====================================================
    File                       Content
    ========================== =====================================================
