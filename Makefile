@@ -55,10 +55,16 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: ci model-test cases check-cases bench bench-segment bench-cluster
 
-# The test command of the README: the quick checks first, then both levels'
-# bench sign-off and the CI flow side by side.
-ci: model-test check-cases test-ir-map test-power-table
-	$(MAKE) --no-print-directory -j 3 bench-segment bench-cluster ci-flow
+# The test command of the README: the quick checks, both levels' bench
+# sign-off and the CI flow side by side, the bench runs spreading their
+# mutants over CI_JOBS cores each.
+CI_JOBS ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-quick bench-segment bench-cluster ci-flow SIGNOFF_JOBS=$(CI_JOBS)
+
+.PHONY: ci-quick
+ci-quick: model-test check-cases test-ir-map test-power-table
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
