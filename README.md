@@ -82,15 +82,15 @@ measurements ran on those routed layouts with
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-route-13 and segment-route-6). The macro column is what
+netlists (cluster-route-17 and segment-route-9). The macro column is what
 the macros' view charges, which is their leakage only, and the ratio is that
 of the standard cells.
 
 | Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load |
 |---|---|---|---|---|---|---|---|
-| Full load | 4,575 to 17,928 | 22.361 | 19.187 | 21.650 | 63.190 | 4.640 |  |
-| Idle | 15,044 to 17,564 | 1.643 | 0.325 | 1.989 | 3.956 | 4.640 | 6.3% (at most 15%) |
-| One partition | 2,275 to 15,629 | 7.117 | 5.300 | 7.589 | 20.005 | 4.640 | 31.7% (at most 40%) |
+| Full load | 4,575 to 17,928 | 22.190 | 18.812 | 19.962 | 60.956 | 4.640 |  |
+| Idle | 15,044 to 17,564 | 1.646 | 0.252 | 1.782 | 3.679 | 4.640 | 6.0% (at most 15%) |
+| One partition | 2,275 to 15,629 | 7.074 | 5.137 | 7.014 | 19.225 | 4.640 | 31.5% (at most 40%) |
 
 <!-- power-table end -->
 
