@@ -52,6 +52,9 @@ help:
 # Model, cases and bench
 # -----------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 4
+# A whole run with SIGNOFF_FLAGS=--record renews runs/signoff.csv, whose
+# figures the record check holds later runs to.
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci model-test cases check-cases bench bench-segment bench-cluster
 
@@ -218,7 +221,7 @@ $(SEGMENT)/attn_segment.png: $(SEGMENT)/12_final.def flow/picture.tcl
 	    || (tail -5 $(SEGMENT)/logs/14_picture.log; false)
 
 segment-signoff: $(SEGMENT)/attn_segment.gds
-	signoff run signoff/attn_segment.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/attn_segment.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Views for the top: one session a corner, from constraints without drivers,
 # on the routed partition and its extracted parasitics.
@@ -410,7 +413,7 @@ flat-timing: $(CLUSTER)/12_final.odb $(SEGMENT)/12_final.odb scripts/flat_timing
 	done
 
 cluster-signoff: $(CLUSTER)/attn_cluster.gds
-	signoff run signoff/attn_cluster.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/attn_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's drc counts M4 markers inside the partitions' memory macros, on
 # tracks that a macro pin and the macro's own supply rail share, which the
