@@ -53,15 +53,15 @@ two rows of two partitions around a horizontal spine, as listed below
    ========================= ============================================================
    Figure                    Value
    ========================= ============================================================
-   Block outline             ``TBD-die``
-   Partition outline         ``TBD-outline``, four copies
+   Block outline             361.152 x 286.794 um (103,577 um2)
+   Partition outline         176.256 x 117.450 um, four copies
    North row                 u_seg0 (west) and u_seg1 (east), upright, macros along the
                              block's north edge
    South row                 u_seg2 (west) and u_seg3 (east), mirrored (MX), macros
                              along the block's south edge
    Channel between the       8.64 um, wires only
    partitions of a row
-   Spine                     ``TBD-spine`` high, between the rows. It holds the top's
+   Spine                     51.872 um high (117.472 to 169.344 um), between the rows. It holds the top's
                              logic, the two query buffer macros at its west end and the
                              two output buffer macros at its east end
    Macros                    36 fakeram_256x64 (16.72 x 42.00 um), eight in each
@@ -82,14 +82,14 @@ north on the west and east edges.
    ====== ====== ================================================== ===== ============ ======================
    Edge   Layer  Ports, in order                                    Pins  Spacing      Span (um)
    ====== ====== ================================================== ===== ============ ======================
-   North  M7     fill_valid, fill_ready, fill_last, fill_addr,      270   2 tracks     ``TBD-pins-north``
+   North  M7     fill_valid, fill_ready, fill_last, fill_addr,      270   4 tracks     x 142.736 to 218.256
                  fill_data
-   South  M7     APB ports (apb_paddr to apb_pwrite, by name),      123   2 tracks     ``TBD-pins-south``
+   South  M7     APB ports (apb_paddr to apb_pwrite, by name),      123   4 tracks     x 137.872 to 222.608
                  presetn, pclk, then scan_mode, scan_en, scan_in,
                  scan_out, then clk, rst_n
-   West   M6     query_valid, query_ready, query_last, query_data   259   up to 3      ``TBD-pins-west``,
+   West   M6     query_valid, query_ready, query_last, query_data   259   up to 3      y 118.032 to 168.784,
                                                                           tracks       within the spine
-   East   M6     out_valid, out_ready, out_last, out_error,         260   up to 3      ``TBD-pins-east``,
+   East   M6     out_valid, out_ready, out_last, out_error,         260   up to 3      y 118.032 to 168.784,
                  out_data                                                 tracks       within the spine
    ====== ====== ================================================== ===== ============ ======================
 
@@ -115,14 +115,14 @@ straps. The bump pattern that the block expects is listed below.
    Count            7 columns by 5 rows, 18 VDD and 17 VSS bumps
    Pattern          Checkerboard, with VDD at the south-west bump (row 0, column 0)
                     and wherever row plus column is even
-   First bump       ``TBD-bump-origin`` (centre of the south-west bump)
+   First bump       (30.576, 43.397) um, the centre of the south-west bump
    Pad              16 um square
    Feed points      Every crossing of the bump's own net's M8 and M9 straps under its
-                    pad, ``TBD-feed-points``
+                    pad, 192 on VDD and 180 on VSS
    ================ =================================================================
 
 The nearest bump of the same net is 70.7 um away. The block's supply pins
-are ``TBD-supply-pins``. The layers of the top's grid are listed below, each
+are VDD and VSS, each drawn on M9 (45 straps), M8 (190 and 192 shapes) and M6 (18 and 20 shapes) in the block's LEF. The layers of the top's grid are listed below, each
 pitch being that of a VDD and VSS pair (physical design document, section 7).
 
 .. table:: Top grid
@@ -134,7 +134,8 @@ pitch being that of a VDD and VSS pair (physical design document, section 7).
    M5      0.12        5.4         Spine straps, and straps over the spine macros
    M6      0.288       5.4         Spine straps. The partitions' M6 straps (2.7 um pitch)
                                    are their supply pins
-   M7      ``TBD-m7``  ``TBD-m7``  Landings of the via stacks from M6 to M8 only, no straps
+   M7      0.544       (landings)  Landings of the via stacks from M6 to M8 only, 0.8 um long,
+                                   in columns 10.24 um apart over the partitions; no straps
    M8      1.6         5.4         Mesh, on the spine's M6 straps
    M8      0.8         2.7         Over the partitions, on their M6 pins
    M9      1.6         8.0         Mesh, across the M8 straps, under the bumps

@@ -184,9 +184,17 @@ against a limit of 60 ps.
 
 Signals route on M2 to M6 and clocks on M4 to M6, with 25% of each layer's
 capacity held back in global routing. Timing is repaired again on the global
-routes and once more on the extracted detailed routes, with incremental
-routing after each repair. Every row is then filled with plain filler cells
-(decap cells over routed wires can break spacing), and the taps stay.
+routes. The detailed-route stage writes the routed database, and the ECO
+stage reads it, repairs setup and hold on the extracted wires and routes the
+changed nets incrementally into a database of its own (``11_eco``), from
+which the final stage fills every row with plain filler cells (decap cells
+over routed wires can break spacing) and writes ``12_final``. The routed
+partition is shown below (segment-route-9), macros at the top.
+
+.. figure:: images/attn_segment.png
+   :width: 600
+
+   The routed partition, drawn by ``flow/picture.tcl`` from its final DEF.
 
 6 Top floorplan
 ===============
@@ -366,8 +374,17 @@ two of the output buffer's write registers.
 =============
 
 Signals route on M2 to M7 and clocks on M4 to M7. The partitions are
-obstructions on M1 to M6, so only M7 crosses them. Repair and fill follow
-the partition's steps.
+obstructions on M1 to M6, so only M7 crosses them. Repair, the ECO stage and
+fill follow the partition's steps. The routed top is shown below with each
+partition's own layout in its place (cluster-route-17 and segment-route-9),
+drawn by ``make cluster-picture``.
+
+.. figure:: images/attn_cluster_full.png
+   :width: 600
+
+   The routed cluster: partition macros orange, spine macros red, partitions
+   outlined in white, the spine hatched, signal wiring blue and green up to
+   M6 and light grey on M7.
 
 10 Views and hand-off
 =====================

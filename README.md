@@ -25,57 +25,63 @@ and two output-buffer macros at the top.
 ## Status
 
 Not signed off, and short of it by one item that the sign-off command
-itself can't serve. The partition's whole run ends **SIGNOFF PASS**
-(segment-signoff-2). The top's whole run ends **SIGNOFF OPEN**
-(cluster-signoff-3): 28 checks pass, and drc is open on one pending row,
-whose reason starts with 'tool:' (see Open items). Flat timing across both
-levels meets setup and hold in both modes.
+itself can't serve. On the closure layouts, built and signed off from a
+clean checkout of commit 09f447b (`make signoff`), the partition's whole
+run ends **SIGNOFF PASS** (segment-signoff-4) and the top's ends **SIGNOFF
+OPEN** (cluster-signoff-4): every check passes but drc, which is open on one
+pending row whose reason starts with 'tool:' (see Open items). Flat timing
+across both levels meets setup and hold in both modes, and the project's own
+measurements pass.
 
 **RTL freeze** is declared: the RTL under `rtl/` is frozen as of commit
-a341d3b, the last commit that changed it. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+a341d3b, the last commit that changed it.
 
-**Frozen outline.** Partition 176.256 x 120.960 um (1.457:1, 52.2% routed
-utilization); die 361.152 x 293.760 um, with a channel of 8.64 um between
-the partitions of a row and a spine of 51.84 um. The outline was derived
-from the routed partition's area (physical design document, section 2.1).
+**Outline.** Partition 176.256 x 117.450 um (1.5007:1, 53.4% routed
+utilization, 20,701 um2); die 361.152 x 286.794 um (103,577 um2), with a
+channel of 8.64 um between the partitions of a row and a spine of 51.872 um.
+The partition outline is derived from the routed partition's area in whole
+rows, and each copy is put on the top's tracks by its origin (physical
+design document, sections 2.1 and 6.1).
+
+**Power grid.** The top joins the partitions' M6 supply pins and its own
+spine grid to the M8 and M9 mesh by discrete via stacks, so M7 holds no
+power shape longer than one stack's landing (physical design document,
+section 7; `make check-grid`).
 
 ## Targets and results
 
-Sign-off figures come from the last whole run of each level:
-segment-signoff-2 (SIGNOFF PASS) and cluster-signoff-3 (SIGNOFF OPEN), both
-on the layouts that commit d8c1cb1 builds (runs/freeze.rst, runs/runs.csv).
-segment-signoff-2 ran before the patterns case gained its graded value
-blocks; the partition's mutants were run again with it (`--only mutants`).
-Flow figures are segment-route-6 and cluster-route-13; the project's own
-measurements ran on those routed layouts with
-`make measure MEASURE_STAGE=12_final`.
+Sign-off figures come from the whole runs of the clean checkout of commit
+09f447b, segment-signoff-4 and cluster-signoff-4, which renewed
+runs/signoff.csv. Its flow runs are the same layouts as segment-route-9 and
+cluster-route-17 (runs/closure.rst, runs/runs.csv), and the project's own
+measurements ran on them with `make signoff` (`make measure
+MEASURE_STAGE=12_final`).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +49.5 ps, top +43.6 ps; flat +40.0 ps | sign-off slack; flat timing |
-| Hold at SS and FF | 8 ps uncertainty | partition +10.4 ps (FF), top +8.2 ps (FF); flat +9.1 ps (FF) | sign-off slack; flat timing |
-| Shift mode setup | 10 ns | partition +5.68 ns, top +1.43 ns | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +40.4 ps, top +51.0 ps; flat +34.3 ps | sign-off slack; flat timing |
+| Hold at SS and FF | 8 ps uncertainty | partition +12.7 ps (FF), top +11.9 ps (FF); flat +10.2 ps (FF) | sign-off slack; flat timing |
+| Shift mode setup | 10 ns | partition +5.69 ns, top +1.47 ns | sign-off slack |
 | Gather lanes | 2 to 4 | 2 (nearest the cell estimate) | bench, ID register |
 | Tile time | 1,024 / LANES, at most 1,056 cycles | 518 x 2 = 1,036 cycles | bench (cycles_per_query) |
-| Cells, partition | about 28,000 | 26,977 at synthesis (LANES 4: 36,706; 3: 31,770) | sign-off (synth_cells) |
-| Cells, top's own logic | about 17,000 | 16,816 at synthesis | sign-off (synth_cells) |
-| Cells, all levels | about 129,000 | 124,658 at synthesis | sign-off (all_levels_cells) |
-| Placed cells, all levels | about 129,000 instances | 166,181 standard cells (4 x 34,000 + 30,181, taps and fill apart), after scan, clock trees, repair and hold buffers | flow; own script (SLVT share) |
-| SLVT share | at most 25% | 9.48% of instances | own script |
-| Flops behind clock gates | at least 95% | 96.19% (partition 99.99%, top 70.85%) | own script |
-| Idle / full-load standard-cell power | at most 15% | 6.3% (3.96 of 63.19 mW at TT) | own script, final netlists with parasitics |
-| One-partition / full-load power | at most 40% | 31.7% (20.01 of 63.19 mW) | own script, final netlists with parasitics |
+| Cells, partition | about 28,000 | 26,977 at synthesis | sign-off (synth_cells) |
+| Cells, top's own logic | about 17,000 | 16,916 at synthesis | flow (cell growth table) |
+| Placed cells, all levels | about 129,000 instances | 158,772 standard cells (4 x 32,275 + 29,672, taps and fill apart); the flow's additions by class are tabled in the physical design document, section 12 | own script (cell growth) |
+| SLVT share | at most 25% | 6.04% of instances | own script |
+| Flops behind clock gates | at least 95% | 96.19% | own script |
+| Idle / full-load standard-cell power | at most 15% | 6.0% (3.68 of 60.96 mW at TT) | own script, final netlists with parasitics |
+| One-partition / full-load power | at most 40% | 31.5% (19.23 of 60.96 mW) | own script, final netlists with parasitics |
 | Macros enabled in idle | none | 0 of 36 | own script |
-| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | 0.24% + 0.82% = 1.06% | sign-off ir |
-| Partition utilization, routed | 54% within 2 points | 52.2% | sign-off placement |
-| Partition outline | 3:2 | 176.256 x 120.960 um (1.457:1) | floorplan |
-| Top die and channels | channels at most 12 um | 361.152 x 293.760 um, channels 8.64 um | floorplan |
+| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | 0.28% + 0.96% = 1.24% | sign-off ir (partition fed at the top's stack points) |
+| Partition utilization, routed | 54% within 1 point | 53.4% | sign-off placement |
+| Partition outline | 3:2 within 1%, at most 20,750 um2 | 176.256 x 117.450 um (1.5007:1, 20,701 um2) | sign-off goals |
+| Top die and channels | at most 104,000 um2, channels at most 12 um | 361.152 x 286.794 um (103,577 um2), channels 8.64 um | sign-off goals; floorplan |
+| M7 at the top | no power straps | 20,526 supply shapes on M7, none longer than one 0.8 um landing | own check (check-grid) |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | passes on the top's final netlist (partitions as RTL there) and on the partition's; on the whole final netlist the clean run passes, the run with a stuck bit waits for the memory model's fault plusargs (cluster-mbist-1) | sign-off gatesim (test=mbist); own run |
-| DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% lines, 98.4% branches; top 27/30 and 19/20, partition 27/30 and 18/20 (with the graded case, --only run) | sign-off coverage, mutants |
+| MBIST on the final netlist | passes | the whole final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21 | own run (`make mbist-final`); sign-off gatesim |
+| DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs; nested-markers |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | see segment-signoff-4 and cluster-signoff-4 | sign-off coverage, mutants |
 
 <!-- power-table begin: make power-table rewrites this table -->
 
@@ -96,36 +102,37 @@ of the standard cells.
 
 ## Open items
 
-Each stands in signoff/pending with its figure and cause.
+One item stands in signoff/pending with its figure and cause.
 
-- **drc at the top, rule M4.S.2 ('tool:')**: 16 markers, all inside the
-  memory macros of two partitions, on tracks that a macro's M4 signal pin
-  shares with its own M4 supply rail, which the macro's LEF puts 24 nm
-  beyond the pin. The partition's run takes such markers as the macro
-  abstract's own and passes; the top's run does not do so for a macro
-  inside a hardened partition. `make nested-markers` stands in and places
-  all 16 (runs/freeze.rst, section 5). The top stays open on this row.
+- **drc at the top, rule M4.S.2 ('tool:')**: 16 markers, all inside bank 7
+  of three partitions, on tracks that a memory macro's M4 signal pin shares
+  with the macro's own M4 supply rail, which its LEF puts 24 nm beyond the
+  pin. The partition's run takes such markers as the macro abstract's own
+  and passes; the top's run does not do so for a macro inside a hardened
+  partition. `make nested-markers` stands in and places all 16 in a macro's
+  pin-to-rail gap. The top stays open on this row.
 
 Weaknesses found and not yet mended:
 
-- The repair on the extracted routed database (timing ECO and incremental
-  routing) is the second half of the detailed-route stage script, not a
-  stage with a database of its own.
-- Partition mutants that survive (the last-group flag of the weights, an
-  unreachable bit of the rescaled sum at LANES 2, group fields equal for all
-  words, chip enables and a redundant busy term) and the top's (MBIST fail
-  capture and comparator, which need a faulty memory, a partition clock held
-  on, the MBIST done flag) are listed with reasons in the verification plan,
-  section 3.
-- The change C1 (M7 strap pairs over the whole die, against the plan's rule
-  of no M7 straps) has had no review of its own (design review results,
-  section 3).
-- The top's floorplan drop estimate warns that on each net 4 partition pins
-  have metal that no wire or via joins to a source (0.0% of their area, at
-  most at u_seg0); sign-off's grid, ir and lvs passed. Not traced further.
-- The top's clock tree reads 29.7 ps of skew in sign-off, over the 25 ps
+- Neither sign-off's ir nor the floorplan estimate measures the top's drop
+  at the via stacks where each partition's current enters: both take a
+  partition as one load on its pins. The design review's own distributed
+  model put the worst VSS drop there at about 1.30% with the covers bridged
+  across the channels (1.65% before), against sign-off's 0.96%; the project
+  has no check of its own for this figure (design review results, G1).
+- Surviving mutants that no test at the ports can see are listed with their
+  reasons in the verification plan, section 3.
+- The top's clock tree reads 27.5 ps of skew in sign-off, over the 25 ps
   bound the tree builder was given; no limit applies, and port registers sit
-  within 8.2 ps of the mean.
+  within 15.5 ps of the mean.
+- The top's floorplan drop estimate warns that on each net 4 partition pins
+  have metal that no wire or via joins to a source. These are the 0.018 um
+  squares where the partition's M1 and M2 rails meet its west and east
+  edges, which the partition's abstract lists as pin shapes; they join its
+  grid inside, and nothing at the top needs to reach them.
+- Macro power is the specification's assumed 1.5 mW per macro at one access
+  per cycle, and the macro's timing view is typical-only, so sign-off's power
+  and drop, and paths through the macros, are estimates.
 
 ## Documents
 
@@ -144,23 +151,28 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's tests, the
-check of the committed cases and the tests of the IR-drop map and power
-table scripts on their made-up inputs, then, side by side, the bench
-sign-off of both levels (lock, design, bench and mutants, and coverage at
-the top) and the CI flow: the partition from synthesis through global placement and scan
-stitching with its placed checks, the floorplan and scan check and its
-failing inputs, equivalence of the stitched netlist with the RTL, and the
-early sign-off of both levels.
+The test command is `make ci`. It runs, side by side, the reference
+model's tests, the check of the committed cases and the tests of the IR-drop
+map and power table scripts on their made-up inputs, the bench sign-off of
+both levels (lock, design, bench and mutants, and coverage at the top, with
+the mutants spread over six cores a level) and the CI flow: the partition
+from synthesis through global placement and scan stitching with its placed
+checks, the floorplan and scan check and its failing inputs, equivalence of
+the stitched netlist with the RTL, and the early sign-off of both levels.
+From a clean checkout with an empty HOME, `.ci/run` took 1,327 s (22 min)
+at commit ad90c29, against 1,843 s when the quick checks ran first and the
+bench runs took four cores each; two sign-off runs of the layouts were going
+on the machine at the same time.
 
 | Target | What it does |
 |---|---|
 | `make ci` | Everything CI runs |
-| `make signoff` | Every level to GDS, its whole sign-off, the nested-marker check, flat timing and the project's own measurements |
+| `make signoff` | Every level to GDS, its whole sign-off, the nested-marker check, the grid check, flat timing and the project's own measurements (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make segment`, `make cluster` | Each level from synthesis through detailed placement and timing |
 | `make segment-gds`, `make cluster-gds` | Clock tree, routing, fill, GDS and picture |
 | `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of one level |
 | `make nested-markers` | Places the top's M4 markers inside the partitions' macros (stands in for drc there) |
+| `make check-grid` | No supply shape on the top's M7 longer than one via landing, and the check failing on a copy with a strap |
 | `make cluster-picture` | Picture of the top with the partitions' routed layouts in place (`build/attn_cluster/attn_cluster_full.png`) |
 | `make flat-timing` | Top and partitions timed flat from their routed netlists |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
