@@ -34,3 +34,11 @@ cluster-signoff-3,attn_cluster,freeze.rst,sign-off OPEN,43.6,0.0,8.2,11,16,30181
 segment-handoff-1,attn_segment,handoff.rst,hand-off views read back,40.0,,10.6,,,,,,,,"make handoff FINAL_STAGE=11_final on segment-route-6; Liberty and LEF the same as the flow's views"
 cluster-handoff-1,attn_cluster,handoff.rst,hand-off views read back,31.3,,9.1,,,,,,,,"make handoff FINAL_STAGE=11_final on cluster-route-13, partition views from segment-handoff-1; top Liberty and LEF new"
 cluster-mbist-1,attn_cluster,handoff.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final FINAL_STAGE=11_final; clean run passes (done after 2688 cycles, all 36 flags 0); fault run fails: the memory model has no fault plusargs yet"
+segment-route-7,attn_segment,closure.rst,routed and filled,50.2,0.0,10.5,,0,34026,,53.8,,,"closure outline 176.256 x 117.450 um, 17 stack columns; first with the ECO stage of its own"
+segment-route-8,attn_segment,closure.rst,routed and filled,33.3,0.0,13.8,,0,32232,,53.2,,,"scan chains by clock gate: hold buffers 4760 to 3032"
+segment-route-9,attn_segment,closure.rst,routed and filled,34.3,0.0,13.1,,0,32275,,53.4,0.31,0.24,"rows end one row below the north edge, 18 stack columns; floorplan estimate from the stack points"
+segment-signoff-3,attn_segment,closure.rst,sign-off FAIL,40.4,0.0,12.7,,0,32275,5286.1,53.4,0.28,,"whole run on segment-route-9, every check passed but record (runs/signoff.csv held the frozen outline's figures)"
+cluster-route-14,attn_cluster,closure.rst,detailed route stopped,,,,177,7,,,,1.15,1.78,"grid without M7 straps; die rounded up to rows left a 0.216 um strip where the router kept 7 M6/V6 faults"
+cluster-route-15,attn_cluster,closure.rst,global route failed,,,,12,,,,,1.29,1.78,"die 361.152 x 286.794 um, partitions placed in the database; GRT-0116 beside stack columns under the fill pins"
+cluster-route-16,attn_cluster,closure.rst,routed (check failed),,,,3,602,,,,1.29,1.78,"pins four tracks apart; bridge V8 cuts overlapped the covers' own cuts"
+cluster-route-17,attn_cluster,closure.rst,routed and filled,51.3,0.0,10.2,3,0,29672,,86.5,1.29,1.78,"cover cuts removed first; grid check passes; flat setup 34.3 ps, FF hold 10.2 ps"
