@@ -17,9 +17,6 @@ The function is given in the specification (jewelry-attn dilated sparse
 attention cluster), and the ports, streams and registers in the interface
 document (jewelry-attn cluster interface). This document gives what the chip
 must provide around each copy and what it can rely on at the block's edge.
-Figures that follow from the final layout are marked ``TBD-...`` and are
-listed in section 13.
-
 The files for the chip are listed below. They are written under ``build/``
 by the make targets named in the README.
 
@@ -202,15 +199,15 @@ The port budgets count from the mean clock arrival at the block's own
 registers (section 9), not from its clock pins. The chip's clock must
 therefore reach clk and pclk earlier, by the block's insertion delay, than
 it reaches the registers on the chip's side of each port. The mean insertion
-of each clock at each corner is listed below (``TBD-run-top``).
+of each clock at each corner is listed below (cluster-signoff-4).
 
 .. table:: Clock insertion from the block's pins
 
    ====== ============================ ============================ ============================
    Port   SS (ps)                      TT (ps)                      FF (ps)
    ====== ============================ ============================ ============================
-   clk    ``TBD-insertion-clk-ss``     ``TBD-insertion-clk-tt``     ``TBD-insertion-clk-ff``
-   pclk   ``TBD-insertion-pclk-ss``    ``TBD-insertion-pclk-tt``    ``TBD-insertion-pclk-ff``
+   clk    425.0                        316.4                        254.6                       
+   pclk   178.7                        132.1                        105.6                       
    ====== ============================ ============================ ============================
 
 Every core-clock register on a port path lies within 44.4 ps (5% of the
@@ -319,7 +316,7 @@ chain 19, and clk for all the others.
 The block has 20 scan chains of mux-D flops (SDFH), each within one clock
 domain. Each partition's four chains pass through its own scan ports, and no
 chain ends on a synchronizer's first stage. The chains are listed below, as
-counted in the final layouts of cluster-route-13 and segment-route-6.
+counted in the final layouts of cluster-route-17 and segment-route-9.
 
 .. table:: Scan chains
 
@@ -384,7 +381,7 @@ A run takes the following steps:
 ====================
 
 At full load (the sign-off bench's sustained run) the block draws
-``TBD-power-full`` at TT in sign-off (``TBD-run-top``), in which each macro
+119.9 mW at TT in sign-off (cluster-signoff-4), in which each macro
 counts the 1.5 mW that the specification assumes at one access per cycle.
 The standard-cell power of the full-load, idle and one-partition windows is
 given in the physical design document, section 11.
@@ -392,18 +389,21 @@ given in the physical design document, section 11.
 The static drop is limited to 3% of the supply on each rail at 1.25 times
 full-load power, which is 2.4% at the full-load power that sign-off uses.
 The drops of the two levels add, so the budget is split between them as
-listed below. Each level's drop counts from ideal sources, the partition's at its
-M6 supply pins and the top's at the bumps' feed points.
+listed below. Each level's drop counts from ideal sources, the partition's at
+the points where the top's via stacks land on its M6 supply pins and the
+top's at the bumps' feed points. The top's figure takes each partition as
+one load on its pins, so it does not show how the drop at the stacks varies
+across a partition (section 13).
 
 .. table:: Static drop at full-load power
 
    ========================= ====================== ============================ =====================
    Part                      Budget                 Used                         Run
    ========================= ====================== ============================ =====================
-   Partition (attn_segment)  0.4% (2.8 mV)          ``TBD-drop-partition``       ``TBD-run-partition``
-   Top (attn_cluster)        2.0% (14.0 mV)         ``TBD-drop-top``             ``TBD-run-top``
-   Both levels               2.4% (16.8 mV)         ``TBD-drop-sum``
-   Left to the chip          3% less 1.25 times     ``TBD-drop-left``
+   Partition (attn_segment)  0.4% (2.8 mV)          0.28% (1.96 mV)              segment-signoff-4    
+   Top (attn_cluster)        2.0% (14.0 mV)         0.96% (6.71 mV)              cluster-signoff-4    
+   Both levels               2.4% (16.8 mV)         1.24%                       
+   Left to the chip          3% less 1.25 times     1.45%                       
                              both levels' drop
    ========================= ====================== ============================ =====================
 
@@ -415,12 +415,10 @@ in these figures.
 
 The items below are open, or rest on assumed figures.
 
-- The floorplan and the top's grid are being rebuilt on a lower partition
-  outline, with via stacks in place of M7 straps. Every ``TBD-...`` figure
-  (outline, spine, pin spans, supply pins, bumps, M7 landings, insertion,
-  power and drop) is filled from the final runs of both levels.
-- The top has no abstract (LEF) and no timing views of its own. The flow
-  writes them for the partition only.
+- The top's LEF and Liberty views come from ``make handoff``. The timer's
+  model writer drops exceptions that carry a -to or -through list (such as
+  the bounds from the reset pins), so the top's Liberty can be tighter than
+  its constraints there (physical design document, section 10).
 - The constraints take the mean clock arrival from a Tcl file that comes
   with the sign-off command (``sdc.tcl``), so a chip flow that reads them
   needs that file or its own ``at_mean_arrival``.
@@ -428,10 +426,14 @@ The items below are open, or rest on assumed figures.
   full-load power and both drops are estimates.
 - The macro's timing view is typical-only. Sign-off derates it by 10% at
   every corner, so timing through the macros is an estimate.
-- The top's drc was open in cluster-signoff-3 on 16 M4 spacing markers inside
+- The top's drc is open in cluster-signoff-4 on 16 M4 spacing markers inside
   the partitions' macros, where the sign-off command cannot judge a macro
   inside a hardened partition and the project's own check stands in (README,
   Open items).
+- The top's drop takes each partition as one load on its pins. A distributed
+  model made in the design review put the worst VSS drop at the via stacks
+  near 1.30%, against 0.96% from sign-off; the project has no check of its
+  own for that figure (design review results, G1).
 - No chip-level analysis has been run. Timing across the boundary rests on
   the port budgets of section 9, and the drop on ideal sources at the feed
   points.

@@ -494,6 +494,13 @@ of the standard cells.
 
 .. power-table end
 
+Sign-off's own power figure at full load (the same sustained window, at TT)
+is 27.2 mW for a partition, of which 13.3 mW for its eight macros, and
+119.9 mW for the cluster with its four partitions (segment-signoff-4,
+cluster-signoff-4). There each macro counts the 1.5 mW that the
+specification assumes at one access per cycle on top of its view's leakage,
+so the macro figures, and the drops that rest on them, are estimates.
+
 12 Cell growth
 ==============
 
