@@ -34,6 +34,7 @@ help:
 	@echo "cluster-signoff  full sign-off of the top"
 	@echo "cluster-picture  picture of the top with the partitions' own layouts in place"
 	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
+	@echo "check-grid       no supply shape on the top's M7 longer than one via landing"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
 	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back in the timer"
@@ -51,13 +52,22 @@ help:
 # Model, cases and bench
 # -----------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 4
+# A whole run with SIGNOFF_FLAGS=--record renews runs/signoff.csv, whose
+# figures the record check holds later runs to.
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci model-test cases check-cases bench bench-segment bench-cluster
 
-# The test command of the README: the quick checks first, then both levels'
-# bench sign-off and the CI flow side by side.
-ci: model-test check-cases test-ir-map test-power-table
-	$(MAKE) --no-print-directory -j 3 bench-segment bench-cluster ci-flow
+# The test command of the README: the quick checks, both levels' bench
+# sign-off and the CI flow side by side, the bench runs spreading their
+# mutants over CI_JOBS cores each.
+CI_JOBS ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-quick bench-segment bench-cluster ci-flow SIGNOFF_JOBS=$(CI_JOBS)
+
+.PHONY: ci-quick
+ci-quick: model-test check-cases test-ir-map test-power-table
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -211,7 +221,7 @@ $(SEGMENT)/attn_segment.png: $(SEGMENT)/12_final.def flow/picture.tcl
 	    || (tail -5 $(SEGMENT)/logs/14_picture.log; false)
 
 segment-signoff: $(SEGMENT)/attn_segment.gds
-	signoff run signoff/attn_segment.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/attn_segment.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Views for the top: one session a corner, from constraints without drivers,
 # on the routed partition and its extracted parasitics.
@@ -403,7 +413,7 @@ flat-timing: $(CLUSTER)/12_final.odb $(SEGMENT)/12_final.odb scripts/flat_timing
 	done
 
 cluster-signoff: $(CLUSTER)/attn_cluster.gds
-	signoff run signoff/attn_cluster.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/attn_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's drc counts M4 markers inside the partitions' memory macros, on
 # tracks that a macro pin and the macro's own supply rail share, which the
@@ -452,13 +462,24 @@ ir-maps:
 test-ir-map:
 	OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/test_ir_map.py --work $(BUILD)/tests/ir_map
 
+# The top's grid takes no power strap on M7: each supply shape there is at
+# most one via landing. The check runs on the final layout, and must fail on
+# a copy with one landing drawn as a strap.
+.PHONY: check-grid test-check-grid
+check-grid: test-check-grid
+	python3 scripts/check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl
+
+test-check-grid:
+	python3 scripts/test_check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl
+
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
 .PHONY: signoff
 
 # Every level to GDS and its whole sign-off run, partition first, the check
-# that stands in for the top's nested macro markers, then flat timing and
+# that stands in for the top's nested macro markers, the top's grid check,
+# then flat timing and
 # the project's own measurements on the routed layouts. Each step
 # runs even when one before it failed; the target fails if any did.
 signoff:
@@ -466,6 +487,7 @@ signoff:
 	$(MAKE) --no-print-directory segment-signoff || status=1; \
 	$(MAKE) --no-print-directory cluster-signoff || status=1; \
 	$(MAKE) --no-print-directory nested-markers || status=1; \
+	$(MAKE) --no-print-directory check-grid || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_STAGE=12_final || status=1; \
 	exit $$status
