@@ -337,6 +337,34 @@ the stacks near 1.65% before the covers were bridged and 1.30% after, against
 0.82% from sign-off on the strap-pair grid; no check of the project's
 measures this figure (README, open items).
 
+The static drop at full load from the whole runs of the clean checkout
+(segment-signoff-4 and cluster-signoff-4) is mapped below by
+``make ir-maps`` from sign-off's node voltages. The partition reads 0.28% on
+VDD and 0.27% on VSS against its 0.4%, fed from the stack points, and the top
+0.72% on VDD and 0.96% on VSS against its 2.0%, which sum to 1.24% against
+2.4% (3% at 1.25 times the power, 1.55% there). In the top's maps each
+partition and macro is one node, drawn as a square, as sign-off takes them.
+
+.. figure:: images/ir_attn_segment_VDD.png
+   :width: 600
+
+   Partition, VDD (segment-signoff-4).
+
+.. figure:: images/ir_attn_segment_VSS.png
+   :width: 600
+
+   Partition, VSS (segment-signoff-4).
+
+.. figure:: images/ir_attn_cluster_VDD.png
+   :width: 600
+
+   Top, VDD (cluster-signoff-4).
+
+.. figure:: images/ir_attn_cluster_VSS.png
+   :width: 600
+
+   Top, VSS (cluster-signoff-4).
+
 The estimate warns that on each net 4 partition pins have metal that no wire
 or via joins to a source (0.0% of their area). These are the 0.018 um
 squares where the partition's M1 and M2 rails meet its west and east edges,

@@ -102,3 +102,53 @@ The floorplan estimate on the new grid reads 1.29% on VDD and 1.78% on VSS
 partition lumped at 50 mW. Flat timing on segment-route-9 and
 cluster-route-17 meets setup by 34.3 ps at SS and hold by 10.2 ps at FF in
 the functional mode, and the shift mode by 1.47 ns and 10.2 ps.
+
+4 Whole runs from a clean checkout
+==================================
+
+Commit 09f447b was cloned into an empty folder, with an empty build folder,
+and built and signed off by ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=7``, followed by ``make handoff`` and ``make mbist-final``.
+The flow rebuilt both levels from synthesis; the partition's and the top's
+layouts came out the same as segment-route-9 and cluster-route-17 (the same
+cells, slack, utilization and figures), and the whole runs renewed
+runs/signoff.csv.
+
+.. table:: Whole runs of the clean checkout
+
+   ================= ======================= ===============================================
+   Run               Verdict                 Figures
+   ================= ======================= ===============================================
+   segment-signoff-4 SIGNOFF PASS, 28 checks setup +40.4 ps (SS), hold +12.7 ps (FF), shift
+                                             +5.69 ns, IR 0.28% from the stack points,
+                                             27.2 mW, utilization 53.4%, mutants 27/30 and
+                                             18/20
+   cluster-signoff-4 SIGNOFF OPEN, 28 pass,  setup +51.0 ps (SS), hold +11.9 ps (FF), shift
+                     drc open on the 'tool:' +1.51 ns, IR 0.96%, 119.9 mW, clock skew
+                     row                     27.5 ps, port skew 15.5 ps, die 103,576 um2,
+                                             coverage 99.31% and 98.37%, mutants 30/30 and
+                                             20/20
+   ================= ======================= ===============================================
+
+The top's drc found 16 M4.S.2 markers, and ``make nested-markers`` placed
+all 16 in a macro's pin-to-rail gap (bank 7 of u_seg0, u_seg1 and u_seg2):
+
+.. code-block:: text
+
+   fail rule/M4.S.2: 16 of 'Min. horizontal spacing between M4 : 40nm' at (159.60, 35.34) in attn_cluster, ...
+   PASS nested macro markers: 16 of 16 M4.S.2 markers lie in a macro's pin-to-rail gap
+
+The grid check, flat timing and the project's own measurements passed in the
+same run:
+
+.. code-block:: text
+
+   20526 supply shapes on M7, 0 longer than one landing (0.800 um), longest 0.800 um
+   flat func:  ss setup WNS 34.3 ps   ff hold WNS 10.2 ps
+   flat shift: ss setup WNS 1472.2 ps ff hold WNS 10.2 ps
+   PASS scan shift attn_segment: 4 chains, 7429 flops
+   PASS scan shift attn_cluster: 20 chains, 34162 flops
+   PASS reset X attn_cluster: no unknown value on 7 outputs and 36 macro enables
+   PASS clock-gated flops attn_cluster: 96.19% of 34166 flops gated (bar 95%)
+   PASS SLVT share attn_cluster: 6.04% of 158772 instances are SLVT (bar 25%)
+   PASS idle chip enables: every enable low through the idle window (36 of 36 macros)

@@ -45,3 +45,5 @@ cluster-route-17,attn_cluster,closure.rst,routed and filled,51.3,0.0,10.2,3,0,29
 cluster-mbist-2,attn_cluster,handoff.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final on the 11_final netlists of cluster-mbist-1 with the memory model's fault plusargs; clean run and fault run pass (flag of macro 21 alone)"
 segment-mutants-1,attn_segment,,bench and mutants,,,,,,,,,,,"--only bench,mutants with the macro and MBIST checks; 27 of 30 and 18 of 20 caught, the same five survivors (verification plan, section 3)"
 cluster-mutants-1,attn_cluster,,bench and mutants,,,,,,,,,,,"--only bench,mutants with the macro and MBIST checks and +test=mbist_fault; 30 of 30 and 20 of 20 caught"
+segment-signoff-4,attn_segment,closure.rst,sign-off PASS,40.4,0.0,12.7,,0,32275,5286.1,53.4,0.28,0.27,"whole run with --record from a clean checkout of 09f447b (make signoff); 28 checks passed"
+cluster-signoff-4,attn_cluster,closure.rst,sign-off OPEN,51.0,0.0,11.9,3,16,29672,,,0.72,0.96,"whole run with --record from a clean checkout of 09f447b; 28 checks passed, drc open on the tool: row (16 M4.S.2 markers, all placed by make nested-markers)"

@@ -7,20 +7,20 @@ attn_cluster,bench_idle_start_ns,15044
 attn_cluster,bench_lanes,2
 attn_cluster,bench_one_end_ns,15629
 attn_cluster,bench_one_start_ns,2275
-attn_cluster,cell_area_um2,3932.72
-attn_cluster,core_area_um2,16986.5
-attn_cluster,die_area_um2,106092
+attn_cluster,cell_area_um2,3890.91
+attn_cluster,core_area_um2,16898
+attn_cluster,die_area_um2,103576
 attn_cluster,excepted_endpoints,816
 attn_cluster,exceptions,16
-attn_cluster,hold_slack_ns,0.008226
-attn_cluster,max_delays_ns,13.7501
+attn_cluster,hold_slack_ns,0.011917
+attn_cluster,max_delays_ns,13.7154
 attn_cluster,period_ns,0.8889
-attn_cluster,power_mw,121.881
-attn_cluster,setup_slack_ns,0.043553
-attn_cluster,synth_cells,16816
+attn_cluster,power_mw,119.859
+attn_cluster,setup_slack_ns,0.050951
+attn_cluster,synth_cells,16918
 attn_cluster,tile_cycles,1036
 attn_cluster,timed_endpoints,23678
-attn_cluster,wire_length_um,427601
+attn_cluster,wire_length_um,394109
 attn_segment,bench_cycles_per_query,518
 attn_segment,bench_full_load_end_ns,17928
 attn_segment,bench_full_load_start_ns,4575
@@ -29,15 +29,16 @@ attn_segment,bench_idle_start_ns,15044
 attn_segment,bench_lanes,2
 attn_segment,bench_one_end_ns,15629
 attn_segment,bench_one_start_ns,2275
-attn_segment,cell_area_um2,5381.45
-attn_segment,core_area_um2,21224.7
-attn_segment,die_area_um2,21319.9
+attn_segment,cell_area_um2,5286.08
+attn_segment,core_area_um2,20558.5
+attn_segment,die_area_um2,20701.3
 attn_segment,excepted_endpoints,0
 attn_segment,exceptions,2
-attn_segment,hold_slack_ns,0.010394
+attn_segment,hold_slack_ns,0.012653
+attn_segment,partition_aspect,1.50069
 attn_segment,period_ns,0.8889
-attn_segment,power_mw,27.6419
-attn_segment,setup_slack_ns,0.049474
+attn_segment,power_mw,27.1938
+attn_segment,setup_slack_ns,0.040402
 attn_segment,synth_cells,26977
 attn_segment,timed_endpoints,33434
-attn_segment,wire_length_um,255156
+attn_segment,wire_length_um,238333

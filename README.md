@@ -61,11 +61,11 @@ MEASURE_STAGE=12_final`).
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +40.4 ps, top +51.0 ps; flat +34.3 ps | sign-off slack; flat timing |
 | Hold at SS and FF | 8 ps uncertainty | partition +12.7 ps (FF), top +11.9 ps (FF); flat +10.2 ps (FF) | sign-off slack; flat timing |
-| Shift mode setup | 10 ns | partition +5.69 ns, top +1.47 ns | sign-off slack |
+| Shift mode setup | 10 ns | partition +5.69 ns, top +1.51 ns | sign-off slack |
 | Gather lanes | 2 to 4 | 2 (nearest the cell estimate) | bench, ID register |
 | Tile time | 1,024 / LANES, at most 1,056 cycles | 518 x 2 = 1,036 cycles | bench (cycles_per_query) |
 | Cells, partition | about 28,000 | 26,977 at synthesis | sign-off (synth_cells) |
-| Cells, top's own logic | about 17,000 | 16,916 at synthesis | flow (cell growth table) |
+| Cells, top's own logic | about 17,000 | 16,918 at synthesis; all levels 124,761 | sign-off (synth_cells, all_levels_cells) |
 | Placed cells, all levels | about 129,000 instances | 158,772 standard cells (4 x 32,275 + 29,672, taps and fill apart); the flow's additions by class are tabled in the physical design document, section 12 | own script (cell growth) |
 | SLVT share | at most 25% | 6.04% of instances | own script |
 | Flops behind clock gates | at least 95% | 96.19% | own script |
@@ -81,7 +81,7 @@ MEASURE_STAGE=12_final`).
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
 | MBIST on the final netlist | passes | the whole final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21 (cluster-mbist-2) | own run (`make mbist-final`); sign-off gatesim |
 | DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs; nested-markers |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | see segment-signoff-4 and cluster-signoff-4; mutants with the macro and MBIST checks: top 30/30 and 20/20 (cluster-mutants-1), partition 27/30 and 18/20 (segment-mutants-1) | sign-off coverage, mutants |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.31% lines, 98.37% branches; top 30/30 and 20/20, partition 27/30 and 18/20 | sign-off coverage, mutants |
 
 <!-- power-table begin: make power-table rewrites this table -->
 
