@@ -152,3 +152,21 @@ same run:
    PASS clock-gated flops attn_cluster: 96.19% of 34166 flops gated (bar 95%)
    PASS SLVT share attn_cluster: 6.04% of 158772 instances are SLVT (bar 25%)
    PASS idle chip enables: every enable low through the idle window (36 of 36 macros)
+
+``make handoff`` then wrote both levels' views and read each back in a timer
+session of its own, with both modes' constraints and no unmatched name
+(partition setup +34.3 ps at SS and hold +13.1 ps at FF, top +51.3 ps and
++10.2 ps; segment-handoff-2, cluster-handoff-2), and ``make mbist-final``
+ran MBIST over APB on the top's final netlist with the partition's final
+netlist linked in (cluster-mbist-3):
+
+.. code-block:: text
+
+   clean run: MBIST done seen after 2688 core cycles, 2390.0 ns from the start write
+   clean run: MBIST PASS fail flags 0x000000000 as expected
+   fault run: bit 17 of word 90 stuck at 1 in dut.u_seg2.u_bank_array.gen_bank[5].u_bank.u_macro
+   fault run: MBIST PASS fail flags 0x000200000 as expected
+   PASS MBIST final attn_cluster: 36 macros clean, and the fault in macro 21 reported over APB
+
+The whole ``make signoff`` took 6,094 s at seven sign-off jobs and eight
+layout threads.

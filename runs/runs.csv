@@ -47,3 +47,6 @@ segment-mutants-1,attn_segment,,bench and mutants,,,,,,,,,,,"--only bench,mutant
 cluster-mutants-1,attn_cluster,,bench and mutants,,,,,,,,,,,"--only bench,mutants with the macro and MBIST checks and +test=mbist_fault; 30 of 30 and 20 of 20 caught"
 segment-signoff-4,attn_segment,closure.rst,sign-off PASS,40.4,0.0,12.7,,0,32275,5286.1,53.4,0.28,0.27,"whole run with --record from a clean checkout of 09f447b (make signoff); 28 checks passed"
 cluster-signoff-4,attn_cluster,closure.rst,sign-off OPEN,51.0,0.0,11.9,3,16,29672,,,0.72,0.96,"whole run with --record from a clean checkout of 09f447b; 28 checks passed, drc open on the tool: row (16 M4.S.2 markers, all placed by make nested-markers)"
+segment-handoff-2,attn_segment,closure.rst,hand-off views read back,34.3,,13.1,,,,,,,,"make handoff from the clean checkout of 09f447b"
+cluster-handoff-2,attn_cluster,closure.rst,hand-off views read back,51.3,,10.2,,,,,,,,"make handoff from the clean checkout of 09f447b; top LEF and Liberty from the closure layout"
+cluster-mbist-3,attn_cluster,closure.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of 09f447b: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21"

@@ -1,16 +1,5 @@
 # jewelry-attn
 
-![The routed cluster with the partitions' own layouts](doc/images/attn_cluster_full.png)
-
-The routed cluster, drawn by `make cluster-picture` from the final layouts of
-the flow runs named under Targets and results, with each partition's own
-layout in place of its abstract. The eight memory macros of each partition
-are orange and the four buffer macros of the spine red, both drawn as their
-LEF outlines because the macros have no layout. The partitions (`u_seg0` to
-`u_seg3`) are outlined in white, the spine between their rows is hatched in
-yellow, and signal wiring is blue and green up to M6 and light grey on the
-top's M7.
-
 jewelry-attn is a dilated sparse attention cluster on ASAP7 at 1.125 GHz. It
 computes one attention head for one query at a time: four identical segment
 partitions (`attn_segment`, instances `u_seg0` to `u_seg3`) each score the
@@ -21,6 +10,17 @@ the 64-dimension result in BF16. The host loads tiles and queries over
 256-bit valid/ready streams and controls the cluster over APB. There are 36
 `fakeram_256x64` macros: eight banks in each partition, and two query-buffer
 and two output-buffer macros at the top.
+
+![The routed cluster with the partitions' own layouts](doc/images/attn_cluster_full.png)
+
+The routed cluster, drawn by `make cluster-picture` from the final layouts of
+the flow runs named under Targets and results, with each partition's own
+layout in place of its abstract. The eight memory macros of each partition
+are orange and the four buffer macros of the spine red, both drawn as their
+LEF outlines because the macros have no layout. The partitions (`u_seg0` to
+`u_seg3`) are outlined in white, the spine between their rows is hatched in
+yellow, and signal wiring is blue and green up to M6 and light grey on the
+top's M7.
 
 ## Status
 
@@ -136,6 +136,45 @@ Weaknesses found and not yet mended:
 - Macro power is the specification's assumed 1.5 mW per macro at one access
   per cycle, and the macro's timing view is typical-only, so sign-off's power
   and drop, and paths through the macros, are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit 09f447b, **not signed off**: the top is one 'tool:'
+row short of SIGNOFF PASS. From a clean checkout of it, with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7` rebuilt both
+levels and ran their whole sign-off, the nested-marker and grid checks, flat
+timing and the own measurements, and then `make handoff` and
+`make mbist-final` ran once on its outputs (runs/closure.rst, section 4).
+Every figure of this README's table was compared with that run and is
+taken from it, or from the flow runs whose layouts it rebuilt unchanged.
+Later commits change documents, records and pictures only, apart from one
+testbench declaration moved without a change of function (c51559d).
+
+| Run | Outcome |
+|---|---|
+| segment-signoff-4 | SIGNOFF PASS, 28 checks |
+| cluster-signoff-4 | SIGNOFF OPEN, 28 checks pass, drc open on the 'tool:' row |
+| nested markers, grid check | pass (16 of 16 markers placed; 20,526 M7 shapes, none over one landing) |
+| flat timing | setup +34.3 ps (SS), hold +10.2 ps (FF); shift met |
+| own measurements | scan, reset, gating, SLVT, idle enables and power ratios pass |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels; each level read back in the timer with both modes (partition setup +34.3 ps at SS, top +51.3 ps; hold +13.1 and +10.2 ps at FF) |
+| `make mbist-final` | whole final netlist: clean run done after 2,688 core cycles with all 36 fail flags 0; a bit stuck in bank 5 of u_seg2 reported as fail flag 21 over APB |
+
+Open at release, each with its figure and cause:
+
+- drc at the top, rule M4.S.2: 16 markers inside bank 7 of the partitions'
+  memory macros, which the sign-off command does not take as the macro's
+  own inside a hardened partition ('tool:' row; `make nested-markers`
+  stands in).
+- The drop at the via stacks into each partition is not measured by any
+  check: sign-off reads 0.96% at the top with each partition as one load,
+  and a distributed model of the design review about 1.30%.
+- Five partition mutants survive, four equivalent at LANES 2 and one seen
+  only from a start state that the mutant check does not use (verification
+  plan, section 3).
+- Macro power (1.5 mW a macro at one access per cycle) and the macro's
+  typical-only timing view are assumptions, so power, drop and paths
+  through the macros are estimates.
 
 ## Documents
 
