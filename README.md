@@ -79,7 +79,7 @@ MEASURE_STAGE=12_final`).
 | M7 at the top | no power straps | 20,526 supply shapes on M7, none longer than one 0.8 um landing | own check (check-grid) |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | the whole final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21 (cluster-mbist-2) | own run (`make mbist-final`); sign-off gatesim |
+| MBIST on the final netlist | passes | the whole final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21 (cluster-mbist-3) | own run (`make mbist-final`); sign-off gatesim |
 | DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs; nested-markers |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.31% lines, 98.37% branches; top 30/30 and 20/20, partition 27/30 and 18/20 | sign-off coverage, mutants |
 
