@@ -201,10 +201,10 @@ the mutants spread over six cores a level) and the CI flow: the partition
 from synthesis through global placement and scan stitching with its placed
 checks, the floorplan and scan check and its failing inputs, equivalence of
 the stitched netlist with the RTL, and the early sign-off of both levels.
-From a clean checkout with an empty HOME, `.ci/run` took 1,327 s (22 min)
-at commit ad90c29, against 1,843 s when the quick checks ran first and the
-bench runs took four cores each; two sign-off runs of the layouts were going
-on the machine at the same time.
+From a clean checkout with an empty HOME, `.ci/run` took 970 s (16 min) at
+commit 02e3a59 with the machine otherwise idle, and 1,327 s at ad90c29 while
+two sign-off runs of the layouts shared it, against 1,843 s when the quick
+checks ran first and the bench runs took four cores each.
 
 | Target | What it does |
 |---|---|
