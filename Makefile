@@ -35,6 +35,7 @@ help:
 	@echo "cluster-picture  picture of the top with the partitions' own layouts in place"
 	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
 	@echo "check-grid       no supply shape on the top's M7 longer than one via landing"
+	@echo "stack-drop       drop at the partitions' via stacks, from both levels' sign-off runs"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
 	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back in the timer"
@@ -462,6 +463,30 @@ ir-maps:
 test-ir-map:
 	OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/test_ir_map.py --work $(BUILD)/tests/ir_map
 
+# -----------------------------------------------------------------------------
+# Drop at the partitions' via stacks
+# -----------------------------------------------------------------------------
+# Sign-off's drop run of the top takes each partition as one load. This check
+# solves the top's grid with each partition's current entering at its stacks,
+# in the shares of the partition's own run, and adds the partition's drop.
+# Both whole runs must have finished. The test scales the partitions' current
+# until the sum passes 3% at 1.25x power, and requires the check to fail.
+STACK_DROP = OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/stack_drop.py --def $(CLUSTER)/12_final.def \
+             --lef $(CELL_LEFS) $(MACRO_LEF) $(SEGMENT)/attn_segment.lef \
+             --top-run $(BUILD)/signoff/attn_cluster/ir --block-run $(BUILD)/signoff/attn_segment/ir \
+             --top-limits signoff/attn_cluster.limits.toml --block-limits signoff/attn_segment.limits.toml
+
+.PHONY: stack-drop test-stack-drop
+stack-drop: test-stack-drop
+	@$(STACK_DROP) --csv $(CLUSTER)/stack_drop.csv > $(CLUSTER)/stack_drop.rpt; status=$$?; \
+	cat $(CLUSTER)/stack_drop.rpt; exit $$status
+
+test-stack-drop:
+	@$(STACK_DROP) --block-scale 2.5 > $(CLUSTER)/stack_drop_scaled.rpt; status=$$?; \
+	grep -E '^(FAIL|stack drop)' $(CLUSTER)/stack_drop_scaled.rpt; \
+	[ $$status -eq 1 ] && grep -q '^FAIL .*above 3.0%' $(CLUSTER)/stack_drop_scaled.rpt \
+	    || { echo "FAIL test-stack-drop: the check passed a partition current of 2.5 times"; exit 1; }
+
 # The top's grid takes no power strap on M7: each supply shape there is at
 # most one via landing. The check runs on the final layout, and must fail on
 # a copy with one landing drawn as a strap.
@@ -488,6 +513,7 @@ signoff:
 	$(MAKE) --no-print-directory cluster-signoff || status=1; \
 	$(MAKE) --no-print-directory nested-markers || status=1; \
 	$(MAKE) --no-print-directory check-grid || status=1; \
+	$(MAKE) --no-print-directory stack-drop || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_STAGE=12_final || status=1; \
 	exit $$status
