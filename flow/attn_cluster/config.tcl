@@ -71,7 +71,11 @@ set m6_width          0.288
 set m6_pitch          5.4
 set m8_width          1.6
 set m8_pitch          5.4
-set m9_width          1.6
+# M9 carries the current from the bumps to the corners of the die, which lie
+# beyond the last row and column of bumps. At 1.6 um the drop at the corner
+# stacks read 1.67% on VSS (make stack-drop); 2.4 um keeps the 1.0 um spacing
+# of wide M9 between the nets.
+set m9_width          2.4
 set m9_pitch          8.0
 set m9_offset         1.0
 set stack_cut_pitch   0.114
