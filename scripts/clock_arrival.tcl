@@ -89,6 +89,45 @@ foreach corner $corners {
 }
 puts $channel "[llength $registers] register clock pins, [dict size $at_ports] registers on port paths (ps)"
 
+# -----------------------------------------------------------------------------
+# Registers that set the skew
+# -----------------------------------------------------------------------------
+# Each is traced up its tree to the first clock gate, with the buffers passed.
+proc tree_branch {pin} {
+    set buffers 0
+    set net [get_nets -of_objects $pin]
+    while {$net ne ""} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            return "[get_full_name $net] port, $buffers buffers"
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            return "[get_full_name $cell], $buffers buffers"
+        }
+        incr buffers
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    }
+    return "unknown, $buffers buffers"
+}
+
+set corner [lindex $corners 0]
+set times {}
+foreach pin $registers {
+    set time [rising_arrival $pin $corner]
+    if {$time ne ""} {
+        lappend times [list $time $pin]
+    }
+}
+set ordered [lsort -real -index 0 $times]
+foreach {label part} [list earliest [lrange $ordered 0 4] latest [lrange $ordered end-4 end]] {
+    foreach entry $part {
+        lassign $entry time pin
+        puts $channel [format "%-8s %s %6.1f  %-48s %s" $label $corner $time \
+            [get_full_name [get_cells -of_objects $pin]] [tree_branch $pin]]
+    }
+}
+
 # Macros and partitions add their own insertion behind these pins.
 foreach pin $blocks {
     set master [get_property [get_cells -of_objects $pin] ref_name]
