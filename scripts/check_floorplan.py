@@ -3,10 +3,12 @@
 # check_floorplan.py : floorplan and scan targets of a placed partition
 # =============================================================================
 """Hold a placed partition DEF and the flow's settings to the floorplan and
-scan targets, or with --grid a top's DEF to its power-grid rule. Exit 1 on
-any miss, and 2 when an input can't be read."""
+scan targets, or with --grid a top's DEF to its power-grid rule. Given the
+memory macro's LEF, hold the supply vias off the macros' M4 pins as well.
+Exit 1 on any miss, and 2 when an input can't be read."""
 
 import argparse
+import bisect
 import gzip
 import json
 import os
@@ -28,6 +30,18 @@ TOP_SIGNAL_LAYER = "M6"
 TOP_SUPPLY_LAYER = "M6"
 PIN_EDGE = "south"
 MACROS = 8
+
+# Supply vias beside the memory macros' M4 pins
+TECH_LEF = LEF_DIR / "asap7_tech_1x_201209.lef"
+# The router's wire ends flush with a macro pin, so a via pad on the same
+# track nearer than the M4 spacing (M4.S.2) breaks the rule whatever it does.
+M4_SPACING = 0.040
+PIN_MARGIN = 0.200
+ORIENTS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
 
 
 class Unreadable(Exception):
@@ -249,28 +263,81 @@ def check(arguments, misses):
           f" to {max(lengths, default=0)} flops")
 
 
-def via_extents(text, units):
-    """Extent on each metal layer of the DEF's generated vias, by via name."""
-    extents = {}
+def generated_via(fields, scale):
+    """Metal rectangles of a via given by its rule's parameters, in DEF units."""
+    def numbers(key, count):
+        match = re.search(rf"\b{key}" + r"\s+(-?[\d.]+)" * count, fields)
+        return [round(float(v) * scale) for v in match.groups()] if match else None
+
+    bottom, _, top = re.search(r"\bLAYERS\s+(\S+)\s+(\S+)\s+(\S+)", fields).groups()
+    cut = numbers("CUTSIZE", 2)
+    spacing = numbers("CUTSPACING", 2)
+    enclosure = numbers("ENCLOSURE", 4)
+    if not (cut and spacing and enclosure):
+        raise Unreadable(f"a generated via lacks its cut size, spacing or enclosure: {fields.strip()}")
+    rowcol = re.search(r"\bROWCOL\s+(\d+)\s+(\d+)", fields)
+    rows, columns = (int(v) for v in rowcol.groups()) if rowcol else (1, 1)
+    origin = numbers("ORIGIN", 2) or [0, 0]
+    offset = numbers("OFFSET", 4) or [0, 0, 0, 0]
+    half = ((columns * cut[0] + (columns - 1) * spacing[0]) / 2, (rows * cut[1] + (rows - 1) * spacing[1]) / 2)
+    shapes = {}
+    for layer, (enclose_x, enclose_y), (shift_x, shift_y) in (
+            (bottom, enclosure[:2], offset[:2]), (top, enclosure[2:], offset[2:])):
+        x = origin[0] + shift_x
+        y = origin[1] + shift_y
+        shapes[layer] = [(x - half[0] - enclose_x, y - half[1] - enclose_y,
+                          x + half[0] + enclose_x, y + half[1] + enclose_y)]
+    return shapes
+
+
+def via_shapes(text):
+    """Metal and cut rectangles of the DEF's own vias, in DEF units, by via name."""
+    shapes = {}
     section = text[text.index("\nVIAS"):text.index("END VIAS")] if "\nVIAS" in text else ""
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
         body = match.group(2)
-        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
-        if layers:
-            cut = [int(v) for v in re.search(r"\+ CUTSIZE (\d+) (\d+)", body).groups()]
-            spacing = [int(v) for v in re.search(r"\+ CUTSPACING (\d+) (\d+)", body).groups()]
-            enclosure = [int(v) for v in re.search(r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", body).groups()]
-            rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", body)
-            rows, columns = (int(v) for v in rowcol.groups()) if rowcol else (1, 1)
-            array = (columns * cut[0] + (columns - 1) * spacing[0], rows * cut[1] + (rows - 1) * spacing[1])
-            extents[match.group(1)] = {
-                layers.group(1): ((array[0] + 2 * enclosure[0]) / units, (array[1] + 2 * enclosure[1]) / units),
-                layers.group(3): ((array[0] + 2 * enclosure[2]) / units, (array[1] + 2 * enclosure[3]) / units)}
-        else:
-            extents[match.group(1)] = {}
-            for layer, *box in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body):
-                x0, y0, x1, y1 = (int(v) for v in box)
-                extents[match.group(1)][layer] = (abs(x1 - x0) / units, abs(y1 - y0) / units)
+        if "+ VIARULE" in body:
+            shapes[match.group(1)] = generated_via(body, 1)
+            continue
+        shapes[match.group(1)] = layers = {}
+        for layer, points in re.findall(r"\+ (?:RECT|POLYGON) (\S+)(?: \+ MASK \d+)?((?: \( -?\d+ -?\d+ \))+)", body):
+            xs, ys = zip(*((int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", points)))
+            layers.setdefault(layer, []).append((min(xs), min(ys), max(xs), max(ys)))
+        if not layers:
+            raise Unreadable(f"via {match.group(1)} has neither a rule nor shapes")
+    return shapes
+
+
+def lef_via_shapes(path, units):
+    """Metal and cut rectangles of a technology LEF's fixed vias, in DEF units."""
+    shapes = {}
+    text = Path(path).read_text()
+    for match in re.finditer(r"^VIA (\S+)[^\n]*$(.*?)^END \1\s*$", text, re.M | re.S):
+        body = match.group(2)
+        if re.search(r"^\s*VIARULE\b", body, re.M):
+            shapes[match.group(1)] = generated_via(body.replace(";", " "), units)
+            continue
+        shapes[match.group(1)] = layers = {}
+        layer = None
+        for statement in body.split(";"):
+            words = statement.split()
+            if "LAYER" in words:
+                layer = words[words.index("LAYER") + 1]
+            elif words[:1] in (["RECT"], ["POLYGON"]):
+                values = [float(v) for v in words[3 if words[1] == "MASK" else 1:]]
+                xs, ys = values[0::2], values[1::2]
+                layers.setdefault(layer, []).append(
+                    (round(min(xs) * units), round(min(ys) * units), round(max(xs) * units), round(max(ys) * units)))
+    return shapes
+
+
+def via_extents(text, units):
+    """Extent on each metal layer of the DEF's vias, by via name."""
+    extents = {}
+    for name, layers in via_shapes(text).items():
+        extents[name] = {layer: ((max(r[2] for r in rects) - min(r[0] for r in rects)) / units,
+                                 (max(r[3] for r in rects) - min(r[1] for r in rects)) / units)
+                         for layer, rects in layers.items()}
     return extents
 
 
@@ -317,6 +384,192 @@ def check_grid(arguments, misses):
         misses[20:] = [f"... and {len(misses) - 20} more"]
 
 
+def turned(rect, orient):
+    """A rectangle turned about the origin."""
+    a = ORIENTS[orient](rect[0], rect[1])
+    b = ORIENTS[orient](rect[2], rect[3])
+    return (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
+
+
+def placed(rect, orient, size, x, y):
+    """A rectangle of a macro's frame in die coordinates, the macro's
+    bounding box turned and then moved to (x, y)."""
+    box = turned((0, 0) + size, orient)
+    rect = turned(rect, orient)
+    return (rect[0] - box[0] + x, rect[1] - box[1] + y, rect[2] - box[0] + x, rect[3] - box[1] + y)
+
+
+def read_macro_pins(path, master, units):
+    """Size and M4 signal pin rectangles of a macro, in DEF units."""
+    text = Path(path).read_text()
+    match = re.search(rf"^MACRO {re.escape(master)}\s*$(.*?)^END {re.escape(master)}\s*$", text, re.S | re.M)
+    if not match:
+        raise Unreadable(f"no macro {master} in {path}")
+    body = match.group(1)
+    size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    pins = []
+    for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+        use = re.search(r"\bUSE (\w+)", pin.group(2))
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        layer = None
+        for statement in pin.group(2).split(";"):
+            words = statement.split()
+            if "LAYER" in words:
+                layer = words[words.index("LAYER") + 1]
+            elif words[:1] in (["RECT"], ["POLYGON"]) and layer == "M4":
+                values = [round(float(v) * units) for v in words[3 if words[1] == "MASK" else 1:]]
+                pins.append((pin.group(1), (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))))
+    if not size or not pins:
+        raise Unreadable(f"macro {master} in {path} has no size or no M4 signal pin")
+    return (round(float(size.group(1)) * units), round(float(size.group(2)) * units)), pins
+
+
+def supply_vias(text):
+    """Vias of the supply nets as placed: (net, via, x, y, orientation)."""
+    if "\nSPECIALNETS" not in text:
+        raise Unreadable("no SPECIALNETS section")
+    section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+    vias = []
+    for net in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        if not re.search(r"\+ USE (POWER|GROUND)\b", net.group(2)):
+            continue
+        name = net.group(1)
+        words = net.group(2).split()
+        index, wiring, layer_next, point = 0, False, False, None
+
+        def unreadable(what):
+            return Unreadable(f"net {name}: {what} at '{' '.join(words[index:index + 8])}'")
+
+        while index < len(words):
+            word = words[index]
+            if word == "+":
+                key = words[index + 1]
+                index += 2
+                if key in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                    index += key == "SHIELD"
+                    wiring, layer_next, point = True, True, None
+                elif key in ("SHAPE", "STYLE", "MASK") and wiring:
+                    index += 1
+                elif key in ("RECT", "POLYGON") and wiring:
+                    index += 1
+                    while index < len(words) and words[index] == "(":
+                        index += 4
+                elif key == "VIA" and wiring:
+                    via, orient = words[index], "N"
+                    index += 1
+                    if words[index] in ORIENTS:
+                        orient = words[index]
+                        index += 1
+                    while index < len(words) and words[index] == "(":
+                        vias.append((name, via, int(words[index + 1]), int(words[index + 2]), orient))
+                        index += 4
+                elif key in ("USE", "SOURCE", "ORIGINAL", "PATTERN", "WEIGHT", "ESTCAP", "VOLTAGE",
+                             "FIXEDBUMP", "PROPERTY"):
+                    wiring = False
+                    while index < len(words) and words[index] != "+":
+                        index += 1
+                else:
+                    raise unreadable(f"unknown keyword {key}")
+            elif not wiring:
+                if word != "(" or ")" not in words[index:]:
+                    raise unreadable("no connection or wiring")
+                index = words.index(")", index) + 1
+            elif layer_next or word == "NEW":
+                index += word == "NEW"
+                if not re.fullmatch(r"\d+", words[index + 1]):
+                    raise unreadable("no layer and width")
+                index += 2
+                layer_next, point = False, None
+            elif word == "(":
+                end = words.index(")", index)
+                values = words[index + 1:end]
+                if len(values) not in (2, 3) or (point is None and "*" in values[:2]):
+                    raise unreadable("a bad point")
+                point = tuple(point[axis] if value == "*" else int(value) for axis, value in enumerate(values[:2]))
+                index = end + 1
+            elif word == "MASK":
+                index += 2
+            else:
+                if point is None:
+                    raise unreadable(f"via {word} before any point")
+                index += 1
+                orient = "N"
+                if index < len(words) and words[index] in ORIENTS:
+                    orient = words[index]
+                    index += 1
+                columns, rows, step = 1, 1, (0, 0)
+                if words[index:index + 1] == ["DO"]:
+                    columns, rows = int(words[index + 1]), int(words[index + 3])
+                    step = (int(words[index + 5]), int(words[index + 6]))
+                    index += 7
+                for column in range(columns):
+                    for row in range(rows):
+                        vias.append((name, word, point[0] + column * step[0], point[1] + row * step[1], orient))
+    return vias
+
+
+def check_macro_vias(arguments, misses):
+    """No supply via's M4 shape within the M4 spacing of a memory macro's
+    M4 signal pin on the same track."""
+    settings = read_settings(arguments.config)
+    master = settings["macro_master"]
+    text = Path(arguments.def_file).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    size, pins = read_macro_pins(arguments.macro_lef, master, units)
+
+    # Pins in die coordinates, by the bottom of their y band
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    tracks = []
+    macros = 0
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
+        if match.group(2) != master:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        if not place:
+            raise Unreadable(f"macro {match.group(1)} is not placed")
+        macros += 1
+        x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        for pin, rect in pins:
+            tracks.append((placed(rect, orient, size, x, y), pin, match.group(1).replace("\\", ""), orient))
+    if not macros:
+        raise Unreadable(f"no {master} in {arguments.def_file}")
+    tracks.sort(key=lambda track: (track[0][1], track[0][0]))
+    bottoms = [track[0][1] for track in tracks]
+    tallest = max(track[0][3] - track[0][1] for track in tracks)
+
+    # Each supply via's M4 shapes against the pins whose band they share
+    shapes = via_shapes(text)
+    technology = lef_via_shapes(arguments.tech_lef, units)
+    counted = near = 0
+    closest = None
+    for net, name, x, y, orient in supply_vias(text):
+        if name not in shapes and name not in technology:
+            raise Unreadable(f"via {name} of {net} is defined neither in the DEF nor in {arguments.tech_lef}")
+        nearest = None
+        for shape in (shapes.get(name) or technology[name]).get("M4", []):
+            counted += 1
+            box = turned(shape, orient)
+            box = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+            low = bisect.bisect_right(bottoms, box[1] - tallest)
+            high = bisect.bisect_left(bottoms, box[3])
+            for pin_box, pin, macro, macro_orient in tracks[low:high]:
+                if pin_box[3] <= box[1]:
+                    continue
+                gap = max(pin_box[0] - box[2], box[0] - pin_box[2], 0) / units
+                where = f"{net} via {name} at ({x / units:.3f}, {y / units:.3f})"
+                if closest is None or gap < closest[0]:
+                    closest = (gap, f"{where}, pin {pin} of {macro}")
+                nearest = gap if nearest is None else min(nearest, gap)
+                if gap < M4_SPACING - 1e-6:
+                    misses.append(f"{where} has its M4 shape {gap:.3f} um from pin {pin} of {macro} "
+                                  f"({macro_orient}), under {M4_SPACING:.3f} um on the same track")
+        near += nearest is not None and nearest < PIN_MARGIN - 1e-6
+    print(f"{macros} {master} macros of {len(pins)} M4 signal pins, {counted} supply via shapes on M4, "
+          f"{near} vias within {PIN_MARGIN:.3f} um of a pin on their track")
+    print("smallest via to pin spacing on a track: " + (f"{closest[0]:.3f} um, {closest[1]}" if closest else "none"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
@@ -326,13 +579,21 @@ def main():
     parser.add_argument("--legal", action="store_true", help="cells are legalized: hold them to the keep-outs too")
     parser.add_argument("--grid", action="store_true", help="check only the supply shapes of a top's grid")
     parser.add_argument("--grid-layer", default="M7")
+    parser.add_argument("--macro-lef", help="also hold the supply vias to the M4 spacing from this macro's pins")
+    parser.add_argument("--tech-lef", default=str(TECH_LEF), help="the technology LEF's vias")
+    parser.add_argument("--macro-vias", action="store_true", help="check only the supply vias beside the macro pins")
     arguments = parser.parse_args()
-    if not arguments.grid and not (arguments.pins and arguments.chains):
-        parser.error("--pins and --chains are needed without --grid")
+    if not (arguments.grid or arguments.macro_vias) and not (arguments.pins and arguments.chains):
+        parser.error("--pins and --chains are needed without --grid or --macro-vias")
+    if arguments.macro_vias and not arguments.macro_lef:
+        parser.error("--macro-vias needs --macro-lef")
 
     misses = []
     try:
-        (check_grid if arguments.grid else check)(arguments, misses)
+        if not arguments.macro_vias:
+            (check_grid if arguments.grid else check)(arguments, misses)
+        if arguments.macro_lef:
+            check_macro_vias(arguments, misses)
     except (OSError, KeyError, ValueError, AttributeError, IndexError, Unreadable) as error:
         print(f"check_floorplan: cannot run: {error!r}")
         sys.exit(2)

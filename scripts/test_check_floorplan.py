@@ -18,6 +18,8 @@ def run(arguments, def_file):
         command.append("--grid")
     else:
         command += ["--pins", arguments.pins, "--chains", arguments.chains]
+    if arguments.macro_lef:
+        command += ["--macro-lef", arguments.macro_lef]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout.strip().splitlines()
 
@@ -40,6 +42,43 @@ def long_landing(text):
     return text[:match.start(4)] + str(int(match.group(3)) + 10000) + text[match.end(4):]
 
 
+def rail_track_pin(lef):
+    """The first M4 signal pin of a macro on the track of one of its M4 supply rails."""
+    signal, supply = [], []
+    for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", lef, re.S | re.M):
+        body = pin.group(2).split("LAYER M4")[1].split("LAYER")[0] if "LAYER M4" in pin.group(2) else ""
+        for box in re.findall(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", body):
+            box = tuple(float(v) for v in box)
+            (supply if re.search(r"USE (POWER|GROUND)", pin.group(2)) else signal).append((pin.group(1), box))
+    for name, box in signal:
+        if any(box[1] < rail[3] and rail[1] < box[3] for _, rail in supply):
+            return name, box
+    sys.exit("no M4 signal pin of the macro shares a track with its rails")
+
+
+def via_beside_pin(text, lef):
+    """A technology via on a supply net, centred 40 nm past the end of a
+    memory macro's signal pin on a rail's track, so that its M4 shape of any
+    width begins nearer to the pin than the M4 spacing."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    width = float(re.search(r"\bSIZE ([\d.]+) BY", lef).group(1))
+    master = re.search(r"^MACRO (\S+)", lef, re.M).group(1)
+    macro = re.search(rf"^\s*- (\S+) {master} \+ FIXED \( (-?\d+) (-?\d+) \) (N|FN) ;", text, re.M)
+    if not macro:
+        sys.exit(f"no {master} placed N or FN")
+    pin, box = rail_track_pin(lef)
+    x, y = int(macro.group(2)) / units, int(macro.group(3)) / units
+    if macro.group(4) == "N":
+        centre = x + box[2] + 0.040
+    else:
+        centre = x + width - box[2] - 0.040
+    via = f"      NEW M4 0 + SHAPE STRIPE ( {round(centre * units)} {round((y + (box[1] + box[3]) / 2) * units)} ) VIA45\n"
+    wire = re.compile(r"^\s*- \S+ .*?\+ USE (?:POWER|GROUND)\s*\+ ROUTED [^\n]*\n", re.M | re.S).search(
+        text, text.index("\nSPECIALNETS"))
+    name = macro.group(1).replace("\\", "")
+    return text[:wire.end()] + via + text[wire.end():], f"pin {pin} of {name} "
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
@@ -47,23 +86,29 @@ def main():
     parser.add_argument("--pins")
     parser.add_argument("--chains")
     parser.add_argument("--grid", action="store_true", help="the top's grid check")
+    parser.add_argument("--macro-lef", help="add the supply vias beside this macro's pins")
     arguments = parser.parse_args()
 
     text = arguments.def_file.read_text()
     folder = arguments.def_file.parent / "bad_floorplans"
     folder.mkdir(exist_ok=True)
-    cases = [("design", arguments.def_file, 0)]
+    cases = [("design", arguments.def_file, 0, None)]
     faults = (("M7 landing 10 um long", long_landing),) if arguments.grid else (
         ("macro turned", turned_macro), ("pin on the north edge", moved_pin))
     for name, fault in faults:
         path = folder / (name.replace(" ", "_") + ".def")
         path.write_text(fault(text))
-        cases.append((name, path, 1))
+        cases.append((name, path, 1, None))
+    if arguments.macro_lef:
+        bad, miss = via_beside_pin(text, Path(arguments.macro_lef).read_text())
+        path = folder / "supply_via_beside_macro_pin.def"
+        path.write_text(bad)
+        cases.append(("supply via beside a macro pin", path, 1, miss))
 
     passed = failed = 0
-    for name, path, expected in cases:
+    for name, path, expected, miss in cases:
         code, lines = run(arguments, path)
-        good = code == expected
+        good = code == expected and (miss is None or any(line.startswith("MISS:") and miss in line for line in lines))
         passed += good
         failed += not good
         print(f"{'ok  ' if good else 'BAD '} {name}: exit {code}, expected {expected}")
