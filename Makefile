@@ -35,6 +35,7 @@ help:
 	@echo "cluster-picture  picture of the top with the partitions' own layouts in place"
 	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
 	@echo "check-grid       no supply shape on the top's M7 longer than one via landing"
+	@echo "check-macro-vias no supply via of the routed partition beside a memory macro pin"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
 	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back in the timer"
@@ -463,14 +464,21 @@ test-ir-map:
 	OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/test_ir_map.py --work $(BUILD)/tests/ir_map
 
 # The top's grid takes no power strap on M7: each supply shape there is at
-# most one via landing. The check runs on the final layout, and must fail on
-# a copy with one landing drawn as a strap.
-.PHONY: check-grid test-check-grid
+# most one via landing, and no supply via stands within the M4 spacing of a
+# pin of the top's own macros. The check runs on the final layout, and must
+# fail on a copy with one landing drawn as a strap or a via beside a pin.
+.PHONY: check-grid test-check-grid check-macro-vias
 check-grid: test-check-grid
-	python3 scripts/check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl
+	python3 scripts/check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl \
+	    --macro-lef $(MACRO_LEF)
 
 test-check-grid:
-	python3 scripts/test_check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl
+	python3 scripts/test_check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl \
+	    --macro-lef $(MACRO_LEF)
+
+check-macro-vias:
+	python3 scripts/check_floorplan.py --macro-vias --def $(SEGMENT)/12_final.def --config flow/attn_segment/config.tcl \
+	    --macro-lef $(MACRO_LEF)
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
@@ -479,7 +487,7 @@ test-check-grid:
 
 # Every level to GDS and its whole sign-off run, partition first, the check
 # that stands in for the top's nested macro markers, the top's grid check,
-# then flat timing and
+# the routed partition's vias beside its macro pins, then flat timing and
 # the project's own measurements on the routed layouts. Each step
 # runs even when one before it failed; the target fails if any did.
 signoff:
@@ -488,6 +496,7 @@ signoff:
 	$(MAKE) --no-print-directory cluster-signoff || status=1; \
 	$(MAKE) --no-print-directory nested-markers || status=1; \
 	$(MAKE) --no-print-directory check-grid || status=1; \
+	$(MAKE) --no-print-directory check-macro-vias || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_STAGE=12_final || status=1; \
 	exit $$status
@@ -516,7 +525,7 @@ ci-segment-checks: $(SEGMENT)/6_scan_stitch.odb
 	@! grep -E '$(PNR_SDC_FAULTS)' $(SEGMENT)/logs/[0-9]*.log $(SEGMENT)/logs/ci_func.log $(SEGMENT)/logs/ci_shift.log
 	@! grep -E '$(SYNTH_SDC_FAULTS)' $(SEGMENT)/logs/1_synth.log
 	python3 scripts/check_floorplan.py --def $(SEGMENT)/6_scan_stitch.def --config flow/attn_segment/config.tcl \
-	    --pins $(SEGMENT)/pins.json --chains $(SEGMENT)/scan_chains.rpt
+	    --pins $(SEGMENT)/pins.json --chains $(SEGMENT)/scan_chains.rpt --macro-lef $(MACRO_LEF)
 
 # The stitched netlist against the RTL, scan held off and scan outputs left out.
 equivalence: ci-segment-checks
@@ -537,11 +546,11 @@ test-ci-checks: $(SEGMENT)/6_scan_stitch.odb
 
 check-floorplan: $(SEGMENT)/7_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(SEGMENT)/7_detail_place.def --legal --config flow/attn_segment/config.tcl \
-	    --pins $(SEGMENT)/pins.json --chains $(SEGMENT)/scan_chains.rpt
+	    --pins $(SEGMENT)/pins.json --chains $(SEGMENT)/scan_chains.rpt --macro-lef $(MACRO_LEF)
 
 test-floorplan: $(SEGMENT)/6_scan_stitch.odb
 	python3 scripts/test_check_floorplan.py --def $(SEGMENT)/6_scan_stitch.def --config flow/attn_segment/config.tcl \
-	    --pins $(SEGMENT)/pins.json --chains $(SEGMENT)/scan_chains.rpt
+	    --pins $(SEGMENT)/pins.json --chains $(SEGMENT)/scan_chains.rpt --macro-lef $(MACRO_LEF)
 
 .PHONY: clean-flow
 clean-flow:
