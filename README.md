@@ -209,12 +209,13 @@ checks ran first and the bench runs took four cores each.
 | Target | What it does |
 |---|---|
 | `make ci` | Everything CI runs |
-| `make signoff` | Every level to GDS, its whole sign-off, the nested-marker check, the grid check, flat timing and the project's own measurements (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | Every level to GDS, its whole sign-off, the nested-marker check, the grid check, the macro pin via check, flat timing and the project's own measurements (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make segment`, `make cluster` | Each level from synthesis through detailed placement and timing |
 | `make segment-gds`, `make cluster-gds` | Clock tree, routing, fill, GDS and picture |
 | `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of one level |
 | `make nested-markers` | Places the top's M4 markers inside the partitions' macros (stands in for drc there) |
-| `make check-grid` | No supply shape on the top's M7 longer than one via landing, and the check failing on a copy with a strap |
+| `make check-grid` | No supply shape on the top's M7 longer than one via landing and no supply via within 40 nm of a pin of the top's macros on its M4 track, and the check failing on a copy with a strap or such a via |
+| `make check-macro-vias` | No supply via of the routed partition within 40 nm of a memory macro pin on its M4 track (M4.S.2); `make check-floorplan` and CI's placed checks hold the same rule |
 | `make cluster-picture` | Picture of the top with the partitions' routed layouts in place (`build/attn_cluster/attn_cluster_full.png`) |
 | `make flat-timing` | Top and partitions timed flat from their routed netlists |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
