@@ -54,15 +54,13 @@ set clock_layers      M4-M6
 set rail_width        0.018
 set m5_width          0.12
 set m5_pitch          2.7
-# M5 straps of either net stand 1.35 um apart. Their phase keeps every strap
-# at least 0.2 um off the pin end of the memory macros' M4 supply rails, in
-# both orientations, so that no M4-M5 via of the macro grid lands beside a
-# signal pin on the same track (rule M4.S.2, 40 nm); with 0.300 a strap
-# crossed bank 7's rails 48 nm from its pins. 0.636 lies on an M5 track
-# (0.012 + 13 x 0.048) and keeps 131 straps. make check-floorplan holds it.
-set m5_offset         0.636
+set m5_offset         0.300
 set m6_width          0.288
 set m6_pitch          2.7
+# The macro grid places no M4-M5 via this close to a memory macro's pin edge,
+# so that a via's M4 pad stays clear of the router's wire end at a signal pin
+# on the same track (M4.S.2, 40 nm).
+set pin_edge_via_gap  0.2
 # The top feeds the M6 pins by via stacks in columns across the partition,
 # both nets in each column; the partition's drop is measured from the same
 # points. Columns stand on M7 tracks (offset 0.016, pitch 0.064).

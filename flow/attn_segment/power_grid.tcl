@@ -44,6 +44,53 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -h
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# Macro vias at the pin ends of the rails
+# -----------------------------------------------------------------------------
+# The macros' signal pins share M4 tracks with their supply rails. Where an M5
+# strap crosses the rails next to the pin edge, its M4-M5 vias are removed;
+# each rail keeps the vias of the straps further in.
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set gap [ord::microns_to_dbu $pin_edge_via_gap]
+    if {[$inst getOrient] in {R0 MX}} {
+        set low  [$box xMin]
+        set high [expr {[$box xMin] + $gap}]
+    } else {
+        set low  [expr {[$box xMax] - $gap}]
+        set high [$box xMax]
+    }
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} {
+                    continue
+                }
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4"} {
+                    continue
+                }
+                set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+                if {$x >= $low && $x <= $high && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    odb::dbSBox_destroy $wire
+                    incr removed
+                }
+            }
+        }
+    }
+}
+puts "removed $removed macro grid vias within $pin_edge_via_gap um of a pin edge"
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
