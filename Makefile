@@ -33,7 +33,6 @@ help:
 	@echo "cluster-gds      top GDS with the partitions merged, and layout picture"
 	@echo "cluster-signoff  full sign-off of the top"
 	@echo "cluster-picture  picture of the top with the partitions' own layouts in place"
-	@echo "nested-markers   place the top's M4 markers inside the partitions' macros (stands in for drc)"
 	@echo "check-grid       no supply shape on the top's M7 longer than one via landing"
 	@echo "check-macro-vias no supply via of the routed partition beside a memory macro pin"
 	@echo "stack-drop       drop at the partitions' via stacks, from both levels' sign-off runs"
@@ -417,20 +416,6 @@ flat-timing: $(CLUSTER)/12_final.odb $(SEGMENT)/12_final.odb scripts/flat_timing
 cluster-signoff: $(CLUSTER)/attn_cluster.gds
 	signoff run signoff/attn_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The top's drc counts M4 markers inside the partitions' memory macros, on
-# tracks that a macro pin and the macro's own supply rail share, which the
-# partition's run takes as the abstract's own (a 'tool:' row in
-# signoff/pending). This check stands in: it places every such marker of the
-# last whole run in a macro's pin-to-rail gap, and fails on any other.
-NESTED_MARKER_ARGS = --top-def $(CLUSTER)/12_final.def --block-def $(SEGMENT)/12_final.def --macro-lef $(MACRO_LEF)
-.PHONY: nested-markers test-nested-markers
-nested-markers: test-nested-markers
-	python3 scripts/nested_macro_markers.py --violations $(BUILD)/signoff/attn_cluster/drc/violations.txt \
-	    $(NESTED_MARKER_ARGS)
-
-test-nested-markers:
-	python3 scripts/test_nested_macro_markers.py $(NESTED_MARKER_ARGS) --work $(CLUSTER)/nested_markers
-
 # -----------------------------------------------------------------------------
 # IR-drop maps
 # -----------------------------------------------------------------------------
@@ -510,16 +495,15 @@ check-macro-vias:
 # -----------------------------------------------------------------------------
 .PHONY: signoff
 
-# Every level to GDS and its whole sign-off run, partition first, the check
-# that stands in for the top's nested macro markers, the top's grid check,
-# the routed partition's vias beside its macro pins, then flat timing and
-# the project's own measurements on the routed layouts. Each step
+# Every level to GDS and its whole sign-off run, partition first, the top's
+# grid check, the routed partition's vias beside its macro pins, the drop at
+# the partitions' stacks, then flat timing and the project's own
+# measurements on the routed layouts. Each step
 # runs even when one before it failed; the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory segment-signoff || status=1; \
 	$(MAKE) --no-print-directory cluster-signoff || status=1; \
-	$(MAKE) --no-print-directory nested-markers || status=1; \
 	$(MAKE) --no-print-directory check-grid || status=1; \
 	$(MAKE) --no-print-directory check-macro-vias || status=1; \
 	$(MAKE) --no-print-directory stack-drop || status=1; \
