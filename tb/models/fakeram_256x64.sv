@@ -24,9 +24,9 @@ endpackage
 // unknown after a cycle without chip enable, as on the kit's model.
 //
 // +fault_macro=TEXT places a stuck bit in every instance whose path, as %m
-// prints it, contains TEXT. Bit +fault_bit (0 to 63) of word +fault_word
-// (0 to 255) then reads as +fault_value (0 or 1). Without +fault_macro the
-// model has no fault.
+// prints it, contains TEXT. TEXT may list several names, separated by
+// commas. Bit +fault_bit (0 to 63) of word +fault_word (0 to 255) then reads
+// as +fault_value (0 or 1). Without +fault_macro the model has no fault.
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -61,6 +61,21 @@ module fakeram_256x64 (
     return 1'b0;
   endfunction
 
+  // a name of the comma-separated list
+  function automatic bit named(input string text, input string list);
+    int from;
+    from = 0;
+    for (int at = 0; at <= list.len(); at++) begin
+      if (at == list.len() || list[at] == ",") begin
+        if (at > from && contains(text, list.substr(from, at - 1))) begin
+          return 1'b1;
+        end
+        from = at + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     faulty      = 1'b0;
     fault_word  = '0;
@@ -72,7 +87,7 @@ module fakeram_256x64 (
           !$value$plusargs("fault_bit=%d", bit_argument) || bit_argument < 0 || bit_argument > 63 ||
           !$value$plusargs("fault_value=%d", value_argument) || value_argument < 0 || value_argument > 1) begin
         $error("%m: +fault_macro needs a name, +fault_word=0..255, +fault_bit=0..63 and +fault_value=0|1");
-      end else if (contains($sformatf("%m"), fault_name)) begin
+      end else if (named($sformatf("%m"), fault_name)) begin
         faulty      = 1'b1;
         fault_word  = 8'(word_argument);
         fault_bit   = 6'(bit_argument);
