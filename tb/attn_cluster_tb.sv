@@ -1803,28 +1803,33 @@ module attn_cluster_tb;
     check_register(REG_MBIST_FAIL1, {28'h0, failing[35:32]});
   endtask
 
-  // A core reset clears the done flag at its first clk edge, and a STATUS
-  // read passes through the synchronizer at its own first pclk edge. The
-  // reset is placed half to one and a half clk periods before a pclk edge,
-  // and the read that starts at that edge must show done low.
-  task automatic reset_after_mbist();
+  // A core reset clears the done and idle flags at its first clk edge, and a
+  // STATUS read samples them at the pclk edge that begins its setup phase.
+  // rst_n falls 0.3 clk periods after a clk edge, so a read whose first
+  // pclk edge comes 0.45 to 0.85 periods after that clk edge must still see
+  // done and idle high, and one whose first edge comes 1.25 to 1.75 periods
+  // after it must see both low.
+  task automatic reset_after_mbist(input bit read_before_edge);
     realtime period;
-    realtime gap;
+    realtime offset;
+    real     earliest;
+    real     latest;
     if (apb_busy) begin
       fail("APB busy before the aligned core reset");
     end
-    period = (clk_high_ps + clk_low_ps) * 1ps;
+    period   = (clk_high_ps + clk_low_ps) * 1ps;
+    earliest = read_before_edge ? 0.45 : 1.25;
+    latest   = read_before_edge ? 0.85 : 1.75;
     forever begin
       @(posedge clk);
-      gap = pclk_edge + 10ns - ($realtime + period);
-      if (gap >= 0.5 * period && gap < 1.5 * period) begin
+      offset = pclk_edge + 10ns - $realtime;
+      if (offset >= earliest * period && offset < latest * period) begin
         break;
       end
     end
     #(clk_high_ps * 0.6 * 1ps);
     rst_n = 1'b0;
-    @(posedge clk);
-    check_register(REG_STATUS, 32'h0, 32'h0000_0008);
+    check_register(REG_STATUS, read_before_edge ? 32'h0000_0009 : 32'h0, 32'h0000_00FD);
     repeat (8) @(posedge clk);
     release_core_reset();
     repeat (40) @(posedge clk);
@@ -1869,7 +1874,7 @@ module attn_cluster_tb;
     check_register(REG_STATUS, 32'h0000_0008, 32'h0000_000C);
 
     phase = "rst_n after a failing MBIST";
-    reset_after_mbist();
+    reset_after_mbist(1'b0);
     check_register(REG_MBIST_FAIL0, expected[31:0]);
     check_register(REG_MBIST_FAIL1, {28'h0, expected[35:32]});
 
@@ -1997,11 +2002,15 @@ module attn_cluster_tb;
     phase = "traffic after MBIST";
     run_basic();
 
-    // the core reset clears the done flag of a finished MBIST
-    phase = "MBIST done cleared by rst_n";
+    // the core reset clears the done flag of a finished MBIST at its first edge
+    phase = "MBIST done read before the first edge of rst_n";
     write_register(REG_MBIST_START, 32'h1);
     wait_mbist_done();
-    reset_after_mbist();
+    reset_after_mbist(1'b1);
+    phase = "MBIST done read after the first edge of rst_n";
+    write_register(REG_MBIST_START, 32'h1);
+    wait_mbist_done();
+    reset_after_mbist(1'b0);
     run_basic();
   endtask
 
