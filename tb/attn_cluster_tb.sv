@@ -45,6 +45,7 @@ module attn_cluster_tb;
 
   // ERROR bits
   localparam logic [31:0] ERROR_WALK   = 32'h01;
+  localparam logic [31:0] ERROR_CONFIG = 32'h02;
   localparam logic [31:0] ERROR_FILL   = 32'h04;
   localparam logic [31:0] ERROR_QUERY  = 32'h08;
   localparam logic [31:0] ERROR_MBIST  = 32'h10;
@@ -1594,6 +1595,41 @@ module attn_cluster_tb;
     end
   endtask
 
+  // Register values through rst_n alone. The holding registers and the
+  // error flags keep what the host wrote, and STATUS shows the reset core.
+  task automatic run_register_reset();
+    logic [31:0] walks [4];
+
+    phase = "registers before rst_n alone";
+    foreach (walks[p]) begin
+      walks[p] = seg_value(3 + p, 1 + p, 5 + p, 100 + p);
+      write_register(REG_SEG0 + 8'(4 * p), walks[p]);
+    end
+    write_register(REG_CONTROL, 32'h5);
+    write_register(REG_SCALE, 32'h0000_1234);
+    write_register(REG_SEG0 + 8'd4, seg_value(0, 1, 0, 128), 1'b1);
+    sync();
+    check_errors(ERROR_CONFIG);
+
+    assert_core_reset();
+    repeat (24) @(posedge clk);
+    release_core_reset();
+    repeat (40) @(posedge clk);
+    settle();
+
+    phase = "registers after rst_n alone";
+    check_register(REG_CONTROL, 32'h5);
+    check_register(REG_SCALE, 32'h0000_1234);
+    foreach (walks[p]) begin
+      check_register(REG_SEG0 + 8'(4 * p), walks[p]);
+    end
+    check_register(REG_ERROR, ERROR_CONFIG);
+    check_register(REG_MBIST_FAIL0, 32'h0);
+    check_register(REG_MBIST_FAIL1, 32'h0);
+    check_register(REG_STATUS, 32'h0000_0001, 32'h0000_00FF);
+    restore_defaults();
+  endtask
+
   task automatic run_resets();
     int          tile [4];
     int          queries [$];
@@ -1656,6 +1692,7 @@ module attn_cluster_tb;
     check_tiles(4'b0000);
     check_errors(ERROR_WALK | ERROR_MBIST);
     clear_errors();
+    run_register_reset();
 
     // ---------------------------------------------------------------------
     // rst_n inside a tile, first fill beat taken at release
@@ -1772,7 +1809,7 @@ module attn_cluster_tb;
     check_register(REG_MBIST_FAIL0, 32'h0);
     check_register(REG_MBIST_FAIL1, 32'h0);
     settle();
-    check_register(REG_STATUS, 32'h0, 32'h0000_0002);
+    check_register(REG_STATUS, 32'h0000_00E0, 32'h0000_00E2);
     while (!program_done) begin
       @(posedge clk);
     end
@@ -1841,8 +1878,9 @@ module attn_cluster_tb;
   // --------------------------------------------------------------------------
   // MBIST with a stuck bit from the memory model
   // --------------------------------------------------------------------------
-  // Exactly the faulty macro's fail flag is set. The flags are APB registers,
-  // so a core reset leaves them and presetn clears them.
+  // Exactly the faulty macro's fail flag is set. The flags are APB
+  // registers, so a core reset leaves them. presetn clears them and the
+  // error flags, while STATUS still shows the core's done flag.
   task automatic run_mbist_fault();
     string             name;
     logic [MACROS-1:0] expected;
@@ -1878,6 +1916,14 @@ module attn_cluster_tb;
     check_register(REG_MBIST_FAIL0, expected[31:0]);
     check_register(REG_MBIST_FAIL1, {28'h0, expected[35:32]});
 
+    // The fail flags are taken when the synchronized done rises, which it
+    // does not do again after presetn, so they read 0 until the next MBIST.
+    phase = "second MBIST with a stuck bit";
+    write_register(REG_MBIST_START, 32'h1);
+    wait_mbist_done(expected);
+    write_register(REG_SEG0, seg_value(0, 0, lanes, 128), 1'b1);
+    check_errors(ERROR_CONFIG);
+
     phase = "presetn after a failing MBIST";
     @(posedge pclk);
     #(3.3ns);
@@ -1888,6 +1934,7 @@ module attn_cluster_tb;
     check_register(REG_MBIST_FAIL0, 32'h0);
     check_register(REG_MBIST_FAIL1, 32'h0);
     check_errors(32'h0);
+    check_register(REG_STATUS, 32'h0000_0009, 32'h0000_000F);
   endtask
 
   task automatic run_mbist();
