@@ -661,6 +661,24 @@ module attn_cluster_tb;
     endcase
   endfunction
 
+  typedef string name_list_t [$];
+
+  // names of a comma-separated list
+  function automatic name_list_t split_names(input string list);
+    name_list_t names;
+    int         from;
+    from = 0;
+    for (int at = 0; at <= list.len(); at++) begin
+      if (at == list.len() || list[at] == ",") begin
+        if (at > from) begin
+          names.push_back(list.substr(from, at - 1));
+        end
+        from = at + 1;
+      end
+    end
+    return names;
+  endfunction
+
   function automatic logic [MACROS-1:0] macros_named(input string text);
     logic [MACROS-1:0] named;
     named = '0;
@@ -1878,11 +1896,12 @@ module attn_cluster_tb;
   // --------------------------------------------------------------------------
   // MBIST with a stuck bit from the memory model
   // --------------------------------------------------------------------------
-  // Exactly the faulty macro's fail flag is set. The flags are APB
+  // Exactly the faulty macros' fail flags are set. The flags are APB
   // registers, so a core reset leaves them. presetn clears them and the
   // error flags, while STATUS still shows the core's done flag.
   task automatic run_mbist_fault();
     string             name;
+    name_list_t        names;
     logic [MACROS-1:0] expected;
     int                placed;
 
@@ -1892,7 +1911,11 @@ module attn_cluster_tb;
       return;
     end
     check_macro_count();
-    expected = macros_named(name);
+    names    = split_names(name);
+    expected = '0;
+    foreach (names[n]) begin
+      expected |= macros_named(names[n]);
+    end
     placed = 0;
     foreach (fakeram_256x64_activity::instance_faulty[index]) begin
       placed += int'(fakeram_256x64_activity::instance_faulty[index]);
@@ -1902,8 +1925,14 @@ module attn_cluster_tb;
                      $countones(expected), placed));
       return;
     end
+    foreach (names[n]) begin
+      if (macros_named(names[n]) == '0) begin
+        fail($sformatf("+fault_macro name %s names no macro by its RTL path", names[n]));
+        return;
+      end
+    end
 
-    // every macro run through March C- once, the faulty one flagged
+    // every macro run through March C- once, the faulty ones flagged
     phase = "MBIST with a stuck bit";
     mark_enabled_edges();
     write_register(REG_MBIST_START, 32'h1);
