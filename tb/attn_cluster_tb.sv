@@ -1145,6 +1145,12 @@ module attn_cluster_tb;
     check_register(REG_CONTROL, 32'h1);
     check_register(REG_SEG0, seg_value(0, 1, lanes, 128));
     check_enabled_edges(0, 256 * (case_fills[0] + case_queries.size()), "the one_partition case");
+
+    // partitions 1 to 3 empty and inactive: idle, no refusal
+    phase = "registers after the one_partition case";
+    settle();
+    check_register(REG_STATUS, 32'h0000_0011, 32'h0000_00FF);
+    check_register(REG_ERROR, 32'h0);
     report_stream("one_start_ns", "one_end_ns", 1'b0);
     run_fill_ordering();
   endtask
@@ -1153,14 +1159,17 @@ module attn_cluster_tb;
   // fill barrier and commits against a refill, partition 0 alone
   // --------------------------------------------------------------------------
   task automatic run_fill_ordering();
-    int tile [4];
-    int query;
+    int     tile [4];
+    int     query;
+    longint earlier [5];
+    longint later   [5];
 
     run_basic();
     tile  = case_tile;
     query = case_queries[0];
     write_register(REG_CONTROL, 32'h1);
     sync();
+    count_clock_edges(earlier);
 
     // slots 0 to 2: default walk, limit 64 and dilation 1 on the basic tile
     phase = "fill ordering references";
@@ -1239,7 +1248,16 @@ module attn_cluster_tb;
     push_expect_slot(EXPECT_RECORDED, 1);
     wait_results();
     check_errors(32'h0);
+
+    // partitions 1 to 3 inactive with valid tiles: stopped, tiles kept
+    phase = "partitions 1 to 3 inactive with valid tiles";
+    sync();
+    count_clock_edges(later);
+    check_stopped(earlier, later, 5'b01110, "the refills and commits of partition 0 alone");
+    check_register(REG_STATUS, 32'h0000_00F1, 32'h0000_00FF);
     restore_defaults();
+    run_program("basic", 1'b1);
+    sync();
   endtask
 
   task automatic run_idle();
