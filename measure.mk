@@ -175,7 +175,7 @@ power-table:
 # The top's final netlist with the partition's linked in, from FINAL_STAGE.
 # One run must end with every fail flag clear, and one with a stuck bit in
 # the named macro must report that macro's flag alone (MBIST numbers from
-# the cluster interface, section 8: bank b of partition p is 8p + b).
+# the cluster interface, section 8.3: bank b of partition p is 8p + b).
 MBIST             := $(BUILD)/mbist
 MBIST_NETLISTS     = $(BUILD)/attn_cluster/$(FINAL_STAGE).v $(BUILD)/attn_segment/$(FINAL_STAGE).v
 MBIST_FAULT_MACRO ?= u_seg2.u_bank_array.gen_bank[5]

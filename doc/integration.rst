@@ -372,8 +372,10 @@ A run takes the following steps:
    synchronizers and trails the core by up to three pclk cycles.
 4. Read MBIST_FAIL0 and MBIST_FAIL1. A set bit marks a failing macro,
    numbered 8p + b for bank b of partition p (banks 0 to 3 hold keys and 4
-   to 7 values), 32 and 33 for the query buffer and 34 and 35 for the output
-   buffer.
+   to 7 values), 32 and 33 for the query buffer's u_low and u_high, and 34
+   and 35 for the output buffer's (interface document, section 8.3). Read
+   them before any APB reset, which clears them until the next MBIST while
+   STATUS bit 3 still reads 1.
 5. Load every tile again before the next query, since MBIST left them all
    invalid.
 

@@ -237,12 +237,56 @@ MBIST or refuses. The APB write completes only when that answer has returned.
 MBIST marks every tile invalid when it starts, so STATUS bits 7 to 4 read 0
 while it runs.
 
+6.5 Inactive partitions
+-----------------------
+
+A partition whose bit of the committed CONTROL mask is 0 is inactive.
+Queries do not walk it and are not written into its query buffer, and it
+takes no part in the merge, so a one-partition load (a mask with one bit
+set) gives the results of the active partition alone. The clock of an
+inactive partition stops a few cycles after its last walk, fill or core
+reset, and stays stopped while the host loads and queries the other
+partitions. Only a fill of that partition, an MBIST or a core reset runs it
+again, and it stops again a few cycles after they end. Its tile and tile
+valid flag are kept, so the tile serves queries again without a refill once
+the mask includes the partition.
+
+No register shows a partition's clock. What the registers read during a
+one-partition load is listed below.
+
+.. table:: Registers in a one-partition load
+
+   ================== ==========================================================
+   Register           Read
+   ================== ==========================================================
+   CONTROL            The mask, with one bit set
+   STATUS bit 0       1 whenever the active partition, the streams and the merge
+                      are idle, as in a full load. Stopped partitions count as
+                      idle
+   STATUS bits 7 to 4 The tile valid flags of the inactive partitions keep their
+                      values, 1 for a tile loaded earlier and 0 for one never
+                      loaded, aborted or cleared
+   ERROR bit 0        Set only by a refused walk of the active partition. An
+                      inactive partition without a valid tile is not refused
+   SEGp               Written, read and committed as in a full load, also for
+                      the inactive partitions
+   ================== ==========================================================
+
 7 Resets
 ========
 
 Each reset is asynchronous on assertion and released through a two-stage
-synchronizer in its own clock domain. A reset of one domain leaves the other
-domain running.
+synchronizer in its own clock domain. The assertion lowers the domain's ready
+and valid outputs at once, and the domain's registers take their reset values
+at the first rising edge of its clock after the assertion, so the clock must
+run while the reset is low. A reset of one domain leaves the other domain
+running.
+
+7.1 Reset of one domain
+-----------------------
+
+The effect of each reset on the block is given below. Its effect on each
+register is given in section 7.3.
 
 .. table:: Reset of one domain
 
@@ -255,13 +299,14 @@ domain running.
                out_valid are low from the cycle of assertion until the
                synchronized release. A commit pending over APB is acknowledged
                without effect, and the APB write that waited for it completes.
-               APB holding registers are not changed, so a read may differ from
-               the core's configuration until the host writes it again.
-   presetn     Returns APB holding registers to their reset values and clears
-               the error flags. apb_pready is low while presetn is asserted. A
-               pending commit request is dropped by the core. The core's
-               configuration and all traffic continue.
+   presetn     Returns the APB registers to the values of section 7.3.
+               apb_pready is low while presetn is asserted. A pending commit
+               request is dropped by the core. The core's configuration and all
+               traffic continue.
    =========== ==================================================================
+
+7.2 Reset timing
+----------------
 
 A transfer in the cycle in which a reset asserts is not taken, because every
 ready and valid output is qualified by its domain's synchronized reset after
@@ -269,6 +314,57 @@ its register. The core's synchronized release is followed by 16 cycles in
 which every clock gate is held open, so after rst_n rises fill_ready and
 query_ready are first high at the 19th rising edge of clk. A beat offered in
 that cycle is accepted.
+
+The rising edges of clk after rst_n falls are counted from 1. The core clears
+the MBIST done flag at edge 1, together with the idle, MBIST running and tile
+valid flags. A STATUS read returns these flags as they stood at the pclk edge
+that begins its setup phase (section 8.2). A read whose setup phase begins
+after edge 1 therefore shows STATUS bit 3 at 0, and a read whose setup phase
+begins between the assertion and edge 1 still shows the flag as it was
+before the reset. The flag then reads 0 until the next MBIST finishes.
+
+7.3 Registers through a reset
+-----------------------------
+
+The table below gives what each register holds after a reset of one domain
+while the other domain's reset stays high. A kept value is the one that the
+host last wrote, or that the block last reported.
+
+.. table:: Registers through a reset of one domain
+
+   ============= ================================== ==================================
+   Register      rst_n alone                        presetn alone
+   ============= ================================== ==================================
+   CONTROL       Kept. The core's active mask       0x0000_000F. The core keeps its
+                 returns to 0xF, so the read can    mask until the next commit.
+                 differ from the mask in use.
+   SCALE         Kept. The core's scale returns to  0x0000_2E2B. The core keeps its
+                 0x2E2B.                            scale until the next commit.
+   SEG0 to SEG3  Kept. The core's walks return to   Start 0, stride 1, dilation
+                 start 0, stride 1, dilation        LANES and limit 128. The core
+                 LANES and limit 128.               keeps its walks until the next
+                                                    commit.
+   STATUS        Bits 0, 2, 3 and 7 to 4 read 0     Bit 1 reads 0, because the
+                 from edge 1 (section 7.2). After   pending commit is dropped. The
+                 the release bit 0 reads 1 once     other bits keep showing the core,
+                 the core is idle, and bits 3 and   so bit 3 still reads 1 after a
+                 7 to 4 stay 0 until an MBIST       finished MBIST.
+                 finishes or a tile is loaded. Bit
+                 1 falls when a pending commit has
+                 been acknowledged.
+   ERROR         Kept. The reset sets no flag       0x0000_0000. Events while presetn
+                 itself, and later events set       is low are lost.
+                 flags as usual.
+   MBIST_FAIL0,  Kept.                              0x0000_0000, until the next MBIST
+   MBIST_FAIL1                                      finishes. STATUS bit 3 still reads
+                                                    1, so a host that sees done after
+                                                    presetn reads the fail flags as 0
+                                                    whatever the MBIST found.
+   ============= ================================== ==================================
+
+ID reads its constant through either reset. After presetn alone, the next
+configuration write commits every holding register, so the core then takes
+the reset values of the registers that were not written since.
 
 8 Registers
 ===========
@@ -328,9 +424,7 @@ The fields of each register are given below.
    SEGp          31:24   limit, reset 128
    ============= ======= =====================================================
 
-Macro numbers for MBIST are 8p + b for bank b of partition p (b 0 to 3 key
-banks, b 4 to 7 value banks), 32 and 33 for the query buffer, and 34 and 35
-for the output buffer.
+MBIST numbers the macros as in section 8.3.
 
 8.1 Configuration commit
 ------------------------
@@ -360,6 +454,46 @@ limit at or below start has no group and gives an empty result.
 8.2 Status and errors
 ---------------------
 
-STATUS and the error flags are carried from the core domain through two-stage
-synchronizers, so they trail the core by up to three pclk cycles. ERROR bits
-are set by events in the core and cleared by writing 1 to them.
+STATUS bits 0, 2, 3 and 7 to 4 and the error events are carried from the
+core domain through two-stage synchronizers. A read returns each of these
+STATUS bits as the core held it at the rising pclk edge that begins the
+read's setup phase, so a read whose setup phase begins after a change in the
+core shows the change. A change within the synchronizer's resolution time of
+that edge may read either way. STATUS bit 1 belongs to the APB domain. ERROR
+bits are set by events in the core up to three pclk cycles after them, and
+cleared by writing 1 to them.
+
+8.3 MBIST macro numbers
+-----------------------
+
+MBIST numbers the 36 macros from 0 to 35. Macro n reports its fail flag in
+MBIST_FAIL0 bit n for n up to 31, and in MBIST_FAIL1 bit n - 32 above that.
+Bank b of partition p is macro 8p + b, banks 0 to 3 holding keys and banks 4
+to 7 values. The number of each bank is given below, for the instance
+u_seg<p>.u_bank_array.gen_bank[b].
+
+.. table:: MBIST numbers of the partition banks
+
+   ======== ===== ===== ===== ===== ===== ===== ===== =====
+   Instance b = 0 b = 1 b = 2 b = 3 b = 4 b = 5 b = 6 b = 7
+   ======== ===== ===== ===== ===== ===== ===== ===== =====
+   u_seg0   0     1     2     3     4     5     6     7
+   u_seg1   8     9     10    11    12    13    14    15
+   u_seg2   16    17    18    19    20    21    22    23
+   u_seg3   24    25    26    27    28    29    30    31
+   ======== ===== ===== ===== ===== ===== ===== ===== =====
+
+Each buffer has two macros that share their address, u_low holding bits 63
+to 0 and 191 to 128 of each beat and u_high bits 127 to 64 and 255 to 192.
+Their numbers are given below.
+
+.. table:: MBIST numbers of the buffer macros
+
+   ====== ====================== ==================================
+   Number Instance               Buffer
+   ====== ====================== ==================================
+   32     u_query_buffer.u_low   Query buffer, low half of each row
+   33     u_query_buffer.u_high  Query buffer, high half of each row
+   34     u_output_buffer.u_low  Output buffer, low half of each row
+   35     u_output_buffer.u_high Output buffer, high half of each row
+   ====== ====================== ==================================
