@@ -31,7 +31,9 @@ watchdog ends a run that stops making progress.
    +test=errors         Refused configurations, refused walks, framing
                         errors
    +test=mbist_fault    MBIST with bit 41 of word 77 stuck at 1 in bank 2 of
-                        u_seg0 (macro 2), then a core reset and an APB reset
+                        u_seg0, bank 5 of u_seg3, u_query_buffer.u_high and
+                        u_output_buffer.u_low (macros 2, 29, 33 and 34),
+                        then a core reset, a second MBIST and an APB reset
    ==================== ==================================================== ==========================================
 
 Besides the case programs, the runs carry directed checks. Every run checks
@@ -51,16 +53,28 @@ SEGp register. resets and mbist are directed throughout. cycles_per_query is
 measured at the output, from the first to the last result's out_last,
 divided by the results less one.
 
-mbist and mbist_fault end with a core reset after a finished MBIST. The core
-clears the done flag at the first clk edge of the reset, and a STATUS read
-passes the flag through the synchronizer at the read's own first pclk edge.
-The reset is therefore placed so that a pclk edge follows that clk edge by
-half to one and a half clk periods, and a STATUS read started at that pclk
-edge must show done low. mbist_fault also checks that every macro is enabled
-on exactly 2,560 clock edges during MBIST (March C-, ten operations on each
-of 256 words), that exactly the faulty macro's fail flag is set, that the
-fail flags keep their value through the core reset and that presetn clears
-them.
+one_partition then reads STATUS and ERROR after its case and, with all four
+tiles loaded and partition 0 alone active, requires that partitions 1 to 3
+see no clock edge through the refills and commits of the fill ordering
+cases, that STATUS still shows their tiles valid, and that the basic queries
+give their results once all four are active again. resets writes every
+configuration register and sets ERROR bit 1 before a core reset alone, and
+reads them all back after it, and reads the tile valid bits of STATUS right
+after presetn.
+
+mbist and mbist_fault end with a core reset after a finished MBIST. rst_n
+falls 0.3 clk periods after a clk edge, and the reset is placed so that the
+next pclk edge comes 1.25 to 1.75 clk periods after that edge, which puts it
+between edges 1 and 2 of the reset. A STATUS read started at that pclk edge
+must show done and idle low. mbist first does the same with the pclk edge
+0.45 to 0.85 clk periods after the clk edge, between the assertion and edge
+1, where the read must still show done and idle high. mbist_fault also checks
+that every macro is enabled on exactly 2,560 clock edges during MBIST (March
+C-, ten operations on each of 256 words), that exactly the faulty macros'
+fail flags are set, and that the fail flags keep their value through the
+core reset. It then runs MBIST again, sets ERROR bit 1 and asserts presetn
+alone, after which the fail flags and ERROR must read 0 while STATUS still
+shows done.
 
 1.1 Memory model
 ----------------
@@ -75,7 +89,8 @@ plusargs below.
    Plusarg              Meaning
    ==================== =======================================================
    +fault_macro=TEXT    The fault goes into every instance whose path, as %m
-                        prints it, contains TEXT
+                        prints it, contains TEXT. TEXT may list several
+                        names, separated by commas
    +fault_word=N        Word 0 to 255
    +fault_bit=N         Bit 0 to 63
    +fault_value=0|1     Value that the bit reads as
@@ -108,16 +123,95 @@ names bank b of every partition.
    35                           u_output_buffer.u_high
    ============================ =================================================
 
-mbist_fault takes its expected fail flags from +fault_macro and the RTL paths
-of this table, and fails when the number of faulty instances differs, so on
-each netlist that the gate-level runs simulate it also checks that the name
-still finds its macro.
+mbist_fault takes its expected fail flags from the names of +fault_macro and
+the RTL paths of this table, and fails when the number of faulty instances
+differs or a name finds no macro, so on each netlist that the gate-level runs
+simulate it also checks that each name still finds its macro.
 
 Each instance also counts its clock edges and the clock edges with ce_in high
 in the package fakeram_256x64_activity. The testbench reads these counts and
 assigns each macro to partition p by the u_seg<p> in its path, or else to the
 top. The record works on netlists as well, because every netlist keeps the
 macro instances.
+
+1.2 Interface checks
+--------------------
+
+Four behaviours of the interface document are reached only by directed
+checks: the clk edge at which a core reset clears the MBIST done flag
+(section 7.2), the registers through a reset of one domain (section 7.3),
+the MBIST numbers of the macros (section 8.3) and the stopped clocks of
+inactive partitions (section 6.5). The checks that cover each are listed
+below.
+
+.. table:: Checks of the interface
+
+   ===================== ============= ==================================================
+   Behaviour             Run           Check
+   ===================== ============= ==================================================
+   Done flag cleared at  mbist         A STATUS read whose first pclk edge falls between
+   edge 1 of rst_n                     the assertion and edge 1 shows done and idle
+                                       high, and one whose first edge falls between
+                                       edges 1 and 2 shows them low
+                         mbist_fault   The read between edges 1 and 2
+   Registers through     resets        CONTROL, SCALE, SEG0 to SEG3 and ERROR keep the
+   rst_n alone                         values set before the reset, MBIST_FAIL0 and
+                                       MBIST_FAIL1 read 0, and STATUS reads 0x01
+                         mbist_fault   MBIST_FAIL0 and MBIST_FAIL1 keep the fail flags
+   Registers through     resets        CONTROL, SCALE, SEG0 to SEG3, ERROR, MBIST_FAIL0
+   presetn alone                       and MBIST_FAIL1 read their reset values, STATUS
+                                       bit 1 reads 0 and the tile valid bits of
+                                       partitions 1 to 3 read 1
+                         mbist_fault   MBIST_FAIL0, MBIST_FAIL1 and ERROR bit 1, set
+                                       before, read 0 while STATUS bit 3 reads 1
+   MBIST numbers         mbist_fault   Exactly the flags of macros 2, 29, 33 and 34
+                                       are set, for bank 2 of u_seg0, bank 5 of u_seg3,
+                                       u_query_buffer.u_high and u_output_buffer.u_low
+   Inactive partitions   one_partition The macros of partitions 1 to 3 see no clock
+                                       edge during the case, after which STATUS reads
+                                       0x11 and ERROR 0. With all tiles valid, they see
+                                       none through the fill ordering cases of
+                                       partition 0, STATUS then reads 0xF1, and the
+                                       basic queries pass once all four are active
+   ===================== ============= ==================================================
+
+Each of these checks that section 3.1 does not list was seen to fail once on
+the bad input below, written by hand into a copy of the RTL in the build
+folder or into a copy of the bench's expected value, in the four-state
+simulator. The basic queries after the fill ordering cases compare results as
+every case does, and had no bad input of their own.
+
+.. table:: Interface checks on bad inputs
+
+   ============================ ================================ ====================================================
+   Check                        Bad input                        Failure
+   ============================ ================================ ====================================================
+   Done high before edge 1      Done flag register reset         register 0x0c read 0x00000001 expected 0x00000009
+                                asynchronously                   (mask 0x000000fd) during MBIST done read before the
+                                                                 first edge of rst_n
+   Done low between edges 1     Done flag cleared at edge 2      register 0x0c read 0x00000008 expected 0x00000000
+   and 2                                                         (mask 0x000000fd), in mbist and in mbist_fault
+   Registers kept through       CONTROL expected at its reset    register 0x04 read 0x00000005 expected 0x0000000f
+   rst_n                        value                            during registers after rst_n alone
+                                ERROR expected 0                 register 0x10 read 0x00000002 expected 0x00000000
+                                                                 during registers after rst_n alone
+   Tile valid bits through      Expected 0                       register 0x0c read 0x000000e0 expected 0x00000000
+   presetn                                                       (mask 0x000000e2) during registers after presetn
+   Fail flags 0 after presetn   APB copy of the synchronized     register 0x18 read 0x20000004 expected 0x00000000
+                                done reset by presetn, so the    during presetn after a failing MBIST
+                                flags are taken again
+   Done kept through presetn    STATUS expected with done low    register 0x0c read 0x00000009 expected 0x00000001
+                                                                 (mask 0x0000000f) during presetn after a failing
+                                                                 MBIST
+   MBIST numbers                Fail flags of the query buffer   register 0x1c read 0x00000005 expected 0x00000006
+                                swapped                          during MBIST with a stuck bit
+                                A name of the list that names    +fault_macro name u_query_buffer.u_middle names no
+                                no macro                         macro by its RTL path
+   Registers after the          STATUS expected without the      register 0x0c read 0x00000011 expected 0x00000001
+   one_partition case           tile of partition 0              (mask 0x000000ff)
+   Stopped clocks with valid    Partitions with a valid tile     22808 clock edges on the macros of partition 1
+   tiles                        woken by every query             during the refills and commits of partition 0 alone
+   ============================ ================================ ====================================================
 
 2 Case files
 ============
