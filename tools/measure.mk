@@ -20,3 +20,10 @@ MEASURE_SIM       = $(MEASURE_SIM_TOOL) sim -nospecify --threads $(MEASURE_THREA
 MBIST_THREADS ?= 3
 MBIST_SIM      = $(MEASURE_SIM_TOOL) sim -nospecify --threads $(MBIST_THREADS) --build-threads $(MBIST_THREADS) \
                  -f {files} --top {top}
+
+# -----------------------------------------------------------------------------
+# Four-state bench runs on the RTL
+# -----------------------------------------------------------------------------
+# Registers start unknown, so a register read before it is first loaded
+# shows at the outputs.
+BENCH_SIM = $(MEASURE_SIM_TOOL) sim --threads $(MEASURE_THREADS) --build-threads $(MEASURE_THREADS) -f {files} --top {top}
