@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include measure.mk
 include handoff.mk
+include mutants.mk
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -47,6 +48,7 @@ help:
 	@echo "ci               model tests, case check, bench sign-off and the CI flow"
 	@echo "signoff          every level to GDS, whole sign-off, flat timing and own measurements"
 	@echo "bench            sign-off of both levels' bench, design, lock and mutants"
+	@echo "mutant-last-group the bench in four states on the RTL and on the last-group mutant"
 
 # -----------------------------------------------------------------------------
 # Model, cases and bench
@@ -67,7 +69,7 @@ ci:
 	$(MAKE) --no-print-directory -j 4 ci-quick bench-segment bench-cluster ci-flow SIGNOFF_JOBS=$(CI_JOBS)
 
 .PHONY: ci-quick
-ci-quick: model-test check-cases test-ir-map test-power-table
+ci-quick: model-test check-cases test-ir-map test-power-table mutant-last-group
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests

@@ -353,7 +353,8 @@ fired in any of the nine runs.
                                                     out of the softmax at least 2 cycles later (2.0 cycles at
                                                     least in every run). No test can change the start state.
                                                     From a start of zeros the drawn mutant fails sustained and
-                                                    patterns at the first result.
+                                                    patterns at the first result, and in four states every
+                                                    run with a walk fails there (see below).
    Partition Bit 23 of the rescaled sum stuck at 0  Equivalent at LANES 2. Before the rescale of group g the
              (segment_softmax.sv:278)               sum holds at most g groups of two weights of at most 2^15,
                                                     and g is at most 127, so it is at most 127 x 2^16 < 2^23,
@@ -380,6 +381,17 @@ fired in any of the nine runs.
                                                     weight lane. The queue count is not zero in all that
                                                     time, so the value walk's own busy covers the term
    ========= ====================================== ===========================================================
+
+The last-group mutant is shown by ``make mutant-last-group``. It runs
+sustained in the four-state simulator, where registers start unknown, on the
+RTL, which must end BENCH PASS, and on a copy of the RTL whose flag is never
+loaded, which must end BENCH FAIL. The flag then stays unknown, so the
+result load of every walk is unknown too, and the run fails at its first
+result with out_data unknown. In that simulator the mutant fails every run but mbist_fault, which
+has no walk. A check of the reset state cannot show it, because the flag has
+no reset in the design either: it is unknown after reset with and without the
+mutant, and differs only once the first group's weights load it. The mutant
+stays a survivor of the sign-off's mutant check, which starts from all ones.
 
 One survivor of the partition's earlier draws got a better test: a stuck
 bit of byte 0 in one level of the block exponent's compare

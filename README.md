@@ -123,8 +123,9 @@ Weaknesses found and not yet mended:
 - Five partition mutants survive (segment-mutants-1). Four are equivalent
   at LANES 2 (a bit of the rescaled sum, group fields pushed at word 1, bank
   enables loaded at every word, a redundant busy term), and the weights'
-  last-group flag shows only from a start of zeros, which the mutant check
-  does not use. The reasons are in the verification plan, section 3.
+  last-group flag shows only from a start of zeros or unknowns, which the
+  mutant check does not use; `make mutant-last-group` shows it in four
+  states. The reasons are in the verification plan, section 3.
 - The top's clock tree reads 27.5 ps of skew in sign-off, over the 25 ps
   bound the tree builder was given; no limit applies, and port registers sit
   within 15.5 ps of the mean.
@@ -170,8 +171,8 @@ Open at release, each with its figure and cause:
   check: sign-off reads 0.96% at the top with each partition as one load,
   and a distributed model of the design review about 1.30%.
 - Five partition mutants survive, four equivalent at LANES 2 and one seen
-  only from a start state that the mutant check does not use (verification
-  plan, section 3).
+  only from a start state that the mutant check does not use, which the
+  project's own four-state run shows (verification plan, section 3).
 - Macro power (1.5 mW a macro at one access per cycle) and the macro's
   typical-only timing view are assumptions, so power, drop and paths
   through the macros are estimates.
@@ -194,8 +195,9 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 ## Building and testing
 
 The test command is `make ci`. It runs, side by side, the reference
-model's tests, the check of the committed cases and the tests of the IR-drop
-map and power table scripts on their made-up inputs, the bench sign-off of
+model's tests, the check of the committed cases, the tests of the IR-drop
+map and power table scripts on their made-up inputs and the four-state bench
+run on the last-group mutant, the bench sign-off of
 both levels (lock, design, bench and mutants, and coverage at the top, with
 the mutants spread over six cores a level) and the CI flow: the partition
 from synthesis through global placement and scan stitching with its placed
@@ -223,6 +225,7 @@ checks ran first and the bench runs took four cores each.
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, each level read back in the timer |
 | `make test-handoff` | The read-back on broken views, each of which must fail |
 | `make mbist-final` | MBIST over APB on the top's final netlist with the partition's linked in, clean and with a stuck bit |
+| `make mutant-last-group` | sustained in four states on the RTL, which must pass, and on a copy whose weights' last-group flag is never loaded, which must fail |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
 Results go to `build/`, which is never committed.
