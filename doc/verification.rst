@@ -58,9 +58,9 @@ tiles loaded and partition 0 alone active, requires that partitions 1 to 3
 see no clock edge through the refills and commits of the fill ordering
 cases, that STATUS still shows their tiles valid, and that the basic queries
 give their results once all four are active again. resets writes every
-configuration register and sets ERROR bit 1 before a core reset alone, and
-reads them all back after it, and reads the tile valid bits of STATUS right
-after presetn.
+configuration register and sets ERROR bit 1 before a core reset alone and
+reads them all back after it. It also reads the tile valid bits of STATUS
+right after presetn.
 
 mbist and mbist_fault end with a core reset after a finished MBIST. rst_n
 falls 0.3 clk periods after a clk edge, and the reset is placed so that the
@@ -212,6 +212,9 @@ every case does, and had no bad input of their own.
    Stopped clocks with valid    Partitions with a valid tile     22808 clock edges on the macros of partition 1
    tiles                        woken by every query             during the refills and commits of partition 0 alone
    ============================ ================================ ====================================================
+
+With the bench as it stands and no mutant, all nine runs pass in Verilator
+and in the four-state simulator.
 
 2 Case files
 ============
