@@ -45,6 +45,7 @@ module attn_cluster_tb;
 
   // ERROR bits
   localparam logic [31:0] ERROR_WALK   = 32'h01;
+  localparam logic [31:0] ERROR_CONFIG = 32'h02;
   localparam logic [31:0] ERROR_FILL   = 32'h04;
   localparam logic [31:0] ERROR_QUERY  = 32'h08;
   localparam logic [31:0] ERROR_MBIST  = 32'h10;
@@ -660,6 +661,24 @@ module attn_cluster_tb;
     endcase
   endfunction
 
+  typedef string name_list_t [$];
+
+  // names of a comma-separated list
+  function automatic name_list_t split_names(input string list);
+    name_list_t names;
+    int         from;
+    from = 0;
+    for (int at = 0; at <= list.len(); at++) begin
+      if (at == list.len() || list[at] == ",") begin
+        if (at > from) begin
+          names.push_back(list.substr(from, at - 1));
+        end
+        from = at + 1;
+      end
+    end
+    return names;
+  endfunction
+
   function automatic logic [MACROS-1:0] macros_named(input string text);
     logic [MACROS-1:0] named;
     named = '0;
@@ -1126,6 +1145,12 @@ module attn_cluster_tb;
     check_register(REG_CONTROL, 32'h1);
     check_register(REG_SEG0, seg_value(0, 1, lanes, 128));
     check_enabled_edges(0, 256 * (case_fills[0] + case_queries.size()), "the one_partition case");
+
+    // partitions 1 to 3 empty and inactive: idle, no refusal
+    phase = "registers after the one_partition case";
+    settle();
+    check_register(REG_STATUS, 32'h0000_0011, 32'h0000_00FF);
+    check_register(REG_ERROR, 32'h0);
     report_stream("one_start_ns", "one_end_ns", 1'b0);
     run_fill_ordering();
   endtask
@@ -1134,14 +1159,17 @@ module attn_cluster_tb;
   // fill barrier and commits against a refill, partition 0 alone
   // --------------------------------------------------------------------------
   task automatic run_fill_ordering();
-    int tile [4];
-    int query;
+    int     tile [4];
+    int     query;
+    longint earlier [5];
+    longint later   [5];
 
     run_basic();
     tile  = case_tile;
     query = case_queries[0];
     write_register(REG_CONTROL, 32'h1);
     sync();
+    count_clock_edges(earlier);
 
     // slots 0 to 2: default walk, limit 64 and dilation 1 on the basic tile
     phase = "fill ordering references";
@@ -1220,7 +1248,16 @@ module attn_cluster_tb;
     push_expect_slot(EXPECT_RECORDED, 1);
     wait_results();
     check_errors(32'h0);
+
+    // partitions 1 to 3 inactive with valid tiles: stopped, tiles kept
+    phase = "partitions 1 to 3 inactive with valid tiles";
+    sync();
+    count_clock_edges(later);
+    check_stopped(earlier, later, 5'b01110, "the refills and commits of partition 0 alone");
+    check_register(REG_STATUS, 32'h0000_00F1, 32'h0000_00FF);
     restore_defaults();
+    run_program("basic", 1'b1);
+    sync();
   endtask
 
   task automatic run_idle();
@@ -1594,6 +1631,41 @@ module attn_cluster_tb;
     end
   endtask
 
+  // Register values through rst_n alone. The holding registers and the
+  // error flags keep what the host wrote, and STATUS shows the reset core.
+  task automatic run_register_reset();
+    logic [31:0] walks [4];
+
+    phase = "registers before rst_n alone";
+    foreach (walks[p]) begin
+      walks[p] = seg_value(3 + p, 1 + p, 5 + p, 100 + p);
+      write_register(REG_SEG0 + 8'(4 * p), walks[p]);
+    end
+    write_register(REG_CONTROL, 32'h5);
+    write_register(REG_SCALE, 32'h0000_1234);
+    write_register(REG_SEG0 + 8'd4, seg_value(0, 1, 0, 128), 1'b1);
+    sync();
+    check_errors(ERROR_CONFIG);
+
+    assert_core_reset();
+    repeat (24) @(posedge clk);
+    release_core_reset();
+    repeat (40) @(posedge clk);
+    settle();
+
+    phase = "registers after rst_n alone";
+    check_register(REG_CONTROL, 32'h5);
+    check_register(REG_SCALE, 32'h0000_1234);
+    foreach (walks[p]) begin
+      check_register(REG_SEG0 + 8'(4 * p), walks[p]);
+    end
+    check_register(REG_ERROR, ERROR_CONFIG);
+    check_register(REG_MBIST_FAIL0, 32'h0);
+    check_register(REG_MBIST_FAIL1, 32'h0);
+    check_register(REG_STATUS, 32'h0000_0001, 32'h0000_00FF);
+    restore_defaults();
+  endtask
+
   task automatic run_resets();
     int          tile [4];
     int          queries [$];
@@ -1656,6 +1728,7 @@ module attn_cluster_tb;
     check_tiles(4'b0000);
     check_errors(ERROR_WALK | ERROR_MBIST);
     clear_errors();
+    run_register_reset();
 
     // ---------------------------------------------------------------------
     // rst_n inside a tile, first fill beat taken at release
@@ -1772,7 +1845,7 @@ module attn_cluster_tb;
     check_register(REG_MBIST_FAIL0, 32'h0);
     check_register(REG_MBIST_FAIL1, 32'h0);
     settle();
-    check_register(REG_STATUS, 32'h0, 32'h0000_0002);
+    check_register(REG_STATUS, 32'h0000_00E0, 32'h0000_00E2);
     while (!program_done) begin
       @(posedge clk);
     end
@@ -1803,28 +1876,33 @@ module attn_cluster_tb;
     check_register(REG_MBIST_FAIL1, {28'h0, failing[35:32]});
   endtask
 
-  // A core reset clears the done flag at its first clk edge, and a STATUS
-  // read passes through the synchronizer at its own first pclk edge. The
-  // reset is placed half to one and a half clk periods before a pclk edge,
-  // and the read that starts at that edge must show done low.
-  task automatic reset_after_mbist();
+  // A core reset clears the done and idle flags at its first clk edge, and a
+  // STATUS read samples them at the pclk edge that begins its setup phase.
+  // rst_n falls 0.3 clk periods after a clk edge, so a read whose first
+  // pclk edge comes 0.45 to 0.85 periods after that clk edge must still see
+  // done and idle high, and one whose first edge comes 1.25 to 1.75 periods
+  // after it must see both low.
+  task automatic reset_after_mbist(input bit read_before_edge);
     realtime period;
-    realtime gap;
+    realtime offset;
+    real     earliest;
+    real     latest;
     if (apb_busy) begin
       fail("APB busy before the aligned core reset");
     end
-    period = (clk_high_ps + clk_low_ps) * 1ps;
+    period   = (clk_high_ps + clk_low_ps) * 1ps;
+    earliest = read_before_edge ? 0.45 : 1.25;
+    latest   = read_before_edge ? 0.85 : 1.75;
     forever begin
       @(posedge clk);
-      gap = pclk_edge + 10ns - ($realtime + period);
-      if (gap >= 0.5 * period && gap < 1.5 * period) begin
+      offset = pclk_edge + 10ns - $realtime;
+      if (offset >= earliest * period && offset < latest * period) begin
         break;
       end
     end
     #(clk_high_ps * 0.6 * 1ps);
     rst_n = 1'b0;
-    @(posedge clk);
-    check_register(REG_STATUS, 32'h0, 32'h0000_0008);
+    check_register(REG_STATUS, read_before_edge ? 32'h0000_0009 : 32'h0, 32'h0000_00FD);
     repeat (8) @(posedge clk);
     release_core_reset();
     repeat (40) @(posedge clk);
@@ -1836,10 +1914,12 @@ module attn_cluster_tb;
   // --------------------------------------------------------------------------
   // MBIST with a stuck bit from the memory model
   // --------------------------------------------------------------------------
-  // Exactly the faulty macro's fail flag is set. The flags are APB registers,
-  // so a core reset leaves them and presetn clears them.
+  // Exactly the faulty macros' fail flags are set. The flags are APB
+  // registers, so a core reset leaves them. presetn clears them and the
+  // error flags, while STATUS still shows the core's done flag.
   task automatic run_mbist_fault();
     string             name;
+    name_list_t        names;
     logic [MACROS-1:0] expected;
     int                placed;
 
@@ -1849,7 +1929,11 @@ module attn_cluster_tb;
       return;
     end
     check_macro_count();
-    expected = macros_named(name);
+    names    = split_names(name);
+    expected = '0;
+    foreach (names[n]) begin
+      expected |= macros_named(names[n]);
+    end
     placed = 0;
     foreach (fakeram_256x64_activity::instance_faulty[index]) begin
       placed += int'(fakeram_256x64_activity::instance_faulty[index]);
@@ -1859,8 +1943,14 @@ module attn_cluster_tb;
                      $countones(expected), placed));
       return;
     end
+    foreach (names[n]) begin
+      if (macros_named(names[n]) == '0) begin
+        fail($sformatf("+fault_macro name %s names no macro by its RTL path", names[n]));
+        return;
+      end
+    end
 
-    // every macro run through March C- once, the faulty one flagged
+    // every macro run through March C- once, the faulty ones flagged
     phase = "MBIST with a stuck bit";
     mark_enabled_edges();
     write_register(REG_MBIST_START, 32'h1);
@@ -1869,9 +1959,17 @@ module attn_cluster_tb;
     check_register(REG_STATUS, 32'h0000_0008, 32'h0000_000C);
 
     phase = "rst_n after a failing MBIST";
-    reset_after_mbist();
+    reset_after_mbist(1'b0);
     check_register(REG_MBIST_FAIL0, expected[31:0]);
     check_register(REG_MBIST_FAIL1, {28'h0, expected[35:32]});
+
+    // The fail flags are taken when the synchronized done rises, which it
+    // does not do again after presetn, so they read 0 until the next MBIST.
+    phase = "second MBIST with a stuck bit";
+    write_register(REG_MBIST_START, 32'h1);
+    wait_mbist_done(expected);
+    write_register(REG_SEG0, seg_value(0, 0, lanes, 128), 1'b1);
+    check_errors(ERROR_CONFIG);
 
     phase = "presetn after a failing MBIST";
     @(posedge pclk);
@@ -1883,6 +1981,7 @@ module attn_cluster_tb;
     check_register(REG_MBIST_FAIL0, 32'h0);
     check_register(REG_MBIST_FAIL1, 32'h0);
     check_errors(32'h0);
+    check_register(REG_STATUS, 32'h0000_0009, 32'h0000_000F);
   endtask
 
   task automatic run_mbist();
@@ -1997,11 +2096,15 @@ module attn_cluster_tb;
     phase = "traffic after MBIST";
     run_basic();
 
-    // the core reset clears the done flag of a finished MBIST
-    phase = "MBIST done cleared by rst_n";
+    // the core reset clears the done flag of a finished MBIST at its first edge
+    phase = "MBIST done read before the first edge of rst_n";
     write_register(REG_MBIST_START, 32'h1);
     wait_mbist_done();
-    reset_after_mbist();
+    reset_after_mbist(1'b1);
+    phase = "MBIST done read after the first edge of rst_n";
+    write_register(REG_MBIST_START, 32'h1);
+    wait_mbist_done();
+    reset_after_mbist(1'b0);
     run_basic();
   endtask
 
