@@ -167,12 +167,12 @@ mesh. The findings are listed below.
    ==== ===== ========================================= ========================================= ============================================ ==========
    ID   Sev.  Failing case                              Fix                                       Test or run                                  Status
    ==== ===== ========================================= ========================================= ============================================ ==========
-   G1   med   The top's sign-off keeps one node per     Each row's M8 covers run across the       Covers bridged in cluster-route-17 (174      fix done;
-              partition, so it does not see the drop    channel, with V8 cuts to the channel's    bridges); the review's model read 1.30%.     distributed
-              at the stacks. A distributed model put    M9 straps, so the middle bump column      No check of the project's measures the       drop open
-              VSS at 1.65% at u_seg0's last column      feeds both partitions.                    distributed drop (README, open items).
-              under the north edge: the middle bump
-              column stands over the channel and the
+   G1   med   The top's sign-off keeps one node per     Each row's M8 covers run across the       Covers bridged in cluster-route-17 (174      passed
+              partition, so it does not see the drop    channel, with V8 cuts to the channel's    bridges). make stack-drop feeds each
+              at the stacks. A distributed model put    M9 straps, so the middle bump column      partition at its stacks: 1.67% on VSS with
+              VSS at 1.65% at u_seg0's last column      feeds both partitions. M9 straps widened  1.6 um M9, 1.34% with 2.4 um (1.68% at
+              under the north edge: the middle bump     from 1.6 to 2.4 um for the corners'       1.25x, sum with the partition 2.01% against
+              column stands over the channel and the    stacks.                                   3%; cluster-signoff-5, physical design 7.2)
               covers stopped at the partitions' edges.
    G2   med   The redesign gave no top floorplan drop   The estimate runs on the new grid:        cluster-route-15, physical design 7.2        passed
               estimate, which the plan asks for before  1.29% VDD and 1.78% VSS against 2.0%,

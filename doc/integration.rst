@@ -135,7 +135,7 @@ pitch being that of a VDD and VSS pair (physical design document, section 7).
                                    in columns 10.24 um apart over the partitions; no straps
    M8      1.6         5.4         Mesh, on the spine's M6 straps
    M8      0.8         2.7         Over the partitions, on their M6 pins
-   M9      1.6         8.0         Mesh, across the M8 straps, under the bumps
+   M9      2.4         8.0         Mesh, across the M8 straps, under the bumps
    ======= =========== =========== ==========================================================
 
 5 Routing layers and keep-outs
@@ -428,14 +428,11 @@ The items below are open, or rest on assumed figures.
   full-load power and both drops are estimates.
 - The macro's timing view is typical-only. Sign-off derates it by 10% at
   every corner, so timing through the macros is an estimate.
-- The top's drc is open in cluster-signoff-4 on 16 M4 spacing markers inside
-  the partitions' macros, where the sign-off command cannot judge a macro
-  inside a hardened partition and the project's own check stands in (README,
-  Open items).
-- The top's drop takes each partition as one load on its pins. A distributed
-  model made in the design review put the worst VSS drop at the via stacks
-  near 1.30%, against 0.96% from sign-off; the project has no check of its
-  own for that figure (design review results, G1).
+- The top's drop from sign-off takes each partition as one load on its
+  pins. The project's own check (``make stack-drop``) feeds each partition
+  at its stacks and reads 0.83% on VDD and 1.34% on VSS there at full
+  load, and 2.01% on VSS with the partition's own drop at 1.25 times the
+  power, against 3% (physical design document, section 7.2).
 - No chip-level analysis has been run. Timing across the boundary rests on
   the port budgets of section 9, and the drop on ideal sources at the feed
   points.

@@ -98,6 +98,26 @@ mirrored copy puts each net's straps where an upright copy has them.
 The pitch is a VDD and VSS pair. The partition's share of the static drop is
 0.4% of the supply.
 
+The memory macros' M4 signal pins share tracks with their M4 supply rails,
+which begin 48 nm inside the pin edge. Where an M5 strap crosses the rails
+within 0.2 um of the pin edge, the macro grid's VIA45 there would put its
+M4 pad within 40 nm of the router's wire end at a pin on the same track
+(M4.S.2). With the straps at offset 0.300 this happens on one strap of
+bank 7 (upright, pad 39 nm from the wire end) and one of bank 6 (mirrored,
+36 nm). The power-grid stage therefore removes each macro grid via whose
+centre lies within 0.2 um of a macro's pin edge, 110 vias in all; each of
+those rails keeps the vias of its other five or six straps. The straps, the
+channel grid and the placement are unchanged, and the floorplan estimate
+stays at 0.31% on VDD and 0.24% on VSS (segment-route-11). A strap phase
+that keeps every strap 0.2 um from the pin edges (offset 0.636) was built
+first (segment-route-10); it lost one strap in two of the macro channels
+and one strap crossing over the macros, and sign-off read 0.35% on VSS
+against 0.27% before (segment-signoff-5), so it was not kept. The floorplan
+check holds the rule on the partition's placed and routed DEFs and on the
+top's (``make check-floorplan``, ``make check-macro-vias`` and
+``make check-grid``), and fails on the release 1.0 partition with 18 vias
+of banks 6 and 7.
+
 3.1 Supply points
 -----------------
 
@@ -274,7 +294,7 @@ The layers are listed below.
    M7      0.544       (landings)  Stack landings only, 0.8 um long
    M8      1.6         5.4         Mesh, on the spine's M6 straps
    M8      0.8         2.7         Over the partitions, on their M6 pins
-   M9      1.6         8.0         Mesh
+   M9      2.4         8.0         Mesh
    ======= =========== =========== ===============================================
 
 7.1 Joins to M8
@@ -325,17 +345,45 @@ Each bump feeds its net at every crossing of that net's M8 and M9 straps under
 its 16 um pad (192 points on VDD and 180 on VSS). The top's share of the
 static drop is 2.0% of the supply. The floorplan estimate, with each
 partition at 50 mW lumped at its pins and the spine's cells on a rough
-placement at an activity of 0.2, reads 1.29% on VDD and 1.78% on VSS
-(cluster-route-15), against 1.20% and 1.50% on the strap-pair grid
+placement at an activity of 0.2, reads 0.99% on VDD and 1.38% on VSS with
+2.4 um M9 straps (cluster-route-19), against 1.29% and 1.78% with 1.6 um
+straps (cluster-route-15) and 1.20% and 1.50% on the strap-pair grid
 (cluster-route-13).
 
 Both the estimate and sign-off's ir take each partition as one load on its
 pins, so neither measures the drop at the stacks where each partition's
-current enters. The design review's own distributed model of this grid, with
-each partition's cells at their placed positions, put the worst VSS drop at
-the stacks near 1.65% before the covers were bridged and 1.30% after, against
-0.82% from sign-off on the strap-pair grid; no check of the project's
-measures this figure (README, open items).
+current enters. ``make stack-drop`` measures it. It solves the top's supply
+wiring from the final DEF (rails, straps, landings and every via array, with
+sign-off's sheet and cut resistances), holds the bump points at the supply,
+and draws each partition's current at its stacks, in the shares that the
+partition's own sign-off drop run (fed from the same points) gives each
+point. The spine's cells draw their sign-off power on their rails and the
+macros theirs over their own vias. The check prints the worst stack per net
+and the sum with the partition's own drop, each also at 1.25 times the
+power, and fails when the stacks read more than the top's 2.0% at 1.25
+times the power, which is stricter than the share at full load, or the sum
+more than 3%. The results are listed below.
+
+.. table:: Drop at the via stacks (make stack-drop)
+
+   ======= ================= ============= ============= ============ ==============
+   Net     Layout            Stacks        Stacks x1.25  Partition    Sum x1.25
+   ======= ================= ============= ============= ============ ==============
+   VDD     Release 1.0       1.063%        1.328%        0.280%       1.678%
+   VSS     Release 1.0       1.674%        2.092%        0.267%       2.426%
+   VDD     M9 2.4 um         0.830%        1.038%        0.280%       1.388%
+   VSS     M9 2.4 um         1.344%        1.680%        0.267%       2.014%
+   ======= ================= ============= ============= ============ ==============
+
+The worst stacks stand in the die's corners, beyond the last row and column
+of bumps. Nearly all of their drop lies in the mesh between the bumps and
+the stacks, and each stack's own V6 and V7 cuts (0.29 and 0.23 ohm) add
+about 0.05 mV. Release 1.0 had 1.6 um M9 straps, and its VSS corner stacks
+read 2.09% at 1.25 times the power. M9 carries the current towards the
+corners, so its straps are now 2.4 um wide, which keeps 1.6 um between the
+nets against the 1.0 um that wide M9 needs. The figures of the table come
+from cluster-signoff-4 and segment-signoff-4 (release 1.0) and from
+cluster-signoff-5 and segment-signoff-6.
 
 The static drop at full load from the whole runs of the clean checkout
 (segment-signoff-4 and cluster-signoff-4) is mapped below by
@@ -381,22 +429,40 @@ partitions' registers. The top's root clock gates (loader, query buffer,
 merge, output buffer and MBIST) sit at their branch roots. The APB clock has a
 tree of its own. The settings are the partition's.
 
-.. table:: Top clock tree, routed (cluster-route-13)
+.. table:: Top clock tree, routed (cluster-route-19)
 
    ======= ============ =========== =========== ===================
    Corner  Mean (ps)    Skew (ps)   Port (ps)   Partition pins (ps)
    ======= ============ =========== =========== ===================
-   SS      432.9        30.5        8.0         213.1 to 214.0
-   TT      318.9        25.9        7.6         158.0 to 160.6
-   FF      253.8        23.3        8.0         126.5 to 130.3
+   SS      419.5        28.1        16.5        206.6 to 208.8
+   TT      310.7        21.2        11.6        152.4 to 155.2
+   FF      248.8        18.1        9.2         121.8 to 124.8
    ======= ============ =========== =========== ===================
 
-With the partition's own mean insertion (238.4 ps at SS and 138.8 ps at FF),
-the partitions' registers sit 19 ps after the top's mean at SS and 11 to
-15 ps after it at FF. Timed flat, from both levels' routed netlists and
-parasitics (``make flat-timing``), the cluster meets setup by 40.0 ps at SS
-and hold by 9.1 ps at FF, the worst hold path being a scan-path hop between
-two of the output buffer's write registers.
+With the partition's own mean insertion (228.1 ps at SS and 132.0 ps at FF,
+segment-route-11), the partitions' registers sit 15 to 17 ps after the top's
+mean at SS and 5 to 8 ps after it at FF. Timed flat, from both levels'
+routed netlists and parasitics (``make flat-timing``), the cluster meets
+setup by 34.3 ps at SS and hold by 10.2 ps at FF in both modes.
+
+The skew of 28.1 ps at SS lies among the top's own registers, not between
+them and the partition pins or on the APB tree (``pclk`` is timed apart).
+The routed clock report (``clock_arrival.rpt``) lists the registers that set
+it: the earliest are ungated registers nine buffers below the clock port
+(the commit block's walk registers and the query port's beat registers, at
+403.0 ps), and the latest are ungated registers eleven buffers below it (the
+clock control's branch holds and the output buffer's MBIST flags, at
+431.1 ps). Between them the arrivals spread evenly over the 436 gate and
+register branches. The tree builder reports 22.3 ps on its own estimate,
+within the 25 ps it was given, and allows for up to 23 ps more from routing.
+Given 15 ps in place of 25, or asked to balance the levels of gates, it
+built the same tree and the routed skew did not change (cluster-skew-1 and
+cluster-skew-2), so the builder has no tighter balance to offer on this
+floorplan. A balance by hand would put delay cells on the early leaf nets
+after the tree and shift hold on every path from them. No limit applies to
+the skew. Sign-off's bar is on the registers at ports, which sit at most
+16.5 ps from the mean against 30 ps, and flat timing meets with the margins
+above, so the tree stays as built.
 
 9 Top routing
 =============

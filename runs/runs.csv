@@ -50,3 +50,14 @@ cluster-signoff-4,attn_cluster,closure.rst,sign-off OPEN,51.0,0.0,11.9,3,16,2967
 segment-handoff-2,attn_segment,closure.rst,hand-off views read back,34.3,,13.1,,,,,,,,"make handoff from the clean checkout of 09f447b"
 cluster-handoff-2,attn_cluster,closure.rst,hand-off views read back,51.3,,10.2,,,,,,,,"make handoff from the clean checkout of 09f447b; top LEF and Liberty from the closure layout"
 cluster-mbist-3,attn_cluster,closure.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of 09f447b: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21"
+stack-drop-1,attn_cluster,release_1_1.rst,stack drop check,,,,,,,,,1.06,1.67,"make stack-drop on the release 1.0 layouts (cluster-signoff-4, segment-signoff-4): VSS corner stacks 2.09% at 1.25x, sum 2.43%"
+segment-route-10,attn_segment,release_1_1.rst,routed and filled,29.3,0.0,13.6,,0,,,,0.37,0.24,"M5 straps at offset 0.636, none within 0.2 um of a macro pin edge; superseded by segment-route-11"
+cluster-route-18,attn_cluster,release_1_1.rst,routed and filled,32.8,0.0,10.7,,0,,,,,,"on segment-route-10, M9 straps 2.4 um; routed skew 28.8 ps"
+cluster-drc-1,attn_cluster,release_1_1.rst,drc only,,,,,0,,,,,,"--only drc on cluster-route-18: no M4.S.2 marker, the pending row's rule passes"
+segment-signoff-5,attn_segment,release_1_1.rst,sign-off PASS,38.6,0.0,13.5,,0,32290,5270.6,53.4,0.31,0.35,"whole run on segment-route-10; drop up from 0.28% and 0.27%, so the offset was not kept"
+cluster-skew-1,attn_cluster,release_1_1.rst,clock tree trial,32.8,0.0,10.7,,0,,,,,,"cluster-route-18 from detailed placement with -balance_levels: the same tree, 28.8 ps routed"
+cluster-skew-2,attn_cluster,release_1_1.rst,clock tree trial,32.8,0.0,10.7,,0,,,,,,"cluster-route-18 from detailed placement with -max_skew 15: the same tree, 28.8 ps routed"
+segment-route-11,attn_segment,release_1_1.rst,routed and filled,34.3,0.0,13.1,,0,32275,,53.4,0.31,0.24,"offset 0.300, 110 macro grid vias within 0.2 um of a pin edge removed; placement as segment-route-9"
+cluster-route-19,attn_cluster,release_1_1.rst,routed and filled,51.3,0.0,10.2,,0,29668,,86.5,0.99,1.38,"on segment-route-11, M9 straps 2.4 um; routed skew 28.1 ps at SS"
+cluster-drc-2,attn_cluster,release_1_1.rst,drc only,,,,,0,,,,,,"--only drc on cluster-route-19: passed, no M4.S.2 marker"
+segment-signoff-6,attn_segment,release_1_1.rst,sign-off PASS,40.4,0.0,12.7,,0,32275,5286.1,53.4,0.28,0.27,"whole run with --record on segment-route-11; 28 checks passed"
