@@ -7,20 +7,20 @@ attn_cluster,bench_idle_start_ns,15044
 attn_cluster,bench_lanes,2
 attn_cluster,bench_one_end_ns,15629
 attn_cluster,bench_one_start_ns,2275
-attn_cluster,cell_area_um2,3890.91
+attn_cluster,cell_area_um2,3890.66
 attn_cluster,core_area_um2,16898
 attn_cluster,die_area_um2,103576
 attn_cluster,excepted_endpoints,816
 attn_cluster,exceptions,16
-attn_cluster,hold_slack_ns,0.011917
-attn_cluster,max_delays_ns,13.7154
+attn_cluster,hold_slack_ns,0.011905
+attn_cluster,max_delays_ns,13.7151
 attn_cluster,period_ns,0.8889
 attn_cluster,power_mw,119.859
-attn_cluster,setup_slack_ns,0.050951
+attn_cluster,setup_slack_ns,0.051136
 attn_cluster,synth_cells,16918
 attn_cluster,tile_cycles,1036
 attn_cluster,timed_endpoints,23678
-attn_cluster,wire_length_um,394109
+attn_cluster,wire_length_um,394107
 attn_segment,bench_cycles_per_query,518
 attn_segment,bench_full_load_end_ns,17928
 attn_segment,bench_full_load_start_ns,4575
