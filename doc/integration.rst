@@ -36,7 +36,8 @@ by the make targets named in the README.
                                     ``attn_cluster.shift.sdc``
    ================================ ===================================================
 
-The top has no abstract (LEF) and no timing views of its own yet (section 13).
+The top's abstract (LEF) and its timing views at SS, TT and FF are written by
+``make handoff`` from the final layout (section 13).
 
 2 Outline and placement
 =======================
@@ -199,14 +200,14 @@ The port budgets count from the mean clock arrival at the block's own
 registers (section 9), not from its clock pins. The chip's clock must
 therefore reach clk and pclk earlier, by the block's insertion delay, than
 it reaches the registers on the chip's side of each port. The mean insertion
-of each clock at each corner is listed below (cluster-signoff-4).
+of each clock at each corner is listed below (cluster-signoff-6).
 
 .. table:: Clock insertion from the block's pins
 
    ====== ============================ ============================ ============================
    Port   SS (ps)                      TT (ps)                      FF (ps)
    ====== ============================ ============================ ============================
-   clk    425.0                        316.4                        254.6                       
+   clk    424.7                        316.1                        254.4                       
    pclk   178.7                        132.1                        105.6                       
    ====== ============================ ============================ ============================
 
@@ -316,7 +317,7 @@ chain 19, and clk for all the others.
 The block has 20 scan chains of mux-D flops (SDFH), each within one clock
 domain. Each partition's four chains pass through its own scan ports, and no
 chain ends on a synchronizer's first stage. The chains are listed below, as
-counted in the final layouts of cluster-route-17 and segment-route-9.
+counted in the final layouts of cluster-route-19 and segment-route-11.
 
 .. table:: Scan chains
 
@@ -383,7 +384,7 @@ A run takes the following steps:
 ====================
 
 At full load (the sign-off bench's sustained run) the block draws
-119.9 mW at TT in sign-off (cluster-signoff-4), in which each macro
+119.9 mW at TT in sign-off (cluster-signoff-6), in which each macro
 counts the 1.5 mW that the specification assumes at one access per cycle.
 The standard-cell power of the full-load, idle and one-partition windows is
 given in the physical design document, section 11.
@@ -402,10 +403,10 @@ across a partition (section 13).
    ========================= ====================== ============================ =====================
    Part                      Budget                 Used                         Run
    ========================= ====================== ============================ =====================
-   Partition (attn_segment)  0.4% (2.8 mV)          0.28% (1.96 mV)              segment-signoff-4    
-   Top (attn_cluster)        2.0% (14.0 mV)         0.96% (6.71 mV)              cluster-signoff-4    
-   Both levels               2.4% (16.8 mV)         1.24%                       
-   Left to the chip          3% less 1.25 times     1.45%                       
+   Partition (attn_segment)  0.4% (2.8 mV)          0.28% (1.96 mV)              segment-signoff-7    
+   Top (attn_cluster)        2.0% (14.0 mV)         0.86% (6.03 mV)              cluster-signoff-6    
+   Both levels               2.4% (16.8 mV)         1.14%                       
+   Left to the chip          3% less 1.25 times     1.58%                       
                              both levels' drop
    ========================= ====================== ============================ =====================
 

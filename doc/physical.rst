@@ -383,35 +383,36 @@ read 2.09% at 1.25 times the power. M9 carries the current towards the
 corners, so its straps are now 2.4 um wide, which keeps 1.6 um between the
 nets against the 1.0 um that wide M9 needs. The figures of the table come
 from cluster-signoff-4 and segment-signoff-4 (release 1.0) and from
-cluster-signoff-5 and segment-signoff-6.
+cluster-signoff-6 and segment-signoff-7 (release 1.1), whose figures equal
+those of cluster-signoff-5 and segment-signoff-6.
 
 The static drop at full load from the whole runs of the clean checkout
-(segment-signoff-4 and cluster-signoff-4) is mapped below by
+of release 1.1 (segment-signoff-7 and cluster-signoff-6) is mapped below by
 ``make ir-maps`` from sign-off's node voltages. The partition reads 0.28% on
 VDD and 0.27% on VSS against its 0.4%, fed from the stack points, and the top
-0.72% on VDD and 0.96% on VSS against its 2.0%, which sum to 1.24% against
-2.4% (3% at 1.25 times the power, 1.55% there). In the top's maps each
+0.61% on VDD and 0.86% on VSS against its 2.0%, which sum to 1.14% against
+2.4% (3% at 1.25 times the power, 1.43% there). In the top's maps each
 partition and macro is one node, drawn as a square, as sign-off takes them.
 
 .. figure:: images/ir_attn_segment_VDD.png
    :width: 600
 
-   Partition, VDD (segment-signoff-4).
+   Partition, VDD (segment-signoff-7).
 
 .. figure:: images/ir_attn_segment_VSS.png
    :width: 600
 
-   Partition, VSS (segment-signoff-4).
+   Partition, VSS (segment-signoff-7).
 
 .. figure:: images/ir_attn_cluster_VDD.png
    :width: 600
 
-   Top, VDD (cluster-signoff-4).
+   Top, VDD (cluster-signoff-6).
 
 .. figure:: images/ir_attn_cluster_VSS.png
    :width: 600
 
-   Top, VSS (cluster-signoff-4).
+   Top, VSS (cluster-signoff-6).
 
 The estimate warns that on each net 4 partition pins have metal that no wire
 or via joins to a source (0.0% of their area). These are the 0.018 um
@@ -445,7 +446,8 @@ mean at SS and 5 to 8 ps after it at FF. Timed flat, from both levels'
 routed netlists and parasitics (``make flat-timing``), the cluster meets
 setup by 34.3 ps at SS and hold by 10.2 ps at FF in both modes.
 
-The skew of 28.1 ps at SS lies among the top's own registers, not between
+Sign-off reads the skew as 27.6 ps (cluster-signoff-5 and -6), and the flow's
+report as 28.1 ps at SS. It lies among the top's own registers, not between
 them and the partition pins or on the APB tree (``pclk`` is timed apart).
 The routed clock report (``clock_arrival.rpt``) lists the registers that set
 it: the earliest are ungated registers nine buffers below the clock port
@@ -470,7 +472,7 @@ above, so the tree stays as built.
 Signals route on M2 to M7 and clocks on M4 to M7. The partitions are
 obstructions on M1 to M6, so only M7 crosses them. Repair, the ECO stage and
 fill follow the partition's steps. The routed top is shown below with each
-partition's own layout in its place (cluster-route-17 and segment-route-9),
+partition's own layout in its place (cluster-route-19 and segment-route-11),
 drawn by ``make cluster-picture``.
 
 .. figure:: images/attn_cluster_full.png
@@ -572,7 +574,7 @@ there is an estimate.
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-route-17 and segment-route-9). The macro column is what
+netlists (cluster-route-19 and segment-route-11). The macro column is what
 the macros' view charges, which is their leakage only, and the ratio is that
 of the standard cells.
 
@@ -581,17 +583,17 @@ of the standard cells.
    ============= ================ ========== ============= ====== ============== ====== ===================
    Load          Window (ns)      Sequential Combinational Clock  Standard cells Macros Of full load
    ============= ================ ========== ============= ====== ============== ====== ===================
-   Full load     4,575 to 17,928  22.190     18.812        19.962 60.956         4.640
+   Full load     4,575 to 17,928  22.190     18.812        19.962 60.957         4.640
    Idle          15,044 to 17,564 1.646      0.252         1.782  3.679          4.640  6.0% (at most 15%)
-   One partition 2,275 to 15,629  7.074      5.137         7.014  19.225         4.640  31.5% (at most 40%)
+   One partition 2,275 to 15,629  7.074      5.137         7.015  19.226         4.640  31.5% (at most 40%)
    ============= ================ ========== ============= ====== ============== ====== ===================
 
 .. power-table end
 
 Sign-off's own power figure at full load (the same sustained window, at TT)
 is 27.2 mW for a partition, of which 13.3 mW for its eight macros, and
-119.9 mW for the cluster with its four partitions (segment-signoff-4,
-cluster-signoff-4). There each macro counts the 1.5 mW that the
+119.9 mW for the cluster with its four partitions (segment-signoff-7,
+cluster-signoff-6). There each macro counts the 1.5 mW that the
 specification assumes at one access per cycle on top of its view's leakage,
 so the macro figures, and the drops that rest on them, are estimates.
 
@@ -601,7 +603,7 @@ so the macro figures, and the drops that rest on them, are estimates.
 The flow adds cells to the synthesized netlists at each level. The table
 below sorts them by the step that added them, from the names each step gives
 its cells, and is made by ``scripts/cell_growth.py`` from the synthesized
-netlists and the final DEFs (segment-route-9 and cluster-route-17). Taps,
+netlists and the final DEFs (segment-route-11 and cluster-route-19). Taps,
 end caps and fill are left out, and the all-levels column counts the
 partition four times.
 
@@ -616,12 +618,12 @@ partition four times.
    Design repair (slew, capacitance, length)   8              5,383          5,415         
    Clock tree                                  143            249            821           
    Timing repair                               2,224          2,972          11,868        
-   Hold buffers                                2,895          4,128          15,708        
+   Hold buffers                                2,895          4,124          15,704        
    Tie cells                                   36             3              147           
-   Placed                                      32,275         29,672         158,772       
+   Placed                                      32,275         29,668         158,768       
    =========================================== ============== ============== ==============
 
-The placed total is 158,772 against the specification's estimate of about
+The placed total is 158,768 against the specification's estimate of about
 129,000 instances; the estimate is not a target. Each class and its cause:
 
 * Hold buffers are the largest class. In the partition, two hops in five of
@@ -630,7 +632,7 @@ The placed total is 158,772 against the specification's estimate of about
   their skew. The chains now take the flops of one clock gate in a run
   (flow scan stitching), which took the partition's hold buffers from 4,760
   to 3,032 and those on scan inputs from 3,067 to 797 (segment-route-7 and
-  segment-route-8). Of the top's 4,128, about 900 end on functional data
+  segment-route-8). Of the top's 4,124, about 900 end on functional data
   inputs and 670 on scan inputs; the rest feed further buffers and gates.
 * Design repair at the top (5,383, nearly all slew and load buffers) builds
   fan-out trees for two kinds of nets: the scan enable, which reaches about

@@ -98,7 +98,50 @@ between the bumps and the stacks; a stack's own V6 and V7 cuts take about
 power the stacks alone read 2.09%. With the model's M9 conductance scaled
 by 1.5 the VSS stacks read 1.34% (1.67% at 1.25x), and with 2.0 1.14%.
 M9's wide-metal spacing is 1.0 um, which allows 3.0 um straps at the 4.0 um
-spacing of the two nets, and the grid now has 2.4 um M9 straps.
+spacing of the two nets, and the grid now has 2.4 um M9 straps
+(cluster-route-19). On its whole run (cluster-signoff-5) the check reads:
+
+.. code-block:: text
+
+   VSS: 3168 stacks in 4 partitions, 171.23 mA drawn (spine cells and macros 15.83 mA), 41458 nodes
+     stack drop             9.407 mV  1.344%   x1.25 1.680%  (limit 2.0%)
+     partition's own drop   1.870 mV  0.267%   x1.25 0.334%
+     sum                   11.277 mV  1.611%   x1.25 2.014%  (limit 3.0%)
+   stack drop: PASS
+
+.. table:: Drop before and after the wider M9
+
+   ============================== ================== ==================
+   Figure                         M9 1.6 um          M9 2.4 um
+                                  (release 1.0)      (cluster-route-19)
+   ============================== ================== ==================
+   Floorplan estimate, VDD / VSS  1.12% / 1.78%      0.99% / 1.38%
+   Sign-off ir, VDD / VSS         0.72% / 0.96%      0.61% / 0.86%
+   Stacks, VDD / VSS              1.06% / 1.67%      0.83% / 1.34%
+   Stacks at 1.25x, VSS           2.09%              1.68%
+   Sum with partition at 1.25x,   2.43%              2.01%
+   VSS
+   ============================== ================== ==================
+
+``make test-stack-drop`` runs the check with the partitions' current at 2.5
+times and requires it to fail on the 3% bound:
+
+.. code-block:: text
+
+   FAIL VDD: stack drop 2.586% at 1.25x power is above the top's 2.0%
+   FAIL VDD: stack and partition drop 3.461% at 1.25x power is above 3.0%
+   FAIL VSS: stack drop 4.177% at 1.25x power is above the top's 2.0%
+   FAIL VSS: stack and partition drop 5.012% at 1.25x power is above 3.0%
+   stack drop: FAIL
+
+The check reads sign-off's drop runs: the top's script for the powers, the
+bump points and the sheet and cut resistances, and the partition's branch
+currents for the shares of its stack points, whose sum it holds to the
+partition's total current within 2%. It joins the M1 rails to the M2 rails
+along their length (the V1 arrays run the full rail) and splits each spine
+cell's current between the two rail nodes it lies between, so the drop
+inside the spine's rows is not resolved; the stacks' drop does not depend on
+it.
 
 3 Top clock tree
 ================
@@ -135,3 +178,54 @@ loaded, and requires the first to pass and the second to fail:
    RTL run: BENCH PASS (exit 0, 1 s)
    mutant run: BENCH FAIL result 0 (expect line 0) dimension 0: got 0xxxxx expected 0x4080 (0 s)
    PASS mutant last-group flag never loaded: +test=sustained +period_ns=0.8889 passes on the RTL and fails on the mutant
+
+5 Whole runs and release
+========================
+
+Both levels were rebuilt on the final partition grid and the wider M9
+(segment-route-11, cluster-route-19) and ran their whole sign-off with
+``--record`` in the working tree: segment-signoff-6 and cluster-signoff-5
+both ended SIGNOFF PASS (28 and 29 checks), the top's drc with no marker.
+
+Commit 016b154 was then cloned into an empty folder, with an empty build
+folder, and built and signed off with ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=7``, followed by ``make handoff`` and ``make mbist-final``. The
+flow rebuilt both levels from synthesis to the same layouts, and the whole
+runs wrote a runs/signoff.csv equal to the committed one.
+
+.. code-block:: text
+
+   SIGNOFF PASS attn_segment: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 3096 s
+   SIGNOFF PASS attn_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   check_floorplan: PASS (0 misses)
+   stack drop: PASS
+   flat func: 4 partitions from their routed netlist and parasitics
+   ss   setup WNS     34.3 ps  TNS        0.0 ps   hold WNS     35.0 ps  TNS        0.0 ps
+   ff   setup WNS    212.8 ps  TNS        0.0 ps   hold WNS     10.2 ps  TNS        0.0 ps
+   PASS standard-cell power attn_cluster: idle/full 6.0% (bar 15%), one/full 31.5% (bar 40%), build 413 s, simulation 879 s of CPU
+   PASS MBIST final attn_cluster: 36 macros clean, and the fault in macro 21 reported over APB
+
+The clone's folder has no locked limits beside it, so the lock check had
+nothing to compare in those two runs; ``--only lock`` passes at both levels
+in the working tree, whose signoff/ files equal the release's. The whole
+``make signoff`` took 6,602 s.
+
+.. table:: Release 1.0 and release 1.1, clean-checkout runs
+
+   ========================== ============================= =============================
+   Figure                     Release 1.0 (09f447b)         Release 1.1 (016b154)
+   ========================== ============================= =============================
+   Partition verdict          SIGNOFF PASS                  SIGNOFF PASS
+   Top verdict                SIGNOFF OPEN (M4.S.2 'tool:'  SIGNOFF PASS
+                              row, 16 markers)
+   Setup, partition / top     +40.4 / +51.0 ps              +40.4 / +51.1 ps
+   Hold, partition / top      +12.7 / +11.9 ps              +12.7 / +11.9 ps
+   Flat setup / hold          +34.3 / +10.2 ps              +34.3 / +10.2 ps
+   Drop, sign-off, VDD / VSS  0.72% / 0.96% (top)           0.61% / 0.86% (top)
+   Drop at the stacks, VSS    1.67% (2.09% at 1.25x)        1.34% (1.68% at 1.25x)
+   Top clock skew (sign-off)  27.5 ps                       27.6 ps
+   Placed cells, top          29,672                        29,668
+   Power, top at TT           119.9 mW                      119.9 mW
+   Mutants, partition / top   27/30, 18/20 / 30/30, 20/20   27/30, 18/20 / 30/30, 20/20
+   ========================== ============================= =============================

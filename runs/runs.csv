@@ -61,3 +61,10 @@ segment-route-11,attn_segment,release_1_1.rst,routed and filled,34.3,0.0,13.1,,0
 cluster-route-19,attn_cluster,release_1_1.rst,routed and filled,51.3,0.0,10.2,,0,29668,,86.5,0.99,1.38,"on segment-route-11, M9 straps 2.4 um; routed skew 28.1 ps at SS"
 cluster-drc-2,attn_cluster,release_1_1.rst,drc only,,,,,0,,,,,,"--only drc on cluster-route-19: passed, no M4.S.2 marker"
 segment-signoff-6,attn_segment,release_1_1.rst,sign-off PASS,40.4,0.0,12.7,,0,32275,5286.1,53.4,0.28,0.27,"whole run with --record on segment-route-11; 28 checks passed"
+cluster-signoff-5,attn_cluster,release_1_1.rst,sign-off PASS,51.1,0.0,11.9,,0,29668,,,0.61,0.86,"whole run with --record on cluster-route-19; 29 checks passed, drc with no marker"
+stack-drop-2,attn_cluster,release_1_1.rst,stack drop check,,,,,,,,,0.83,1.34,"make stack-drop on cluster-signoff-5 and segment-signoff-6: VSS 1.68% at 1.25x, sum 2.01% against 3%"
+segment-signoff-7,attn_segment,release_1_1.rst,sign-off PASS,40.4,0.0,12.7,,0,32275,5286.1,53.4,0.28,0.27,"whole run with --record from a clean checkout of 016b154 (make signoff); 27 checks passed, lock not applicable in the clone's folder"
+cluster-signoff-6,attn_cluster,release_1_1.rst,sign-off PASS,51.1,0.0,11.9,,0,29668,,,0.61,0.86,"whole run with --record from a clean checkout of 016b154; 28 checks passed, lock not applicable in the clone's folder"
+segment-handoff-3,attn_segment,release_1_1.rst,hand-off views read back,34.3,,13.1,,,,,,,,"make handoff from the clean checkout of 016b154"
+cluster-handoff-3,attn_cluster,release_1_1.rst,hand-off views read back,51.3,,10.2,,,,,,,,"make handoff from the clean checkout of 016b154"
+cluster-mbist-4,attn_cluster,release_1_1.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of 016b154: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21"

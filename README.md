@@ -24,20 +24,18 @@ top's M7.
 
 ## Status
 
-Not signed off, and short of it by one item that the sign-off command
-itself can't serve. On the closure layouts, built and signed off from a
-clean checkout of commit 09f447b (`make signoff`), the partition's whole
-run ends **SIGNOFF PASS** (segment-signoff-4) and the top's ends **SIGNOFF
-OPEN** (cluster-signoff-4): every check passes but drc, which is open on one
-pending row whose reason starts with 'tool:' (see Open items). Flat timing
-across both levels meets setup and hold in both modes, and the project's own
-measurements pass.
+**Signed off** at release 1.1. From a clean checkout of commit 016b154,
+with an empty build folder, `make signoff` rebuilt both levels, and the
+partition's whole run ends **SIGNOFF PASS** (segment-signoff-7) and the
+top's ends **SIGNOFF PASS** (cluster-signoff-6). Flat timing across both
+levels meets setup and hold in both modes, and the project's own checks and
+measurements pass. Nothing stands in signoff/pending.
 
 **RTL freeze** is declared: the RTL under `rtl/` is frozen as of commit
 a341d3b, the last commit that changed it.
 
 **Outline.** Partition 176.256 x 117.450 um (1.5007:1, 53.4% routed
-utilization, 20,701 um2); die 361.152 x 286.794 um (103,577 um2), with a
+utilization, 20,701 um2); die 361.152 x 286.794 um (103,576 um2), with a
 channel of 8.64 um between the partitions of a row and a spine of 51.872 um.
 The partition outline is derived from the routed partition's area in whole
 rows, and each copy is put on the top's tracks by its origin (physical
@@ -46,41 +44,45 @@ design document, sections 2.1 and 6.1).
 **Power grid.** The top joins the partitions' M6 supply pins and its own
 spine grid to the M8 and M9 mesh by discrete via stacks, so M7 holds no
 power shape longer than one stack's landing (physical design document,
-section 7; `make check-grid`).
+section 7; `make check-grid`). The partition's macro grid places no via
+within 0.2 um of a memory macro's pin edge (section 3; `make
+check-macro-vias`), and the drop at the stacks where each partition's
+current enters is measured by `make stack-drop` (section 7.2).
 
 ## Targets and results
 
 Sign-off figures come from the whole runs of the clean checkout of commit
-09f447b, segment-signoff-4 and cluster-signoff-4, which renewed
-runs/signoff.csv. Its flow runs are the same layouts as segment-route-9 and
-cluster-route-17 (runs/closure.rst, runs/runs.csv), and the project's own
-measurements ran on them with `make signoff` (`make measure
-MEASURE_STAGE=12_final`).
+016b154, segment-signoff-7 and cluster-signoff-6, which renewed
+runs/signoff.csv; their layouts are those of segment-route-11 and
+cluster-route-19 (runs/release_1_1.rst,
+runs/runs.csv). Flat timing, the stack drop, the grid and macro via checks
+and the project's own measurements ran on them in the same `make signoff`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +40.4 ps, top +51.0 ps; flat +34.3 ps | sign-off slack; flat timing |
+| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +40.4 ps, top +51.1 ps; flat +34.3 ps | sign-off slack; flat timing |
 | Hold at SS and FF | 8 ps uncertainty | partition +12.7 ps (FF), top +11.9 ps (FF); flat +10.2 ps (FF) | sign-off slack; flat timing |
 | Shift mode setup | 10 ns | partition +5.69 ns, top +1.51 ns | sign-off slack |
 | Gather lanes | 2 to 4 | 2 (nearest the cell estimate) | bench, ID register |
 | Tile time | 1,024 / LANES, at most 1,056 cycles | 518 x 2 = 1,036 cycles | bench (cycles_per_query) |
 | Cells, partition | about 28,000 | 26,977 at synthesis | sign-off (synth_cells) |
 | Cells, top's own logic | about 17,000 | 16,918 at synthesis; all levels 124,761 | sign-off (synth_cells, all_levels_cells) |
-| Placed cells, all levels | about 129,000 instances | 158,772 standard cells (4 x 32,275 + 29,672, taps and fill apart); the flow's additions by class are tabled in the physical design document, section 12 | own script (cell growth) |
+| Placed cells, all levels | about 129,000 instances | 158,768 standard cells (4 x 32,275 + 29,668, taps and fill apart); the flow's additions by class are tabled in the physical design document, section 12 | own script (cell growth) |
 | SLVT share | at most 25% | 6.04% of instances | own script |
 | Flops behind clock gates | at least 95% | 96.19% | own script |
 | Idle / full-load standard-cell power | at most 15% | 6.0% (3.68 of 60.96 mW at TT) | own script, final netlists with parasitics |
 | One-partition / full-load power | at most 40% | 31.5% (19.23 of 60.96 mW) | own script, final netlists with parasitics |
 | Macros enabled in idle | none | 0 of 36 | own script |
-| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | 0.28% + 0.96% = 1.24% | sign-off ir (partition fed at the top's stack points) |
+| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | VDD 0.28% + 0.61% = 0.89%, VSS 0.27% + 0.86% = 1.13% | sign-off ir (each partition one load at the top, fed at the top's stack points in the partition) |
+| Drop at the partitions' stacks | 2.0% at the top, 3% with the partition at 1.25x | VSS 1.34% (1.68% at 1.25x), sum 2.01% at 1.25x; VDD 0.83% (1.04%), sum 1.39% | own check (stack-drop) |
 | Partition utilization, routed | 54% within 1 point | 53.4% | sign-off placement |
 | Partition outline | 3:2 within 1%, at most 20,750 um2 | 176.256 x 117.450 um (1.5007:1, 20,701 um2) | sign-off goals |
-| Top die and channels | at most 104,000 um2, channels at most 12 um | 361.152 x 286.794 um (103,577 um2), channels 8.64 um | sign-off goals; floorplan |
+| Top die and channels | at most 104,000 um2, channels at most 12 um | 361.152 x 286.794 um (103,576 um2), channels 8.64 um | sign-off goals; floorplan |
 | M7 at the top | no power straps | 20,526 supply shapes on M7, none longer than one 0.8 um landing | own check (check-grid) |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | the whole final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21 (cluster-mbist-3) | own run (`make mbist-final`); sign-off gatesim |
-| DRC and LVS | clean | partition clean; top 16 M4 markers inside the partitions' macros (open, 'tool:' row; own check places all 16); LVS clean at both levels | sign-off drc, lvs; nested-markers |
+| MBIST on the final netlist | passes | the whole final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21 (cluster-mbist-4) | own run (`make mbist-final`); sign-off gatesim |
+| DRC and LVS | clean | clean at both levels; no supply via within 40 nm of a memory macro pin on its track (closest 0.144 um) | sign-off drc, lvs; own check (check-macro-vias, check-grid) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.31% lines, 98.37% branches; top 30/30 and 20/20, partition 27/30 and 18/20 | sign-off coverage, mutants |
 
 <!-- power-table begin: make power-table rewrites this table -->
@@ -88,47 +90,44 @@ MEASURE_STAGE=12_final`).
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-route-17 and segment-route-9). The macro column is what
+netlists (cluster-route-19 and segment-route-11). The macro column is what
 the macros' view charges, which is their leakage only, and the ratio is that
 of the standard cells.
 
 | Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load |
 |---|---|---|---|---|---|---|---|
-| Full load | 4,575 to 17,928 | 22.190 | 18.812 | 19.962 | 60.956 | 4.640 |  |
+| Full load | 4,575 to 17,928 | 22.190 | 18.812 | 19.962 | 60.957 | 4.640 |  |
 | Idle | 15,044 to 17,564 | 1.646 | 0.252 | 1.782 | 3.679 | 4.640 | 6.0% (at most 15%) |
-| One partition | 2,275 to 15,629 | 7.074 | 5.137 | 7.014 | 19.225 | 4.640 | 31.5% (at most 40%) |
+| One partition | 2,275 to 15,629 | 7.074 | 5.137 | 7.015 | 19.226 | 4.640 | 31.5% (at most 40%) |
 
 <!-- power-table end -->
 
 ## Open items
 
-One item stands in signoff/pending with its figure and cause.
+Nothing stands in signoff/pending. Weaknesses found and not mended:
 
-- **drc at the top, rule M4.S.2 ('tool:')**: 16 markers, all inside bank 7
-  of three partitions, on tracks that a memory macro's M4 signal pin shares
-  with the macro's own M4 supply rail, which its LEF puts 24 nm beyond the
-  pin. The partition's run takes such markers as the macro abstract's own
-  and passes; the top's run does not do so for a macro inside a hardened
-  partition. `make nested-markers` stands in and places all 16 in a macro's
-  pin-to-rail gap. The top stays open on this row.
-
-Weaknesses found and not yet mended:
-
-- Neither sign-off's ir nor the floorplan estimate measures the top's drop
-  at the via stacks where each partition's current enters: both take a
-  partition as one load on its pins. The design review's own distributed
-  model put the worst VSS drop there at about 1.30% with the covers bridged
-  across the channels (1.65% before), against sign-off's 0.96%; the project
-  has no check of its own for this figure (design review results, G1).
 - Five partition mutants survive (segment-mutants-1). Four are equivalent
   at LANES 2 (a bit of the rescaled sum, group fields pushed at word 1, bank
   enables loaded at every word, a redundant busy term), and the weights'
   last-group flag shows only from a start of zeros or unknowns, which the
   mutant check does not use; `make mutant-last-group` shows it in four
   states. The reasons are in the verification plan, section 3.
-- The top's clock tree reads 27.5 ps of skew in sign-off, over the 25 ps
-  bound the tree builder was given; no limit applies, and port registers sit
-  within 15.5 ps of the mean.
+- presetn alone clears MBIST_FAIL0 and MBIST_FAIL1, but STATUS bit 3 (MBIST
+  done) keeps reading 1, so a host that reads the fail flags after an APB
+  reset sees no failure whatever MBIST found, until the next MBIST. The RTL
+  is frozen; the interface document (section 7.3) and the integration notes
+  state it.
+- The top's clock tree reads 27.6 ps of skew in sign-off, over the 25 ps
+  bound the tree builder was given. The extremes are ungated registers nine
+  and eleven buffers below the clock port, and the builder gave the same
+  tree with a 15 ps bound and with its levels balanced; no limit applies,
+  and port registers sit within 15.6 ps of the mean against 30 ps
+  (physical design document, section 8).
+- The stack drop check judges the stacks at 1.25 times the power against
+  the top's 2.0%, which is stricter than the share at full load; the
+  corner stacks read 1.68% on VSS there. Its model joins the M1 rails to
+  the M2 rails along their length and places each cell's current at its
+  rail by position, so the drop inside the spine's rows is not resolved.
 - The top's floorplan drop estimate warns that on each net 4 partition pins
   have metal that no wire or via joins to a source. These are the 0.018 um
   squares where the partition's M1 and M2 rails meet its west and east
@@ -137,6 +136,36 @@ Weaknesses found and not yet mended:
 - Macro power is the specification's assumed 1.5 mW per macro at one access
   per cycle, and the macro's timing view is typical-only, so sign-off's power
   and drop, and paths through the macros, are estimates.
+
+## Release 1.1
+
+Release 1.1 is commit 016b154, **signed off**. From a clean checkout of it,
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=7` rebuilt both levels and ran their whole sign-off, the grid,
+macro via and stack drop checks, flat timing and the own measurements, and
+then `make handoff` and `make mbist-final` ran once on its outputs
+(runs/release_1_1.rst, section 5). Every figure of this README's table was
+compared with that run and is taken from it. Later commits change
+documents, records and pictures only.
+
+| Run | Outcome |
+|---|---|
+| segment-signoff-7 | SIGNOFF PASS, 27 checks pass (lock not applicable in the clone's folder) |
+| cluster-signoff-6 | SIGNOFF PASS, 28 checks pass (lock not applicable in the clone's folder) |
+| grid and macro via checks | pass (20,526 M7 shapes, none over one landing; no supply via within 40 nm of a macro pin on its track at either level) |
+| stack drop | pass: VSS 1.34% at the stacks (1.68% at 1.25x), 2.01% with the partition at 1.25x; the check fails with the partitions' current at 2.5 times |
+| flat timing | setup +34.3 ps (SS), hold +10.2 ps (FF); shift met |
+| own measurements | scan, reset, gating, SLVT, idle enables and power ratios pass |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels; each level read back in the timer with both modes (partition setup +34.3 ps at SS, top +51.3 ps; hold +13.1 and +10.2 ps at FF) |
+| `make mbist-final` | whole final netlist: clean run done after 2,688 core cycles with all 36 fail flags 0; a bit stuck in bank 5 of u_seg2 reported as fail flag 21 over APB |
+
+`make signoff` took 6,602 s at seven sign-off jobs and eight layout threads,
+and the runs/signoff.csv that its whole runs wrote equals the committed one
+(segment-signoff-6 and cluster-signoff-5, built in the working tree). The
+clone stood in a folder with no locked limits beside it, so sign-off's lock
+check had nothing to compare there; `signoff run ... --only lock` passes at
+both levels in the working tree, whose signoff/ files equal the release's.
+Nothing was open at release. The weaknesses listed under Open items stand.
 
 ## Release 1.0
 
@@ -203,22 +232,21 @@ the mutants spread over six cores a level) and the CI flow: the partition
 from synthesis through global placement and scan stitching with its placed
 checks, the floorplan and scan check and its failing inputs, equivalence of
 the stitched netlist with the RTL, and the early sign-off of both levels.
-From a clean checkout with an empty HOME, `.ci/run` took 970 s (16 min) at
-commit 02e3a59 with the machine otherwise idle, and 1,327 s at ad90c29 while
-two sign-off runs of the layouts shared it, against 1,843 s when the quick
-checks ran first and the bench runs took four cores each.
+From a clean checkout with an empty HOME, `.ci/run` took 1,296 s (22 min)
+at commit c307d3a while the release's `make signoff` shared the machine,
+and 970 s at commit 02e3a59 with the machine otherwise idle.
 
 | Target | What it does |
 |---|---|
 | `make ci` | Everything CI runs |
-| `make signoff` | Every level to GDS, its whole sign-off, the nested-marker check, the grid check, the macro pin via check, flat timing and the project's own measurements (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | Every level to GDS, its whole sign-off, the grid check, the macro pin via check, the stack drop check, flat timing and the project's own measurements (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make segment`, `make cluster` | Each level from synthesis through detailed placement and timing |
 | `make segment-gds`, `make cluster-gds` | Clock tree, routing, fill, GDS and picture |
 | `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of one level |
-| `make nested-markers` | Places the top's M4 markers inside the partitions' macros (stands in for drc there) |
 | `make check-grid` | No supply shape on the top's M7 longer than one via landing and no supply via within 40 nm of a pin of the top's macros on its M4 track, and the check failing on a copy with a strap or such a via |
 | `make check-macro-vias` | No supply via of the routed partition within 40 nm of a memory macro pin on its M4 track (M4.S.2); `make check-floorplan` and CI's placed checks hold the same rule |
 | `make cluster-picture` | Picture of the top with the partitions' routed layouts in place (`build/attn_cluster/attn_cluster_full.png`) |
+| `make stack-drop` | The top's grid solved with each partition fed at its via stacks, from both levels' last sign-off runs, and the check failing with the partitions' current at 2.5 times |
 | `make flat-timing` | Top and partitions timed flat from their routed netlists |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
 | `make ir-maps` | IR-drop maps of both levels into doc/images from the last sign-off runs (runs named on the command line) |
