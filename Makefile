@@ -10,6 +10,7 @@ include flow/flow.mk
 include measure.mk
 include handoff.mk
 include mutants.mk
+include eco.mk
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:

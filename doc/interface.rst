@@ -355,11 +355,13 @@ host last wrote, or that the block last reported.
    ERROR         Kept. The reset sets no flag       0x0000_0000. Events while presetn
                  itself, and later events set       is low are lost.
                  flags as usual.
-   MBIST_FAIL0,  Kept.                              0x0000_0000, until the next MBIST
-   MBIST_FAIL1                                      finishes. STATUS bit 3 still reads
-                                                    1, so a host that sees done after
-                                                    presetn reads the fail flags as 0
-                                                    whatever the MBIST found.
+   MBIST_FAIL0,  Revision 1: 0 from one pclk cycle  Revision 1: kept. Whenever STATUS
+   MBIST_FAIL1   after STATUS bit 3 first reads 0   bit 3 reads 1 they read the last
+                 (section 8.4). Revision 0: kept.   finished MBIST's result, from the
+                                                    first read after the release.
+                                                    Revision 0: 0x0000_0000 until the
+                                                    next MBIST finishes, while STATUS
+                                                    bit 3 still reads 1 (section 8.4).
    ============= ================================== ==================================
 
 ID reads its constant through either reset. After presetn alone, the next
@@ -379,7 +381,8 @@ returns 0 without an error.
    ======= ============= ====== ===============================================
    Offset  Name          Access Reset
    ======= ============= ====== ===============================================
-   0x00    ID            RO     0xA7C1_0040 + LANES
+   0x00    ID            RO     0xA7C1_0140 + LANES (revision 1), 0xA7C1_0040
+                                + LANES (revision 0)
    0x04    CONTROL       RW     0x0000_000F
    0x08    SCALE         RW     0x0000_2E2B
    0x0C    STATUS        RO     see below
@@ -402,6 +405,8 @@ The fields of each register are given below.
    ============= ======= =====================================================
    ID            3:0     LANES, gather lanes per partition
    ID            7:4     Number of partitions (4)
+   ID            11:8    Revision: 0 for release 1.1, 1 for release 1.2
+                         (section 8.4)
    ID            31:16   Identification code 0xA7C1
    CONTROL       3:0     Active partition mask, bit p for u_seg p
    SCALE         15:0    Score scale, unsigned Q0.16, reset log2(e)/8
@@ -497,3 +502,50 @@ Their numbers are given below.
    34     u_output_buffer.u_low  Output buffer, low half of each row
    35     u_output_buffer.u_high Output buffer, high half of each row
    ====== ====================== ==================================
+
+8.4 MBIST fail flags and the revision
+-------------------------------------
+
+The ID register's bits 11 to 8 give the revision of the APB register block.
+Release 1.1 reads revision 0. Release 1.2 reads revision 1. The two revisions
+differ only in when MBIST_FAIL0 and MBIST_FAIL1 are loaded and cleared. In
+both, the core sets its fail flags and STATUS bit 3 together when an MBIST
+finishes, and clears both at an MBIST start and at edge 1 of rst_n (section
+7.2). The APB side reads the done flag through a two-stage synchronizer and
+loads the fail flags one pclk cycle after that synchronizer's output rises.
+The core's fail flags do not change while the core's done flag is high.
+
+Revision 1 (release 1.2):
+
+- The fail flags read the result of the last finished MBIST whenever STATUS
+  bit 3 reads 1. This holds from the first read that the APB port accepts
+  after presetn rises, whether or not presetn was asserted after the MBIST
+  finished. No read returns STATUS bit 3 at 1 with fail flags that are not
+  yet loaded: the flags are loaded one pclk cycle after the synchronized done
+  rises, and a read of MBIST_FAIL0 or MBIST_FAIL1 that follows a STATUS read
+  takes at least two cycles more.
+- presetn alone leaves the fail flags as they are.
+- While the synchronized done is low the fail flags are held at 0. They
+  therefore read 0 from one pclk cycle after the first STATUS read that shows
+  bit 3 at 0, until the next MBIST finishes.
+- rst_n alone clears the core's done flag at edge 1, so the fail flags read 0
+  from then on, as above, until an MBIST finishes after the release.
+- presetn during a running MBIST leaves the run going. The fail flags read 0
+  while it runs, and its result once STATUS bit 3 reads 1.
+- An MBIST start clears the core's done flag, so the fail flags read 0 while
+  the new run goes, and its result once it finishes.
+- After power-up, with both resets asserted and both clocks running, the fail
+  flags read 0 from the release.
+
+Revision 0 (release 1.1), kept here as that revision's behaviour:
+
+- The fail flags are loaded only on the rise of the synchronized done, and
+  presetn clears them. The register that holds the previous value of the
+  synchronized done is not cleared by presetn, so after presetn alone no rise
+  is seen and the fail flags read 0 while STATUS bit 3 still reads 1. A host
+  that reads the flags after an APB reset then sees a passing MBIST whatever
+  the run found, until the next MBIST finishes.
+- rst_n alone leaves the fail flags as they are, while STATUS bit 3 reads 0.
+- An MBIST start leaves the previous result readable until the new run
+  finishes.
+
