@@ -10,7 +10,6 @@ include flow/flow.mk
 include measure.mk
 include handoff.mk
 include mutants.mk
-include eco.mk
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -568,3 +567,8 @@ test-floorplan: $(SEGMENT)/6_scan_stitch.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(SEGMENT) $(CLUSTER) $(VIEWS)
+
+# -----------------------------------------------------------------------------
+# Release 1.2 ECO
+# -----------------------------------------------------------------------------
+include eco.mk
