@@ -16,6 +16,15 @@ include mutants.mk
 
 SEGMENT := $(BUILD)/attn_segment
 CLUSTER := $(BUILD)/attn_cluster
+ECO     := $(BUILD)/attn_cluster_eco1
+
+# The top that the grid, drop, flat timing and measurement targets read:
+# release 1.2's, the ECO on release 1.1's routed top. Release 1.1's own
+# top is read with TOP_STAGE_DIR=$(CLUSTER) TOP_STAGE=12_final
+# TOP_RUN=attn_cluster.
+TOP_STAGE_DIR ?= $(ECO)
+TOP_STAGE     ?= 13_eco1
+TOP_RUN       ?= attn_cluster_eco1
 
 SEGMENT_TOP_RTL = rtl/attn_segment.sv
 SEGMENT_RTL = rtl/sram_256x64.sv rtl/clock_gate.sv $(sort $(wildcard rtl/segment_*.sv)) $(SEGMENT_TOP_RTL)
@@ -50,6 +59,10 @@ help:
 	@echo "signoff          every level to GDS, whole sign-off, flat timing and own measurements"
 	@echo "bench            sign-off of both levels' bench, design, lock and mutants"
 	@echo "mutant-last-group the bench in four states on the RTL and on the last-group mutant"
+	@echo "eco-sources      release 1.2: the RTL and bench patches of eco/ applied to copies"
+	@echo "eco-layout       release 1.2: the ECO stage on release 1.1's routed top"
+	@echo "eco-signoff      release 1.2: full sign-off of the ECO top"
+	@echo "eco-bench        release 1.2: lock, design and bench sign-off of the patched RTL and bench"
 
 # -----------------------------------------------------------------------------
 # Model, cases and bench
@@ -62,12 +75,13 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-test cases check-cases bench bench-segment bench-cluster
 
 # The test command of the README: the quick checks, both levels' bench
-# sign-off and the CI flow side by side, the bench runs spreading their
-# mutants over CI_JOBS cores each.
+# sign-off, the ECO's bench sign-off on the patched copy and the CI flow
+# side by side, the bench runs spreading their mutants over CI_JOBS cores
+# each.
 CI_JOBS ?= 6
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-quick bench-segment bench-cluster ci-flow SIGNOFF_JOBS=$(CI_JOBS)
+	$(MAKE) --no-print-directory -j 5 ci-quick bench-segment bench-cluster eco-bench ci-flow SIGNOFF_JOBS=$(CI_JOBS)
 
 .PHONY: ci-quick
 ci-quick: model-test check-cases test-ir-map test-power-table mutant-last-group
@@ -404,15 +418,15 @@ cluster-picture:
 
 # Flat timing across the hierarchy: each level's routed netlist and parasitics.
 .PHONY: flat-timing
-flat-timing: $(CLUSTER)/12_final.odb $(SEGMENT)/12_final.odb scripts/flat_timing.tcl
+flat-timing: $(TOP_STAGE_DIR)/$(TOP_STAGE).odb $(SEGMENT)/12_final.odb scripts/flat_timing.tcl
 	@for mode in func shift; do \
-	    echo "  $(PNR_TOOL) scripts/flat_timing.tcl -> $(CLUSTER)/flat/summary_$$mode.rpt"; \
-	    FLOW_MODE=$$mode FLOW_OUTPUT=$(CLUSTER)/flat FLOW_SDC=constraints/attn_cluster.$$mode.sdc \
-	        FLAT_TOP_NETLIST=$(CLUSTER)/12_final.v FLAT_TOP_SPEF=$(CLUSTER)/12_final.spef \
+	    echo "  $(PNR_TOOL) scripts/flat_timing.tcl -> $(TOP_STAGE_DIR)/flat/summary_$$mode.rpt"; \
+	    FLOW_MODE=$$mode FLOW_OUTPUT=$(TOP_STAGE_DIR)/flat FLOW_SDC=constraints/attn_cluster.$$mode.sdc \
+	        FLAT_TOP_NETLIST=$(TOP_STAGE_DIR)/$(TOP_STAGE).v FLAT_TOP_SPEF=$(TOP_STAGE_DIR)/$(TOP_STAGE).spef \
 	        FLAT_BLOCK_NETLIST=$(SEGMENT)/12_final.v FLAT_BLOCK_SPEF=$(SEGMENT)/12_final.spef \
-	        $(PNR) scripts/flat_timing.tcl > $(CLUSTER)/logs/16_flat_$$mode.log 2>&1 \
-	        || { tail -5 $(CLUSTER)/logs/16_flat_$$mode.log; exit 1; }; \
-	    cat $(CLUSTER)/flat/summary_$$mode.rpt; \
+	        $(PNR) scripts/flat_timing.tcl > $(TOP_STAGE_DIR)/logs/16_flat_$$mode.log 2>&1 \
+	        || { tail -5 $(TOP_STAGE_DIR)/logs/16_flat_$$mode.log; exit 1; }; \
+	    cat $(TOP_STAGE_DIR)/flat/summary_$$mode.rpt; \
 	done
 
 cluster-signoff: $(CLUSTER)/attn_cluster.gds
@@ -459,20 +473,20 @@ test-ir-map:
 # in the shares of the partition's own run, and adds the partition's drop.
 # Both whole runs must have finished. The test scales the partitions' current
 # until the sum passes 3% at 1.25x power, and requires the check to fail.
-STACK_DROP = OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/stack_drop.py --def $(CLUSTER)/12_final.def \
+STACK_DROP = OPENBLAS_NUM_THREADS=1 $(PYTHON_EXE) scripts/stack_drop.py --def $(TOP_STAGE_DIR)/$(TOP_STAGE).def \
              --lef $(CELL_LEFS) $(MACRO_LEF) $(SEGMENT)/attn_segment.lef \
-             --top-run $(BUILD)/signoff/attn_cluster/ir --block-run $(BUILD)/signoff/attn_segment/ir \
+             --top-run $(BUILD)/signoff/$(TOP_RUN)/ir --block-run $(BUILD)/signoff/attn_segment/ir \
              --top-limits signoff/attn_cluster.limits.toml --block-limits signoff/attn_segment.limits.toml
 
 .PHONY: stack-drop test-stack-drop
 stack-drop: test-stack-drop
-	@$(STACK_DROP) --csv $(CLUSTER)/stack_drop.csv > $(CLUSTER)/stack_drop.rpt; status=$$?; \
-	cat $(CLUSTER)/stack_drop.rpt; exit $$status
+	@$(STACK_DROP) --csv $(TOP_STAGE_DIR)/stack_drop.csv > $(TOP_STAGE_DIR)/stack_drop.rpt; status=$$?; \
+	cat $(TOP_STAGE_DIR)/stack_drop.rpt; exit $$status
 
 test-stack-drop:
-	@$(STACK_DROP) --block-scale 2.5 > $(CLUSTER)/stack_drop_scaled.rpt; status=$$?; \
-	grep -E '^(FAIL|stack drop)' $(CLUSTER)/stack_drop_scaled.rpt; \
-	[ $$status -eq 1 ] && grep -q '^FAIL .*above 3.0%' $(CLUSTER)/stack_drop_scaled.rpt \
+	@$(STACK_DROP) --block-scale 2.5 > $(TOP_STAGE_DIR)/stack_drop_scaled.rpt; status=$$?; \
+	grep -E '^(FAIL|stack drop)' $(TOP_STAGE_DIR)/stack_drop_scaled.rpt; \
+	[ $$status -eq 1 ] && grep -q '^FAIL .*above 3.0%' $(TOP_STAGE_DIR)/stack_drop_scaled.rpt \
 	    || { echo "FAIL test-stack-drop: the check passed a partition current of 2.5 times"; exit 1; }
 
 # The top's grid takes no power strap on M7: each supply shape there is at
@@ -481,11 +495,11 @@ test-stack-drop:
 # fail on a copy with one landing drawn as a strap or a via beside a pin.
 .PHONY: check-grid test-check-grid check-macro-vias
 check-grid: test-check-grid
-	python3 scripts/check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl \
+	python3 scripts/check_floorplan.py --grid --def $(TOP_STAGE_DIR)/$(TOP_STAGE).def --config flow/attn_cluster/config.tcl \
 	    --macro-lef $(MACRO_LEF)
 
 test-check-grid:
-	python3 scripts/test_check_floorplan.py --grid --def $(CLUSTER)/12_final.def --config flow/attn_cluster/config.tcl \
+	python3 scripts/test_check_floorplan.py --grid --def $(TOP_STAGE_DIR)/$(TOP_STAGE).def --config flow/attn_cluster/config.tcl \
 	    --macro-lef $(MACRO_LEF)
 
 check-macro-vias:
@@ -497,20 +511,22 @@ check-macro-vias:
 # -----------------------------------------------------------------------------
 .PHONY: signoff
 
-# Every level to GDS and its whole sign-off run, partition first, the top's
-# grid check, the routed partition's vias beside its macro pins, the drop at
-# the partitions' stacks, then flat timing and the project's own
-# measurements on the routed layouts. Each step
-# runs even when one before it failed; the target fails if any did.
+# Release 1.2: every level to GDS, the partition's whole sign-off run, the
+# ECO on release 1.1's routed top and its whole run, the top's grid check,
+# the routed partition's vias beside its macro pins, the drop at the
+# partitions' stacks, then flat timing and the project's own measurements
+# on the ECO top and the partitions. Each step runs even when one before it
+# failed; the target fails if any did. Release 1.1's top keeps its own
+# whole run as cluster-signoff.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory segment-signoff || status=1; \
-	$(MAKE) --no-print-directory cluster-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory check-grid || status=1; \
 	$(MAKE) --no-print-directory check-macro-vias || status=1; \
 	$(MAKE) --no-print-directory stack-drop || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory measure MEASURE_STAGE=12_final || status=1; \
+	$(MAKE) --no-print-directory eco-measure || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

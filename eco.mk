@@ -5,7 +5,7 @@
 # applied here to copies under the ECO's own build folder, which the ECO's
 # synthesis, bench and sign-off read.
 
-ECO        := $(BUILD)/attn_cluster_eco1
+ECO        ?= $(BUILD)/attn_cluster_eco1
 ECO_RTL     = $(ECO)/rtl
 ECO_TB      = $(ECO)/tb
 
@@ -114,3 +114,22 @@ $(ECO)/attn_cluster.png: $(ECO)/13_eco1.def flow/picture.tcl
 .PHONY: eco-signoff
 eco-signoff: $(ECO)/attn_cluster.gds $(ECO)/1_synth.v
 	signoff run signoff/attn_cluster_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# -----------------------------------------------------------------------------
+# Bench sign-off and measurements on the patched copy
+# -----------------------------------------------------------------------------
+.PHONY: eco-bench eco-measure
+
+eco-bench: $(ECO)/sources.done
+	signoff run signoff/attn_cluster_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_eco
+
+# The partition's final layout and the ECO top, with the patched RTL and
+# bench for the runs that simulate.
+eco-measure: $(ECO)/sources.done
+	$(MAKE) --no-print-directory measure MEASURE_STAGE=eco1 \
+	    MEASURE_SEGMENT_DEF=$(SEGMENT)/12_final.def MEASURE_SEGMENT_SPEF=$(SEGMENT)/12_final.spef \
+	    MEASURE_CLUSTER_DEF=$(ECO)/13_eco1.def MEASURE_CLUSTER_SPEF=$(ECO)/13_eco1.spef \
+	    MEASURE_RTL="$(sort $(wildcard $(ECO_RTL)/*.sv)) $(MEASURE_MACRO_MODEL) $(ECO_TB)/models/ICGx1_ASAP7_75t_L.sv" \
+	    MEASURE_BENCH="$(ECO_TB)/attn_port_checks.sv $(ECO_TB)/attn_cluster_tb.sv"
+
+mbist-final: $(ECO)/sources.done

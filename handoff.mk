@@ -6,6 +6,13 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
+# Release 1.2's top is the ECO's; release 1.1's is handed off with
+# HANDOFF_DIR_attn_cluster=$(BUILD)/attn_cluster HANDOFF_STAGE_attn_cluster=12_final.
+HANDOFF_DIR_attn_segment   := $(BUILD)/attn_segment
+HANDOFF_STAGE_attn_segment := $(FINAL_STAGE)
+HANDOFF_DIR_attn_cluster   ?= $(BUILD)/attn_cluster_eco1
+HANDOFF_STAGE_attn_cluster ?= 13_eco1
+
 # -----------------------------------------------------------------------------
 # Views of one level
 # -----------------------------------------------------------------------------
@@ -13,8 +20,9 @@ HANDOFF_MODES   := func shift
 # flow stage. Each level's stamp is remade when it is missing or a final file
 # is newer. That is decided as the makefile is read, so a dry run (make -n)
 # lists only the sessions that will run.
-handoff_sources = $(BUILD)/$(1)/$(FINAL_STAGE).odb $(BUILD)/$(1)/$(FINAL_STAGE).v $(BUILD)/$(1)/$(FINAL_STAGE)_power.v \
-                  $(BUILD)/$(1)/$(FINAL_STAGE).spef $(BUILD)/$(1)/$(1).gds
+handoff_final   = $(HANDOFF_DIR_$(1))/$(HANDOFF_STAGE_$(1))
+handoff_sources = $(call handoff_final,$(1)).odb $(call handoff_final,$(1)).v $(call handoff_final,$(1))_power.v \
+                  $(call handoff_final,$(1)).spef $(HANDOFF_DIR_$(1))/$(1).gds
 handoff_stale   = $(if $(wildcard $(2)),$(shell find $(call handoff_sources,$(1)) -newer $(2) 2>&1),missing)
 handoff_files   = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -25,24 +33,24 @@ handoff-force: ;
 
 # $(call handoff_level,LEVEL,PARTITION VIEWS FOLDER)
 define handoff_level
-$(HANDOFF)/$(1)/$(FINAL_STAGE).stamp: $(if $(call handoff_stale,$(1),$(HANDOFF)/$(1)/$(FINAL_STAGE).stamp),handoff-force)
+$(HANDOFF)/$(1)/$(HANDOFF_STAGE_$(1)).stamp: $(if $(call handoff_stale,$(1),$(HANDOFF)/$(1)/$(HANDOFF_STAGE_$(1)).stamp),handoff-force)
 	@for file in $(call handoff_sources,$(1)); do \
 	    [ -f $$$$file ] || { echo "FAIL handoff: $$$$file does not exist"; exit 1; }; done
 	@mkdir -p $$(@D)
 	@touch $$@
 
-$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/$(FINAL_STAGE).stamp
-	cp $(BUILD)/$(1)/$(1).gds $$@
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/$(HANDOFF_STAGE_$(1)).stamp
+	cp $(HANDOFF_DIR_$(1))/$(1).gds $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/$(FINAL_STAGE).stamp
-	cp $(BUILD)/$(1)/$(FINAL_STAGE).v $$@
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/$(HANDOFF_STAGE_$(1)).stamp
+	cp $(call handoff_final,$(1)).v $$@
 
-$(HANDOFF)/$(1)/$(1)_power.v: $(HANDOFF)/$(1)/$(FINAL_STAGE).stamp
-	cp $(BUILD)/$(1)/$(FINAL_STAGE)_power.v $$@
+$(HANDOFF)/$(1)/$(1)_power.v: $(HANDOFF)/$(1)/$(HANDOFF_STAGE_$(1)).stamp
+	cp $(call handoff_final,$(1))_power.v $$@
 
 # The kit has one set of extraction rules, so every corner gets the same file.
-$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/$(FINAL_STAGE).stamp
-	cp $(BUILD)/$(1)/$(FINAL_STAGE).spef $$@
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/$(HANDOFF_STAGE_$(1)).stamp
+	cp $(call handoff_final,$(1)).spef $$@
 
 $(HANDOFF)/$(1)/views.sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
@@ -50,22 +58,22 @@ $(HANDOFF)/$(1)/views.sdc: constraints/$(1).func.sdc
 
 # One session a corner: with several corners loaded, the fast view would
 # take the slow delays.
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(FINAL_STAGE).stamp $(HANDOFF)/$(1)/views.sdc flow/common/views.tcl \
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(HANDOFF_STAGE_$(1)).stamp $(HANDOFF)/$(1)/views.sdc flow/common/views.tcl \
                             $(if $(2),$(2)/attn_segment_%.lib $(2)/attn_segment.lef) $(MACRO_LIB)
 	@echo "  $(PNR_TOOL) flow/common/views.tcl -> $$@"
 	@FLOW_LEVEL=$(1) FLOW_OUTPUT=$(HANDOFF)/$(1) $(if $(2),FLOW_BLOCK_DIR=$(2)) \
-	    FLOW_INPUT=$(BUILD)/$(1)/$(FINAL_STAGE).odb FLOW_SPEF=$(BUILD)/$(1)/$(FINAL_STAGE).spef \
+	    FLOW_INPUT=$(call handoff_final,$(1)).odb FLOW_SPEF=$(call handoff_final,$(1)).spef \
 	    FLOW_CORNERS=$$* FLOW_VIEW=$$* FLOW_SDC=$(HANDOFF)/$(1)/views.sdc FLOW_CLOCK_TREE=1 \
 	    $(PNR) flow/common/views.tcl > $(HANDOFF)/$(1)/views_$$*.log 2>&1 \
 	    || (tail -5 $(HANDOFF)/$(1)/views_$$*.log; false)
 
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_ss.lib ;
 
-$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/$(FINAL_STAGE).stamp constraints/$(1).%.sdc flow/common/handoff_sdc.tcl \
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/$(HANDOFF_STAGE_$(1)).stamp constraints/$(1).%.sdc flow/common/handoff_sdc.tcl \
                             $(if $(2),$(2)/attn_segment_ss.lib $(2)/attn_segment_ff.lib $(2)/attn_segment.lef) $(MACRO_LIB)
 	@echo "  $(PNR_TOOL) flow/common/handoff_sdc.tcl -> $$@"
 	@FLOW_LEVEL=$(1) FLOW_OUTPUT=$(HANDOFF)/$(1) $(if $(2),FLOW_BLOCK_DIR=$(2)) \
-	    FLOW_INPUT=$(BUILD)/$(1)/$(FINAL_STAGE).odb FLOW_CORNERS="ss ff" FLOW_CLOCK_TREE=1 \
+	    FLOW_INPUT=$(call handoff_final,$(1)).odb FLOW_CORNERS="ss ff" FLOW_CLOCK_TREE=1 \
 	    FLOW_MODE=$$* FLOW_SDC=constraints/$(1).$$*.sdc \
 	    $(PNR) flow/common/handoff_sdc.tcl > $(HANDOFF)/$(1)/sdc_$$*.log 2>&1 \
 	    || (tail -5 $(HANDOFF)/$(1)/sdc_$$*.log; false)
@@ -94,7 +102,7 @@ $(eval $(call handoff_level,attn_cluster,$(HANDOFF)/attn_segment))
 
 .PHONY: handoff test-handoff
 handoff: $(HANDOFF)/attn_segment/read_back.done $(HANDOFF)/attn_cluster/read_back.done
-	@echo "hand-off views of both levels in $(HANDOFF), from $(FINAL_STAGE)"
+	@echo "hand-off views in $(HANDOFF): attn_segment from $(HANDOFF_STAGE_attn_segment), attn_cluster from $(HANDOFF_STAGE_attn_cluster) in $(HANDOFF_DIR_attn_cluster)"
 
 # -----------------------------------------------------------------------------
 # Read-back on broken views

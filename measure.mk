@@ -172,12 +172,15 @@ power-table:
 # -----------------------------------------------------------------------------
 # MBIST on the final netlists
 # -----------------------------------------------------------------------------
-# The top's final netlist with the partition's linked in, from FINAL_STAGE.
+# The top's final netlist with the partition's linked in.
 # One run must end with every fail flag clear, and one with a stuck bit in
 # the named macro must report that macro's flag alone (MBIST numbers from
 # the cluster interface, section 8.3: bank b of partition p is 8p + b).
 MBIST             := $(BUILD)/mbist
-MBIST_NETLISTS     = $(BUILD)/attn_cluster/$(FINAL_STAGE).v $(BUILD)/attn_segment/$(FINAL_STAGE).v
+MBIST_NETLISTS     = $(TOP_STAGE_DIR)/$(TOP_STAGE).v $(BUILD)/attn_segment/$(FINAL_STAGE).v
+# Release 1.2's bench is the patched copy; release 1.1's top runs with
+# MBIST_BENCH=tb/attn_mbist_tb.sv and the TOP_STAGE settings of the Makefile.
+MBIST_BENCH       ?= $(ECO)/tb/attn_mbist_tb.sv
 MBIST_FAULT_MACRO ?= u_seg2.u_bank_array.gen_bank[5]
 MBIST_FAULT_INDEX ?= 21
 
@@ -191,7 +194,7 @@ $(MBIST)/cells.v: measure-force
 
 mbist-final: $(MBIST)/cells.v
 	$(MEASURE_PYTHON) scripts/measure/mbist_final.py --netlist $(MBIST_NETLISTS) --top attn_cluster \
-	    --models $(MBIST)/cells.v $(MEASURE_MACRO_MODEL) --bench tb/attn_mbist_tb.sv --bench-top attn_mbist_tb \
+	    --models $(MBIST)/cells.v $(MEASURE_MACRO_MODEL) --bench $(MBIST_BENCH) --bench-top attn_mbist_tb \
 	    --macros 36 --fault-macro '$(MBIST_FAULT_MACRO)' --fault-index $(MBIST_FAULT_INDEX) --plusargs $(MEASURE_PERIOD) \
 	    --simulator "$(MBIST_SIM)" --work $(MBIST)
 

@@ -646,3 +646,57 @@ The placed total is 158,768 against the specification's estimate of about
   corner; the partition's cells it replaces appear as removed.
 * Port buffers are one a port, at both levels, and clock-tree buffers are
   143 in the partition and 249 at the top.
+
+13 Release 1.2 ECO
+==================
+
+Release 1.2 changes the APB register block so that the MBIST fail flags
+survive an APB reset and ID bits 11 to 8 read revision 1 (interface section
+8.4). It is made as a change to release 1.1's routed top, as after tape-out.
+The partition, the top's RTL, scripts and databases stay as released, and
+``make`` still rebuilds them. The RTL and bench changes are patches in
+``eco/``, applied to copies in ``build/attn_cluster_eco1/``, and the ECO stage
+``flow/attn_cluster/eco1.tcl`` reads release 1.1's ``12_final`` database and
+writes ``13_eco1`` beside the copies.
+
+13.1 Plan
+---------
+
+Resynthesis of the patched RTL changes the next state of 37 registers, found
+by ``scripts/eco_cone.py`` from random patterns on both synthesized netlists
+(``make eco-cone``): the 36 fail flags and ``apb_prdata[8]``. Synthesis
+restructures the netlist far beyond that, so the edits are made by hand on
+the release's gates and proved by sign-off's equivalence check against the
+resynthesized netlist.
+
+In the release each fail flag's next state is one AO32 gate, (enable and
+APB reset and fail) or (flag and not enable), with the enable (not
+previous and done) or reset from an AO21. The change needs no new gate:
+
+* the AO21's reset input moves to the synchronized done's complement, the
+  QN of its last stage, so the enable becomes (not previous or not done);
+* the AO32s' reset input moves to the synchronized done, so the flag is
+  held at 0 while done is low. The reset buffer rebuffer1147 is turned over
+  to carry done. Its 16 loads of other registers move to rebuffer1148 beside
+  it, which carries the same reset, and the 18 flags on two other reset
+  buffers move onto it.
+
+The revision bit needs an OR term in read data bit 8 for word 0. No gate
+of that bit has an input to spare, and the edit frees no gate, so a
+metal-only change is not possible for it: one AO32x1 is added, (word 0 and
+a read out of reset) or the old bit 8, in a run of four fillers exactly its
+width 0.4 um from the gates that it joins. No other cell moves.
+
+The targets stand as goals in the ECO's sign-off configuration, set from
+this plan before the first ECO run:
+
+.. table:: ECO targets
+
+   ============== ====== ===========================================================
+   Figure         Goal   Plan
+   ============== ====== ===========================================================
+   cells_added    1      the AO32x1 of the revision bit
+   cells_moved    0      the new cell goes in free sites
+   nets_rerouted  20     the 13 nets whose pins change, and up to 7 neighbours that
+                         detailed routing may move
+   ============== ====== ===========================================================
