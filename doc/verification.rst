@@ -216,6 +216,107 @@ every case does, and had no bad input of their own.
 With the bench as it stands and no mutant, all nine runs pass in Verilator
 and in the four-state simulator.
 
+1.3 Release 1.2 checks
+----------------------
+
+Release 1.2 changes only the APB register block, to revision 1 of the
+interface (section 8.4). tb/ stays as released, with the revision 0 checks
+of section 1.2. The testbench changes for release 1.2 are kept in
+eco/tb.patch, which ``make eco-sources`` applies to a copy of tb/ under
+build/attn_cluster_eco1/tb after the RTL patch, and the runs of
+eco/design.json use that copy. In it the revision 0 readings of the fail
+flags (kept through rst_n alone, 0 after presetn alone) are replaced by the
+checks below, and every ID expectation carries revision 1. The case
+programs still expect revision 0, so the testbench adds the revision to each
+ID value that they read.
+
+The checks of revision 1 are listed below. In mbist_fault the faulty macros
+are those of its fault plusargs (macros 2, 29, 33 and 34).
+
+.. table:: Checks of revision 1
+
+   ================================ ============= ==============================================
+   Behaviour                        Run           Check
+   ================================ ============= ==============================================
+   ID revision                      every run     After the power-on reset ID bits 11:8 read 1
+                                                  and bits 15:12 read 0. In idle, sustained and
+                                                  resets ID reads 0xA7C1_0140 + LANES
+   Fail flags after power-up        mbist_fault   Before the first MBIST, STATUS bits 2 and 3
+                                                  and both fail flags read 0
+   Fail flags through rst_n alone   mbist_fault   After a finished MBIST, the STATUS read
+                                                  between edges 1 and 2 shows done low. Both
+                                                  fail flags, read right after it with rst_n
+                                                  still low and again after the release, read 0
+                                    mbist         The same reads, with no failing macro
+   Fail flags in a new MBIST        mbist_fault   After the third start STATUS shows the run,
+                                                  both fail flags read 0, and STATUS still shows
+                                                  the run. Once it is done the flags read the
+                                                  faulty macros
+   Fail flags through presetn alone mbist_fault   After the third MBIST, with ERROR bit 1 set,
+                                                  presetn is pulsed alone. STATUS, MBIST_FAIL0
+                                                  and MBIST_FAIL1 are read back to back from the
+                                                  first transfer that the port accepts after the
+                                                  release. STATUS bits 3 to 0 read 0x9, the flags
+                                                  read the faulty macros and ERROR then reads 0
+   presetn during MBIST             mbist_fault   presetn is pulsed alone about 1 us into a
+                                                  fourth MBIST. STATUS shows the run before and
+                                                  after the reset, the first reads after the
+                                                  release give both fail flags 0, and the flags
+                                                  read the faulty macros once the run is done
+   MBIST bench after presetn        MBIST bench   ID bits 15:8 read 0x01. After the MBIST is
+                                                  done, presetn is pulsed alone. STATUS then
+                                                  reads done and idle, and the flags still read
+                                                  the stuck macro (0 in the clean run)
+   ================================ ============= ==============================================
+
+The patched copy was run on the release 1.1 RTL, where every run and both
+runs of the MBIST bench fail at the ID revision. Each run stops at its first
+failure, so the later checks were reached in copies of the patched
+testbench in the build folder. The first expects revision 0 in ID, and each
+further copy also leaves out the checks that had already failed. presetn
+during MBIST and the flags after power-up read the same on both revisions,
+so each was shown on a bad input written by hand into a copy of the patched
+RTL. The failures are listed below. They were seen in the four-state
+simulator, and those of the nine runs in the first and third rows also in
+Verilator.
+
+.. table:: Revision 1 checks on bad inputs
+
+   ============================ ============================== ======================================================
+   Check                        Bad input                      Failure
+   ============================ ============================== ======================================================
+   ID revision                  Release 1.1 RTL                ID register 0xa7c10042: revision 0, expected 1, in all
+                                                               nine runs and in both runs of the MBIST bench
+   ID in the case programs      Release 1.1 RTL, power-on      sustained operation 0: read 0x00 gave 0xa7c10042,
+                                revision check left out        expected 0xa7c10142, and the same at idle operation 1
+   Fail flags through rst_n     Release 1.1 RTL, revision 0    register 0x18 read 0x20000004 expected 0x00000000
+                                expected                       (mask 0xffffffff) during rst_n after a failing MBIST
+   Fail flags in a new MBIST    As above, without the checks   register 0x18 read 0x20000004 expected 0x00000000
+                                through rst_n                  (mask 0xffffffff) during MBIST start after a failing
+                                                               MBIST
+   Fail flags through presetn   As above, without the checks   register 0x18 read 0x00000000 pslverr 0 expected
+                                during a new MBIST             0x20000004 (mask 0xffffffff) after presetn during
+                                                               presetn after a failing MBIST
+   MBIST bench after presetn    Release 1.1 RTL                fail flags 0x000000000 after presetn, expected
+                                                               0x000200000, in the fault run of the MBIST bench
+   presetn during MBIST         MBIST controller also reset    MBIST not done, STATUS 0x00000004
+                                by the synchronized presetn
+   Fail flags after power-up    Flags not held at 0 while      register 0x18 read 0xxxxxxxxx expected 0x00000000
+                                done is low                    (mask 0xffffffff) during fail flags after power-up,
+                                                               in the four-state simulator only
+   ============================ ============================== ======================================================
+
+With revision 0 expected in ID and without the three fail flag checks that
+failed, mbist_fault passes on the release 1.1 RTL. Given the patched MBIST
+bench and release 1.1's final netlists, scripts/measure/mbist_final.py
+reports both runs as failing with the lines above.
+
+With the patched RTL and the patched testbench, all nine runs of
+eco/design.json pass in Verilator and in the four-state simulator, and the
+MBIST bench passes clean and with its stuck bit in both simulators on the
+RTL. ``make mbist-final`` still runs tb/attn_mbist_tb.sv, and release 1.2's
+netlists have not been simulated.
+
 2 Case files
 ============
 
