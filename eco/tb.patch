@@ -136,7 +136,7 @@
 -  // error flags, while STATUS still shows the core's done flag.
 +  // Exactly the faulty macros' fail flags are set. They read the last
 +  // finished MBIST's result whenever STATUS shows done, also after presetn
-+  // alone, and 0 while done reads low: after a core reset and while a run goes.
++  // alone, and 0 after a core reset and while a run goes.
    task automatic run_mbist_fault();
      string             name;
      name_list_t        names;
