@@ -28,16 +28,18 @@ by the make targets named in the README.
    ``attn_cluster/*.gds``           GDS with the partitions and cells as instances. The
                                     memory macro ships no layout and stays an empty
                                     cell (physical design document, section 10.1)
-   ``attn_cluster/12_final.def``    Routed and filled layout of the top
-   ``attn_cluster/12_final.v``      Final netlist of the top, instantiating attn_segment
+   ``attn_cluster_eco1/13_eco1.def`` Routed and filled layout of the top, release 1.2
+                                    (release 1.1's is ``attn_cluster/12_final.def``)
+   ``attn_cluster_eco1/13_eco1.v``  Final netlist of the top, instantiating attn_segment
    ``attn_segment/12_final.v``      Final netlist of the partition
-   ``12_final.spef`` of each level  Extracted parasitics
+   ``13_eco1.spef``, ``12_final``   Extracted parasitics of the top and the partition
+   ``.spef``
    Functional and shift constraints ``constraints/attn_cluster.func.sdc`` and
                                     ``attn_cluster.shift.sdc``
    ================================ ===================================================
 
 The top's abstract (LEF) and its timing views at SS, TT and FF are written by
-``make handoff`` from the final layout (section 13).
+``make handoff`` from the final layout (section 14).
 
 2 Outline and placement
 =======================
@@ -374,9 +376,11 @@ A run takes the following steps:
 4. Read MBIST_FAIL0 and MBIST_FAIL1. A set bit marks a failing macro,
    numbered 8p + b for bank b of partition p (banks 0 to 3 hold keys and 4
    to 7 values), 32 and 33 for the query buffer's u_low and u_high, and 34
-   and 35 for the output buffer's (interface document, section 8.3). Read
-   them before any APB reset, which clears them until the next MBIST while
-   STATUS bit 3 still reads 1.
+   and 35 for the output buffer's (interface document, section 8.3). In
+   release 1.2 (ID bits 11:8 read 1) the flags hold the last finished run's
+   result whenever STATUS bit 3 reads 1, also after an APB reset. In release
+   1.1 (revision 0) an APB reset clears them while STATUS bit 3 still reads
+   1, so software that must serve both reads them before any APB reset.
 5. Load every tile again before the next query, since MBIST left them all
    invalid.
 
@@ -396,7 +400,7 @@ listed below. Each level's drop counts from ideal sources, the partition's at
 the points where the top's via stacks land on its M6 supply pins and the
 top's at the bumps' feed points. The top's figure takes each partition as
 one load on its pins, so it does not show how the drop at the stacks varies
-across a partition (section 13).
+across a partition (section 14).
 
 .. table:: Static drop at full-load power
 
@@ -413,7 +417,26 @@ across a partition (section 13).
 What the bumps, the package and the chip's own supply network lose is not
 in these figures.
 
-13 Open items and estimates
+13 Changes in release 1.2
+=========================
+
+Release 1.2 is release 1.1's routed top with one functional ECO in the APB
+register block (interface document, section 8.4, physical design document,
+section 13). For the chip nothing changes at the block's edge: the ports,
+pin shapes and their order, the outline, the supply grid and bumps, the
+placement of every release 1.1 cell and the clock tree are as released,
+which sign-off's frozen check holds. The changes are the following:
+
+- ID reads 0xA7C1_0142 (LANES 2), with revision 1 in bits 11 to 8.
+- MBIST_FAIL0 and MBIST_FAIL1 keep their result through presetn, and read
+  0 while STATUS bit 3 reads 0.
+- The GDS, DEF, netlist, parasitics and the top's hand-off views are
+  rebuilt from the ECO's layout. One AO32x1 is added and 13 nets are
+  routed again inside the top's APB logic, so the views' timing is that of
+  release 1.1 within a picosecond (runs/release_1_2.rst).
+- The partition, its views and its GDS are unchanged.
+
+14 Open items and estimates
 ===========================
 
 The items below are open, or rest on assumed figures.

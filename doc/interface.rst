@@ -355,8 +355,8 @@ host last wrote, or that the block last reported.
    ERROR         Kept. The reset sets no flag       0x0000_0000. Events while presetn
                  itself, and later events set       is low are lost.
                  flags as usual.
-   MBIST_FAIL0,  Revision 1: 0 from one pclk cycle  Revision 1: kept. Whenever STATUS
-   MBIST_FAIL1   after STATUS bit 3 first reads 0   bit 3 reads 1 they read the last
+   MBIST_FAIL0,  Revision 1: 0 in any read after  Revision 1: kept. Whenever STATUS
+   MBIST_FAIL1   one that shows STATUS bit 3 at 0   bit 3 reads 1 they read the last
                  (section 8.4). Revision 0: kept.   finished MBIST's result, from the
                                                     first read after the release.
                                                     Revision 0: 0x0000_0000 until the
@@ -526,16 +526,20 @@ Revision 1 (release 1.2):
   takes at least two cycles more.
 - presetn alone leaves the fail flags as they are.
 - While the synchronized done is low the fail flags are held at 0. They
-  therefore read 0 from one pclk cycle after the first STATUS read that shows
-  bit 3 at 0, until the next MBIST finishes.
+  clear at the pclk edge after the synchronized done falls, whether or not
+  STATUS is read, so a read of MBIST_FAIL0 or MBIST_FAIL1 that follows a
+  STATUS read showing bit 3 at 0 returns 0, until the next MBIST finishes.
 - rst_n alone clears the core's done flag at edge 1, so the fail flags read 0
   from then on, as above, until an MBIST finishes after the release.
 - presetn during a running MBIST leaves the run going. The fail flags read 0
   while it runs, and its result once STATUS bit 3 reads 1.
 - An MBIST start clears the core's done flag, so the fail flags read 0 while
   the new run goes, and its result once it finishes.
-- After power-up, with both resets asserted and both clocks running, the fail
-  flags read 0 from the release.
+- The fail flags have no reset of their own. After power-up they read 0
+  because rst_n, asserted with clk running, clears the core's done flag, and
+  the synchronized done falls while presetn is still low. A power-up that
+  releases presetn first and asserts rst_n later leaves the flags unknown
+  until the core's reset reaches the APB side.
 
 Revision 0 (release 1.1), kept here as that revision's behaviour:
 
