@@ -62,6 +62,8 @@ help:
 	@echo "eco-sources      release 1.2: the RTL and bench patches of eco/ applied to copies"
 	@echo "eco-layout       release 1.2: the ECO stage on release 1.1's routed top"
 	@echo "eco-signoff      release 1.2: full sign-off of the ECO top"
+	@echo "eco-cone         release 1.2: registers whose next state the ECO changes"
+	@echo "eco-slack        release 1.2: setup and hold at the cone's registers before and after the ECO"
 	@echo "eco-bench        release 1.2: lock, design and bench sign-off of the patched RTL and bench"
 
 # -----------------------------------------------------------------------------

@@ -71,10 +71,24 @@ $(ECO)/13_eco1.def $(ECO)/13_eco1.spef $(ECO)/13_eco1.v: $(ECO)/13_eco1.odb ;
 # and between the release's final netlist and the ECO's.
 ECO_CONE = python3 scripts/eco_cone.py --lef $(CELL_LEFS) $(MACRO_LEF) $(SEGMENT)/attn_segment.lef --liberty $(TT_LIBS) --rounds 128
 
-.PHONY: eco-cone eco-timing eco-gds
+.PHONY: eco-cone eco-slack eco-timing eco-gds
 eco-cone: $(ECO)/1_synth.v $(ECO)/13_eco1.v
 	$(ECO_CONE) --before $(CLUSTER)/1_synth.v --after $(ECO)/1_synth.v --out $(ECO)/cone_synth.rpt
 	$(ECO_CONE) --before $(CLUSTER)/12_final.v --after $(ECO)/13_eco1.v --out $(ECO)/cone_final.rpt
+
+# Setup and hold at the cone's registers, on release 1.1's final top and on
+# the ECO's, with each one's extracted parasitics (func mode, SS and FF).
+eco-slack: $(ECO)/13_eco1.odb $(CLUSTER)/12_final.odb scripts/eco_slack.tcl
+	@mkdir -p $(ECO)/slack
+	@$(ECO_PNR) FLOW_OUTPUT=$(ECO)/slack FLOW_INPUT=$(CLUSTER)/12_final.odb FLOW_SPEF=$(CLUSTER)/12_final.spef \
+	    FLOW_MODE=func FLOW_SDC=constraints/attn_cluster.func.sdc ECO_SLACK_REPORT=$(ECO)/slack/release.rpt \
+	    $(PNR) scripts/eco_slack.tcl > $(ECO)/logs/16_slack_release.log 2>&1 \
+	    || (tail -5 $(ECO)/logs/16_slack_release.log; false)
+	@$(ECO_PNR) FLOW_OUTPUT=$(ECO)/slack FLOW_INPUT=$(ECO)/13_eco1.odb FLOW_SPEF=$(ECO)/13_eco1.spef \
+	    FLOW_MODE=func FLOW_SDC=constraints/attn_cluster.func.sdc ECO_SLACK_REPORT=$(ECO)/slack/eco1.rpt \
+	    $(PNR) scripts/eco_slack.tcl > $(ECO)/logs/16_slack_eco1.log 2>&1 \
+	    || (tail -5 $(ECO)/logs/16_slack_eco1.log; false)
+	@grep -H worst $(ECO)/slack/release.rpt $(ECO)/slack/eco1.rpt
 
 eco-timing: $(ECO)/routed_timing.done
 eco-gds: $(ECO)/attn_cluster.gds $(ECO)/attn_cluster.png
