@@ -65,6 +65,7 @@ help:
 	@echo "eco-cone         release 1.2: registers whose next state the ECO changes"
 	@echo "eco-slack        release 1.2: setup and hold at the cone's registers before and after the ECO"
 	@echo "eco-bench        release 1.2: lock, design and bench sign-off of the patched RTL and bench"
+	@echo "eco-picture      release 1.2: picture of the ECO top with the partitions' own layouts in place"
 
 # -----------------------------------------------------------------------------
 # Model, cases and bench

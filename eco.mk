@@ -122,6 +122,18 @@ $(ECO)/attn_cluster.png: $(ECO)/13_eco1.def flow/picture.tcl
 	    openroad -exit flow/picture.tcl > $(ECO)/logs/15_picture.log 2>&1 \
 	    || (tail -5 $(ECO)/logs/15_picture.log; false)
 
+# The ECO top with the partitions' routed layouts in place, as cluster-picture
+# draws release 1.1's; no flow stage is started, and a missing DEF fails.
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p $(ECO)/logs
+	@echo "  flow/cluster_picture.py -> $(ECO)/attn_cluster_full.png"
+	@$(PYTHON_EXE) flow/cluster_picture.py --top-def $(ECO)/13_eco1.def \
+	    --block-def $(SEGMENT)/$(FINAL_STAGE).def --block-lef $(SEGMENT)/attn_segment.lef --lef $(FLOW_LEFS) \
+	    --out $(ECO)/attn_cluster_full.png > $(ECO)/logs/15_picture_full.log 2>&1 \
+	    || (tail -5 $(ECO)/logs/15_picture_full.log; false)
+	@grep ^cluster_picture: $(ECO)/logs/15_picture_full.log
+
 # -----------------------------------------------------------------------------
 # Sign-off of the ECO top
 # -----------------------------------------------------------------------------
