@@ -68,3 +68,11 @@ cluster-signoff-6,attn_cluster,release_1_1.rst,sign-off PASS,51.1,0.0,11.9,,0,29
 segment-handoff-3,attn_segment,release_1_1.rst,hand-off views read back,34.3,,13.1,,,,,,,,"make handoff from the clean checkout of 016b154"
 cluster-handoff-3,attn_cluster,release_1_1.rst,hand-off views read back,51.3,,10.2,,,,,,,,"make handoff from the clean checkout of 016b154"
 cluster-mbist-4,attn_cluster,release_1_1.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of 016b154: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21"
+cluster-eco1-1,attn_cluster,release_1_2.rst,ECO stage on cluster-route-19,51.3,0.0,10.2,,0,29669,,,,,"make eco-layout eco-gds eco-timing: 1 AO32x1 added in four fillers, 0 moved, 13 nets rerouted, 0 route DRC, 0 antenna; routed timing equal to release 1.1's"
+eco1-signoff-1,attn_cluster,release_1_2.rst,sign-off FAIL,51.1,0.0,11.9,,0,29669,,,,,"whole run with --record in the working tree; 27 checks passed, power, ir and levels could not run: no whole run of the partition in the build folder"
+segment-signoff-8,attn_segment,release_1_2.rst,sign-off PASS,40.4,0.0,12.7,,0,32275,5286.1,53.4,0.28,0.27,"whole run with --record from a clean checkout of 85f573e (make signoff); 28 checks passed"
+eco1-signoff-2,attn_cluster,release_1_2.rst,sign-off PASS,51.1,0.0,11.9,,0,29669,,,0.61,0.86,"whole run with --record from a clean checkout of 85f573e on cluster-eco1-1's layout; 30 checks passed; frozen 0 changes, 1 cell added, 13 nets rerouted"
+stack-drop-3,attn_cluster,release_1_2.rst,stack drop check,,,,,,,,,0.83,1.34,"make stack-drop on eco1-signoff-2 and segment-signoff-8: VSS 1.68% at 1.25x, sum 2.01% against 3%"
+segment-handoff-4,attn_segment,release_1_2.rst,hand-off views read back,34.3,,13.1,,,,,,,,"make handoff from the clean checkout of 85f573e"
+eco1-handoff-1,attn_cluster,release_1_2.rst,hand-off views read back,51.3,,10.2,,,,,,,,"make handoff from the clean checkout of 85f573e, views of the ECO top"
+eco1-mbist-1,attn_cluster,release_1_2.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of 85f573e on the ECO top: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21 before and after presetn"

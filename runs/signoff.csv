@@ -21,6 +21,28 @@ attn_cluster,synth_cells,16918
 attn_cluster,tile_cycles,1036
 attn_cluster,timed_endpoints,23678
 attn_cluster,wire_length_um,394107
+attn_cluster_eco1,bench_cycles_per_query,518
+attn_cluster_eco1,bench_full_load_end_ns,17928
+attn_cluster_eco1,bench_full_load_start_ns,4575
+attn_cluster_eco1,bench_idle_end_ns,17564
+attn_cluster_eco1,bench_idle_start_ns,15044
+attn_cluster_eco1,bench_lanes,2
+attn_cluster_eco1,bench_one_end_ns,15629
+attn_cluster_eco1,bench_one_start_ns,2275
+attn_cluster_eco1,cell_area_um2,3890.78
+attn_cluster_eco1,core_area_um2,16898
+attn_cluster_eco1,die_area_um2,103576
+attn_cluster_eco1,excepted_endpoints,816
+attn_cluster_eco1,exceptions,16
+attn_cluster_eco1,hold_slack_ns,0.011905
+attn_cluster_eco1,max_delays_ns,13.7151
+attn_cluster_eco1,period_ns,0.8889
+attn_cluster_eco1,power_mw,119.859
+attn_cluster_eco1,setup_slack_ns,0.051136
+attn_cluster_eco1,synth_cells,16776
+attn_cluster_eco1,tile_cycles,1036
+attn_cluster_eco1,timed_endpoints,23678
+attn_cluster_eco1,wire_length_um,394150
 attn_segment,bench_cycles_per_query,518
 attn_segment,bench_full_load_end_ns,17928
 attn_segment,bench_full_load_start_ns,4575
