@@ -574,9 +574,9 @@ there is an estimate.
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-route-19 and segment-route-11). The macro column is what
-the macros' view charges, which is their leakage only, and the ratio is that
-of the standard cells.
+netlists (cluster-eco1-1 and segment-route-11). The macro column is what the
+macros' view charges, which is their leakage only, and the ratio is that of
+the standard cells.
 
 .. table:: Power by window (mW)
 
@@ -700,3 +700,18 @@ this plan before the first ECO run:
    nets_rerouted  20     the 13 nets whose pins change, and up to 7 neighbours that
                          detailed routing may move
    ============== ====== ===========================================================
+
+13.2 Result
+-----------
+
+The ECO stage made the planned edits and no others: one AO32x1 in four
+fillers, 13 nets rerouted, no cell moved, no route or antenna violation
+(cluster-eco1-1). In the clean-checkout run of release 1.2
+(eco1-signoff-2), sign-off's frozen check found ports, pins, pin order,
+outline, placement and clock tree unchanged from release 1.1's routed top,
+its goals passed (1 cell added, 0 moved, 13 nets rerouted), and the whole
+run ended SIGNOFF PASS. Setup (+51.1 ps at SS), hold (+11.9 ps at FF), the
+clock skew (27.6 ps), the drop (VDD 0.61%, VSS 0.86%; 1.34% at the stacks)
+and the power (119.9 mW at TT) read as release 1.1's; the worst slack of
+the cone's registers moved by 0.1 ps (runs/release_1_2.rst, sections 3 and
+4).

@@ -314,8 +314,26 @@ reports both runs as failing with the lines above.
 With the patched RTL and the patched testbench, all nine runs of
 eco/design.json pass in Verilator and in the four-state simulator, and the
 MBIST bench passes clean and with its stuck bit in both simulators on the
-RTL. ``make mbist-final`` still runs tb/attn_mbist_tb.sv, and release 1.2's
-netlists have not been simulated.
+RTL. ``make mbist-final`` runs the patched MBIST bench on the ECO top's
+final netlist with the partition's final netlists linked in
+(runs/release_1_2.rst); ``make mbist-final
+MBIST_BENCH=tb/attn_mbist_tb.sv TOP_STAGE_DIR=build/attn_cluster
+TOP_STAGE=12_final`` runs the released bench on release 1.1's netlists.
+In the build folder of release 1.2's clean-checkout run, the released bench
+passed on release 1.1's netlists (ID 0xA7C1_0042), and the patched bench
+on them (``make mbist-final TOP_STAGE_DIR=build/attn_cluster
+TOP_STAGE=12_final``) failed both runs as it must:
+
+.. code-block:: text
+
+   MBIST FAIL ID register 0xa7c10042: revision 0, expected 1
+   MBIST FAIL fail flags 0x000000000 after presetn, expected 0x000200000
+   FAIL MBIST final attn_cluster: the clean and fault run did not report as expected
+
+The presetn checks start their first transfer at the first pclk edge after
+presetn rises and wait for the port's pready. They check what that
+transfer reads, but do not report in which cycle the port first accepts a
+transfer after the reset.
 
 2 Case files
 ============

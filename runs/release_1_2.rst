@@ -295,6 +295,13 @@ The ID reads revision 1 in bits 11 to 8, and the stuck bit's flag is still
 read after a presetn pulse with STATUS showing done. Release 1.1's netlist
 reported the flag only before presetn (cluster-mbist-4).
 
+In the same build folder afterwards, the patched bench on release 1.1's
+final netlists (``make mbist-final TOP_STAGE_DIR=build/attn_cluster
+TOP_STAGE=12_final``) failed both runs, on the revision (0xa7c10042) and in
+the fault run on the flags after presetn (0x000000000, expected
+0x000200000), and the released bench (``MBIST_BENCH=tb/attn_mbist_tb.sv``)
+passed on them.
+
 The layout picture of the README was drawn from this run's layouts with
 ``make eco-picture`` (a target added after 85f573e, which draws with the
 same script as ``make cluster-picture``).
