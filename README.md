@@ -11,11 +11,14 @@ the 64-dimension result in BF16. The host loads tiles and queries over
 `fakeram_256x64` macros: eight banks in each partition, and two query-buffer
 and two output-buffer macros at the top.
 
-![The routed cluster with the partitions' own layouts](doc/images/attn_cluster_full.png)
+![The routed cluster with the partitions' own layouts in place](doc/images/attn_cluster_eco1_full.png)
 
-The routed cluster, drawn by `make cluster-picture` from the final layouts of
-the flow runs named under Targets and results, with each partition's own
-layout in place of its abstract. The eight memory macros of each partition
+The routed cluster of release 1.2, drawn by `make eco-picture` from the
+layouts of the clean-checkout run named under Targets and results (the ECO
+top cluster-eco1-1 and the partition segment-route-11), with each
+partition's own layout in place of its abstract. The ECO's one added cell
+and 13 rerouted nets lie in the spine's APB logic and do not show at this
+scale; release 1.1's picture is doc/images/attn_cluster_full.png. The eight memory macros of each partition
 are orange and the four buffer macros of the spine red, both drawn as their
 LEF outlines because the macros have no layout. The partitions (`u_seg0` to
 `u_seg3`) are outlined in white, the spine between their rows is hatched in
@@ -24,15 +27,28 @@ top's M7.
 
 ## Status
 
-**Signed off** at release 1.1. From a clean checkout of commit 016b154,
-with an empty build folder, `make signoff` rebuilt both levels, and the
-partition's whole run ends **SIGNOFF PASS** (segment-signoff-7) and the
-top's ends **SIGNOFF PASS** (cluster-signoff-6). Flat timing across both
-levels meets setup and hold in both modes, and the project's own checks and
-measurements pass. Nothing stands in signoff/pending.
+**Signed off** at release 1.2. From a clean checkout of commit 85f573e,
+with an empty build folder, `make signoff` rebuilt both levels of release
+1.1, applied the functional ECO to release 1.1's routed top, and the
+partition's whole run ends **SIGNOFF PASS** (segment-signoff-8) and the ECO
+top's ends **SIGNOFF PASS** (eco1-signoff-2). Flat timing of the ECO top
+with the partitions meets setup and hold in both modes, and the project's
+own checks and measurements pass. Nothing stands in signoff/pending.
+
+Release 1.2 mends the MBIST result that an APB reset cleared: the fail
+flags now keep the last finished MBIST's result through presetn, and ID
+bits 11 to 8 read revision 1 (interface document, section 8.4). The change
+is an ECO on release 1.1's routed top: one AO32x1 added in free sites, 13
+nets rerouted, no other cell added, moved or resized, and ports, pins,
+outline, placement and clock tree unchanged (physical design document,
+section 13; runs/release_1_2.rst). The RTL and bench changes are patches in
+`eco/`, applied to copies in the build folder; `rtl/`, `tb/` and release
+1.1's databases stay as released, and `make cluster-signoff` still runs
+release 1.1's top.
 
 **RTL freeze** is declared: the RTL under `rtl/` is frozen as of commit
-a341d3b, the last commit that changed it.
+a341d3b, the last commit that changed it. Release 1.2's RTL is that RTL
+with `eco/rtl.patch` applied.
 
 **Outline.** Partition 176.256 x 117.450 um (1.5007:1, 53.4% routed
 utilization, 20,701 um2); die 361.152 x 286.794 um (103,576 um2), with a
@@ -52,11 +68,13 @@ current enters is measured by `make stack-drop` (section 7.2).
 ## Targets and results
 
 Sign-off figures come from the whole runs of the clean checkout of commit
-016b154, segment-signoff-7 and cluster-signoff-6, which renewed
-runs/signoff.csv; their layouts are those of segment-route-11 and
-cluster-route-19 (runs/release_1_1.rst,
-runs/runs.csv). Flat timing, the stack drop, the grid and macro via checks
-and the project's own measurements ran on them in the same `make signoff`.
+85f573e, segment-signoff-8 and eco1-signoff-2, which renewed
+runs/signoff.csv; their layouts are those of segment-route-11 and of the
+ECO top cluster-eco1-1, made on release 1.1's cluster-route-19
+(runs/release_1_2.rst, runs/runs.csv). Flat timing, the stack drop, the
+grid and macro via checks and the project's own measurements ran on them in
+the same `make signoff`, and the MBIST row comes from `make mbist-final`
+after it.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -66,8 +84,8 @@ and the project's own measurements ran on them in the same `make signoff`.
 | Gather lanes | 2 to 4 | 2 (nearest the cell estimate) | bench, ID register |
 | Tile time | 1,024 / LANES, at most 1,056 cycles | 518 x 2 = 1,036 cycles | bench (cycles_per_query) |
 | Cells, partition | about 28,000 | 26,977 at synthesis | sign-off (synth_cells) |
-| Cells, top's own logic | about 17,000 | 16,918 at synthesis; all levels 124,761 | sign-off (synth_cells, all_levels_cells) |
-| Placed cells, all levels | about 129,000 instances | 158,768 standard cells (4 x 32,275 + 29,668, taps and fill apart); the flow's additions by class are tabled in the physical design document, section 12 | own script (cell growth) |
+| Cells, top's own logic | about 17,000 | 16,776 at synthesis of the patched RTL (release 1.1: 16,918); all levels 124,628 | sign-off (synth_cells, all_levels_cells) |
+| Placed cells, all levels | about 129,000 instances | 158,769 standard cells (4 x 32,275 + 29,669, taps and fill apart); the flow's additions by class are tabled in the physical design document, section 12 | own script (cell growth) |
 | SLVT share | at most 25% | 6.04% of instances | own script |
 | Flops behind clock gates | at least 95% | 96.19% | own script |
 | Idle / full-load standard-cell power | at most 15% | 6.0% (3.68 of 60.96 mW at TT) | own script, final netlists with parasitics |
@@ -81,7 +99,7 @@ and the project's own measurements ran on them in the same `make signoff`.
 | M7 at the top | no power straps | 20,526 supply shapes on M7, none longer than one 0.8 um landing | own check (check-grid) |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | the whole final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21 (cluster-mbist-4) | own run (`make mbist-final`); sign-off gatesim |
+| MBIST on the final netlist | passes | the ECO top's final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21, also after a presetn pulse (eco1-mbist-1) | own run (`make mbist-final`); sign-off gatesim |
 | DRC and LVS | clean | clean at both levels; no supply via within 40 nm of a memory macro pin on its track (closest 0.144 um) | sign-off drc, lvs; own check (check-macro-vias, check-grid) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.31% lines, 98.37% branches; top 30/30 and 20/20, partition 27/30 and 18/20 | sign-off coverage, mutants |
 
@@ -90,9 +108,9 @@ and the project's own measurements ran on them in the same `make signoff`.
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-route-19 and segment-route-11). The macro column is what
-the macros' view charges, which is their leakage only, and the ratio is that
-of the standard cells.
+netlists (cluster-eco1-1 and segment-route-11). The macro column is what the
+macros' view charges, which is their leakage only, and the ratio is that of
+the standard cells.
 
 | Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load |
 |---|---|---|---|---|---|---|---|
@@ -112,11 +130,10 @@ Nothing stands in signoff/pending. Weaknesses found and not mended:
   last-group flag shows only from a start of zeros or unknowns, which the
   mutant check does not use; `make mutant-last-group` shows it in four
   states. The reasons are in the verification plan, section 3.
-- presetn alone clears MBIST_FAIL0 and MBIST_FAIL1, but STATUS bit 3 (MBIST
-  done) keeps reading 1, so a host that reads the fail flags after an APB
-  reset sees no failure whatever MBIST found, until the next MBIST. The RTL
-  is frozen; the interface document (section 7.3) and the integration notes
-  state it.
+- The bench's presetn checks of release 1.2 start their first transfer at
+  the first pclk edge after presetn rises and check what it reads, but do
+  not report in which cycle the port first accepts a transfer (verification
+  plan, section 1.3).
 - The top's clock tree reads 27.6 ps of skew in sign-off, over the 25 ps
   bound the tree builder was given. The extremes are ungated registers nine
   and eleven buffers below the clock port, and the builder gave the same
@@ -136,6 +153,46 @@ Nothing stands in signoff/pending. Weaknesses found and not mended:
 - Macro power is the specification's assumed 1.5 mW per macro at one access
   per cycle, and the macro's timing view is typical-only, so sign-off's power
   and drop, and paths through the macros, are estimates.
+
+## Release 1.2
+
+Release 1.2 is commit 85f573e, **signed off**: release 1.1 with one
+functional ECO on its routed top. From a clean checkout of it, beside the
+locked limits and with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7` rebuilt both levels of release 1.1,
+applied the patches in `eco/`, synthesized the patched RTL, ran the ECO
+stage on release 1.1's routed top and signed off the partition and the ECO
+top, with the grid, macro via and stack drop checks, flat timing and the
+own measurements; then `make handoff`, `make mbist-final` and `make
+eco-cone eco-slack` ran once on its outputs (runs/release_1_2.rst, section
+5). Every figure of this README's table was compared with that run and is
+taken from it. Later commits change documents, records and pictures only,
+and add `make eco-picture`, which drew the picture above.
+
+| Run | Outcome |
+|---|---|
+| segment-signoff-8 | SIGNOFF PASS, 28 checks pass |
+| eco1-signoff-2 | SIGNOFF PASS, 30 checks pass; frozen: ports, pins, pin order, outline, placement and clock tree unchanged; goals: 1 cell added (at most 1), 0 moved (at most 0), 13 nets rerouted (at most 20); equivalence of the ECO netlist with the patched RTL's synthesis proved |
+| grid and macro via checks | pass (20,526 M7 shapes, none over one landing; no supply via within 40 nm of a macro pin on its track at either level) |
+| stack drop | pass: VSS 1.34% at the stacks (1.68% at 1.25x), 2.01% with the partition at 1.25x; the check fails with the partitions' current at 2.5 times |
+| flat timing | setup +34.3 ps (SS), hold +10.2 ps (FF); shift setup +1473.0 ps |
+| own measurements | scan, reset, gating, SLVT, idle enables and power ratios pass |
+| `make handoff` | views of the partition and of the ECO top; read back: partition setup +34.3 ps at SS, hold +13.1 ps at FF; ECO top setup +51.3 ps, hold +10.2 ps, as release 1.1's top |
+| `make mbist-final` | ECO top's final netlist: clean run done after 2,688 core cycles with all 36 fail flags 0; a bit stuck in bank 5 of u_seg2 reported as fail flag 21 over APB, and still after presetn alone, with ID 0xA7C1_0142 |
+| `make eco-cone eco-slack` | cone of 37 registers (36 fail flags, read data bit 8); worst slack of the cone SS setup 719.5 ps before and 719.4 ps after, FF hold 38.8 ps both |
+
+`make signoff` took 5,265 s at seven sign-off jobs and eight layout
+threads. The ECO top's whole run wrote its rows of runs/signoff.csv; the
+partition's rows equal release 1.1's. A first whole run of the ECO top in
+the working tree (eco1-signoff-1) ended SIGNOFF FAIL because its power, ir
+and levels checks need the partition's whole run in the same build folder,
+which `make signoff` runs first. Nothing was open at release.
+
+For chip integration nothing changes at the block's edge: ports, pin
+shapes and order, outline, grid and bumps are as in release 1.1. The ID
+register reads revision 1, the fail flags survive presetn, and the top's
+GDS, netlist, parasitics and views are rebuilt from the ECO's layout, with
+timing equal to release 1.1's (integration notes, section 13).
 
 ## Release 1.1
 
@@ -165,7 +222,11 @@ and the runs/signoff.csv that its whole runs wrote equals the committed one
 clone stood in a folder with no locked limits beside it, so sign-off's lock
 check had nothing to compare there; `signoff run ... --only lock` passes at
 both levels in the working tree, whose signoff/ files equal the release's.
-Nothing was open at release. The weaknesses listed under Open items stand.
+Nothing was open at release. The weaknesses listed under Open items stood,
+and one more at the ports, which release 1.2 mends: presetn alone cleared
+MBIST_FAIL0 and MBIST_FAIL1 while STATUS bit 3 (MBIST done) kept reading 1,
+so a host that read the fail flags after an APB reset saw no failure
+whatever MBIST had found (interface document, section 7.3).
 
 ## Release 1.0
 
@@ -228,21 +289,31 @@ model's tests, the check of the committed cases, the tests of the IR-drop
 map and power table scripts on their made-up inputs and the four-state bench
 run on the last-group mutant, the bench sign-off of
 both levels (lock, design, bench and mutants, and coverage at the top, with
-the mutants spread over six cores a level) and the CI flow: the partition
+the mutants spread over six cores a level), the patches of `eco/` applied
+to copies with the ECO configuration's lock, design and bench checks on
+them (`make eco-bench`), and the CI flow: the partition
 from synthesis through global placement and scan stitching with its placed
 checks, the floorplan and scan check and its failing inputs, equivalence of
 the stitched netlist with the RTL, and the early sign-off of both levels.
-From a clean checkout with an empty HOME, `.ci/run` took 1,296 s (22 min)
-at commit c307d3a while the release's `make signoff` shared the machine,
-and 970 s at commit 02e3a59 with the machine otherwise idle.
+From a clean checkout with an empty HOME, `.ci/run` took 1,167 s (19.5
+min) at commit a03b5f2, with the ECO configuration's checks, on a machine
+otherwise idle apart from two one-minute MBIST runs, and 1,194 s at commit
+85f573e while release 1.2's `make signoff` shared the machine.
 
 | Target | What it does |
 |---|---|
 | `make ci` | Everything CI runs |
-| `make signoff` | Every level to GDS, its whole sign-off, the grid check, the macro pin via check, the stack drop check, flat timing and the project's own measurements (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | Release 1.2: both levels of release 1.1 to GDS, the ECO on the routed top, the whole sign-off of the partition and of the ECO top, the grid check, the macro pin via check, the stack drop check, flat timing and the project's own measurements on the ECO top (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make segment`, `make cluster` | Each level from synthesis through detailed placement and timing |
 | `make segment-gds`, `make cluster-gds` | Clock tree, routing, fill, GDS and picture |
-| `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of one level |
+| `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of the partition, and of release 1.1's top |
+| `make eco-sources` | The patches of `eco/` applied to copies of `rtl/` and `tb/` in `build/attn_cluster_eco1/`; a patch that does not apply exactly fails |
+| `make eco-layout`, `make eco-gds` | The ECO stage on release 1.1's routed top (edits, incremental routing, antenna repair, fill; database, DEF, netlist, SPEF), and its GDS |
+| `make eco-signoff` | The whole sign-off run of the ECO top (needs the partition's whole run in the build folder) |
+| `make eco-bench` | Lock, design and bench sign-off of the patched RTL and bench |
+| `make eco-cone`, `make eco-slack` | The registers whose next state the ECO changes, and their setup and hold before and after the ECO |
+| `make eco-timing`, `make eco-measure` | Routed timing of the ECO top, and the own measurements on it |
+| `make eco-picture` | Picture of the ECO top with the partitions' routed layouts in place |
 | `make check-grid` | No supply shape on the top's M7 longer than one via landing and no supply via within 40 nm of a pin of the top's macros on its M4 track, and the check failing on a copy with a strap or such a via |
 | `make check-macro-vias` | No supply via of the routed partition within 40 nm of a memory macro pin on its M4 track (M4.S.2); `make check-floorplan` and CI's placed checks hold the same rule |
 | `make cluster-picture` | Picture of the top with the partitions' routed layouts in place (`build/attn_cluster/attn_cluster_full.png`) |
@@ -251,9 +322,9 @@ and 970 s at commit 02e3a59 with the machine otherwise idle.
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
 | `make ir-maps` | IR-drop maps of both levels into doc/images from the last sign-off runs (runs named on the command line) |
 | `make power-table` | The power table of the physical design document and this README from the last power measurement |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, each level read back in the timer |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the partition and of the ECO top in `build/handoff/`, each level read back in the timer |
 | `make test-handoff` | The read-back on broken views, each of which must fail |
-| `make mbist-final` | MBIST over APB on the top's final netlist with the partition's linked in, clean and with a stuck bit |
+| `make mbist-final` | MBIST over APB on the ECO top's final netlist with the partition's linked in, clean and with a stuck bit, each followed by presetn alone |
 | `make mutant-last-group` | sustained in four states on the RTL, which must pass, and on a copy whose weights' last-group flag is never loaded, which must fail |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
