@@ -16,15 +16,11 @@ include mutants.mk
 
 SEGMENT := $(BUILD)/attn_segment
 CLUSTER := $(BUILD)/attn_cluster
-ECO     := $(BUILD)/attn_cluster_eco1
 
-# The top that the grid, drop, flat timing and measurement targets read:
-# release 1.2's, the ECO on release 1.1's routed top. Release 1.1's own
-# top is read with TOP_STAGE_DIR=$(CLUSTER) TOP_STAGE=12_final
-# TOP_RUN=attn_cluster.
-TOP_STAGE_DIR ?= $(ECO)
-TOP_STAGE     ?= 13_eco1
-TOP_RUN       ?= attn_cluster_eco1
+# The top that the grid, drop, flat timing and MBIST targets read
+TOP_STAGE_DIR ?= $(CLUSTER)
+TOP_STAGE     ?= $(FINAL_STAGE)
+TOP_RUN       ?= attn_cluster
 
 SEGMENT_TOP_RTL = rtl/attn_segment.sv
 SEGMENT_RTL = rtl/sram_256x64.sv rtl/clock_gate.sv $(sort $(wildcard rtl/segment_*.sv)) $(SEGMENT_TOP_RTL)
@@ -59,13 +55,6 @@ help:
 	@echo "signoff          every level to GDS, whole sign-off, flat timing and own measurements"
 	@echo "bench            sign-off of both levels' bench, design, lock and mutants"
 	@echo "mutant-last-group the bench in four states on the RTL and on the last-group mutant"
-	@echo "eco-sources      release 1.2: the RTL and bench patches of eco/ applied to copies"
-	@echo "eco-layout       release 1.2: the ECO stage on release 1.1's routed top"
-	@echo "eco-signoff      release 1.2: full sign-off of the ECO top"
-	@echo "eco-cone         release 1.2: registers whose next state the ECO changes"
-	@echo "eco-slack        release 1.2: setup and hold at the cone's registers before and after the ECO"
-	@echo "eco-bench        release 1.2: lock, design and bench sign-off of the patched RTL and bench"
-	@echo "eco-picture      release 1.2: picture of the ECO top with the partitions' own layouts in place"
 
 # -----------------------------------------------------------------------------
 # Model, cases and bench
@@ -78,13 +67,12 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-test cases check-cases bench bench-segment bench-cluster
 
 # The test command of the README: the quick checks, both levels' bench
-# sign-off, the ECO's bench sign-off on the patched copy and the CI flow
-# side by side, the bench runs spreading their mutants over CI_JOBS cores
+# sign-off and the CI flow side by side, the bench runs spreading their mutants over CI_JOBS cores
 # each.
 CI_JOBS ?= 6
 
 ci:
-	$(MAKE) --no-print-directory -j 5 ci-quick bench-segment bench-cluster eco-bench ci-flow SIGNOFF_JOBS=$(CI_JOBS)
+	$(MAKE) --no-print-directory -j 5 ci-quick bench-segment bench-cluster ci-flow SIGNOFF_JOBS=$(CI_JOBS)
 
 .PHONY: ci-quick
 ci-quick: model-test check-cases test-ir-map test-power-table mutant-last-group
@@ -514,22 +502,20 @@ check-macro-vias:
 # -----------------------------------------------------------------------------
 .PHONY: signoff
 
-# Release 1.2: every level to GDS, the partition's whole sign-off run, the
-# ECO on release 1.1's routed top and its whole run, the top's grid check,
-# the routed partition's vias beside its macro pins, the drop at the
+# Every level to GDS, both levels' whole sign-off runs, the top's grid
+# check, the routed partition's vias beside its macro pins, the drop at the
 # partitions' stacks, then flat timing and the project's own measurements
-# on the ECO top and the partitions. Each step runs even when one before it
-# failed; the target fails if any did. Release 1.1's top keeps its own
-# whole run as cluster-signoff.
+# on the final layouts. Each step runs even when one before it failed; the
+# target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory segment-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory cluster-signoff || status=1; \
 	$(MAKE) --no-print-directory check-grid || status=1; \
 	$(MAKE) --no-print-directory check-macro-vias || status=1; \
 	$(MAKE) --no-print-directory stack-drop || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory eco-measure || status=1; \
+	$(MAKE) --no-print-directory measure MEASURE_STAGE=$(FINAL_STAGE) || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -586,8 +572,3 @@ test-floorplan: $(SEGMENT)/6_scan_stitch.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(SEGMENT) $(CLUSTER) $(VIEWS)
-
-# -----------------------------------------------------------------------------
-# Release 1.2 ECO
-# -----------------------------------------------------------------------------
-include eco.mk

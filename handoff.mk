@@ -6,12 +6,10 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
-# Release 1.2's top is the ECO's; release 1.1's is handed off with
-# HANDOFF_DIR_attn_cluster=$(BUILD)/attn_cluster HANDOFF_STAGE_attn_cluster=12_final.
 HANDOFF_DIR_attn_segment   := $(BUILD)/attn_segment
 HANDOFF_STAGE_attn_segment := $(FINAL_STAGE)
-HANDOFF_DIR_attn_cluster   ?= $(BUILD)/attn_cluster_eco1
-HANDOFF_STAGE_attn_cluster ?= 13_eco1
+HANDOFF_DIR_attn_cluster   := $(BUILD)/attn_cluster
+HANDOFF_STAGE_attn_cluster := $(FINAL_STAGE)
 
 # -----------------------------------------------------------------------------
 # Views of one level

@@ -178,9 +178,7 @@ power-table:
 # the cluster interface, section 8.3: bank b of partition p is 8p + b).
 MBIST             := $(BUILD)/mbist
 MBIST_NETLISTS     = $(TOP_STAGE_DIR)/$(TOP_STAGE).v $(BUILD)/attn_segment/$(FINAL_STAGE).v
-# Release 1.2's bench is the patched copy; release 1.1's top runs with
-# MBIST_BENCH=tb/attn_mbist_tb.sv and the TOP_STAGE settings of the Makefile.
-MBIST_BENCH       ?= $(ECO)/tb/attn_mbist_tb.sv
+MBIST_BENCH       := tb/attn_mbist_tb.sv
 MBIST_FAULT_MACRO ?= u_seg2.u_bank_array.gen_bank[5]
 MBIST_FAULT_INDEX ?= 21
 

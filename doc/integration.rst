@@ -244,6 +244,15 @@ document, section 7).
                    all stream traffic go on
    ======== ====== ==================================================================
 
+At power-up, rst_n must be asserted with clk running before presetn is
+released, and the core's reset must have reached the APB side by then. The
+MBIST fail flags (revision 1) have no reset of their own. They are cleared
+while the core's done flag, which rst_n clears, reads low through its
+two-stage synchronizer into the pclk domain. With presetn released first, a
+read of MBIST_FAIL0 or MBIST_FAIL1 returns unknown bits until that has
+happened (interface document, section 8.4). Asserting rst_n at least four
+pclk cycles and one clk cycle before presetn is released meets this order.
+
 Control flops reset synchronously, so each reset's clock must run through
 its release. In scan mode both resets bypass their synchronizers and act
 straight from their pins. The rst_n assertion reaches the ready and valid

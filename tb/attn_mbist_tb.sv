@@ -14,6 +14,9 @@ module attn_mbist_tb;
   localparam logic [7:0] REG_MBIST_FAIL0 = 8'h18;
   localparam logic [7:0] REG_MBIST_FAIL1 = 8'h1C;
 
+  // register block revision, ID bits 11:8
+  localparam logic [3:0] REVISION        = 4'd1;
+
   localparam int  APB_WAIT_LIMIT = 2_000;
   localparam int  MACROS         = 36;
   localparam time DONE_LIMIT     = 100us;
@@ -227,6 +230,9 @@ module attn_mbist_tb;
     if (data[31:16] !== 16'hA7C1 || data[7:4] !== 4'd4) begin
       fail($sformatf("ID register 0x%08h", data));
     end
+    if (data[15:8] !== {4'h0, REVISION}) begin
+      fail($sformatf("ID register 0x%08h: revision %0d, expected %0d", data, data[11:8], REVISION));
+    end
     apb_read(REG_STATUS, "STATUS", status);
     if (status[3:0] !== 4'b0001) begin
       fail($sformatf("STATUS 0x%08h before the start, expected idle", status));
@@ -276,6 +282,26 @@ module attn_mbist_tb;
     end
     if (flags !== expected) begin
       fail($sformatf("fail flags 0x%09h, expected 0x%09h", flags, expected));
+    end
+
+    // presetn alone keeps the result
+    @(posedge pclk);
+    #(3.3ns);
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #(4.7ns);
+    presetn = 1'b1;
+    $display("MBIST presetn alone after done");
+    apb_read(REG_STATUS, "STATUS", status);
+    if (status[3:0] !== 4'b1001) begin
+      fail($sformatf("STATUS 0x%08h after presetn, expected done and idle", status));
+    end
+    apb_read(REG_MBIST_FAIL0, "MBIST_FAIL0", data);
+    flags[31:0] = data;
+    apb_read(REG_MBIST_FAIL1, "MBIST_FAIL1", data);
+    flags[35:32] = data[3:0];
+    if (flags !== expected || data[31:4] !== '0) begin
+      fail($sformatf("fail flags 0x%09h after presetn, expected 0x%09h", flags, expected));
     end
 
     $display("MBIST cycles %0d, simulated time %.1f ns", cycle, $realtime / 1ns);

@@ -27,28 +27,19 @@ top's M7.
 
 ## Status
 
-**Signed off** at release 1.2. From a clean checkout of commit 85f573e,
-with an empty build folder, `make signoff` rebuilt both levels of release
-1.1, applied the functional ECO to release 1.1's routed top, and the
-partition's whole run ends **SIGNOFF PASS** (segment-signoff-8) and the ECO
-top's ends **SIGNOFF PASS** (eco1-signoff-2). Flat timing of the ECO top
-with the partitions meets setup and hold in both modes, and the project's
-own checks and measurements pass. Nothing stands in signoff/pending.
+**Signed off** at release 1.2 (commit 85f573e): from a clean checkout of
+it, the partition's whole run ends **SIGNOFF PASS** (segment-signoff-8) and
+the ECO top's ends **SIGNOFF PASS** (eco1-signoff-2). The figures below come
+from that release until release 1.3 is signed off.
 
-Release 1.2 mends the MBIST result that an APB reset cleared: the fail
-flags now keep the last finished MBIST's result through presetn, and ID
-bits 11 to 8 read revision 1 (interface document, section 8.4). The change
-is an ECO on release 1.1's routed top: one AO32x1 added in free sites, 13
-nets rerouted, no other cell added, moved or resized, and ports, pins,
-outline, placement and clock tree unchanged (physical design document,
-section 13; runs/release_1_2.rst). The RTL and bench changes are patches in
-`eco/`, applied to copies in the build folder; `rtl/`, `tb/` and release
-1.1's databases stay as released, and `make cluster-signoff` still runs
-release 1.1's top.
+Work toward release 1.3 is on main. The ECO's change is now part of `rtl/`
+(ID revision 1, interface document, section 8.4), and the testbench under
+`tb/` is release 1.2's bench, which sign-off's lock check compares. Both
+levels are to be rebuilt from synthesis with the flow's power and area
+recovered and with spare cells (physical design document, section 14).
 
-**RTL freeze** is declared: the RTL under `rtl/` is frozen as of commit
-a341d3b, the last commit that changed it. Release 1.2's RTL is that RTL
-with `eco/rtl.patch` applied.
+**RTL freeze** is declared: the RTL under `rtl/` is frozen as of the commit
+that folded ECO 1 into it, the one change since a341d3b.
 
 **Outline.** Partition 176.256 x 117.450 um (1.5007:1, 53.4% routed
 utilization, 20,701 um2); die 361.152 x 286.794 um (103,576 um2), with a
@@ -169,6 +160,12 @@ eco-cone eco-slack` ran once on its outputs (runs/release_1_2.rst, section
 taken from it. Later commits change documents, records and pictures only,
 and add `make eco-picture`, which drew the picture above.
 
+Release 1.2 is rebuilt from its own commit: `git checkout 85f573e`, then
+`make signoff`, `make handoff` and `make mbist-final` with an empty build
+folder, beside the limits and bench that were locked for it. Its `eco/`
+patches, `eco.mk` and the ECO top's sign-off configuration are not on later
+commits, whose RTL holds the ECO's change.
+
 | Run | Outcome |
 |---|---|
 | segment-signoff-8 | SIGNOFF PASS, 28 checks pass |
@@ -179,7 +176,6 @@ and add `make eco-picture`, which drew the picture above.
 | own measurements | scan, reset, gating, SLVT, idle enables and power ratios pass |
 | `make handoff` | views of the partition and of the ECO top; read back: partition setup +34.3 ps at SS, hold +13.1 ps at FF; ECO top setup +51.3 ps, hold +10.2 ps, as release 1.1's top |
 | `make mbist-final` | ECO top's final netlist: clean run done after 2,688 core cycles with all 36 fail flags 0; a bit stuck in bank 5 of u_seg2 reported as fail flag 21 over APB, and still after presetn alone, with ID 0xA7C1_0142 |
-| `make eco-cone eco-slack` | cone of 37 registers (36 fail flags, read data bit 8); worst slack of the cone SS setup 719.5 ps before and 719.4 ps after, FF hold 38.8 ps both |
 
 `make signoff` took 5,265 s at seven sign-off jobs and eight layout
 threads. The ECO top's whole run wrote its rows of runs/signoff.csv; the
@@ -289,9 +285,7 @@ model's tests, the check of the committed cases, the tests of the IR-drop
 map and power table scripts on their made-up inputs and the four-state bench
 run on the last-group mutant, the bench sign-off of
 both levels (lock, design, bench and mutants, and coverage at the top, with
-the mutants spread over six cores a level), the patches of `eco/` applied
-to copies with the ECO configuration's lock, design and bench checks on
-them (`make eco-bench`), and the CI flow: the partition
+the mutants spread over six cores a level), and the CI flow: the partition
 from synthesis through global placement and scan stitching with its placed
 checks, the floorplan and scan check and its failing inputs, equivalence of
 the stitched netlist with the RTL, and the early sign-off of both levels.
@@ -303,17 +297,10 @@ otherwise idle apart from two one-minute MBIST runs, and 1,194 s at commit
 | Target | What it does |
 |---|---|
 | `make ci` | Everything CI runs |
-| `make signoff` | Release 1.2: both levels of release 1.1 to GDS, the ECO on the routed top, the whole sign-off of the partition and of the ECO top, the grid check, the macro pin via check, the stack drop check, flat timing and the project's own measurements on the ECO top (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | Both levels to GDS, the whole sign-off of the partition and of the top, the grid check, the macro pin via check, the stack drop check, flat timing and the project's own measurements on the final layouts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make segment`, `make cluster` | Each level from synthesis through detailed placement and timing |
 | `make segment-gds`, `make cluster-gds` | Clock tree, routing, fill, GDS and picture |
-| `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of the partition, and of release 1.1's top |
-| `make eco-sources` | The patches of `eco/` applied to copies of `rtl/` and `tb/` in `build/attn_cluster_eco1/`; a patch that does not apply exactly fails |
-| `make eco-layout`, `make eco-gds` | The ECO stage on release 1.1's routed top (edits, incremental routing, antenna repair, fill; database, DEF, netlist, SPEF), and its GDS |
-| `make eco-signoff` | The whole sign-off run of the ECO top (needs the partition's whole run in the build folder) |
-| `make eco-bench` | Lock, design and bench sign-off of the patched RTL and bench |
-| `make eco-cone`, `make eco-slack` | The registers whose next state the ECO changes, and their setup and hold before and after the ECO |
-| `make eco-timing`, `make eco-measure` | Routed timing of the ECO top, and the own measurements on it |
-| `make eco-picture` | Picture of the ECO top with the partitions' routed layouts in place |
+| `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of the partition, and of the top |
 | `make check-grid` | No supply shape on the top's M7 longer than one via landing and no supply via within 40 nm of a pin of the top's macros on its M4 track, and the check failing on a copy with a strap or such a via |
 | `make check-macro-vias` | No supply via of the routed partition within 40 nm of a memory macro pin on its M4 track (M4.S.2); `make check-floorplan` and CI's placed checks hold the same rule |
 | `make cluster-picture` | Picture of the top with the partitions' routed layouts in place (`build/attn_cluster/attn_cluster_full.png`) |
@@ -322,9 +309,9 @@ otherwise idle apart from two one-minute MBIST runs, and 1,194 s at commit
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
 | `make ir-maps` | IR-drop maps of both levels into doc/images from the last sign-off runs (runs named on the command line) |
 | `make power-table` | The power table of the physical design document and this README from the last power measurement |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the partition and of the ECO top in `build/handoff/`, each level read back in the timer |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the partition and of the top in `build/handoff/`, each level read back in the timer |
 | `make test-handoff` | The read-back on broken views, each of which must fail |
-| `make mbist-final` | MBIST over APB on the ECO top's final netlist with the partition's linked in, clean and with a stuck bit, each followed by presetn alone |
+| `make mbist-final` | MBIST over APB on the top's final netlist with the partition's linked in, clean and with a stuck bit, each followed by presetn alone |
 | `make mutant-last-group` | sustained in four states on the RTL, which must pass, and on a copy whose weights' last-group flag is never loaded, which must fail |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
