@@ -43,6 +43,7 @@ help:
 	@echo "check-macro-vias no supply via of the routed partition beside a memory macro pin"
 	@echo "stack-drop       drop at the partitions' via stacks, from both levels' sign-off runs"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
+	@echo "cell-growth      cells added by the flow, by class, against the recovery goals"
 	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
 	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back in the timer"
 	@echo "test-handoff     the read-back on broken views, each of which must fail"
@@ -498,6 +499,21 @@ check-macro-vias:
 	    --macro-lef $(MACRO_LEF)
 
 # -----------------------------------------------------------------------------
+# Cell growth
+# -----------------------------------------------------------------------------
+# Cells that the flow adds to synthesis, by class, at the final stage of both
+# levels, held to the recovery goals of the physical design document,
+# section 14. The table goes into the build folder for that document.
+CELL_GROWTH_GOALS := --max added 22600 --max "hold buffers" 7500 \
+                     --max "design repair (slew, capacitance, length)@attn_cluster" 1500 --max-spare-pct 1.0
+
+.PHONY: cell-growth
+cell-growth:
+	python3 scripts/cell_growth.py --level attn_segment $(SEGMENT)/1_synth.v $(SEGMENT)/$(FINAL_STAGE).def \
+	    --level attn_cluster $(CLUSTER)/1_synth.v $(CLUSTER)/$(FINAL_STAGE).def --copies attn_segment 4 \
+	    --rst $(BUILD)/cell_growth.rst $(CELL_GROWTH_GOALS)
+
+# -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
 .PHONY: signoff
@@ -515,6 +531,7 @@ signoff:
 	$(MAKE) --no-print-directory check-macro-vias || status=1; \
 	$(MAKE) --no-print-directory stack-drop || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory cell-growth || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_STAGE=$(FINAL_STAGE) || status=1; \
 	exit $$status
 

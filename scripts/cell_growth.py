@@ -20,7 +20,9 @@ CLASSES = [
     ("timing repair", r"(rebuffer|remap|clone|gate_clone|sizeup|split_\S*)\d*$"),
     ("hold buffers", r"hold\d+$"),
     ("tie cells", None),
+    ("spare cells", r"spare_\S+$"),
 ]
+SPARE = re.compile(CLASSES[-1][1])
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TIE = re.compile(r"^TIE(HI|LO)")
 
@@ -45,6 +47,10 @@ def main():
                         required=True)
     parser.add_argument("--copies", action="append", nargs=2, metavar=("NAME", "COUNT"), default=[])
     parser.add_argument("--rst", type=Path, help="write the table as reStructuredText")
+    parser.add_argument("--max", action="append", nargs=2, metavar=("CLASS[@LEVEL]", "COUNT"), default=[],
+                        help="bound on a class over all levels, or at one level; 'added' is placed less "
+                             "synthesized with spare cells apart")
+    parser.add_argument("--max-spare-pct", type=float, help="bound on each level's spare cells, in percent of placed")
     arguments = parser.parse_args()
     copies = {name: int(count) for name, count in arguments.copies}
 
@@ -67,6 +73,9 @@ def main():
                     continue
                 if master.startswith("TAPCELL"):
                     counts["taps and end caps"] += 1
+                    continue
+                if SPARE.match(cell):
+                    counts["spare cells"] += 1
                     continue
                 if TIE.match(master):
                     counts["tie cells"] += 1
@@ -107,8 +116,34 @@ def main():
         arguments.rst.write_text("\n".join(lines) + "\n")
     for line in unknown[:20]:
         print(f"MISS: no class for {line}")
+
+    # Goals
+    for counts in list(rows.values()) + [total]:
+        counts["added"] = counts["placed"] - counts["synthesized"] - counts["spare cells"]
+    missed = []
+    for key, bound in arguments.max:
+        label, _, level = key.partition("@")
+        counts = rows.get(level) if level else total
+        if counts is None or label not in counts:
+            print(f"cell_growth: cannot run: no class or level {key!r}")
+            sys.exit(2)
+        verdict = "pass" if counts[label] <= int(bound) else "FAIL"
+        print(f"goal {key}: {counts[label]:,} against at most {int(bound):,}: {verdict}")
+        if verdict == "FAIL":
+            missed.append(key)
+    if arguments.max_spare_pct is not None:
+        for name in names:
+            share = 100.0 * rows[name]["spare cells"] / rows[name]["placed"]
+            verdict = "pass" if share <= arguments.max_spare_pct else "FAIL"
+            print(f"goal spare cells@{name}: {share:.2f}% of placed against at most "
+                  f"{arguments.max_spare_pct}%: {verdict}")
+            if verdict == "FAIL":
+                missed.append(f"spare cells@{name}")
     if unknown:
         print(f"cell_growth: FAIL ({len(unknown)} cells fit no class)")
+        sys.exit(1)
+    if missed:
+        print(f"cell_growth: FAIL (goals missed: {', '.join(missed)})")
         sys.exit(1)
 
 

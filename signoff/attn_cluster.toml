@@ -92,6 +92,22 @@ to = ["u_apb.apb_pslverr", "u_apb.error_flags"]
 reason = "the refusal is set with the MBIST start acknowledge and held until the next request, and the APB side reads it once it sees the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
+# Release 1.3 recovery goals
+# -----------------------------------------------------------------------------
+# Set from the recovery plan (physical design document, section 14) before
+# its first layout run. Cells the flow adds to the top's synthesis: at most
+# 6,600 besides its 192 spare cells (release 1.2: 12,752), and a die no
+# larger than release 1.2's.
+[[goal]]
+figure = "flow_cells"
+value = "placed_cells - synth_cells"
+max = 6792
+
+[[goal]]
+figure = "die_area_um2"
+max = 103576.3
+
+# -----------------------------------------------------------------------------
 # Bumps
 # -----------------------------------------------------------------------------
 # Feed points at each crossing of a net's M8 and M9 straps under its 16 um

@@ -62,6 +62,24 @@ stage = "layout"
 reason = "scan flops are swapped and chains stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Release 1.3 recovery goals
+# -----------------------------------------------------------------------------
+# Set from the recovery plan (physical design document, section 14) before
+# its first layout run. Cells the flow adds to synthesis: at most 4,000 a
+# partition besides its 240 spare cells, of the 22,600 that the plan allows
+# over all levels (release 1.2: 5,300).
+[[goal]]
+figure = "flow_cells"
+value = "placed_cells - synth_cells"
+max = 4240
+
+# Routed utilization within a point of 54%
+[[goal]]
+figure = "utilisation_pct"
+min = 53.0
+max = 55.0
+
+# -----------------------------------------------------------------------------
 # Supply points
 # -----------------------------------------------------------------------------
 # The top's via stacks on the M6 pins: 18 columns 10.24 um apart, on every pin
