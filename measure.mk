@@ -13,12 +13,12 @@ MEASURE_TESTS   = $(MEASURE)/tests
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
-# Netlists are written from each level's DEF of the stage, so a placed and a
-# routed database are measured alike. Final netlists may be given instead.
+# Netlists are the stage's own where the flow wrote one, else written by the
+# layout tool from the stage's DEF. Other netlists may be given.
 MEASURE_SEGMENT_DEF     ?= $(BUILD)/attn_segment/$(MEASURE_STAGE).def
 MEASURE_CLUSTER_DEF     ?= $(BUILD)/attn_cluster/$(MEASURE_STAGE).def
-MEASURE_SEGMENT_NETLIST ?= $(MEASURE_OUT)/attn_segment.v
-MEASURE_CLUSTER_NETLIST ?= $(MEASURE_OUT)/attn_cluster.v
+MEASURE_SEGMENT_NETLIST ?= $(firstword $(wildcard $(BUILD)/attn_segment/$(MEASURE_STAGE).v) $(MEASURE_OUT)/attn_segment.v)
+MEASURE_CLUSTER_NETLIST ?= $(firstword $(wildcard $(BUILD)/attn_cluster/$(MEASURE_STAGE).v) $(MEASURE_OUT)/attn_cluster.v)
 MEASURE_BLOCK_LEF       ?= $(BUILD)/attn_segment/attn_segment.lef
 MEASURE_BLOCK_LIB       ?= $(BUILD)/attn_segment/attn_segment_tt.lib
 MEASURE_NETLISTS         = $(MEASURE_CLUSTER_NETLIST) $(MEASURE_SEGMENT_NETLIST)
@@ -26,8 +26,8 @@ MEASURE_CELLS            = $(MEASURE_OUT)/cells.v
 MEASURE_MACRO_MODEL     := tb/models/fakeram_256x64.sv
 MEASURE_MODELS           = $(MEASURE_CELLS) $(MEASURE_MACRO_MODEL)
 
-# Parasitics are the stage's own SPEF where the flow wrote one, else an
-# estimate from the placement.
+# Parasitics are the stage's own SPEF where the flow wrote one, else the
+# layout tool's estimate from the placement.
 MEASURE_SEGMENT_SPEF ?= $(firstword $(wildcard $(BUILD)/attn_segment/$(MEASURE_STAGE).spef) $(MEASURE_OUT)/attn_segment.spef)
 MEASURE_CLUSTER_SPEF ?= $(firstword $(wildcard $(BUILD)/attn_cluster/$(MEASURE_STAGE).spef) $(MEASURE_OUT)/attn_cluster.spef)
 
@@ -36,20 +36,12 @@ MEASURE_BENCH    := tb/attn_port_checks.sv tb/attn_cluster_tb.sv
 MEASURE_PERIOD   := +period_ns=0.8889
 MEASURE_BARS     := idle=15 one=40
 MEASURE_CONTROLS := fill_ready query_ready out_valid out_last out_error apb_pready apb_pslverr
+MEASURE_GATE_RUN  = $(MEASURE_RANDOM_INIT) $(MEASURE_PERIOD)
 
-# -----------------------------------------------------------------------------
-# Simulator builds
-# -----------------------------------------------------------------------------
-# Verilator for the bench runs: the C++ is compiled without optimisation,
-# which builds minutes faster than it runs slower.
-MEASURE_NO_OPT    := -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0'
-MEASURE_VERILATOR  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                     -j $(MEASURE_THREADS) --top-module {top} -Mdir {folder}/obj -o sim -f {files}
-MEASURE_RTL_BUILD  = $(MEASURE_VERILATOR) --trace $(MEASURE_NO_OPT)
-MEASURE_GATE_BUILD = $(MEASURE_VERILATOR) --trace-saif --trace-underscore --x-initial unique --x-assign unique \
-                     --output-split 20000 --output-split-cfuncs 500 $(MEASURE_NO_OPT)
-MEASURE_GATE_RUN  := +verilator+seed+1 +verilator+rand+reset+2 $(MEASURE_PERIOD)
-MEASURE_STA       := sta -no_splash -exit {script}
+# Largest standard-cell power of the full-load window at TT: 95% of release
+# 1.2's 61.182 mW, measured on its final layouts by this route
+# (physical design document, section 14.7)
+MEASURE_FULL_LOAD_MAX_MW ?= 58.12
 
 # -----------------------------------------------------------------------------
 # Generated inputs
@@ -65,34 +57,34 @@ measure-force: ;
 $(MEASURE_OUT)/attn_segment.v: measure-force
 	@$(call measure_need,$(MEASURE_SEGMENT_DEF))
 	@if $(call measure_stale,$@,$(MEASURE_SEGMENT_DEF) scripts/measure/def_netlist.tcl); then \
-	    mkdir -p $(@D); echo "  openroad scripts/measure/def_netlist.tcl -> $@"; \
+	    mkdir -p $(@D); echo "  layout tool scripts/measure/def_netlist.tcl -> $@"; \
 	    MEASURE_LEFS="$(FLOW_LEFS)" MEASURE_DEF=$(MEASURE_SEGMENT_DEF) MEASURE_OUT=$@ \
-	    openroad -exit -no_splash scripts/measure/def_netlist.tcl > $(@D)/attn_segment_netlist.log 2>&1 \
+	    $(MEASURE_PNR) scripts/measure/def_netlist.tcl > $(@D)/attn_segment_netlist.log 2>&1 \
 	    || { tail -5 $(@D)/attn_segment_netlist.log; rm -f $@; exit 1; }; fi
 
 $(MEASURE_OUT)/attn_cluster.v: measure-force
 	@$(call measure_need,$(MEASURE_CLUSTER_DEF) $(MEASURE_BLOCK_LEF))
 	@if $(call measure_stale,$@,$(MEASURE_CLUSTER_DEF) $(MEASURE_BLOCK_LEF) scripts/measure/def_netlist.tcl); then \
-	    mkdir -p $(@D); echo "  openroad scripts/measure/def_netlist.tcl -> $@"; \
+	    mkdir -p $(@D); echo "  layout tool scripts/measure/def_netlist.tcl -> $@"; \
 	    MEASURE_LEFS="$(FLOW_LEFS) $(MEASURE_BLOCK_LEF)" MEASURE_DEF=$(MEASURE_CLUSTER_DEF) MEASURE_OUT=$@ \
-	    openroad -exit -no_splash scripts/measure/def_netlist.tcl > $(@D)/attn_cluster_netlist.log 2>&1 \
+	    $(MEASURE_PNR) scripts/measure/def_netlist.tcl > $(@D)/attn_cluster_netlist.log 2>&1 \
 	    || { tail -5 $(@D)/attn_cluster_netlist.log; rm -f $@; exit 1; }; fi
 
 $(MEASURE_OUT)/attn_segment.spef: measure-force $(MACRO_LIB)
 	@$(call measure_need,$(MEASURE_SEGMENT_DEF))
 	@if $(call measure_stale,$@,$(MEASURE_SEGMENT_DEF) scripts/measure/estimate_spef.tcl); then \
-	    mkdir -p $(@D); echo "  openroad scripts/measure/estimate_spef.tcl -> $@"; \
+	    mkdir -p $(@D); echo "  layout tool scripts/measure/estimate_spef.tcl -> $@"; \
 	    MEASURE_LEFS="$(FLOW_LEFS)" MEASURE_LIBS="$(TT_LIBS) $(MACRO_LIB)" MEASURE_DEF=$(MEASURE_SEGMENT_DEF) \
-	    MEASURE_OUT=$@ openroad -exit -no_splash -threads $(MEASURE_THREADS) scripts/measure/estimate_spef.tcl \
+	    MEASURE_OUT=$@ $(MEASURE_PNR) scripts/measure/estimate_spef.tcl \
 	    > $(@D)/attn_segment_spef.log 2>&1 || { tail -5 $(@D)/attn_segment_spef.log; rm -f $@; exit 1; }; fi
 
 $(MEASURE_OUT)/attn_cluster.spef: measure-force $(MACRO_LIB)
 	@$(call measure_need,$(MEASURE_CLUSTER_DEF) $(MEASURE_BLOCK_LEF) $(MEASURE_BLOCK_LIB))
 	@if $(call measure_stale,$@,$(MEASURE_CLUSTER_DEF) $(MEASURE_BLOCK_LEF) scripts/measure/estimate_spef.tcl); then \
-	    mkdir -p $(@D); echo "  openroad scripts/measure/estimate_spef.tcl -> $@"; \
+	    mkdir -p $(@D); echo "  layout tool scripts/measure/estimate_spef.tcl -> $@"; \
 	    MEASURE_LEFS="$(FLOW_LEFS) $(MEASURE_BLOCK_LEF)" MEASURE_LIBS="$(TT_LIBS) $(MACRO_LIB) $(MEASURE_BLOCK_LIB)" \
 	    MEASURE_DEF=$(MEASURE_CLUSTER_DEF) MEASURE_OUT=$@ \
-	    openroad -exit -no_splash -threads $(MEASURE_THREADS) scripts/measure/estimate_spef.tcl \
+	    $(MEASURE_PNR) scripts/measure/estimate_spef.tcl \
 	    > $(@D)/attn_cluster_spef.log 2>&1 || { tail -5 $(@D)/attn_cluster_spef.log; rm -f $@; exit 1; }; fi
 
 $(MEASURE_OUT)/cells.v: $(filter $(MEASURE_OUT)/%,$(MEASURE_NETLISTS)) measure-force
@@ -157,8 +149,8 @@ measure-power: $(MACRO_LIB) $(MEASURE_MADE_NETLISTS) $(MEASURE_MADE_SPEF)
 	          "one:+test=one_partition $(MEASURE_GATE_RUN):one_start_ns:one_end_ns" \
 	    --bar $(MEASURE_BARS) --liberty $(TT_LIBS) $(MACRO_LIB) --sdc scripts/measure/power.sdc \
 	    --spef =$(MEASURE_CLUSTER_SPEF) $(foreach copy,0 1 2 3,u_seg$(copy)=$(MEASURE_SEGMENT_SPEF)) \
-	    --build "$(MEASURE_GATE_BUILD)" --sta "$(MEASURE_STA)" --jobs $(MEASURE_THREADS) --work $(MEASURE_OUT)/power \
-	    --table $(MEASURE_OUT)/power_groups.csv
+	    --full-load-max $(MEASURE_FULL_LOAD_MAX_MW) --build "$(MEASURE_GATE_BUILD)" --layout "$(MEASURE_POWER_PNR) {script}" \
+	    --jobs $(MEASURE_THREADS) --work $(MEASURE_OUT)/power --table $(MEASURE_OUT)/power_groups.csv
 
 # The power results by group into the physical design document and the
 # README, from the last measure-power; the layouts measured must be named:
@@ -203,11 +195,14 @@ mbist-final: $(MBIST)/cells.v
 MEASURE_TINY     := scripts/measure/tests/tiny.v
 MEASURE_TINY_TB  := scripts/measure/tests/tiny_tb.sv
 MEASURE_BAD      := tests/cases/measure
-MEASURE_TINY_RUN := +verilator+seed+1 +verilator+rand+reset+2
+MEASURE_TINY_RUN  = $(MEASURE_RANDOM_INIT)
 MEASURE_TINY_RUNS = "full:+test=sustained $(MEASURE_TINY_RUN):full_load_start_ns:full_load_end_ns" \
                     "idle:+test=idle $(MEASURE_TINY_RUN):idle_start_ns:idle_end_ns" \
                     "one:+test=one_partition $(MEASURE_TINY_RUN):one_start_ns:one_end_ns"
 MEASURE_TINY_MODELS = $(MEASURE_TESTS)/cells.v $(MEASURE_MACRO_MODEL)
+MEASURE_TINY_POWER  = --netlist $(MEASURE_TINY) --top tiny --models $(MEASURE_TINY_MODELS) --bench tiny_tb \
+                      --run $(MEASURE_TINY_RUNS) --liberty $(TT_LIBS) $(MACRO_LIB) --sdc scripts/measure/tests/tiny.sdc \
+                      --build "$(MEASURE_GATE_BUILD)" --layout "$(MEASURE_POWER_PNR) {script}" --jobs $(MEASURE_THREADS)
 
 # $(call measure_pair,SCRIPT,GOOD ARGUMENTS,BAD ARGUMENTS,COMMON ARGUMENTS)
 define measure_pair
@@ -240,9 +235,13 @@ test-measure: $(MEASURE_TESTS)/cells.v $(MACRO_LIB) test-power-table
 	$(call measure_pair,power_ratio.py,--bench-files $(MEASURE_TINY_TB) --work $(MEASURE_TESTS)/power_good \
 	    --table $(MEASURE_TESTS)/power_good/power_groups.csv,\
 	    --bench-files $(MEASURE_BAD)/idle_counter_runs_tb.sv --work $(MEASURE_TESTS)/power_bad,\
-	    --netlist $(MEASURE_TINY) --top tiny --models $(MEASURE_TINY_MODELS) --bench tiny_tb --run $(MEASURE_TINY_RUNS) \
-	    --liberty $(TT_LIBS) $(MACRO_LIB) --sdc scripts/measure/tests/tiny.sdc --build "$(MEASURE_GATE_BUILD)" \
-	    --sta "$(MEASURE_STA)" --jobs $(MEASURE_THREADS))
+	    $(MEASURE_TINY_POWER) --full-load-max 1)
+	@$(MEASURE_PYTHON) scripts/measure/power_ratio.py --bench-files $(MEASURE_TINY_TB) --work $(MEASURE_TESTS)/power_bound \
+	    $(MEASURE_TINY_POWER) --full-load-max 0.01 > $(MEASURE_TESTS)/power_bound.log 2>&1; status=$$?; \
+	cat $(MEASURE_TESTS)/power_bound.log; \
+	[ $$status -eq 1 ] && grep -q '^FAIL .*above its bound' $(MEASURE_TESTS)/power_bound.log \
+	    || { echo "FAIL test-measure: a full-load bound of 0.01 mW did not fail the small design"; exit 1; }
+	@echo "power_ratio.py fails on a full-load bound below the small design's power, as it must"
 	$(MEASURE_PYTHON) scripts/measure/power_table.py --groups $(MEASURE_TESTS)/power_good/power_groups.csv \
 	    --run "small design" --bar $(MEASURE_BARS)
 	@echo "measurement scripts: every script passes its small design and fails its bad input"

@@ -22,7 +22,7 @@ def main():
     parser.add_argument("--window", nargs=2, required=True, metavar=("START", "END"), help="FIGURE names in ns")
     parser.add_argument("--enable-pin", default="ce_in")
     parser.add_argument("--macros", type=int, required=True, help="macro copies expected")
-    parser.add_argument("--build", required=True, help="Verilator command with {top}, {folder} and {files}")
+    parser.add_argument("--build", required=True, help="simulator build command with {top}, {folder} and {files}")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 

@@ -102,8 +102,10 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--spef", nargs="*", default=[], help="INSTANCE=FILE, the top's as =FILE")
-    parser.add_argument("--build", required=True, help="Verilator command with {top}, {folder} and {files}")
-    parser.add_argument("--sta", required=True, help="timing command with {script}")
+    parser.add_argument("--build", required=True, help="simulator build command with {top}, {folder} and {files}")
+    parser.add_argument("--layout", required=True, help="layout tool command with {script}")
+    parser.add_argument("--full-load-max", type=float, metavar="MW",
+                        help="largest standard-cell power of the full run, mW")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4, help="simulations at a time")
     parser.add_argument("--annotated", type=float, default=95.0, help="least share of pins with read activity, percent")
@@ -150,7 +152,7 @@ def main():
         results.append((activity, start, end))
     simulation_seconds = sum(window[2] for window in windows) + sum(seconds for _, seconds in traces)
 
-    # Power, one timing session a window
+    # Power, one layout tool session a window
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl")
     environment = dict(MEASURE_LIBS=" ".join(arguments.liberty), MEASURE_TOP=arguments.top,
                        MEASURE_NETLISTS=" ".join(os.path.abspath(path) for path in arguments.netlist),
@@ -160,7 +162,7 @@ def main():
     def power(run, result):
         activity, start, end = result
         log = os.path.join(work, "%s.power.log" % run[0])
-        code, output, _ = simulate.execute(shlex.split(arguments.sta.format(script=script)), log,
+        code, output, _ = simulate.execute(shlex.split(arguments.layout.format(script=script)), log,
                                            environment=dict(environment, MEASURE_ACTIVITY=activity))
         return run[0], code, output, log, start, end
 
@@ -197,6 +199,12 @@ def main():
     full = reports["full"][0]
     verdict = "PASS"
     figures = []
+    if arguments.full_load_max is not None:
+        if 1e3 * full > arguments.full_load_max:
+            figures.append("full load %.3f mW, above its bound of %.3f mW" % (1e3 * full, arguments.full_load_max))
+            verdict = "FAIL"
+        else:
+            figures.append("full load %.3f mW (bound %.3f mW)" % (1e3 * full, arguments.full_load_max))
     for entry in arguments.bar:
         name, limit = entry.split("=")
         if name not in reports or full <= 0:
