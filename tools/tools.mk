@@ -19,6 +19,7 @@ SYNTH_REF     = $(SYNTH_TOOL) ref
 PNR_TOOL     := laypnr
 PNR           = $(PNR_TOOL) -exit
 PNR_HOOKS    := tools/hooks
+export FLOW_HOOKS = $(PNR_HOOKS)
 
 # -----------------------------------------------------------------------------
 # Equivalence
