@@ -44,6 +44,7 @@ help:
 	@echo "stack-drop       drop at the partitions' via stacks, from both levels' sign-off runs"
 	@echo "flat-timing      top and partitions timed flat from their routed netlists"
 	@echo "cell-growth      cells added by the flow, by class, against the recovery goals"
+	@echo "check-spares     spare clusters of both levels on their final layouts, and the check's bad inputs"
 	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
 	@echo "handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back in the timer"
 	@echo "test-handoff     the read-back on broken views, each of which must fail"
@@ -99,7 +100,7 @@ bench-cluster:
 # Partition
 # -----------------------------------------------------------------------------
 SEGMENT_PNR = FLOW_LEVEL=attn_segment FLOW_OUTPUT=$(SEGMENT)
-SEGMENT_DEPS = flow/attn_segment/config.tcl flow/common/load.tcl constraints/attn_segment.func.sdc $(MACRO_LIB)
+SEGMENT_DEPS = flow/attn_segment/config.tcl flow/common/load.tcl $(PNR_HOOKS)/load.tcl constraints/attn_segment.func.sdc $(MACRO_LIB)
 
 .PHONY: segment segment-synth segment-views
 segment: $(SEGMENT)/timing.done
@@ -142,7 +143,7 @@ $(SEGMENT)/6_scan_stitch.odb: $(SEGMENT)/5_global_place.odb flow/common/scan_sti
 	@$(SEGMENT_PNR) FLOW_INPUT=$< $(PNR) flow/common/scan_stitch.tcl > $(SEGMENT)/logs/6_scan_stitch.log 2>&1 \
 	    || (tail -5 $(SEGMENT)/logs/6_scan_stitch.log; false)
 
-$(SEGMENT)/7_detail_place.odb: $(SEGMENT)/6_scan_stitch.odb flow/common/detail_place.tcl $(SEGMENT_DEPS)
+$(SEGMENT)/7_detail_place.odb: $(SEGMENT)/6_scan_stitch.odb flow/common/detail_place.tcl flow/common/spare_cells.tcl $(SEGMENT_DEPS)
 	@echo "  $(PNR_TOOL) flow/common/detail_place.tcl -> $@"
 	@$(SEGMENT_PNR) FLOW_INPUT=$< $(PNR) flow/common/detail_place.tcl > $(SEGMENT)/logs/7_detail_place.log 2>&1 \
 	    || (tail -5 $(SEGMENT)/logs/7_detail_place.log; false)
@@ -253,7 +254,7 @@ $(SEGMENT)/attn_segment.lef: $(SEGMENT)/attn_segment_ss.lib
 # -----------------------------------------------------------------------------
 CLUSTER_PNR  = FLOW_LEVEL=attn_cluster FLOW_OUTPUT=$(CLUSTER) FLOW_BLOCK_DIR=$(SEGMENT)
 CLUSTER_BLOCK_LIB ?= $(SEGMENT)/attn_segment_ss.lib
-CLUSTER_DEPS = flow/attn_cluster/config.tcl flow/common/load.tcl constraints/attn_cluster.func.sdc $(MACRO_LIB) \
+CLUSTER_DEPS = flow/attn_cluster/config.tcl flow/common/load.tcl $(PNR_HOOKS)/load.tcl constraints/attn_cluster.func.sdc $(MACRO_LIB) \
                $(SEGMENT)/attn_segment.lef
 
 .PHONY: cluster cluster-synth
@@ -304,7 +305,7 @@ $(CLUSTER)/6_scan_stitch.odb: $(CLUSTER)/5_global_place.odb flow/common/scan_sti
 	    $(PNR) flow/common/scan_stitch.tcl > $(CLUSTER)/logs/6_scan_stitch.log 2>&1 \
 	    || (tail -5 $(CLUSTER)/logs/6_scan_stitch.log; false)
 
-$(CLUSTER)/7_detail_place.odb: $(CLUSTER)/6_scan_stitch.odb flow/common/detail_place.tcl $(CLUSTER_DEPS)
+$(CLUSTER)/7_detail_place.odb: $(CLUSTER)/6_scan_stitch.odb flow/common/detail_place.tcl flow/common/spare_cells.tcl $(CLUSTER_DEPS)
 	@echo "  $(PNR_TOOL) flow/common/detail_place.tcl -> $@"
 	@$(CLUSTER_PNR) FLOW_INPUT=$< \
 	    $(PNR) flow/common/detail_place.tcl > $(CLUSTER)/logs/7_detail_place.log 2>&1 \
@@ -499,6 +500,24 @@ check-macro-vias:
 	    --macro-lef $(MACRO_LEF)
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Mix, ties, open outputs and reach of each level's spare clusters on its
+# final layout, and the check failing on faulty copies of that layout.
+.PHONY: check-spares test-check-spares
+check-spares: test-check-spares
+	python3 scripts/check_spares.py --def $(SEGMENT)/$(FINAL_STAGE).def --config flow/attn_segment/config.tcl \
+	    --max-share-pct 1
+	python3 scripts/check_spares.py --def $(CLUSTER)/$(FINAL_STAGE).def --config flow/attn_cluster/config.tcl \
+	    --lef $(SEGMENT)/attn_segment.lef --max-share-pct 1
+
+test-check-spares:
+	python3 scripts/test_check_spares.py --def $(SEGMENT)/$(FINAL_STAGE).def --config flow/attn_segment/config.tcl \
+	    --max-share-pct 1 --work $(BUILD)/tests/spares_segment
+	python3 scripts/test_check_spares.py --def $(CLUSTER)/$(FINAL_STAGE).def --config flow/attn_cluster/config.tcl \
+	    --lef $(SEGMENT)/attn_segment.lef --max-share-pct 1 --work $(BUILD)/tests/spares_cluster
+
+# -----------------------------------------------------------------------------
 # Cell growth
 # -----------------------------------------------------------------------------
 # Cells that the flow adds to synthesis, by class, at the final stage of both
@@ -532,6 +551,7 @@ signoff:
 	$(MAKE) --no-print-directory stack-drop || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory cell-growth || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory measure MEASURE_STAGE=$(FINAL_STAGE) || status=1; \
 	exit $$status
 

@@ -106,8 +106,12 @@ def read_def(path):
             "scan_inputs": len(re.findall(r"\( \S+ SI \)", nets))}
 
 
+# Boxes that only touch do not overlap; sums of DEF microns carry float error.
+TOUCH = 1e-6
+
+
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    return a[0] < b[2] - TOUCH and b[0] < a[2] - TOUCH and a[1] < b[3] - TOUCH and b[1] < a[3] - TOUCH
 
 
 def footprint(x, y, orient, width, height):

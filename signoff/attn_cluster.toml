@@ -115,378 +115,352 @@ max = 103576.3
 # flow/attn_cluster/power_grid.tcl writes (build/attn_cluster/power_sources.toml).
 [power]
 sources.VDD = [
-  ["M9", 29.000, 37.147],
-  ["M9", 29.000, 39.847],
-  ["M9", 29.000, 42.547],
-  ["M9", 29.000, 45.247],
-  ["M9", 29.000, 47.947],
-  ["M9", 29.000, 50.647],
-  ["M9", 37.000, 37.147],
-  ["M9", 37.000, 39.847],
-  ["M9", 37.000, 42.547],
-  ["M9", 37.000, 45.247],
-  ["M9", 37.000, 47.947],
-  ["M9", 37.000, 50.647],
-  ["M9", 125.000, 37.147],
-  ["M9", 125.000, 39.847],
-  ["M9", 125.000, 42.547],
-  ["M9", 125.000, 45.247],
-  ["M9", 125.000, 47.947],
-  ["M9", 125.000, 50.647],
-  ["M9", 133.000, 37.147],
-  ["M9", 133.000, 39.847],
-  ["M9", 133.000, 42.547],
-  ["M9", 133.000, 45.247],
-  ["M9", 133.000, 47.947],
-  ["M9", 133.000, 50.647],
-  ["M9", 229.000, 37.147],
-  ["M9", 229.000, 39.847],
-  ["M9", 229.000, 42.547],
-  ["M9", 229.000, 45.247],
-  ["M9", 229.000, 47.947],
-  ["M9", 229.000, 50.647],
-  ["M9", 237.000, 37.147],
-  ["M9", 237.000, 39.847],
-  ["M9", 237.000, 42.547],
-  ["M9", 237.000, 45.247],
-  ["M9", 237.000, 47.947],
-  ["M9", 237.000, 50.647],
-  ["M9", 325.000, 37.147],
-  ["M9", 325.000, 39.847],
-  ["M9", 325.000, 42.547],
-  ["M9", 325.000, 45.247],
-  ["M9", 325.000, 47.947],
-  ["M9", 325.000, 50.647],
-  ["M9", 333.000, 37.147],
-  ["M9", 333.000, 39.847],
-  ["M9", 333.000, 42.547],
-  ["M9", 333.000, 45.247],
-  ["M9", 333.000, 47.947],
-  ["M9", 333.000, 50.647],
-  ["M9", 77.000, 85.747],
-  ["M9", 77.000, 88.447],
-  ["M9", 77.000, 91.147],
-  ["M9", 77.000, 93.847],
-  ["M9", 77.000, 96.547],
-  ["M9", 77.000, 99.247],
-  ["M9", 85.000, 85.747],
-  ["M9", 85.000, 88.447],
-  ["M9", 85.000, 91.147],
-  ["M9", 85.000, 93.847],
-  ["M9", 85.000, 96.547],
-  ["M9", 85.000, 99.247],
-  ["M9", 173.000, 85.747],
-  ["M9", 173.000, 88.447],
-  ["M9", 173.000, 91.147],
-  ["M9", 173.000, 93.847],
-  ["M9", 173.000, 96.547],
-  ["M9", 173.000, 99.247],
-  ["M9", 181.000, 85.747],
-  ["M9", 181.000, 88.447],
-  ["M9", 181.000, 91.147],
-  ["M9", 181.000, 93.847],
-  ["M9", 181.000, 96.547],
-  ["M9", 181.000, 99.247],
-  ["M9", 277.000, 85.747],
-  ["M9", 277.000, 88.447],
-  ["M9", 277.000, 91.147],
-  ["M9", 277.000, 93.847],
-  ["M9", 277.000, 96.547],
-  ["M9", 277.000, 99.247],
-  ["M9", 285.000, 85.747],
-  ["M9", 285.000, 88.447],
-  ["M9", 285.000, 91.147],
-  ["M9", 285.000, 93.847],
-  ["M9", 285.000, 96.547],
-  ["M9", 285.000, 99.247],
-  ["M9", 29.000, 138.008],
-  ["M9", 29.000, 143.408],
-  ["M9", 29.000, 148.808],
-  ["M9", 37.000, 138.008],
-  ["M9", 37.000, 143.408],
-  ["M9", 37.000, 148.808],
-  ["M9", 125.000, 138.008],
-  ["M9", 125.000, 143.408],
-  ["M9", 125.000, 148.808],
-  ["M9", 133.000, 138.008],
-  ["M9", 133.000, 143.408],
-  ["M9", 133.000, 148.808],
-  ["M9", 229.000, 138.008],
-  ["M9", 229.000, 143.408],
-  ["M9", 229.000, 148.808],
-  ["M9", 237.000, 138.008],
-  ["M9", 237.000, 143.408],
-  ["M9", 237.000, 148.808],
-  ["M9", 325.000, 138.008],
-  ["M9", 325.000, 143.408],
-  ["M9", 325.000, 148.808],
-  ["M9", 333.000, 138.008],
-  ["M9", 333.000, 143.408],
-  ["M9", 333.000, 148.808],
-  ["M9", 77.000, 187.569],
-  ["M9", 77.000, 190.269],
-  ["M9", 77.000, 192.969],
-  ["M9", 77.000, 195.669],
-  ["M9", 77.000, 198.369],
-  ["M9", 77.000, 201.069],
-  ["M9", 85.000, 187.569],
-  ["M9", 85.000, 190.269],
-  ["M9", 85.000, 192.969],
-  ["M9", 85.000, 195.669],
-  ["M9", 85.000, 198.369],
-  ["M9", 85.000, 201.069],
-  ["M9", 173.000, 187.569],
-  ["M9", 173.000, 190.269],
-  ["M9", 173.000, 192.969],
-  ["M9", 173.000, 195.669],
-  ["M9", 173.000, 198.369],
-  ["M9", 173.000, 201.069],
-  ["M9", 181.000, 187.569],
-  ["M9", 181.000, 190.269],
-  ["M9", 181.000, 192.969],
-  ["M9", 181.000, 195.669],
-  ["M9", 181.000, 198.369],
-  ["M9", 181.000, 201.069],
-  ["M9", 277.000, 187.569],
-  ["M9", 277.000, 190.269],
-  ["M9", 277.000, 192.969],
-  ["M9", 277.000, 195.669],
-  ["M9", 277.000, 198.369],
-  ["M9", 277.000, 201.069],
-  ["M9", 285.000, 187.569],
-  ["M9", 285.000, 190.269],
-  ["M9", 285.000, 192.969],
-  ["M9", 285.000, 195.669],
-  ["M9", 285.000, 198.369],
-  ["M9", 285.000, 201.069],
-  ["M9", 29.000, 236.169],
-  ["M9", 29.000, 238.869],
-  ["M9", 29.000, 241.569],
-  ["M9", 29.000, 244.269],
-  ["M9", 29.000, 246.969],
-  ["M9", 29.000, 249.669],
-  ["M9", 37.000, 236.169],
-  ["M9", 37.000, 238.869],
-  ["M9", 37.000, 241.569],
-  ["M9", 37.000, 244.269],
-  ["M9", 37.000, 246.969],
-  ["M9", 37.000, 249.669],
-  ["M9", 125.000, 236.169],
-  ["M9", 125.000, 238.869],
-  ["M9", 125.000, 241.569],
-  ["M9", 125.000, 244.269],
-  ["M9", 125.000, 246.969],
-  ["M9", 125.000, 249.669],
-  ["M9", 133.000, 236.169],
-  ["M9", 133.000, 238.869],
-  ["M9", 133.000, 241.569],
-  ["M9", 133.000, 244.269],
-  ["M9", 133.000, 246.969],
-  ["M9", 133.000, 249.669],
-  ["M9", 229.000, 236.169],
-  ["M9", 229.000, 238.869],
-  ["M9", 229.000, 241.569],
-  ["M9", 229.000, 244.269],
-  ["M9", 229.000, 246.969],
-  ["M9", 229.000, 249.669],
-  ["M9", 237.000, 236.169],
-  ["M9", 237.000, 238.869],
-  ["M9", 237.000, 241.569],
-  ["M9", 237.000, 244.269],
-  ["M9", 237.000, 246.969],
-  ["M9", 237.000, 249.669],
-  ["M9", 325.000, 236.169],
-  ["M9", 325.000, 238.869],
-  ["M9", 325.000, 241.569],
-  ["M9", 325.000, 244.269],
-  ["M9", 325.000, 246.969],
-  ["M9", 325.000, 249.669],
-  ["M9", 333.000, 236.169],
-  ["M9", 333.000, 238.869],
-  ["M9", 333.000, 241.569],
-  ["M9", 333.000, 244.269],
-  ["M9", 333.000, 246.969],
-  ["M9", 333.000, 249.669],
+  ["M9", 21.000, 35.249],
+  ["M9", 21.000, 37.949],
+  ["M9", 21.000, 40.649],
+  ["M9", 21.000, 43.349],
+  ["M9", 21.000, 46.049],
+  ["M9", 21.000, 48.749],
+  ["M9", 29.000, 35.249],
+  ["M9", 29.000, 37.949],
+  ["M9", 29.000, 40.649],
+  ["M9", 29.000, 43.349],
+  ["M9", 29.000, 46.049],
+  ["M9", 29.000, 48.749],
+  ["M9", 125.000, 35.249],
+  ["M9", 125.000, 37.949],
+  ["M9", 125.000, 40.649],
+  ["M9", 125.000, 43.349],
+  ["M9", 125.000, 46.049],
+  ["M9", 125.000, 48.749],
+  ["M9", 133.000, 35.249],
+  ["M9", 133.000, 37.949],
+  ["M9", 133.000, 40.649],
+  ["M9", 133.000, 43.349],
+  ["M9", 133.000, 46.049],
+  ["M9", 133.000, 48.749],
+  ["M9", 221.000, 35.249],
+  ["M9", 221.000, 37.949],
+  ["M9", 221.000, 40.649],
+  ["M9", 221.000, 43.349],
+  ["M9", 221.000, 46.049],
+  ["M9", 221.000, 48.749],
+  ["M9", 229.000, 35.249],
+  ["M9", 229.000, 37.949],
+  ["M9", 229.000, 40.649],
+  ["M9", 229.000, 43.349],
+  ["M9", 229.000, 46.049],
+  ["M9", 229.000, 48.749],
+  ["M9", 325.000, 35.249],
+  ["M9", 325.000, 37.949],
+  ["M9", 325.000, 40.649],
+  ["M9", 325.000, 43.349],
+  ["M9", 325.000, 46.049],
+  ["M9", 325.000, 48.749],
+  ["M9", 333.000, 35.249],
+  ["M9", 333.000, 37.949],
+  ["M9", 333.000, 40.649],
+  ["M9", 333.000, 43.349],
+  ["M9", 333.000, 46.049],
+  ["M9", 333.000, 48.749],
+  ["M9", 77.000, 86.549],
+  ["M9", 77.000, 89.249],
+  ["M9", 77.000, 91.949],
+  ["M9", 77.000, 94.649],
+  ["M9", 77.000, 97.349],
+  ["M9", 77.000, 100.049],
+  ["M9", 85.000, 86.549],
+  ["M9", 85.000, 89.249],
+  ["M9", 85.000, 91.949],
+  ["M9", 85.000, 94.649],
+  ["M9", 85.000, 97.349],
+  ["M9", 85.000, 100.049],
+  ["M9", 173.000, 86.549],
+  ["M9", 173.000, 89.249],
+  ["M9", 173.000, 91.949],
+  ["M9", 173.000, 94.649],
+  ["M9", 173.000, 97.349],
+  ["M9", 173.000, 100.049],
+  ["M9", 277.000, 86.549],
+  ["M9", 277.000, 89.249],
+  ["M9", 277.000, 91.949],
+  ["M9", 277.000, 94.649],
+  ["M9", 277.000, 97.349],
+  ["M9", 277.000, 100.049],
+  ["M9", 285.000, 86.549],
+  ["M9", 285.000, 89.249],
+  ["M9", 285.000, 91.949],
+  ["M9", 285.000, 94.649],
+  ["M9", 285.000, 97.349],
+  ["M9", 285.000, 100.049],
+  ["M9", 21.000, 139.684],
+  ["M9", 21.000, 145.084],
+  ["M9", 29.000, 139.684],
+  ["M9", 29.000, 145.084],
+  ["M9", 125.000, 139.684],
+  ["M9", 125.000, 145.084],
+  ["M9", 133.000, 139.684],
+  ["M9", 133.000, 145.084],
+  ["M9", 221.000, 139.684],
+  ["M9", 221.000, 145.084],
+  ["M9", 229.000, 139.684],
+  ["M9", 229.000, 145.084],
+  ["M9", 325.000, 139.684],
+  ["M9", 325.000, 145.084],
+  ["M9", 333.000, 139.684],
+  ["M9", 333.000, 145.084],
+  ["M9", 77.000, 184.719],
+  ["M9", 77.000, 187.419],
+  ["M9", 77.000, 190.119],
+  ["M9", 77.000, 192.819],
+  ["M9", 77.000, 195.519],
+  ["M9", 77.000, 198.219],
+  ["M9", 85.000, 184.719],
+  ["M9", 85.000, 187.419],
+  ["M9", 85.000, 190.119],
+  ["M9", 85.000, 192.819],
+  ["M9", 85.000, 195.519],
+  ["M9", 85.000, 198.219],
+  ["M9", 173.000, 184.719],
+  ["M9", 173.000, 187.419],
+  ["M9", 173.000, 190.119],
+  ["M9", 173.000, 192.819],
+  ["M9", 173.000, 195.519],
+  ["M9", 173.000, 198.219],
+  ["M9", 277.000, 184.719],
+  ["M9", 277.000, 187.419],
+  ["M9", 277.000, 190.119],
+  ["M9", 277.000, 192.819],
+  ["M9", 277.000, 195.519],
+  ["M9", 277.000, 198.219],
+  ["M9", 285.000, 184.719],
+  ["M9", 285.000, 187.419],
+  ["M9", 285.000, 190.119],
+  ["M9", 285.000, 192.819],
+  ["M9", 285.000, 195.519],
+  ["M9", 285.000, 198.219],
+  ["M9", 21.000, 236.019],
+  ["M9", 21.000, 238.719],
+  ["M9", 21.000, 241.419],
+  ["M9", 21.000, 244.119],
+  ["M9", 21.000, 246.819],
+  ["M9", 21.000, 249.519],
+  ["M9", 29.000, 236.019],
+  ["M9", 29.000, 238.719],
+  ["M9", 29.000, 241.419],
+  ["M9", 29.000, 244.119],
+  ["M9", 29.000, 246.819],
+  ["M9", 29.000, 249.519],
+  ["M9", 125.000, 236.019],
+  ["M9", 125.000, 238.719],
+  ["M9", 125.000, 241.419],
+  ["M9", 125.000, 244.119],
+  ["M9", 125.000, 246.819],
+  ["M9", 125.000, 249.519],
+  ["M9", 133.000, 236.019],
+  ["M9", 133.000, 238.719],
+  ["M9", 133.000, 241.419],
+  ["M9", 133.000, 244.119],
+  ["M9", 133.000, 246.819],
+  ["M9", 133.000, 249.519],
+  ["M9", 221.000, 236.019],
+  ["M9", 221.000, 238.719],
+  ["M9", 221.000, 241.419],
+  ["M9", 221.000, 244.119],
+  ["M9", 221.000, 246.819],
+  ["M9", 221.000, 249.519],
+  ["M9", 229.000, 236.019],
+  ["M9", 229.000, 238.719],
+  ["M9", 229.000, 241.419],
+  ["M9", 229.000, 244.119],
+  ["M9", 229.000, 246.819],
+  ["M9", 229.000, 249.519],
+  ["M9", 325.000, 236.019],
+  ["M9", 325.000, 238.719],
+  ["M9", 325.000, 241.419],
+  ["M9", 325.000, 244.119],
+  ["M9", 325.000, 246.819],
+  ["M9", 325.000, 249.519],
+  ["M9", 333.000, 236.019],
+  ["M9", 333.000, 238.719],
+  ["M9", 333.000, 241.419],
+  ["M9", 333.000, 244.119],
+  ["M9", 333.000, 246.819],
+  ["M9", 333.000, 249.519],
 ]
 sources.VSS = [
-  ["M9", 73.000, 35.797],
-  ["M9", 73.000, 38.497],
-  ["M9", 73.000, 41.197],
-  ["M9", 73.000, 43.897],
-  ["M9", 73.000, 46.597],
-  ["M9", 73.000, 49.297],
-  ["M9", 81.000, 35.797],
-  ["M9", 81.000, 38.497],
-  ["M9", 81.000, 41.197],
-  ["M9", 81.000, 43.897],
-  ["M9", 81.000, 46.597],
-  ["M9", 81.000, 49.297],
-  ["M9", 177.000, 35.797],
-  ["M9", 177.000, 38.497],
-  ["M9", 177.000, 41.197],
-  ["M9", 177.000, 43.897],
-  ["M9", 177.000, 46.597],
-  ["M9", 177.000, 49.297],
-  ["M9", 185.000, 35.797],
-  ["M9", 185.000, 38.497],
-  ["M9", 185.000, 41.197],
-  ["M9", 185.000, 43.897],
-  ["M9", 185.000, 46.597],
-  ["M9", 185.000, 49.297],
-  ["M9", 273.000, 35.797],
-  ["M9", 273.000, 38.497],
-  ["M9", 273.000, 41.197],
-  ["M9", 273.000, 43.897],
-  ["M9", 273.000, 46.597],
-  ["M9", 273.000, 49.297],
-  ["M9", 281.000, 35.797],
-  ["M9", 281.000, 38.497],
-  ["M9", 281.000, 41.197],
-  ["M9", 281.000, 43.897],
-  ["M9", 281.000, 46.597],
-  ["M9", 281.000, 49.297],
-  ["M9", 25.000, 87.097],
-  ["M9", 25.000, 89.797],
-  ["M9", 25.000, 92.497],
-  ["M9", 25.000, 95.197],
-  ["M9", 25.000, 97.897],
-  ["M9", 25.000, 100.597],
-  ["M9", 33.000, 87.097],
-  ["M9", 33.000, 89.797],
-  ["M9", 33.000, 92.497],
-  ["M9", 33.000, 95.197],
-  ["M9", 33.000, 97.897],
-  ["M9", 33.000, 100.597],
-  ["M9", 129.000, 87.097],
-  ["M9", 129.000, 89.797],
-  ["M9", 129.000, 92.497],
-  ["M9", 129.000, 95.197],
-  ["M9", 129.000, 97.897],
-  ["M9", 129.000, 100.597],
-  ["M9", 137.000, 87.097],
-  ["M9", 137.000, 89.797],
-  ["M9", 137.000, 92.497],
-  ["M9", 137.000, 95.197],
-  ["M9", 137.000, 97.897],
-  ["M9", 137.000, 100.597],
-  ["M9", 225.000, 87.097],
-  ["M9", 225.000, 89.797],
-  ["M9", 225.000, 92.497],
-  ["M9", 225.000, 95.197],
-  ["M9", 225.000, 97.897],
-  ["M9", 225.000, 100.597],
-  ["M9", 233.000, 87.097],
-  ["M9", 233.000, 89.797],
-  ["M9", 233.000, 92.497],
-  ["M9", 233.000, 95.197],
-  ["M9", 233.000, 97.897],
-  ["M9", 233.000, 100.597],
-  ["M9", 329.000, 87.097],
-  ["M9", 329.000, 89.797],
-  ["M9", 329.000, 92.497],
-  ["M9", 329.000, 95.197],
-  ["M9", 329.000, 97.897],
-  ["M9", 329.000, 100.597],
-  ["M9", 337.000, 87.097],
-  ["M9", 337.000, 89.797],
-  ["M9", 337.000, 92.497],
-  ["M9", 337.000, 95.197],
-  ["M9", 337.000, 97.897],
-  ["M9", 337.000, 100.597],
-  ["M9", 73.000, 140.708],
-  ["M9", 73.000, 146.108],
-  ["M9", 81.000, 140.708],
-  ["M9", 81.000, 146.108],
-  ["M9", 177.000, 140.708],
-  ["M9", 177.000, 146.108],
-  ["M9", 185.000, 140.708],
-  ["M9", 185.000, 146.108],
-  ["M9", 273.000, 140.708],
-  ["M9", 273.000, 146.108],
-  ["M9", 281.000, 140.708],
-  ["M9", 281.000, 146.108],
-  ["M9", 25.000, 186.219],
-  ["M9", 25.000, 188.919],
-  ["M9", 25.000, 191.619],
-  ["M9", 25.000, 194.319],
-  ["M9", 25.000, 197.019],
-  ["M9", 25.000, 199.719],
-  ["M9", 33.000, 186.219],
-  ["M9", 33.000, 188.919],
-  ["M9", 33.000, 191.619],
-  ["M9", 33.000, 194.319],
-  ["M9", 33.000, 197.019],
-  ["M9", 33.000, 199.719],
-  ["M9", 129.000, 186.219],
-  ["M9", 129.000, 188.919],
-  ["M9", 129.000, 191.619],
-  ["M9", 129.000, 194.319],
-  ["M9", 129.000, 197.019],
-  ["M9", 129.000, 199.719],
-  ["M9", 137.000, 186.219],
-  ["M9", 137.000, 188.919],
-  ["M9", 137.000, 191.619],
-  ["M9", 137.000, 194.319],
-  ["M9", 137.000, 197.019],
-  ["M9", 137.000, 199.719],
-  ["M9", 225.000, 186.219],
-  ["M9", 225.000, 188.919],
-  ["M9", 225.000, 191.619],
-  ["M9", 225.000, 194.319],
-  ["M9", 225.000, 197.019],
-  ["M9", 225.000, 199.719],
-  ["M9", 233.000, 186.219],
-  ["M9", 233.000, 188.919],
-  ["M9", 233.000, 191.619],
-  ["M9", 233.000, 194.319],
-  ["M9", 233.000, 197.019],
-  ["M9", 233.000, 199.719],
-  ["M9", 329.000, 186.219],
-  ["M9", 329.000, 188.919],
-  ["M9", 329.000, 191.619],
-  ["M9", 329.000, 194.319],
-  ["M9", 329.000, 197.019],
-  ["M9", 329.000, 199.719],
-  ["M9", 337.000, 186.219],
-  ["M9", 337.000, 188.919],
-  ["M9", 337.000, 191.619],
-  ["M9", 337.000, 194.319],
-  ["M9", 337.000, 197.019],
-  ["M9", 337.000, 199.719],
-  ["M9", 73.000, 237.519],
-  ["M9", 73.000, 240.219],
-  ["M9", 73.000, 242.919],
-  ["M9", 73.000, 245.619],
-  ["M9", 73.000, 248.319],
-  ["M9", 73.000, 251.019],
-  ["M9", 81.000, 237.519],
-  ["M9", 81.000, 240.219],
-  ["M9", 81.000, 242.919],
-  ["M9", 81.000, 245.619],
-  ["M9", 81.000, 248.319],
-  ["M9", 81.000, 251.019],
-  ["M9", 177.000, 237.519],
-  ["M9", 177.000, 240.219],
-  ["M9", 177.000, 242.919],
-  ["M9", 177.000, 245.619],
-  ["M9", 177.000, 248.319],
-  ["M9", 177.000, 251.019],
-  ["M9", 185.000, 237.519],
-  ["M9", 185.000, 240.219],
-  ["M9", 185.000, 242.919],
-  ["M9", 185.000, 245.619],
-  ["M9", 185.000, 248.319],
-  ["M9", 185.000, 251.019],
-  ["M9", 273.000, 237.519],
-  ["M9", 273.000, 240.219],
-  ["M9", 273.000, 242.919],
-  ["M9", 273.000, 245.619],
-  ["M9", 273.000, 248.319],
-  ["M9", 273.000, 251.019],
-  ["M9", 281.000, 237.519],
-  ["M9", 281.000, 240.219],
-  ["M9", 281.000, 242.919],
-  ["M9", 281.000, 245.619],
-  ["M9", 281.000, 248.319],
-  ["M9", 281.000, 251.019],
+  ["M9", 73.000, 36.599],
+  ["M9", 73.000, 39.299],
+  ["M9", 73.000, 41.999],
+  ["M9", 73.000, 44.699],
+  ["M9", 73.000, 47.399],
+  ["M9", 73.000, 50.099],
+  ["M9", 81.000, 36.599],
+  ["M9", 81.000, 39.299],
+  ["M9", 81.000, 41.999],
+  ["M9", 81.000, 44.699],
+  ["M9", 81.000, 47.399],
+  ["M9", 81.000, 50.099],
+  ["M9", 185.000, 36.599],
+  ["M9", 185.000, 39.299],
+  ["M9", 185.000, 41.999],
+  ["M9", 185.000, 44.699],
+  ["M9", 185.000, 47.399],
+  ["M9", 185.000, 50.099],
+  ["M9", 273.000, 36.599],
+  ["M9", 273.000, 39.299],
+  ["M9", 273.000, 41.999],
+  ["M9", 273.000, 44.699],
+  ["M9", 273.000, 47.399],
+  ["M9", 273.000, 50.099],
+  ["M9", 281.000, 36.599],
+  ["M9", 281.000, 39.299],
+  ["M9", 281.000, 41.999],
+  ["M9", 281.000, 44.699],
+  ["M9", 281.000, 47.399],
+  ["M9", 281.000, 50.099],
+  ["M9", 25.000, 85.199],
+  ["M9", 25.000, 87.899],
+  ["M9", 25.000, 90.599],
+  ["M9", 25.000, 93.299],
+  ["M9", 25.000, 95.999],
+  ["M9", 25.000, 98.699],
+  ["M9", 33.000, 85.199],
+  ["M9", 33.000, 87.899],
+  ["M9", 33.000, 90.599],
+  ["M9", 33.000, 93.299],
+  ["M9", 33.000, 95.999],
+  ["M9", 33.000, 98.699],
+  ["M9", 121.000, 85.199],
+  ["M9", 121.000, 87.899],
+  ["M9", 121.000, 90.599],
+  ["M9", 121.000, 93.299],
+  ["M9", 121.000, 95.999],
+  ["M9", 121.000, 98.699],
+  ["M9", 129.000, 85.199],
+  ["M9", 129.000, 87.899],
+  ["M9", 129.000, 90.599],
+  ["M9", 129.000, 93.299],
+  ["M9", 129.000, 95.999],
+  ["M9", 129.000, 98.699],
+  ["M9", 225.000, 85.199],
+  ["M9", 225.000, 87.899],
+  ["M9", 225.000, 90.599],
+  ["M9", 225.000, 93.299],
+  ["M9", 225.000, 95.999],
+  ["M9", 225.000, 98.699],
+  ["M9", 233.000, 85.199],
+  ["M9", 233.000, 87.899],
+  ["M9", 233.000, 90.599],
+  ["M9", 233.000, 93.299],
+  ["M9", 233.000, 95.999],
+  ["M9", 233.000, 98.699],
+  ["M9", 321.000, 85.199],
+  ["M9", 321.000, 87.899],
+  ["M9", 321.000, 90.599],
+  ["M9", 321.000, 93.299],
+  ["M9", 321.000, 95.999],
+  ["M9", 321.000, 98.699],
+  ["M9", 329.000, 85.199],
+  ["M9", 329.000, 87.899],
+  ["M9", 329.000, 90.599],
+  ["M9", 329.000, 93.299],
+  ["M9", 329.000, 95.999],
+  ["M9", 329.000, 98.699],
+  ["M9", 73.000, 136.984],
+  ["M9", 73.000, 142.384],
+  ["M9", 73.000, 147.784],
+  ["M9", 81.000, 136.984],
+  ["M9", 81.000, 142.384],
+  ["M9", 81.000, 147.784],
+  ["M9", 177.000, 136.984],
+  ["M9", 177.000, 142.384],
+  ["M9", 177.000, 147.784],
+  ["M9", 185.000, 136.984],
+  ["M9", 185.000, 142.384],
+  ["M9", 185.000, 147.784],
+  ["M9", 273.000, 136.984],
+  ["M9", 273.000, 142.384],
+  ["M9", 273.000, 147.784],
+  ["M9", 281.000, 136.984],
+  ["M9", 281.000, 142.384],
+  ["M9", 281.000, 147.784],
+  ["M9", 25.000, 186.069],
+  ["M9", 25.000, 188.769],
+  ["M9", 25.000, 191.469],
+  ["M9", 25.000, 194.169],
+  ["M9", 25.000, 196.869],
+  ["M9", 25.000, 199.569],
+  ["M9", 33.000, 186.069],
+  ["M9", 33.000, 188.769],
+  ["M9", 33.000, 191.469],
+  ["M9", 33.000, 194.169],
+  ["M9", 33.000, 196.869],
+  ["M9", 33.000, 199.569],
+  ["M9", 121.000, 186.069],
+  ["M9", 121.000, 188.769],
+  ["M9", 121.000, 191.469],
+  ["M9", 121.000, 194.169],
+  ["M9", 121.000, 196.869],
+  ["M9", 121.000, 199.569],
+  ["M9", 129.000, 186.069],
+  ["M9", 129.000, 188.769],
+  ["M9", 129.000, 191.469],
+  ["M9", 129.000, 194.169],
+  ["M9", 129.000, 196.869],
+  ["M9", 129.000, 199.569],
+  ["M9", 225.000, 186.069],
+  ["M9", 225.000, 188.769],
+  ["M9", 225.000, 191.469],
+  ["M9", 225.000, 194.169],
+  ["M9", 225.000, 196.869],
+  ["M9", 225.000, 199.569],
+  ["M9", 233.000, 186.069],
+  ["M9", 233.000, 188.769],
+  ["M9", 233.000, 191.469],
+  ["M9", 233.000, 194.169],
+  ["M9", 233.000, 196.869],
+  ["M9", 233.000, 199.569],
+  ["M9", 321.000, 186.069],
+  ["M9", 321.000, 188.769],
+  ["M9", 321.000, 191.469],
+  ["M9", 321.000, 194.169],
+  ["M9", 321.000, 196.869],
+  ["M9", 321.000, 199.569],
+  ["M9", 329.000, 186.069],
+  ["M9", 329.000, 188.769],
+  ["M9", 329.000, 191.469],
+  ["M9", 329.000, 194.169],
+  ["M9", 329.000, 196.869],
+  ["M9", 329.000, 199.569],
+  ["M9", 73.000, 234.669],
+  ["M9", 73.000, 237.369],
+  ["M9", 73.000, 240.069],
+  ["M9", 73.000, 242.769],
+  ["M9", 73.000, 245.469],
+  ["M9", 73.000, 248.169],
+  ["M9", 81.000, 234.669],
+  ["M9", 81.000, 237.369],
+  ["M9", 81.000, 240.069],
+  ["M9", 81.000, 242.769],
+  ["M9", 81.000, 245.469],
+  ["M9", 81.000, 248.169],
+  ["M9", 185.000, 234.669],
+  ["M9", 185.000, 237.369],
+  ["M9", 185.000, 240.069],
+  ["M9", 185.000, 242.769],
+  ["M9", 185.000, 245.469],
+  ["M9", 185.000, 248.169],
+  ["M9", 273.000, 234.669],
+  ["M9", 273.000, 237.369],
+  ["M9", 273.000, 240.069],
+  ["M9", 273.000, 242.769],
+  ["M9", 273.000, 245.469],
+  ["M9", 273.000, 248.169],
+  ["M9", 281.000, 234.669],
+  ["M9", 281.000, 237.369],
+  ["M9", 281.000, 240.069],
+  ["M9", 281.000, 242.769],
+  ["M9", 281.000, 245.469],
+  ["M9", 281.000, 248.169],
 ]

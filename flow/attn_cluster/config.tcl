@@ -124,15 +124,33 @@ set keep_port_buffers 1
 # the tree balances the top's registers against the partitions' own.
 set clock_wire_layer  M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# As in the partition: no BUFx12 below the root, for clock power.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew    25
 set tree_setup_margin 10
-set tree_hold_margin  10
+# Flat timing reads the top's fill and query port registers up to 11 ps
+# worse in hold than the top alone: with the partitions' registers in, the
+# mean arrival that the port budgets count from moves (cluster-route-22), so
+# the top keeps 15 ps in hand.
+set tree_hold_margin  15
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 set route_adjustment  0.25
 set route_setup_margin 10
-set route_hold_margin 10
+set route_hold_margin 15
+# Cells on paths with slack beyond the setup margin are sized down or moved
+# to a higher threshold voltage on the global routes, ahead of hold repair.
+set recover_power     100
 set fill_masters      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Twelve cells a cluster: 192 in all, 0.84% of the top's placed instances.
+# The reach bounds the Manhattan distance from any spine row site to the nearest cluster; 16
+# clusters give 34.6 um here.
+set spare_clusters     16
+set spare_sample_pitch 2.16
+set spare_reach        40

@@ -12,11 +12,12 @@ set dont_use          {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 # Floorplan
 # -----------------------------------------------------------------------------
 # Derived by scripts/outline.py --routed from the routed partition's area
-# (11,082.8 um2 in segment-route-6) for 54% and 3:2 within their bands. The
+# (10,858.7 um2 in segment-route-13, after the flow's recovered cells took
+# the release 1.2 outline to 52.8%) for 54% and 3:2 within their bands. The
 # width is a multiple of 1.728 um (site 0.054, M7 pitch 0.064) and the height
 # a whole number of rows; the top puts each copy on its tracks by its origin.
-set die_width         176.256
-set die_height        117.450
+set die_width         174.528
+set die_height        116.370
 # Rows start two rows above the south edge, so the edge rail has vias, and
 # end one row below the north edge, so the top rail and its vias stay inside.
 set core_margin_south 0.54
@@ -94,16 +95,36 @@ set setup_margin      0
 # default clock wire is over twice as resistive.
 set clock_wire_layer  M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# BUFx12 was 114 of the partition's 147 tree cells and 2.5 of its 2.8 mW of
+# tree power at full load. Without it the cluster's clock network read 19.7
+# against 20.2 mW (power-3 against power-2); the clock slew stays far inside
+# its limit.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew    25
-# Hold reads a few ps worse inside the top's flat timing than in the block alone.
 set tree_setup_margin 10
-set tree_hold_margin  10
+# Flat timing across the top can read a partition's hold a few ps worse than
+# the partition alone, so repair keeps 5 ps in hand at each end that misses
+# it. Release 1.2 kept 10 ps and met flat hold by 10.2 ps.
+set tree_hold_margin  5
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 set route_adjustment  0.25
 set route_setup_margin 10
-set route_hold_margin 10
+set route_hold_margin 5
+# Cells on paths with slack beyond the setup margin are sized down or moved
+# to a higher threshold voltage on the global routes, ahead of hold repair.
+set recover_power     100
 set fill_masters      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Twelve cells a cluster: 240 in all, 0.8% of the partition's placed
+# instances. The reach bounds the
+# Manhattan distance from any row site to the nearest cluster; 20 clusters
+# give 30.2 um on the 174.528 um outline.
+set spare_clusters     20
+set spare_sample_pitch 2.16
+set spare_reach        35

@@ -28,7 +28,7 @@ unset_case_analysis [get_ports scan_en]
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $tree_hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -report_file_name $output/placement_faults.rpt
 

@@ -35,6 +35,8 @@ if {[info exists keep_port_buffers] && $keep_port_buffers} {
     puts "buffers kept at ports that buffer_ports passed over: $kept"
 }
 
+source flow/common/spare_cells.tcl
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

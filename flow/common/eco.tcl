@@ -15,7 +15,7 @@ read_extraction routed
 # Only the repaired cells' nets are rerouted; the rest keep their wires.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $output/route_drc.rpt \

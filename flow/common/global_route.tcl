@@ -24,7 +24,8 @@ foreach corner $corners {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -recover_power $recover_power -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $output/congestion_repaired.rpt
 check_placement -report_file_name $output/placement_faults.rpt

@@ -51,6 +51,13 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Settings that only the layout tool in use knows, kept with it, and
+# options that it adds to the repairs of the stages.
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/load.tcl]} {
+    source $::env(FLOW_HOOKS)/load.tcl
+}
+
 # Scan shift paths get hold repair alongside the functional ones, so the
 # flow leaves the scan enable free that the functional constraints hold low.
 if {![info exists ::env(FLOW_KEEP_MODE)]} {
