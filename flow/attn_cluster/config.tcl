@@ -127,6 +127,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # As in the partition: no BUFx12 below the root, for clock power.
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew    25
+set clock_max_slew    45
 set tree_setup_margin 10
 # Flat timing reads the top's fill and query port registers up to 11 ps
 # worse in hold than the top alone: with the partitions' registers in, the

@@ -101,6 +101,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # its limit.
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew    25
+# Leaves aimed at 33 ps of slew by default, which took 194 leaf buffers in
+# the partition; at 45 ps, 130 (14.1 against 14.5 mm of clock wire), and the
+# cluster's clock network read 19.8 against 21.1 mW (power-8 against power-7).
+set clock_max_slew    45
 set tree_setup_margin 10
 # Flat timing across the top can read a partition's hold a few ps worse than
 # the partition alone, so repair keeps 5 ps in hand at each end that misses

@@ -9,7 +9,8 @@ source flow/common/load.tcl
 # -----------------------------------------------------------------------------
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+                     -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 report_cts -out_file $output/clock_tree.rpt
 
