@@ -190,3 +190,76 @@ mesh. The findings are listed below.
    G6   low   Section 2.2 gave the pin channel as       Corrected to 10.624 um.                   Document                                     passed
               11.056 um (the 177.984 um outline).
    ==== ===== ========================================= ========================================= ============================================ ==========
+
+5 Review of the release 1.3 recovery plan
+=========================================
+
+The recovery plan (physical design document, section 14, as first written,
+with its goals) was read by a reviewer who had no part in it and had only
+the specification and the plan. The findings are listed below with the fix
+and the run that covers each. Rows marked open are listed in the README.
+
+.. table:: Review of the recovery plan
+
+   ==== ===== ======================================== ============================================ ==================================== =======
+   ID   Sev.  Failing case                             Fix                                          Test or run                          Status
+   ==== ===== ======================================== ============================================ ==================================== =======
+   R1   high  The margin cut and the end of padding    Margin set per level from flat timing, which make flat-timing: inside partitions  passed
+              come at once, on one worst end, and hold now reports hold inside the partitions apart 5.1 ps at FF, equal to the partition
+              inside a partition may read worse in     from the top's: 5 ps in the partition, 15 ps alone; top 11.7 ps (section 14.2)
+              flat timing than alone.                  at the top. Padding of ends that meet the
+                                                       margin stays off.
+   R2   high  With noise cures off, nets into and over None in the flow. No analysis of crosstalk   Sign-off electrical passes at both   open
+              the partitions (scan enable, clock-gate  or glitches runs on this machine, and no     levels; no crosstalk or noise
+              enables, resets) get no repair against   limit of the specification asks for one;     analysis
+              coupling.                                slew, load and fan-out limits are still
+                                                       repaired.
+   R3   high  The die shrinks with the outline, and    The die is given anew (357.696 x 284.754 um) Sign-off ir and make stack-drop on   passed
+              the bumps and supply points are copied   in the integration notes. The lists are      the new grid; integration notes,
+              from the flow's own lists.               derived by the power-grid stages from the    section 13
+                                                       fixed 50 um bump pitch and 10.24 um stack
+                                                       pitch, as in release 1.2.
+   R4   high  The grid and the drop are not checked    The partition grid is built anew for the     make signoff (grid, ir, stack-drop,  passed
+              again after the outline change.          outline; sign-off's grid and ir checks and   check-grid, check-macro-vias)
+                                                       the stack drop check run on it.
+   R5   high  The new outline and the clock-power      The top is built on the views of the same    Flat timing of both modes; power-6   passed
+              setting change the partition's           build. The clock-power setting was measured  against power-3 (0.25 mW less
+              insertion, and the top could balance     with and without (power-3 against power-6)   without it)
+              against stale figures; the setting       and dropped.
+              itself is untested.
+   R6   med   Hold ends on scan inputs are not         The shift mode is timed by sign-off and flat Sign-off slack in shift mode, flat   passed
+              explained, and scan mode is not timed.   timing, and every chain is shifted by the    timing in shift mode, measure-scan
+                                                       own scan check.
+   R7   med   The spare flop has its clock tied off,   Not changed. A flop ECO reconnects its clock No metal-only ECO on a spare has     open
+              no reset and no scan, and none is placed to a nearby leaf of the wanted clock; the    been run
+              for pclk.                                integration notes say so. A clocked spare
+                                                       would need the tree to carry it.
+   R8   med   The mix lacks XOR, MUX2 and a stronger   Not changed. An XOR takes an AO22 and two    make check-spares on both final      open
+              buffer, and the reach is a distance, not inverters of one cluster. The reach (30.2    layouts
+              a delay.                                 and 34.6 um) is stated with the cluster
+                                                       points.
+   R9   med   Power recovery can leave a wall of near- Recovery keeps the 10 ps setup margin; setup Sign-off slack and flat timing at SS passed
+              critical paths.                          is repaired again on the routed database.
+   R10  med   The power goals' activity is not stated, The activity is the sign-off bench's three   make measure on release 1.2's        passed
+              and the idle and one-partition bounds    windows on the final netlists at TT, as in   layouts and on the final ones
+              are ratios.                              release 1.2 (section 11). The ratio bars are
+                                                       the specification's and stay.
+   R11  med   The class table does not seem to         The table's removed row reconciles it        make cell-growth on release 1.2      passed
+              reconcile, and not every goal could fail (26,975 - 720 + 6,020 = 32,275). The own     (FAIL), power bound on release 1.2
+              on release 1.2.                          checks (cell growth, power bound) fail on    (FAIL), test-check-spares
+                                                       release 1.2's layouts; the spare bound fails
+                                                       on a faulty copy. Sign-off's goals are its
+                                                       own checks.
+   R12  med   The outline's utilization figure and its Utilization is of the core (20,168.5 um2);   Sign-off goals (utilisation_pct,     passed
+              single run.                              the routed figure with spares comes from     partition_aspect)
+                                                       sign-off's placement check.
+   R13  med   The function must include ECO 1, and     ECO 1 is folded into the RTL exactly; spares Sign-off bench, equiv and rtl at     passed
+              spares must pass equivalence.            pass sign-off's equiv and rtl checks at both both levels
+                                                       levels.
+   R14  low   No list of what goes to the integrator.  make handoff builds and reads back the       make handoff; integration notes,     passed
+                                                       views; the integration notes list the        section 13
+                                                       changes and the spare clusters.
+   R15  low   Hold repair moves to the routed step,    Those buffers were padding of ends that met  Stage logs (RSZ-0032 counts) in      passed
+              and 11 buffers an end at global route    the margin; with padding off, global route   runs/release_1_3.rst
+              point at skew.                           adds few (section 14.8).
+   ==== ===== ======================================== ============================================ ==================================== =======

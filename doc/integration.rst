@@ -28,18 +28,16 @@ by the make targets named in the README.
    ``attn_cluster/*.gds``           GDS with the partitions and cells as instances. The
                                     memory macro ships no layout and stays an empty
                                     cell (physical design document, section 10.1)
-   ``attn_cluster_eco1/13_eco1.def`` Routed and filled layout of the top, release 1.2
-                                    (release 1.1's is ``attn_cluster/12_final.def``)
-   ``attn_cluster_eco1/13_eco1.v``  Final netlist of the top, instantiating attn_segment
+   ``attn_cluster/12_final.def``    Routed and filled layout of the top
+   ``attn_cluster/12_final.v``      Final netlist of the top, instantiating attn_segment
    ``attn_segment/12_final.v``      Final netlist of the partition
-   ``13_eco1.spef``, ``12_final``   Extracted parasitics of the top and the partition
-   ``.spef``
+   ``12_final.spef`` of each level  Extracted parasitics of the top and the partition
    Functional and shift constraints ``constraints/attn_cluster.func.sdc`` and
                                     ``attn_cluster.shift.sdc``
    ================================ ===================================================
 
 The top's abstract (LEF) and its timing views at SS, TT and FF are written by
-``make handoff`` from the final layout (section 14).
+``make handoff`` from the final layout (section 15).
 
 2 Outline and placement
 =======================
@@ -53,15 +51,15 @@ two rows of two partitions around a horizontal spine, as listed below
    ========================= ============================================================
    Figure                    Value
    ========================= ============================================================
-   Block outline             361.152 x 286.794 um (103,577 um2)
-   Partition outline         176.256 x 117.450 um, four copies
+   Block outline             357.696 x 284.754 um (101,855 um2)
+   Partition outline         174.528 x 116.370 um, four copies
    North row                 u_seg0 (west) and u_seg1 (east), upright, macros along the
                              block's north edge
    South row                 u_seg2 (west) and u_seg3 (east), mirrored (MX), macros
                              along the block's south edge
    Channel between the       8.64 um, wires only
    partitions of a row
-   Spine                     51.872 um high (117.472 to 169.344 um), between the rows. It holds the top's
+   Spine                     52.000 um high (116.384 to 168.384 um), between the rows. It holds the top's
                              logic, the two query buffer macros at its west end and the
                              two output buffer macros at its east end
    Macros                    36 fakeram_256x64 (16.72 x 42.00 um), eight in each
@@ -409,7 +407,7 @@ listed below. Each level's drop counts from ideal sources, the partition's at
 the points where the top's via stacks land on its M6 supply pins and the
 top's at the bumps' feed points. The top's figure takes each partition as
 one load on its pins, so it does not show how the drop at the stacks varies
-across a partition (section 14).
+across a partition (section 15).
 
 .. table:: Static drop at full-load power
 
@@ -445,7 +443,39 @@ which sign-off's frozen check holds. The changes are the following:
   release 1.1 within a picosecond (runs/release_1_2.rst).
 - The partition, its views and its GDS are unchanged.
 
-14 Open items and estimates
+14 Changes in release 1.3
+=========================
+
+Release 1.3 rebuilds both levels from synthesis with release 1.2's function
+(ID 0xA7C1_0142 at LANES 2), with fewer cells added by the flow, spare
+cells, and a smaller partition (physical design document, section 14). For
+the chip the following changes against release 1.2:
+
+- Outline. The partition is 174.528 x 116.370 um (was 176.256 x
+  117.450 um) and the block 357.696 x 284.754 um (was 361.152 x
+  286.794 um). The channel between the partitions of a row stays 8.64 um,
+  and the spine is 52.000 um high (116.384 to 168.384 um).
+- Pins. The ports, their layers, order and pitch rules are as in release
+  1.2. Their positions follow the new edges, and the top's pins are placed
+  again by the same rules (section 3).
+- Bumps and grid. The bumps keep their 50 um pitch, pad size, count (7
+  columns by 5 rows) and nets, centred on the die as before, so each moves
+  1.728 um west and 1.020 um south. The grid
+  keeps its layers, widths and pitches (section 4).
+- Views and timing. GDS, LEF, Liberty, netlist, parasitics and SDC of both
+  levels are rebuilt. The constraints, port budgets and clocks are
+  unchanged.
+- Spare cells. Each partition holds 20 clusters and the top's spine 16,
+  each of twelve cells: AO21x1, AO22x1, AO32x1, OA21x2, OA22x2, NAND2xp5,
+  NOR2xp33, INVx1, BUFx2, a DFFHQNx1 and a TIEHIx1 and TIELOx1 to which
+  every input is tied. Outputs are open and the flop's clock is tied low,
+  so using the flop means tying its clock to a nearby leaf of the wanted
+  clock tree. Instances are named ``spare_N_CELL`` (for example
+  ``spare_7_ao32``); every standard cell lies within 35 um (partition) or
+  40 um (top, Manhattan) of a cluster. The cluster centres in um, from each
+  level's final DEF, are: partition 0 (14, 13), 1 (14, 37), 2 (16, 63), 3 (22, 97), 4 (42, 54), 5 (42, 19), 6 (63, 99), 7 (68, 13), 8 (68, 65), 9 (70, 37), 10 (96, 17), 11 (98, 56), 12 (109, 95), 13 (120, 37), 14 (128, 13), 15 (130, 60), 16 (154, 97), 17 (156, 37), 18 (158, 13), 19 (158, 63); top 0 (20, 142), 1 (59, 153), 2 (66, 130), 3 (94, 153), 4 (109, 130), 5 (133, 153), 6 (150, 130), 7 (171, 155), 8 (191, 130), 9 (212, 155), 10 (228, 132), 11 (254, 155), 12 (264, 132), 13 (292, 155), 14 (297, 130), 15 (336, 142).
+
+15 Open items and estimates
 ===========================
 
 The items below are open, or rest on assumed figures.

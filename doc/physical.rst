@@ -43,7 +43,9 @@ worse of the two deciding. At freeze the height was held to 8.64 um steps,
 on which no outline meets both targets (176.256 x 120.960 um, 52.2% at
 1.457:1, was the best). From segment-route-6's routed area (11,082.8 um2),
 the row steps give 176.256 x 117.450 um, 53.78% at 1.5007:1 and
-20,701 um2 of die. The runs are listed below (records in runs/).
+20,701 um2 of die. Release 1.3 derived it again from its recovered cells:
+174.528 x 116.370 um (section 14.5). The runs are listed below (records in
+runs/).
 
 .. table:: Partition outline
 
@@ -54,12 +56,14 @@ the row steps give 176.256 x 117.450 um, 53.78% at 1.5007:1 and
    segment-route-5   171.072 x 120.960   1.414        53.8%              aspect off
    segment-route-6   176.256 x 120.960   1.457        52.2%              frozen at RTL freeze
    segment-route-9   176.256 x 117.450   1.5007       53.4%              closure outline
+   segment-route-13  176.256 x 117.450   1.5007       52.8%              below band (1.3)
+   segment-route-14  174.528 x 116.370   1.4998       53.7%              release 1.3 outline
    ================= =================== ============ ================== ==========
 
 The rows start 0.54 um above the south edge, so that the lowest rail has vias
 to the grid, and end 0.27 um below the north edge, so that the top rail, its
 vias and the straps that reach them stay inside the outline (they reached
-23 nm past it in segment-route-7). The core is 176.256 x 116.640 um. The CI check projects the placed partition to routing by the
+23 nm past it in segment-route-7). The core was 176.256 x 116.640 um (174.528 x 115.560 um from release 1.3). The CI check projects the placed partition to routing by the
 growth measured between detailed placement and routing (225 um2 of buffers,
 about the room kept for the macros' hold buffers), and holds the projection
 to 54% within 1 point and the outline to 3:2 within 1%.
@@ -222,7 +226,8 @@ partition is shown below (segment-route-9), macros at the top.
 6.1 Outline
 -----------
 
-The die is 361.152 x 286.794 um (103,577 um2). It holds two rows of two partitions, with a
+The die is 357.696 x 284.754 um (101,855 um2) from release 1.3 (361.152 x
+286.794 um before). It holds two rows of two partitions, with a
 plain channel of 8.64 um between the partitions of a row and a spine of
 about 51.84 um between the rows. The north row (u_seg0 west, u_seg1 east)
 stands upright with its macros along the die's north edge, and the south row
@@ -237,10 +242,10 @@ y + H - t, which must fall on the top's track at t: for M6 (t = 0.016 um,
 pitch 0.064 um) that is y + H = 0.032 um modulo 0.064 um. M4 would need
 y + H = 0.024 um modulo 0.048 um, which no y meets together with M6, so the
 mirrored row keeps M6, the layer of the partition's supply pins and its
-highest signal layer. With H = 117.450 um the south row stands at
-y = 0.022 um, the spine runs from 117.472 um to 169.344 um (51.872 um, the
+highest signal layer. With H = 116.370 um the south row stands at
+y = 0.014 um, the spine runs from 116.384 um to 168.384 um (52.000 um, the
 first multiple of 0.192 um at least 51.84 um above it), and the north row
-stands at 169.344 um, its top on the die's north edge. The core is cut in
+stands at 168.384 um, its top on the die's north edge. The core is cut in
 whole rows and ends 0.054 um below that edge, so the partitions are placed
 in the database rather than by the macro placer, which keeps macros inside
 the core. A die rounded up to whole rows left a strip of 0.216 um above the
@@ -715,3 +720,241 @@ clock skew (27.6 ps), the drop (VDD 0.61%, VSS 0.86%; 1.34% at the stacks)
 and the power (119.9 mW at TT) read as release 1.1's; the worst slack of
 the cone's registers moved by 0.1 ps (runs/release_1_2.rst, sections 3 and
 4).
+
+14 Release 1.3 recovery
+=======================
+
+Release 1.3 rebuilds both levels from synthesis with release 1.2's function
+and recovers the cells and power that the flow spent without need. The
+causes below were read in the logs and reports of release 1.2's
+clean-checkout run (segment-route-11, cluster-route-19 and the ECO top),
+and each fix acts at its cause. No clock, uncertainty, derate, port budget
+or exception of the constraints changes.
+
+14.1 Cells by cause
+-------------------
+
+The table below gives each class of the cell growth table (section 12) with
+its cause as read and the fix.
+
+.. table:: Causes of the flow's added cells in release 1.2
+
+   ============== ======= ======= ============================================== ========================================
+   Class          Segment Top     Cause as read                                  Fix
+   ============== ======= ======= ============================================== ========================================
+   Hold buffers   2,895   4,124   Repair pads ends that already meet the 10 ps   Ends that meet the margin get no
+                                  margin, for coupling and variation. At the     padding, and the margin is set per level
+                                  partition's routed repair 3 ends were under    from flat timing (section 14.2).
+                                  the margin and 1,127 buffers went in, at its
+                                  global route 86 ends and 934 buffers, and at
+                                  the top's routed repair 12 ends and 694
+                                  buffers.
+   Design repair  8       5,383   The layout tool's noise cures buffer every net Noise cures off. Slew, load and fan-out
+                                  into or over a hardened partition for sharper  limits are still repaired.
+                                  edges (5,358 nets at the top's global route).
+   Timing repair  2,224   2,972   Setup repair at placement, behind the tree and Kept. Cells off the critical paths are
+                                  on global routes.                              sized down afterwards (section 14.3).
+   Port buffers   714     632     One buffer a port.                             Kept.
+   Clock tree     143     249     Tree depth set by the partitions' insertion.   Kept (section 14.4).
+   ============== ======= ======= ============================================== ========================================
+
+Section 12 put the top's design repair down to fan-out trees of the scan
+enable and of the buffer multiplexers' selects. The repair's log shows
+otherwise: the 5,060 buffers of its global-route step went into 4,557 nets
+after it found 5,358 nets into or over blocks that need sharper edges. No
+limit of the specification asks for that, so the cures are turned off in
+the layout tool's own settings (``tools/hooks/load.tcl``). The scan enable
+and the selects then keep only what the slew, capacitance and fan-out
+limits need, and the RTL keeps its single select registers.
+
+14.2 Hold margin
+----------------
+
+Of the partition's 2,173 chains of hold buffers in release 1.2, 1,368 end
+on functional D inputs and 697 on scan inputs, three on a macro input and
+the rest on inverters and ports. At the top, of 2,245 chains, 912 end on D
+inputs, 675 on scan inputs and 117 on the select inputs of the buffer
+multiplexers' AO32 gates. They serve FF in the functional mode with the
+scan enable free, which times the shift paths in the same session. SS needed
+none after the tree: its worst hold before the routed repair was 28.6 ps in
+the partition and 21.2 ps at the top, against 9.3 and 7.4 ps at FF.
+
+The 8 ps hold uncertainty of the specification covers variation. The flow's
+margin covers what timing one level alone does not see, and it was set per
+level from flat timing (``make flat-timing``, which now reports the worst
+hold inside the partitions apart from the top's own):
+
+* Partition, 5 ps. Flat timing read the worst hold inside the partitions
+  equal to the partition alone (5.1 ps at FF in both, segment-route-14 in
+  cluster-route-21), so nothing beyond the uncertainty is lost across the
+  boundary.
+* Top, 15 ps. With 5 ps, flat timing read the top's fill and query port
+  registers at -2.0 ps where the top alone read at least 5.1 ps, and with
+  10 ps at -0.9 ps (cluster-route-21 and -22). The port budgets count from
+  the clock arrival at the registers nearest the mean, and with the
+  partitions' registers in, flat timing takes another reference. With 15 ps
+  flat hold is met with 11.7 ps at the top (cluster-route-23).
+
+Repair aims at the margin only at ends that miss it (the layout tool's
+``-hold_missed_only``, in ``tools/hooks/load.tcl``), since padding every
+narrow end at each of three steps added buffers that later steps found
+unneeded.
+
+The top's scan chains are stitched by the same script as the partition's,
+so the flops of one clock gate already follow each other in each chain
+(``flow/common/scan_stitch.tcl``), and the order stays. With padding gone,
+the chains of hold buffers on scan inputs fall with the rest (section 14.8).
+
+14.3 Power
+----------
+
+Full-load standard-cell power at TT was 61.18 mW on release 1.2's layouts,
+measured by ``make measure`` on the team's tools (60.96 mW on the open
+tools, which left the macros' read data without activity). By group, per
+instance on the first recovered layout (power-1), the power sits in:
+
+.. table:: Full-load power by kind of cell (power-1, mW)
+
+   ============================ =========== ====== ====================
+   Kind                         Partitions  Top    Note
+   ============================ =========== ====== ====================
+   Flops (internal mostly)      20.6        1.9    clock pins
+   Logic                        18.4        0.2    data switching
+   Clock tree buffers           11.3        2.4    BUFx12 most of it
+   Clock gates                  6.2         0.3    1,057 a partition
+   Hold buffers                 0.01        0.002  on quiet paths
+   ============================ =========== ====== ====================
+
+The hold and design-repair buffers that the recovery removes sit on quiet
+paths (scan inputs, slow controls and wide buses over the partitions), so
+removing them saves cells and area but almost no power. The fixes tried at
+the other causes, each measured on the same three windows:
+
+.. table:: Power attempts (full load, standard cells, TT)
+
+   ========= ======================================================= ========= ==========
+   Run       Change                                                  Power     Clock
+   ========= ======================================================= ========= ==========
+   baseline  release 1.2's layouts                                   61.18 mW  19.96 mW
+   power-2   cells recovered, power recovery on global routes,       61.28 mW  20.20 mW
+             registers drawn together along their clock
+   power-3   as power-2, clock trees of BUFx4 and BUFx8 below the    61.16 mW  19.72 mW
+             BUFx12 root
+   power-4   as power-3, BUFx2 and BUFx4 (477 tree cells a           75.44 mW  33.93 mW
+             partition; open tools)
+   power-5   as power-2 with the activity of the partition's ports   62.14 mW  20.64 mW
+             pricing placement and repair
+   power-6   as power-3 without drawing registers together           60.92 mW  19.93 mW
+   power-7   as power-6 with the spare cells (the tree took 242      62.01 mW  21.11 mW
+             cells a partition, 194 of them leaves)
+   power-8   as power-7 with the leaves aimed at 45 ps of slew       60.94 mW  19.77 mW
+             (164 tree cells, 130 leaves)
+   ========= ======================================================= ========= ==========
+
+Between power-6 and power-7 only the spare cells changed, and the
+partition's tree took a third more leaf buffers on the changed placement,
+so the clock power of these trees varies by about 1 mW from one placement
+to the next. The flow keeps power-8's settings. The goal of 58.12 mW (95%
+of the baseline) is missed: what remains is set by the flops' clock pins, the
+clock gates and the data switching of the arithmetic, which the layout does
+not change. A saving at that scale needs finer clock gating or operand
+isolation in the RTL, which this release leaves as it is. The miss stands
+in signoff/pending with its figure (section 14.8).
+
+14.4 Clock structure
+--------------------
+
+The top's tree is nine to eleven buffers deep, with 419.5 ps of mean
+insertion at SS in release 1.2, because the tree builder balances the top's
+registers against the partitions' registers: each partition pin sits at
+about 207 ps and the partition adds 228 ps inside. Every partition port is
+registered inside and budgets half a period on each side, so the top's
+registers must stay near the partitions' registers. An earlier top register
+would move the same time onto hold at the partitions' inputs and setup at
+their outputs. The trunk's buffers are few and shared, so the depth stays.
+The structure of both trees is unchanged; only their cells are, BUFx4 and
+BUFx8 below the BUFx12 root (section 14.3). The top's tree is built on the
+views of the partition of the same build, so it balances against the new
+partition's insertion.
+
+14.5 Outline
+------------
+
+With the recovered cells, the partition at release 1.2's outline routed at
+52.8% of its core (segment-route-13, 10,858.7 um2 of cells, taps and
+macros in 20,558.5 um2), below the 54% band of one point. The outline was
+derived again as in section 2.1 from that run's routed area: 174.528 x
+116.370 um (1.4998:1, 431 rows, 20,310 um2 of die and 20,168.5 um2 of
+core), at 53.8% of the core. The spares and the final repairs give 53.9%
+routed (section 14.8). The die follows (section 6.1): 357.696 x 284.754 um
+(101,855 um2). Pins are placed again by ``flow/pins.py`` on the new edges,
+and the supply points and bumps of both sign-off configurations are copied
+again from the lists that the power-grid stages write, which derive them
+from the 10.24 um stack pitch and the 50 um bump pitch as before.
+
+14.6 Spare cells
+----------------
+
+Each level carries a designed set of spare cells for later metal-only ECOs,
+in clusters of twelve cells spread over its standard-cell area. Release
+1.2's change would have been metal only with them: its revision bit needed
+an AO32, and no gate of the top had a spare input.
+
+.. table:: Spare cluster
+
+   ============================ ====== ===================================
+   Cell                         Count  Use
+   ============================ ====== ===================================
+   AO21x1, AO22x1, AO32x1       1 each AND-OR logic, a mux leg
+   OA21x2, OA22x2               1 each OR-AND logic (the kit has no x1)
+   NAND2xp5, NOR2xp33           1 each NAND and NOR logic
+   INVx1, BUFx2                 1 each polarity, a repeater
+   DFFHQNx1                     1      a register (not scanned)
+   TIELOx1, TIEHIx1             1 each tie-offs of the cluster's inputs
+   ============================ ====== ===================================
+
+The partition has 20 clusters (240 cells) and the top 16 in its spine
+(192 cells), under 1% of each level's placed instances. Every standard cell
+lies within the reach that each level's settings state (35 um in the
+partition, 40 um at the top, Manhattan) of a cluster. The spares are placed
+after the first global placement and legalized with the rest. The gates
+and ties keep their place and size through every later step, and the flop
+is left free for the tree builder, with its clock tied off. Every input is
+tied to a tie cell of its cluster and every output is open, so a metal-only
+ECO reconnects a spare's pins and leaves the rest of the cluster as it is.
+Their instances are named ``spare_N_*`` after their cluster, and
+``scripts/check_spares.py`` checks the mix, the ties, the open outputs and
+the reach on a final DEF.
+
+14.7 Goals
+----------
+
+The goals were set in the sign-off configurations and in the project's own
+measurements before the first layout run of this release. They are listed
+below with release 1.2's figures.
+
+.. table:: Recovery goals
+
+   =============================================== ============ ============ ==========================
+   Goal                                            Bound        Release 1.2  Judged by
+   =============================================== ============ ============ ==========================
+   Cells added by the flow, all levels, spares     22,600       33,953       ``make cell-growth``
+   apart
+   Hold buffers, all levels                        7,500        15,704       ``make cell-growth``
+   Design-repair cells at the top                  1,500        5,383        ``make cell-growth``
+   Spare cells, each level                         1% of placed none         ``make cell-growth``
+   Cells added, a partition (sign-off)             4,240        5,300        sign-off goals
+   Cells added, the top (sign-off)                 6,792        12,752       sign-off goals
+   Full-load standard-cell power at TT             95% of the   60.96 mW     ``make measure``
+                                                   baseline
+   Idle and one-partition power                    15% and 40%  6.0%, 31.5%  ``make measure``
+   Partition utilization, routed                   53% to 55%   53.4%        sign-off goals
+   Partition aspect                                1.485 to     1.5007       sign-off goals (locked)
+                                                   1.515
+   Die area                                        103,576 um2  103,576 um2  sign-off goals
+   =============================================== ============ ============ ==========================
+
+The sign-off goals of each level count its spare cells in, so each bound is
+the level's share of the 22,600 plus its spares (4,000 and 240 for a
+partition, 6,600 and 192 for the top). Each own check that judges a goal
+was seen to fail on release 1.2's layouts (runs/release_1_3.rst).

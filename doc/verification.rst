@@ -219,6 +219,11 @@ and in the four-state simulator.
 1.3 Release 1.2 checks
 ----------------------
 
+From release 1.3 the patched testbench is tb/ itself, locked for sign-off's
+lock check, and the RTL holds revision 1, so the runs of design.json make
+the checks below on every release. The rest of this section describes
+release 1.2, where both changes were patches.
+
 Release 1.2 changes only the APB register block, to revision 1 of the
 interface (section 8.4). tb/ stays as released, with the revision 0 checks
 of section 1.2. The testbench changes for release 1.2 are kept in
