@@ -73,7 +73,7 @@ def sentence(run):
     return textwrap.wrap("The power of the three windows of the sign-off bench (runs test=sustained, test=idle and "
                          "test=one_partition) is listed below in mW, at TT with extracted parasitics and activity "
                          "from gate-level simulation of the final netlists (%s). The macro column is what the "
-                         "macros' view charges, which is their leakage only, and the ratio is that of the "
+                         "macros' view charges, their leakage and the switching of their read data, and the ratio is that of the "
                          "standard cells." % run, 76)
 
 
