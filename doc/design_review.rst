@@ -216,7 +216,7 @@ and the run that covers each. Rows marked open are listed in the README.
                                                        repaired.
    R3   high  The die shrinks with the outline, and    The die is given anew (357.696 x 284.754 um) Sign-off ir and make stack-drop on   passed
               the bumps and supply points are copied   in the integration notes. The lists are      the new grid; integration notes,
-              from the flow's own lists.               derived by the power-grid stages from the    section 13
+              from the flow's own lists.               derived by the power-grid stages from the    section 14
                                                        fixed 50 um bump pitch and 10.24 um stack
                                                        pitch, as in release 1.2.
    R4   high  The grid and the drop are not checked    The partition grid is built anew for the     make signoff (grid, ir, stack-drop,  passed
@@ -257,7 +257,7 @@ and the run that covers each. Rows marked open are listed in the README.
               spares must pass equivalence.            pass sign-off's equiv and rtl checks at both both levels
                                                        levels.
    R14  low   No list of what goes to the integrator.  make handoff builds and reads back the       make handoff; integration notes,     passed
-                                                       views; the integration notes list the        section 13
+                                                       views; the integration notes list the        section 14
                                                        changes and the spare clusters.
    R15  low   Hold repair moves to the routed step,    Those buffers were padding of ends that met  Stage logs (RSZ-0032 counts) in      passed
               and 11 buffers an end at global route    the margin; with padding off, global route   runs/release_1_3.rst

@@ -465,15 +465,21 @@ the chip the following changes against release 1.2:
 - Views and timing. GDS, LEF, Liberty, netlist, parasitics and SDC of both
   levels are rebuilt. The constraints, port budgets and clocks are
   unchanged.
-- Spare cells. Each partition holds 20 clusters and the top's spine 16,
-  each of twelve cells: AO21x1, AO22x1, AO32x1, OA21x2, OA22x2, NAND2xp5,
+- Spare cells. Each partition holds 20 clusters and the top's spine 16, each
+  of twelve cells: AO21x1, AO22x1, AO32x1, OA21x2, OA22x2, NAND2xp5,
   NOR2xp33, INVx1, BUFx2, a DFFHQNx1 and a TIEHIx1 and TIELOx1 to which
-  every input is tied. Outputs are open and the flop's clock is tied low,
-  so using the flop means tying its clock to a nearby leaf of the wanted
-  clock tree. Instances are named ``spare_N_CELL`` (for example
-  ``spare_7_ao32``); every standard cell lies within 35 um (partition) or
-  40 um (top, Manhattan) of a cluster. The cluster centres in um, from each
-  level's final DEF, are: partition 0 (14, 13), 1 (14, 37), 2 (16, 63), 3 (22, 97), 4 (42, 54), 5 (42, 19), 6 (63, 99), 7 (68, 13), 8 (68, 65), 9 (70, 37), 10 (96, 17), 11 (98, 56), 12 (109, 95), 13 (120, 37), 14 (128, 13), 15 (130, 60), 16 (154, 97), 17 (156, 37), 18 (158, 13), 19 (158, 63); top 0 (20, 142), 1 (59, 153), 2 (66, 130), 3 (94, 153), 4 (109, 130), 5 (133, 153), 6 (150, 130), 7 (171, 155), 8 (191, 130), 9 (212, 155), 10 (228, 132), 11 (254, 155), 12 (264, 132), 13 (292, 155), 14 (297, 130), 15 (336, 142).
+  every input is tied. Outputs are open and the flop's clock is tied low, so
+  using the flop means tying its clock to a nearby leaf of the wanted clock
+  tree. Instances are named ``spare_N_CELL`` (for example ``spare_7_ao32``);
+  every standard cell lies within 35 um (partition) or 40 um (top,
+  Manhattan) of a cluster. The cluster centres in um, from each level's
+  final DEF, are: partition 0 (14, 13), 1 (14, 37), 2 (16, 63), 3 (22, 97),
+  4 (42, 54), 5 (42, 19), 6 (63, 99), 7 (68, 13), 8 (68, 65), 9 (70, 37), 10
+  (96, 17), 11 (98, 56), 12 (109, 95), 13 (120, 37), 14 (128, 13), 15 (130,
+  60), 16 (154, 97), 17 (156, 37), 18 (158, 13), 19 (158, 63); top 0 (20,
+  142), 1 (59, 153), 2 (66, 130), 3 (94, 153), 4 (109, 130), 5 (132, 153), 6
+  (150, 129), 7 (171, 155), 8 (191, 130), 9 (212, 155), 10 (228, 132), 11
+  (254, 155), 12 (264, 132), 13 (292, 155), 14 (297, 130), 15 (336, 142).
 
 15 Open items and estimates
 ===========================

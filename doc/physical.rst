@@ -579,18 +579,18 @@ there is an estimate.
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-eco1-1 and segment-route-11). The macro column is what the
-macros' view charges, which is their leakage only, and the ratio is that of
-the standard cells.
+netlists (cluster-route-30 and segment-route-21, power-9). The macro column
+is what the macros' view charges, their leakage and the switching of their
+read data, and the ratio is that of the standard cells.
 
 .. table:: Power by window (mW)
 
    ============= ================ ========== ============= ====== ============== ====== ===================
    Load          Window (ns)      Sequential Combinational Clock  Standard cells Macros Of full load
    ============= ================ ========== ============= ====== ============== ====== ===================
-   Full load     4,575 to 17,928  22.190     18.812        19.962 60.957         4.640
-   Idle          15,044 to 17,564 1.646      0.252         1.782  3.679          4.640  6.0% (at most 15%)
-   One partition 2,275 to 15,629  7.074      5.137         7.015  19.226         4.640  31.5% (at most 40%)
+   Full load     4,575 to 17,928  22.528     18.648        19.768 60.943         5.564
+   Idle          15,044 to 17,564 1.647      0.253         1.999  3.900          4.640  6.4% (at most 15%)
+   One partition 2,275 to 15,629  7.172      5.087         7.285  19.544         4.891  32.1% (at most 40%)
    ============= ================ ========== ============= ====== ============== ====== ===================
 
 .. power-table end
@@ -607,28 +607,33 @@ so the macro figures, and the drops that rest on them, are estimates.
 
 The flow adds cells to the synthesized netlists at each level. The table
 below sorts them by the step that added them, from the names each step gives
-its cells, and is made by ``scripts/cell_growth.py`` from the synthesized
-netlists and the final DEFs (segment-route-11 and cluster-route-19). Taps,
-end caps and fill are left out, and the all-levels column counts the
-partition four times.
+its cells, and is made by ``make cell-growth`` (``scripts/cell_growth.py``)
+from the synthesized netlists and the final DEFs: release 1.2's
+(segment-route-11 and cluster-route-19) beside release 1.3's
+(segment-route-21 and cluster-route-30). Taps, end caps and fill are left
+out, and the all-levels columns count the partition four times.
 
-.. table:: Cells added by the flow
+.. table:: Cells added by the flow, releases 1.2 and 1.3
 
-   =========================================== ============== ============== ==============
-   Class                                       attn_segment   attn_cluster   All levels    
-   =========================================== ============== ============== ==============
-   Synthesized                                 26,975         16,916         124,816       
-   Removed or merged                           -720           -611           -3,491        
-   Port buffers                                714            632            3,488         
-   Design repair (slew, capacitance, length)   8              5,383          5,415         
-   Clock tree                                  143            249            821           
-   Timing repair                               2,224          2,972          11,868        
-   Hold buffers                                2,895          4,124          15,704        
-   Tie cells                                   36             3              147           
-   Placed                                      32,275         29,668         158,768       
-   =========================================== ============== ============== ==============
+   ========================================== =========== ========= ========= =========== ========= =========
+   Class                                      Segment 1.2 Top 1.2   All 1.2   Segment 1.3 Top 1.3   All 1.3
+   ========================================== =========== ========= ========= =========== ========= =========
+   Synthesized                                26,975      16,916    124,816   26,975      16,799    124,699
+   Removed or merged                          -720        -611      -3,491    -700        -710      -3,510
+   Port buffers                               714         632       3,488     714         755       3,611
+   Design repair (slew, capacitance, length)  8           5,383     5,415     5           248       268
+   Clock tree                                 143         249       821       164         341       997
+   Timing repair                              2,224       2,972     11,868    2,058       2,907     11,139
+   Hold buffers                               2,895       4,124     15,704    720         2,163     5,043
+   Tie cells                                  36          3         147       36          3         147
+   Spare cells                                0           0         0         240         192       1,152
+   Placed                                     32,275      29,669    158,769   30,212      22,698    143,546
+   Added, spares apart                        5,300       12,753    33,953    2,997       5,707     17,695
+   ========================================== =========== ========= ========= =========== ========= =========
 
-The placed total is 158,768 against the specification's estimate of about
+Release 1.2's placed and added figures count the ECO's one AO32x1, which no
+class holds. Release 1.3's causes and fixes are in section 14. The rest of
+this section describes release 1.2. The placed total is 158,768 against the specification's estimate of about
 129,000 instances; the estimate is not a target. Each class and its cause:
 
 * Hold buffers are the largest class. In the partition, two hops in five of
@@ -958,3 +963,37 @@ The sign-off goals of each level count its spare cells in, so each bound is
 the level's share of the 22,600 plus its spares (4,000 and 240 for a
 partition, 6,600 and 192 for the top). Each own check that judges a goal
 was seen to fail on release 1.2's layouts (runs/release_1_3.rst).
+
+14.8 Result
+-----------
+
+The clean-checkout run of release 1.3 (commit dd05f55) gives the figures
+below, against the goals of section 14.7 (runs/release_1_3.rst, section 6).
+Both levels' whole sign-off runs end SIGNOFF PASS (segment-signoff-10 and
+cluster-signoff-8), sign-off's goals included.
+
+.. table:: Release 1.3 against its goals
+
+   ============================================ ============ ==============================
+   Goal                                         Bound        Release 1.3
+   ============================================ ============ ==============================
+   Cells added by the flow, all levels          22,600       17,695 (release 1.2: 33,953)
+   Hold buffers, all levels                     7,500        5,043 (15,704)
+   Design-repair cells at the top               1,500        248 (5,383)
+   Spare cells, partition and top               1% each      0.79%, 0.85%
+   Cells added, a partition, spares in          4,240        3,235
+   Cells added, the top, spares in              6,792        5,897
+   Full-load standard-cell power at TT          58.12 mW     60.943 mW, missed (61.182)
+   Idle and one-partition power                 15%, 40%     6.4%, 32.1%
+   Partition utilization, routed                53% to 55%   53.84%
+   Partition aspect                             1.485-1.515  1.4998
+   Die area                                     103,576 um2  101,855 um2
+   ============================================ ============ ==============================
+
+Setup is met by 36.6 ps in the partition and 55.8 ps at the top at SS, and
+hold by 4.8 and 13.8 ps at FF; flat timing meets setup by 28.2 ps and hold
+by 5.2 ps, inside the partitions as alone. The drop at the partitions'
+stacks reads 1.55% on VSS (1.94% at 1.25 times the power, against 2.0%),
+more than release 1.2's 1.34% on the smaller die, and 2.25% with the
+partition's own drop against 3%. The power goal stays open in
+signoff/pending, with the cause given in section 14.3.

@@ -145,3 +145,37 @@ partition's tree took a third more leaves on the changed placement, so the
 trees' power varies by about 1 mW from one placement to the next. The flow
 takes power-8's settings. The goal of 58.12 mW is missed by about 2.8 mW
 after these attempts, and stands in signoff/pending with its figure.
+
+6 Release run
+=============
+
+Release 1.3 is commit dd05f55. In a clean checkout of it, beside the locked
+limits and bench, with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7``, ``make handoff`` and ``make
+mbist-final`` ran once (5,378 s in all). The layouts are segment-route-21
+and cluster-route-30, equal in every figure to segment-route-20 and
+cluster-route-29 of the working tree.
+
+.. code-block:: text
+
+   SIGNOFF PASS attn_segment: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS attn_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   stack drop VSS 10.833 mV 1.548%  x1.25 1.935%  (limit 2.0%); sum x1.25 2.247% (limit 3.0%): PASS
+   flat func ss setup WNS 28.2 ps; ff hold WNS 5.2 ps (inside partitions 5.2 ps, at the top 15.3 ps)
+   goal added: 17,695 against at most 22,600: pass
+   goal hold buffers: 5,043 against at most 7,500: pass
+   goal design repair (slew, capacitance, length)@attn_cluster: 248 against at most 1,500: pass
+   check_spares: PASS (both levels), and FAIL on each faulty copy
+   FAIL standard-cell power attn_cluster: full load 60.943 mW, above its bound of 58.120 mW, idle/full 6.4% (bar 15%), one/full 32.1% (bar 40%)
+   PASS MBIST final attn_cluster: 36 macros clean, and the fault in macro 21 reported over APB
+
+``make signoff`` exits 1 on the power goal alone, which stands in
+signoff/pending. Flat timing, both levels' sign-off, the grid, macro via
+and spare checks, the stack drop and the other measurements pass. ``make
+handoff`` read the views back at setup +28.2 ps and hold +5.2 ps for the
+partition and +44.4 ps and +15.0 ps for the top. CI (``.ci/run`` from a
+clean checkout with an empty HOME) passed in 1,113 s at 0a45b41 and in
+1,115 s at dd05f55.
+
+Not run: any crosstalk or glitch analysis, a metal-only ECO on the spare
+cells, and dynamic drop.

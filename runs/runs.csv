@@ -76,3 +76,33 @@ stack-drop-3,attn_cluster,release_1_2.rst,stack drop check,,,,,,,,,0.83,1.34,"ma
 segment-handoff-4,attn_segment,release_1_2.rst,hand-off views read back,34.3,,13.1,,,,,,,,"make handoff from the clean checkout of 85f573e"
 eco1-handoff-1,attn_cluster,release_1_2.rst,hand-off views read back,51.3,,10.2,,,,,,,,"make handoff from the clean checkout of 85f573e, views of the ECO top"
 eco1-mbist-1,attn_cluster,release_1_2.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of 85f573e on the ECO top: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21 before and after presetn"
+segment-route-12,attn_segment,release_1_3.rst,routed,24.6,0.0,8.1,,0,31511,,,,,"hold margin 5 ps, noise cures off, power recovery, registers along their clock, first spares; 1,881 hold buffers, global route padded 951 ends that met the margin (RSZ-9495); figures at global route"
+segment-route-13,attn_segment,release_1_3.rst,routed,43.2,0.0,5.1,,0,30111,,52.8,,,"padding only of ends under the margin: 650 hold buffers, 3,136 cells added; routed 52.8%, below the 54% band"
+cluster-route-20,attn_cluster,release_1_3.rst,routed,25.4,0.0,5.1,,0,21438,,,,,"top on segment-route-13: 17,094 cells added at all levels, 3,563 hold buffers, 291 design-repair cells"
+segment-route-14,attn_segment,release_1_3.rst,routed,32.4,0.0,5.1,,0,29704,,53.7,,,"outline 174.528 x 116.370 um derived again from segment-route-13's routed area"
+cluster-route-21,attn_cluster,release_1_3.rst,routed,59.2,0.0,5.1,,0,21344,,,,,"die 357.696 x 284.754 um; top hold margin 5 ps: flat hold -2.0 ps at FF at the fill port registers; power-1"
+cluster-route-22,attn_cluster,release_1_3.rst,routed,20.9,0.0,10.1,,0,21776,,,,,"top hold margin 10 ps: flat hold -0.9 ps"
+cluster-route-23,attn_cluster,release_1_3.rst,routed,35.6,0.0,15.0,,0,22432,,,,,"top hold margin 15 ps: flat hold met, 5.1 ps inside the partitions and 9.7 ps at the top; power-2"
+segment-route-15,attn_segment,release_1_3.rst,routed,37.1,0.0,5.1,,0,30039,,53.9,,,"clock trees of BUFx4 and BUFx8 below the BUFx12 root (with cluster-route-24); power-3"
+cluster-route-24,attn_cluster,release_1_3.rst,routed,22.9,0.0,15.0,,0,22805,,,,,"power-3"
+segment-route-16,attn_segment,release_1_3.rst,routed,39.2,0.0,5.1,,0,30409,,56.0,,,"clock trees of BUFx2 and BUFx4: 477 tree cells; power-4"
+cluster-route-25,attn_cluster,release_1_3.rst,routed,15.2,0.0,15.0,,0,23489,,,,,"power-4"
+segment-route-17,attn_segment,release_1_3.rst,routed,49.1,0.0,5.1,,0,30209,,54.3,,,"port activity of the sustained test pricing placement and repair; power-5"
+cluster-route-26,attn_cluster,release_1_3.rst,routed,47.3,0.0,15.0,,0,22647,,,,,"power-5"
+segment-route-18,attn_segment,release_1_3.rst,routed,25.9,0.0,5.2,,0,29719,,53.7,,,"as segment-route-15 without registers drawn along their clock; power-6"
+cluster-route-27,attn_cluster,release_1_3.rst,routed,21.0,0.0,15.0,,0,22390,,,,,"power-6"
+segment-route-19,attn_segment,release_1_3.rst,routed,26.9,0.0,5.1,,0,30138,,54.0,,,"power-6's settings with the spare cells (0a45b41); 242 tree cells; power-7"
+cluster-route-28,attn_cluster,release_1_3.rst,routed,39.2,0.0,15.0,,0,22846,,,,,"with the spare cells (0a45b41); flat setup +20.2 ps, hold +5.1 ps; power-7"
+segment-signoff-9,attn_segment,release_1_3.rst,sign-off PASS,33.9,0.0,4.4,,0,30138,,53.9,,,"ir 0.31%; whole run with --record in the working tree on segment-route-19; 28 checks passed"
+cluster-signoff-7,attn_cluster,release_1_3.rst,sign-off PASS,48.5,0.0,11.8,,0,22846,,,,,"ir 0.78%; whole run with --record in the working tree on cluster-route-28; 29 checks passed; first attempt ended SIGNOFF ERROR on a pending row key that named no check"
+segment-route-20,attn_segment,release_1_3.rst,routed,28.8,0.0,5.2,,0,30212,,54.0,,,"leaves aimed at 45 ps of slew: 164 tree cells, 130 leaves; sign-off clocks, slack, electrical pass (clock slew 30.5 ps); power-8"
+cluster-route-29,attn_cluster,release_1_3.rst,routed,47.6,0.0,15.0,,0,22698,,,,,"power-8; sign-off clocks, slack, electrical pass"
+segment-route-21,attn_segment,release_1_3.rst,routed,28.8,0.0,5.2,,0,30212,,54.0,,,"release 1.3 clean checkout of dd05f55; equal to segment-route-20"
+cluster-route-30,attn_cluster,release_1_3.rst,routed,47.6,0.0,15.0,,0,22698,,,,,"release 1.3 clean checkout of dd05f55; equal to cluster-route-29; flat setup +28.2 ps, hold +5.2 ps"
+segment-signoff-10,attn_segment,release_1_3.rst,sign-off PASS,36.6,0.0,4.8,,0,30212,5164.7,53.8,,,"whole run with --record from the clean checkout of dd05f55; 28 checks passed; ir 0.31%"
+cluster-signoff-8,attn_cluster,release_1_3.rst,sign-off PASS,55.8,0.0,13.8,,0,22698,,,,,"whole run with --record from the clean checkout of dd05f55; 29 checks passed; ir 0.93%"
+power-9,attn_cluster,release_1_3.rst,own power measurement,,,,,,,,,,,"make measure on segment-route-21 and cluster-route-30: 60.943 mW full load (goal 58.12 mW, missed), idle 6.4%, one partition 32.1%"
+stack-drop-4,attn_cluster,release_1_3.rst,stack drop check,,,,,,,,,0.89,1.55,"make stack-drop on the release run: VSS 1.94% at 1.25x, sum 2.25% against 3%"
+segment-handoff-5,attn_segment,release_1_3.rst,hand-off views read back,28.2,,5.2,,,,,,,,"make handoff from the clean checkout of dd05f55"
+cluster-handoff-4,attn_cluster,release_1_3.rst,hand-off views read back,44.4,,15.0,,,,,,,,"make handoff from the clean checkout of dd05f55"
+cluster-mbist-5,attn_cluster,release_1_3.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of dd05f55: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21; ID 0xA7C1_0142"

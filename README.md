@@ -11,42 +11,47 @@ the 64-dimension result in BF16. The host loads tiles and queries over
 `fakeram_256x64` macros: eight banks in each partition, and two query-buffer
 and two output-buffer macros at the top.
 
-![The routed cluster with the partitions' own layouts in place](doc/images/attn_cluster_eco1_full.png)
+![The routed cluster with the partitions' own layouts in place](doc/images/attn_cluster_1_3_full.png)
 
-The routed cluster of release 1.2, drawn by `make eco-picture` from the
-layouts of the clean-checkout run named under Targets and results (the ECO
-top cluster-eco1-1 and the partition segment-route-11), with each
-partition's own layout in place of its abstract. The ECO's one added cell
-and 13 rerouted nets lie in the spine's APB logic and do not show at this
-scale; release 1.1's picture is doc/images/attn_cluster_full.png. The eight memory macros of each partition
-are orange and the four buffer macros of the spine red, both drawn as their
-LEF outlines because the macros have no layout. The partitions (`u_seg0` to
+The routed cluster of release 1.3, drawn by `make cluster-picture` from the
+layouts of the clean-checkout run named under Targets and results
+(cluster-route-30 and segment-route-21), with each partition's own layout in
+place of its abstract. The eight memory macros of each partition are orange
+and the four buffer macros of the spine red, both drawn as their LEF
+outlines because the macros have no layout. The partitions (`u_seg0` to
 `u_seg3`) are outlined in white, the spine between their rows is hatched in
 yellow, and signal wiring is blue and green up to M6 and light grey on the
-top's M7.
+top's M7. Release 1.2's picture is doc/images/attn_cluster_eco1_full.png.
 
 ## Status
 
-**Signed off** at release 1.2 (commit 85f573e): from a clean checkout of
-it, the partition's whole run ends **SIGNOFF PASS** (segment-signoff-8) and
-the ECO top's ends **SIGNOFF PASS** (eco1-signoff-2). The figures below come
-from that release until release 1.3 is signed off.
+**Signed off** at release 1.3. From a clean checkout of commit dd05f55,
+with an empty build folder, `make signoff` rebuilt both levels from
+synthesis, and the partition's whole run ends **SIGNOFF PASS**
+(segment-signoff-10) and the top's ends **SIGNOFF PASS**
+(cluster-signoff-8). Flat timing of the top with the partitions meets setup
+and hold in both modes, and the project's own checks pass except the
+full-load power goal of this release, which stands in signoff/pending.
 
-Work toward release 1.3 is on main. The ECO's change is now part of `rtl/`
-(ID revision 1, interface document, section 8.4), and the testbench under
-`tb/` is release 1.2's bench, which sign-off's lock check compares. Both
-levels are to be rebuilt from synthesis with the flow's power and area
-recovered and with spare cells (physical design document, section 14).
+Release 1.3 rebuilds both levels from synthesis with release 1.2's
+function. ECO 1 is folded into `rtl/`, the bench under `tb/` is release
+1.2's and is locked, and the project's own measurements run on the team's
+simulator and layout tool. The flow adds 17,695 cells to synthesis at all
+levels against release 1.2's 33,953, with 5,043 hold buffers against
+15,704 and 248 design-repair cells at the top against 5,383, and each level
+carries spare cells for metal-only ECOs (physical design document, section
+14). The full-load power goal, 5% below release 1.2, is missed and stands
+in signoff/pending (see Open items).
 
-**RTL freeze** is declared: the RTL under `rtl/` is frozen as of the commit
-that folded ECO 1 into it, the one change since a341d3b.
+**RTL freeze** is declared: the RTL under `rtl/` is frozen as of commit
+6c1eaa7, which folded ECO 1 into it, the one change since a341d3b.
 
-**Outline.** Partition 176.256 x 117.450 um (1.5007:1, 53.4% routed
-utilization, 20,701 um2); die 361.152 x 286.794 um (103,576 um2), with a
-channel of 8.64 um between the partitions of a row and a spine of 51.872 um.
+**Outline.** Partition 174.528 x 116.370 um (1.4998:1, 53.8% routed
+utilization, 20,310 um2); die 357.696 x 284.754 um (101,855 um2), with a
+channel of 8.64 um between the partitions of a row and a spine of 52.000 um.
 The partition outline is derived from the routed partition's area in whole
 rows, and each copy is put on the top's tracks by its origin (physical
-design document, sections 2.1 and 6.1).
+design document, sections 2.1, 6.1 and 14.5).
 
 **Power grid.** The top joins the partitions' M6 supply pins and its own
 spine grid to the M8 and M9 mesh by discrete via stacks, so M7 holds no
@@ -59,38 +64,42 @@ current enters is measured by `make stack-drop` (section 7.2).
 ## Targets and results
 
 Sign-off figures come from the whole runs of the clean checkout of commit
-85f573e, segment-signoff-8 and eco1-signoff-2, which renewed
-runs/signoff.csv; their layouts are those of segment-route-11 and of the
-ECO top cluster-eco1-1, made on release 1.1's cluster-route-19
-(runs/release_1_2.rst, runs/runs.csv). Flat timing, the stack drop, the
-grid and macro via checks and the project's own measurements ran on them in
-the same `make signoff`, and the MBIST row comes from `make mbist-final`
-after it.
+dd05f55, segment-signoff-10 and cluster-signoff-8, which renewed
+runs/signoff.csv; their layouts are segment-route-21 and cluster-route-30
+(runs/release_1_3.rst, runs/runs.csv). Flat timing, the stack drop, the
+grid, macro via and spare checks, the cell growth and the project's own
+measurements ran on them in the same `make signoff`, and the MBIST row
+comes from `make mbist-final` after it.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +40.4 ps, top +51.1 ps; flat +34.3 ps | sign-off slack; flat timing |
-| Hold at SS and FF | 8 ps uncertainty | partition +12.7 ps (FF), top +11.9 ps (FF); flat +10.2 ps (FF) | sign-off slack; flat timing |
-| Shift mode setup | 10 ns | partition +5.69 ns, top +1.51 ns | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +36.6 ps, top +55.8 ps; flat +28.2 ps | sign-off slack; flat timing |
+| Hold at SS and FF | 8 ps uncertainty | partition +4.8 ps (FF), top +13.8 ps (FF); flat +5.2 ps (FF), inside the partitions +5.2 ps, at the top +15.3 ps | sign-off slack; flat timing |
+| Shift mode setup | 10 ns | partition +5.69 ns, top +1.53 ns | sign-off slack |
 | Gather lanes | 2 to 4 | 2 (nearest the cell estimate) | bench, ID register |
 | Tile time | 1,024 / LANES, at most 1,056 cycles | 518 x 2 = 1,036 cycles | bench (cycles_per_query) |
 | Cells, partition | about 28,000 | 26,977 at synthesis | sign-off (synth_cells) |
-| Cells, top's own logic | about 17,000 | 16,776 at synthesis of the patched RTL (release 1.1: 16,918); all levels 124,628 | sign-off (synth_cells, all_levels_cells) |
-| Placed cells, all levels | about 129,000 instances | 158,769 standard cells (4 x 32,275 + 29,669, taps and fill apart); the flow's additions by class are tabled in the physical design document, section 12 | own script (cell growth) |
-| SLVT share | at most 25% | 6.04% of instances | own script |
-| Flops behind clock gates | at least 95% | 96.19% | own script |
-| Idle / full-load standard-cell power | at most 15% | 6.0% (3.68 of 60.96 mW at TT) | own script, final netlists with parasitics |
-| One-partition / full-load power | at most 40% | 31.5% (19.23 of 60.96 mW) | own script, final netlists with parasitics |
+| Cells, top's own logic | about 17,000 | 16,801 at synthesis; all levels 124,661 | sign-off (synth_cells, all_levels_cells) |
+| Placed cells, all levels | about 129,000 instances | 143,546 standard cells (4 x 30,212 + 22,698, taps and fill apart), 1,152 of them spare cells | own script (cell growth) |
+| Cells added by the flow (goal) | at most 22,600 at all levels, spares apart | 17,695 (release 1.2: 33,953); partition 3,235 and top 5,897 with spares, against 4,240 and 6,792 | own script (cell growth); sign-off goals |
+| Hold buffers (goal) | at most 7,500 at all levels | 5,043 (release 1.2: 15,704) | own script (cell growth) |
+| Design repair at the top (goal) | at most 1,500 | 248 (release 1.2: 5,383) | own script (cell growth) |
+| Spare cells (goal) | at most 1% of each level | partition 240 (0.79%), top 192 (0.85%); every cell within 29.6 um and 34.2 um of a cluster | own scripts (cell growth, check-spares) |
+| Full-load standard-cell power (goal) | 5% below release 1.2's 61.18 mW, at most 58.12 mW | 60.943 mW: **missed**, listed in signoff/pending | own script, final netlists with parasitics |
+| SLVT share | at most 25% | 8.63% of instances | own script |
+| Flops behind clock gates | at least 95% | 96.03% of 34,262 flops | own script |
+| Idle / full-load standard-cell power | at most 15% | 6.4% (3.90 of 60.94 mW at TT) | own script, final netlists with parasitics |
+| One-partition / full-load power | at most 40% | 32.1% (19.54 of 60.94 mW) | own script, final netlists with parasitics |
 | Macros enabled in idle | none | 0 of 36 | own script |
-| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | VDD 0.28% + 0.61% = 0.89%, VSS 0.27% + 0.86% = 1.13% | sign-off ir (each partition one load at the top, fed at the top's stack points in the partition) |
-| Drop at the partitions' stacks | 2.0% at the top, 3% with the partition at 1.25x | VSS 1.34% (1.68% at 1.25x), sum 2.01% at 1.25x; VDD 0.83% (1.04%), sum 1.39% | own check (stack-drop) |
-| Partition utilization, routed | 54% within 1 point | 53.4% | sign-off placement |
-| Partition outline | 3:2 within 1%, at most 20,750 um2 | 176.256 x 117.450 um (1.5007:1, 20,701 um2) | sign-off goals |
-| Top die and channels | at most 104,000 um2, channels at most 12 um | 361.152 x 286.794 um (103,576 um2), channels 8.64 um | sign-off goals; floorplan |
-| M7 at the top | no power straps | 20,526 supply shapes on M7, none longer than one 0.8 um landing | own check (check-grid) |
+| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | partition 0.31% + top 0.93% (worst net of each) = 1.24% | sign-off ir (each partition one load at the top, fed at the top's stack points in the partition) |
+| Drop at the partitions' stacks | 2.0% at the top, 3% with the partition at 1.25x | VSS 1.55% (1.94% at 1.25x), sum 2.25% at 1.25x; VDD 0.89% (1.11%), sum 1.50% | own check (stack-drop) |
+| Partition utilization, routed | 54% within 1 point | 53.84% | sign-off goals |
+| Partition outline | 3:2 within 1%, at most 20,750 um2 | 174.528 x 116.370 um (1.4998:1, 20,310 um2) | sign-off goals |
+| Top die and channels | at most 104,000 um2, no larger than release 1.2's 103,576 um2; channels at most 12 um | 357.696 x 284.754 um (101,855 um2), channels 8.64 um | sign-off goals; floorplan |
+| M7 at the top | no power straps | 18,057 supply shapes on M7, none longer than one 0.8 um landing | own check (check-grid) |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | the ECO top's final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21, also after a presetn pulse (eco1-mbist-1) | own run (`make mbist-final`); sign-off gatesim |
+| MBIST on the final netlist | passes | the top's final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21, with ID 0xA7C1_0142 (cluster-mbist-5) | own run (`make mbist-final`); sign-off gatesim |
 | DRC and LVS | clean | clean at both levels; no supply via within 40 nm of a memory macro pin on its track (closest 0.144 um) | sign-off drc, lvs; own check (check-macro-vias, check-grid) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.31% lines, 98.37% branches; top 30/30 and 20/20, partition 27/30 and 18/20 | sign-off coverage, mutants |
 
@@ -99,43 +108,59 @@ after it.
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-eco1-1 and segment-route-11). The macro column is what the
-macros' view charges, which is their leakage only, and the ratio is that of
-the standard cells.
+netlists (cluster-route-30 and segment-route-21, power-9). The macro column
+is what the macros' view charges, their leakage and the switching of their
+read data, and the ratio is that of the standard cells.
 
 | Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load |
 |---|---|---|---|---|---|---|---|
-| Full load | 4,575 to 17,928 | 22.190 | 18.812 | 19.962 | 60.957 | 4.640 |  |
-| Idle | 15,044 to 17,564 | 1.646 | 0.252 | 1.782 | 3.679 | 4.640 | 6.0% (at most 15%) |
-| One partition | 2,275 to 15,629 | 7.074 | 5.137 | 7.015 | 19.226 | 4.640 | 31.5% (at most 40%) |
+| Full load | 4,575 to 17,928 | 22.528 | 18.648 | 19.768 | 60.943 | 5.564 |  |
+| Idle | 15,044 to 17,564 | 1.647 | 0.253 | 1.999 | 3.900 | 4.640 | 6.4% (at most 15%) |
+| One partition | 2,275 to 15,629 | 7.172 | 5.087 | 7.285 | 19.544 | 4.891 | 32.1% (at most 40%) |
 
 <!-- power-table end -->
 
 ## Open items
 
-Nothing stands in signoff/pending. Weaknesses found and not mended:
+One row stands in signoff/pending: the full-load power goal of this
+release. Weaknesses found and not mended:
 
+- Full-load standard-cell power is 60.943 mW against the goal of
+  58.12 mW, 95% of release 1.2's 61.18 mW (pending row). The recovered
+  hold and design-repair buffers sat on quiet paths and carried 0.02 mW.
+  The power is in the flops' clock pins, the 1,057 clock gates of each
+  partition, the clock-tree buffers and the arithmetic's data switching.
+  Eight runs acted at the clock tree, the placement and the repair
+  (physical design document, section 14.3); the clock power of a tree
+  varies by about 1 mW from one placement to the next. A saving of 5% needs
+  finer clock gating or operand isolation in the RTL.
+- Noise cures of the layout tool are off, so nets into and over the
+  partitions (scan enable, clock-gate enables, resets) get no repair for
+  coupling. No crosstalk or glitch analysis runs on this machine, and no
+  limit of the specification asks for one (design review results, R2).
+- The spare flops have their clock tied low, no reset and no scan, and none
+  is placed for pclk; the mix has no XOR, MUX2 or strong buffer. No
+  metal-only ECO on the spares has been run (design review results, R7 and
+  R8).
 - Five partition mutants survive (segment-mutants-1). Four are equivalent
   at LANES 2 (a bit of the rescaled sum, group fields pushed at word 1, bank
   enables loaded at every word, a redundant busy term), and the weights'
   last-group flag shows only from a start of zeros or unknowns, which the
   mutant check does not use; `make mutant-last-group` shows it in four
   states. The reasons are in the verification plan, section 3.
-- The bench's presetn checks of release 1.2 start their first transfer at
-  the first pclk edge after presetn rises and check what it reads, but do
-  not report in which cycle the port first accepts a transfer (verification
-  plan, section 1.3).
-- The top's clock tree reads 27.6 ps of skew in sign-off, over the 25 ps
-  bound the tree builder was given. The extremes are ungated registers nine
-  and eleven buffers below the clock port, and the builder gave the same
-  tree with a 15 ps bound and with its levels balanced; no limit applies,
-  and port registers sit within 15.6 ps of the mean against 30 ps
-  (physical design document, section 8).
+- The bench's presetn checks start their first transfer at the first pclk
+  edge after presetn rises and check what it reads, but do not report in
+  which cycle the port first accepts a transfer (verification plan, section
+  1.3).
+- The top's clock tree reads 29.7 ps of skew in sign-off, over the 25 ps
+  bound the tree builder was given; no limit applies, and port registers
+  sit within 11.5 ps of the mean against 30 ps (physical design
+  document, section 8).
 - The stack drop check judges the stacks at 1.25 times the power against
-  the top's 2.0%, which is stricter than the share at full load; the
-  corner stacks read 1.68% on VSS there. Its model joins the M1 rails to
-  the M2 rails along their length and places each cell's current at its
-  rail by position, so the drop inside the spine's rows is not resolved.
+  the top's 2.0%, which is stricter than the share at full load. Its model
+  joins the M1 rails to the M2 rails along their length and places each
+  cell's current at its rail by position, so the drop inside the spine's
+  rows is not resolved.
 - The top's floorplan drop estimate warns that on each net 4 partition pins
   have metal that no wire or via joins to a source. These are the 0.018 um
   squares where the partition's M1 and M2 rails meet its west and east
@@ -144,6 +169,43 @@ Nothing stands in signoff/pending. Weaknesses found and not mended:
 - Macro power is the specification's assumed 1.5 mW per macro at one access
   per cycle, and the macro's timing view is typical-only, so sign-off's power
   and drop, and paths through the macros, are estimates.
+
+## Release 1.3
+
+Release 1.3 is commit dd05f55, **signed off** at both levels, with one
+goal of the release open. From a clean checkout of it, beside the locked
+limits and bench and with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7` rebuilt both levels from synthesis
+and ran their whole sign-off, the grid, macro via and spare checks, the
+stack drop, flat timing, cell growth and the own measurements; then `make
+handoff` and `make mbist-final` ran once on its outputs (runs/release_1_3.rst,
+section 6). Every figure of this README's table comes from that run. Later
+commits change documents, records and pictures only.
+
+| Run | Outcome |
+|---|---|
+| segment-signoff-10 | SIGNOFF PASS, 28 checks pass (lock, goals among them) |
+| cluster-signoff-8 | SIGNOFF PASS, 29 checks pass (lock, levels, goals among them) |
+| grid, macro via and spare checks | pass; each check also failed on its faulty copies |
+| stack drop | pass: VSS 1.55% at the stacks (1.94% at 1.25x), 2.25% with the partition at 1.25x; VDD 0.89% (1.11%), 1.50%; the check fails with the partitions' current at 2.5 times |
+| flat timing | setup +28.2 ps (SS), hold +5.2 ps (FF), +5.2 ps inside the partitions and +15.3 ps at the top; shift setup +1477.6 ps |
+| cell growth | 17,695 cells added at all levels, 5,043 hold buffers, 248 design-repair cells at the top, spares 0.79% and 0.85%: all goals pass |
+| own measurements | scan, reset, gating, SLVT and idle enables pass; power ratios pass (6.4%, 32.1%); the full-load power goal fails at 60.943 mW against 58.12 mW (pending row) |
+| `make handoff` | views of both levels read back: partition setup +28.2 ps at SS, hold +5.2 ps at FF; top setup +44.4 ps, hold +15.0 ps |
+| `make mbist-final` | final netlists: clean run done after 2,688 core cycles with all 36 fail flags 0; a bit stuck in bank 5 of u_seg2 reported as fail flag 21 over APB; ID 0xA7C1_0142 |
+
+`make signoff` took 5,316 s at seven sign-off jobs and eight layout
+threads, and exits 1 because the power goal fails; nothing else failed.
+Working-tree whole runs of the commit before the clock-slew change
+(segment-signoff-9 and cluster-signoff-7) ended SIGNOFF PASS; the first
+attempt at the latter stopped with SIGNOFF ERROR on a pending row whose key
+named no check.
+
+For chip integration the partition and the die are smaller (174.528 x
+116.370 um and 357.696 x 284.754 um), the pins follow the new edges in the
+same order, the bumps keep their pitch and count and move with the die, the
+views are rebuilt and the constraints are unchanged. Each level holds spare
+clusters, listed in the integration notes, section 14.
 
 ## Release 1.2
 
@@ -289,15 +351,15 @@ the mutants spread over six cores a level), and the CI flow: the partition
 from synthesis through global placement and scan stitching with its placed
 checks, the floorplan and scan check and its failing inputs, equivalence of
 the stitched netlist with the RTL, and the early sign-off of both levels.
-From a clean checkout with an empty HOME, `.ci/run` took 1,167 s (19.5
-min) at commit a03b5f2, with the ECO configuration's checks, on a machine
-otherwise idle apart from two one-minute MBIST runs, and 1,194 s at commit
-85f573e while release 1.2's `make signoff` shared the machine.
+From a clean checkout with an empty HOME, `.ci/run` took 1,113 s (18.6
+min) at commit 0a45b41, while a whole sign-off run shared the machine, and
+1,115 s at commit dd05f55, the release 1.3 commit, run at lower priority
+beside release 1.3's `make signoff`.
 
 | Target | What it does |
 |---|---|
 | `make ci` | Everything CI runs |
-| `make signoff` | Both levels to GDS, the whole sign-off of the partition and of the top, the grid check, the macro pin via check, the stack drop check, flat timing and the project's own measurements on the final layouts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | Both levels to GDS, the whole sign-off of the partition and of the top, the grid check, the macro pin via check, the stack drop check, flat timing, cell growth, the spare check and the project's own measurements on the final layouts (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make segment`, `make cluster` | Each level from synthesis through detailed placement and timing |
 | `make segment-gds`, `make cluster-gds` | Clock tree, routing, fill, GDS and picture |
 | `make segment-signoff`, `make cluster-signoff` | The whole sign-off run of the partition, and of the top |
@@ -305,8 +367,10 @@ otherwise idle apart from two one-minute MBIST runs, and 1,194 s at commit
 | `make check-macro-vias` | No supply via of the routed partition within 40 nm of a memory macro pin on its M4 track (M4.S.2); `make check-floorplan` and CI's placed checks hold the same rule |
 | `make cluster-picture` | Picture of the top with the partitions' routed layouts in place (`build/attn_cluster/attn_cluster_full.png`) |
 | `make stack-drop` | The top's grid solved with each partition fed at its via stacks, from both levels' last sign-off runs, and the check failing with the partitions' current at 2.5 times |
-| `make flat-timing` | Top and partitions timed flat from their routed netlists |
-| `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios) |
+| `make flat-timing` | Top and partitions timed flat from their routed netlists, with the worst hold inside the partitions apart from the top's |
+| `make cell-growth` | Cells added by the flow at both levels, by class, held to the recovery goals (table in `build/cell_growth.rst`) |
+| `make check-spares` | Mix, ties, open outputs and reach of both levels' spare clusters on their final layouts, and the check failing on faulty copies |
+| `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios and the full-load power goal), on the team's simulator and layout tool |
 | `make ir-maps` | IR-drop maps of both levels into doc/images from the last sign-off runs (runs named on the command line) |
 | `make power-table` | The power table of the physical design document and this README from the last power measurement |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the partition and of the top in `build/handoff/`, each level read back in the timer |
