@@ -180,7 +180,9 @@ and ran their whole sign-off, the grid, macro via and spare checks, the
 stack drop, flat timing, cell growth and the own measurements; then `make
 handoff` and `make mbist-final` ran once on its outputs (runs/release_1_3.rst,
 section 6). Every figure of this README's table comes from that run. Later
-commits change documents, records and pictures only.
+commits change documents, records and pictures only, apart from the wording
+of the power table (`scripts/measure/power_table.py`) and the figure in the
+pending row's reason.
 
 | Run | Outcome |
 |---|---|
