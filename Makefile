@@ -77,7 +77,7 @@ ci:
 	$(MAKE) --no-print-directory -j 5 ci-quick bench-segment bench-cluster ci-flow SIGNOFF_JOBS=$(CI_JOBS)
 
 .PHONY: ci-quick
-ci-quick: model-test check-cases test-ir-map test-power-table mutant-last-group
+ci-quick: model-test check-cases test-ir-map test-power-table test-power-groups mutant-last-group
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests

@@ -152,6 +152,40 @@ measure-power: $(MACRO_LIB) $(MEASURE_MADE_NETLISTS) $(MEASURE_MADE_SPEF)
 	    --full-load-max $(MEASURE_FULL_LOAD_MAX_MW) --build "$(MEASURE_GATE_BUILD)" --layout "$(MEASURE_POWER_PNR) {script}" \
 	    --jobs $(MEASURE_THREADS) --work $(MEASURE_OUT)/power --table $(MEASURE_OUT)/power_groups.csv
 
+# Power by register group and by clock gate in each window of the last
+# measure-power at the same stage: the power of every leaf instance from the
+# window's activity, then the groups (physical design document, section 15).
+MEASURE_WINDOWS := full idle one
+MEASURE_GROUPS   = $(MEASURE_OUT)/groups
+
+.PHONY: power-groups test-power-groups
+power-groups: $(MACRO_LIB) $(MEASURE_MADE_NETLISTS) $(MEASURE_MADE_SPEF)
+	@mkdir -p $(MEASURE_GROUPS)
+	@for run in $(MEASURE_WINDOWS); do \
+	    $(call measure_need,$(MEASURE_OUT)/power/$$run.saif); \
+	    echo "  layout tool scripts/measure/power_instances.tcl -> $(MEASURE_GROUPS)/$${run}_instances.csv"; \
+	    MEASURE_LIBS="$(TT_LIBS) $(MACRO_LIB)" MEASURE_TOP=attn_cluster \
+	    MEASURE_NETLISTS="$(abspath $(MEASURE_NETLISTS))" MEASURE_SDC=$(abspath scripts/measure/power.sdc) \
+	    MEASURE_SPEF="=$(MEASURE_CLUSTER_SPEF) $(foreach copy,0 1 2 3,u_seg$(copy)=$(MEASURE_SEGMENT_SPEF))" \
+	    MEASURE_SCOPE=measure_trace/bench/dut MEASURE_ACTIVITY=$(MEASURE_OUT)/power/$$run.saif \
+	    MEASURE_INSTANCES=$(MEASURE_GROUPS)/$${run}_instances.csv \
+	    $(MEASURE_POWER_PNR) scripts/measure/power_instances.tcl > $(MEASURE_GROUPS)/$${run}_instances.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for run in $(MEASURE_WINDOWS); do \
+	    grep -q '^INSTANCES written' $(MEASURE_GROUPS)/$${run}_instances.log \
+	        || { echo "FAIL power groups: no instance power for $$run (see $(MEASURE_GROUPS)/$${run}_instances.log)"; status=1; }; \
+	done; [ $$status -eq 0 ] || exit 1; \
+	for run in $(MEASURE_WINDOWS); do \
+	    echo "  scripts/measure/power_by_group.py $$run"; \
+	    $(MEASURE_PYTHON) scripts/measure/power_by_group.py --netlist $(MEASURE_CLUSTER_NETLIST) $(MEASURE_SEGMENT_NETLIST) \
+	        --instances $(MEASURE_GROUPS)/$${run}_instances.csv --saif $(MEASURE_OUT)/power/$$run.saif \
+	        --scope measure_trace/bench/dut --period-ps 888.9 \
+	        --out $(MEASURE_GROUPS)/$${run}_groups.csv --gates $(MEASURE_GROUPS)/$${run}_gates.csv || exit 1; \
+	done
+
+test-power-groups:
+	$(MEASURE_PYTHON) scripts/measure/tests/test_power_by_group.py --work $(MEASURE_TESTS)/power_groups
+
 # The power results by group into the physical design document and the
 # README, from the last measure-power; the layouts measured must be named:
 #   make power-table MEASURE_STAGE=12_final POWER_RUN="cluster-route-N and segment-route-M"
