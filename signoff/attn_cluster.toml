@@ -96,16 +96,17 @@ reason = "the refusal is set with the MBIST start acknowledge and held until the
 # -----------------------------------------------------------------------------
 # Set from the recovery plan (physical design document, section 14) before
 # its first layout run. Cells the flow adds to the top's synthesis: at most
-# 6,600 besides its 192 spare cells (release 1.2: 12,752), and a die no
-# larger than release 1.2's.
+# 6,600 besides its 192 spare cells (release 1.2: 12,752).
 [[goal]]
 figure = "flow_cells"
 value = "placed_cells - synth_cells"
 max = 6792
 
+# Release 1.4 (physical design document, section 15): a die no larger than
+# release 1.3's 357.696 x 284.754 um (101,855.4 um2; release 1.2: 103,576.3).
 [[goal]]
 figure = "die_area_um2"
-max = 103576.3
+max = 101855.4
 
 # -----------------------------------------------------------------------------
 # Bumps
