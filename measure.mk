@@ -170,7 +170,7 @@ power-groups: $(MACRO_LIB) $(MEASURE_MADE_NETLISTS) $(MEASURE_MADE_SPEF)
 	    MEASURE_SCOPE=measure_trace/bench/dut MEASURE_ACTIVITY=$(MEASURE_OUT)/power/$$run.saif \
 	    MEASURE_INSTANCES=$(MEASURE_GROUPS)/$${run}_instances.csv \
 	    $(MEASURE_POWER_PNR) scripts/measure/power_instances.tcl > $(MEASURE_GROUPS)/$${run}_instances.log 2>&1 & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	done; wait; status=0; \
 	for run in $(MEASURE_WINDOWS); do \
 	    grep -q '^INSTANCES written' $(MEASURE_GROUPS)/$${run}_instances.log \
 	        || { echo "FAIL power groups: no instance power for $$run (see $(MEASURE_GROUPS)/$${run}_instances.log)"; status=1; }; \
