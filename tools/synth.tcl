@@ -34,7 +34,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* S
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# Gates are as wide as their enable (up to 1,024 bits), with the tree behind
+# each gate built by layout: gates sized by drive alone gave 1,057 gates of
+# seven bits a partition, whose clock pins and the tree above them toggle in
+# every cycle (physical design document, section 15).
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 1024
 
 # -----------------------------------------------------------------------------
 # Design
