@@ -64,10 +64,36 @@ module segment_result (
     end
   end
 
-  // two cycles from result_block
+  // Two cycles from result_block. The read register takes the block only
+  // when the block or the result register changed since its last load, so
+  // in every cycle it holds what a load in each cycle would give, and its
+  // clock stops while the merge reads nothing (at full load it otherwise
+  // clocks 196 bits a cycle for 64 reads of a result).
+  logic [2:0] read_block;       // block of the last load
+  logic       read_fresh;       // loaded since the reset
+  logic       mantissa_loaded;  // the result register changed last cycle
+  logic       read_load;
+
+  assign read_load = !read_fresh || result_block != read_block || mantissa_loaded;
+
   always_ff @(posedge clk) begin
-    result_data     <= result_mantissa[result_block];
-    result_exponent <= result_block_exponent[result_block];
+    if (!reset_n) begin
+      read_fresh <= 1'b0;
+    end else if (read_load) begin
+      read_fresh <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mantissa_loaded <= mantissa_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_block      <= result_block;
+      result_data     <= result_mantissa[result_block];
+      result_exponent <= result_block_exponent[result_block];
+    end
   end
 
 `ifndef SYNTHESIS
@@ -88,6 +114,23 @@ module segment_result (
     if (checks_enabled && reset_n) begin
       assert (!((mantissa_load || empty_load || score_load) && result_valid))
         else $error("result register loaded while it held an unread result");
+    end
+  end
+
+  // The read register holds in every cycle after the first load what a
+  // load in each cycle gives.
+  logic [191:0] every_cycle_data;
+  logic [3:0]   every_cycle_exponent;
+
+  always_ff @(posedge clk) begin
+    every_cycle_data     <= result_mantissa[result_block];
+    every_cycle_exponent <= result_block_exponent[result_block];
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_enabled && reset_n && read_fresh) begin
+      assert (result_data === every_cycle_data && result_exponent === every_cycle_exponent)
+        else $error("read register differs from the block that its last cycle selected");
     end
   end
 `endif
