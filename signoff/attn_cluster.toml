@@ -116,352 +116,376 @@ max = 101855.4
 # flow/attn_cluster/power_grid.tcl writes (build/attn_cluster/power_sources.toml).
 [power]
 sources.VDD = [
-  ["M9", 21.000, 35.249],
-  ["M9", 21.000, 37.949],
-  ["M9", 21.000, 40.649],
-  ["M9", 21.000, 43.349],
-  ["M9", 21.000, 46.049],
-  ["M9", 21.000, 48.749],
-  ["M9", 29.000, 35.249],
-  ["M9", 29.000, 37.949],
-  ["M9", 29.000, 40.649],
-  ["M9", 29.000, 43.349],
-  ["M9", 29.000, 46.049],
-  ["M9", 29.000, 48.749],
-  ["M9", 125.000, 35.249],
-  ["M9", 125.000, 37.949],
-  ["M9", 125.000, 40.649],
-  ["M9", 125.000, 43.349],
-  ["M9", 125.000, 46.049],
-  ["M9", 125.000, 48.749],
-  ["M9", 133.000, 35.249],
-  ["M9", 133.000, 37.949],
-  ["M9", 133.000, 40.649],
-  ["M9", 133.000, 43.349],
-  ["M9", 133.000, 46.049],
-  ["M9", 133.000, 48.749],
-  ["M9", 221.000, 35.249],
-  ["M9", 221.000, 37.949],
-  ["M9", 221.000, 40.649],
-  ["M9", 221.000, 43.349],
-  ["M9", 221.000, 46.049],
-  ["M9", 221.000, 48.749],
-  ["M9", 229.000, 35.249],
-  ["M9", 229.000, 37.949],
-  ["M9", 229.000, 40.649],
-  ["M9", 229.000, 43.349],
-  ["M9", 229.000, 46.049],
-  ["M9", 229.000, 48.749],
-  ["M9", 325.000, 35.249],
-  ["M9", 325.000, 37.949],
-  ["M9", 325.000, 40.649],
-  ["M9", 325.000, 43.349],
-  ["M9", 325.000, 46.049],
-  ["M9", 325.000, 48.749],
-  ["M9", 333.000, 35.249],
-  ["M9", 333.000, 37.949],
-  ["M9", 333.000, 40.649],
-  ["M9", 333.000, 43.349],
-  ["M9", 333.000, 46.049],
-  ["M9", 333.000, 48.749],
-  ["M9", 77.000, 86.549],
-  ["M9", 77.000, 89.249],
-  ["M9", 77.000, 91.949],
-  ["M9", 77.000, 94.649],
-  ["M9", 77.000, 97.349],
-  ["M9", 77.000, 100.049],
-  ["M9", 85.000, 86.549],
-  ["M9", 85.000, 89.249],
-  ["M9", 85.000, 91.949],
-  ["M9", 85.000, 94.649],
-  ["M9", 85.000, 97.349],
-  ["M9", 85.000, 100.049],
-  ["M9", 173.000, 86.549],
-  ["M9", 173.000, 89.249],
-  ["M9", 173.000, 91.949],
-  ["M9", 173.000, 94.649],
-  ["M9", 173.000, 97.349],
-  ["M9", 173.000, 100.049],
-  ["M9", 277.000, 86.549],
-  ["M9", 277.000, 89.249],
-  ["M9", 277.000, 91.949],
-  ["M9", 277.000, 94.649],
-  ["M9", 277.000, 97.349],
-  ["M9", 277.000, 100.049],
-  ["M9", 285.000, 86.549],
-  ["M9", 285.000, 89.249],
-  ["M9", 285.000, 91.949],
-  ["M9", 285.000, 94.649],
-  ["M9", 285.000, 97.349],
-  ["M9", 285.000, 100.049],
-  ["M9", 21.000, 139.684],
-  ["M9", 21.000, 145.084],
-  ["M9", 29.000, 139.684],
-  ["M9", 29.000, 145.084],
-  ["M9", 125.000, 139.684],
-  ["M9", 125.000, 145.084],
-  ["M9", 133.000, 139.684],
-  ["M9", 133.000, 145.084],
-  ["M9", 221.000, 139.684],
-  ["M9", 221.000, 145.084],
-  ["M9", 229.000, 139.684],
-  ["M9", 229.000, 145.084],
-  ["M9", 325.000, 139.684],
-  ["M9", 325.000, 145.084],
-  ["M9", 333.000, 139.684],
-  ["M9", 333.000, 145.084],
-  ["M9", 77.000, 184.719],
-  ["M9", 77.000, 187.419],
-  ["M9", 77.000, 190.119],
-  ["M9", 77.000, 192.819],
-  ["M9", 77.000, 195.519],
-  ["M9", 77.000, 198.219],
-  ["M9", 85.000, 184.719],
-  ["M9", 85.000, 187.419],
-  ["M9", 85.000, 190.119],
-  ["M9", 85.000, 192.819],
-  ["M9", 85.000, 195.519],
-  ["M9", 85.000, 198.219],
-  ["M9", 173.000, 184.719],
-  ["M9", 173.000, 187.419],
-  ["M9", 173.000, 190.119],
-  ["M9", 173.000, 192.819],
-  ["M9", 173.000, 195.519],
-  ["M9", 173.000, 198.219],
-  ["M9", 277.000, 184.719],
-  ["M9", 277.000, 187.419],
-  ["M9", 277.000, 190.119],
-  ["M9", 277.000, 192.819],
-  ["M9", 277.000, 195.519],
-  ["M9", 277.000, 198.219],
-  ["M9", 285.000, 184.719],
-  ["M9", 285.000, 187.419],
-  ["M9", 285.000, 190.119],
-  ["M9", 285.000, 192.819],
-  ["M9", 285.000, 195.519],
-  ["M9", 285.000, 198.219],
-  ["M9", 21.000, 236.019],
-  ["M9", 21.000, 238.719],
-  ["M9", 21.000, 241.419],
-  ["M9", 21.000, 244.119],
-  ["M9", 21.000, 246.819],
-  ["M9", 21.000, 249.519],
-  ["M9", 29.000, 236.019],
-  ["M9", 29.000, 238.719],
-  ["M9", 29.000, 241.419],
-  ["M9", 29.000, 244.119],
-  ["M9", 29.000, 246.819],
-  ["M9", 29.000, 249.519],
-  ["M9", 125.000, 236.019],
-  ["M9", 125.000, 238.719],
-  ["M9", 125.000, 241.419],
-  ["M9", 125.000, 244.119],
-  ["M9", 125.000, 246.819],
-  ["M9", 125.000, 249.519],
-  ["M9", 133.000, 236.019],
-  ["M9", 133.000, 238.719],
-  ["M9", 133.000, 241.419],
-  ["M9", 133.000, 244.119],
-  ["M9", 133.000, 246.819],
-  ["M9", 133.000, 249.519],
-  ["M9", 221.000, 236.019],
-  ["M9", 221.000, 238.719],
-  ["M9", 221.000, 241.419],
-  ["M9", 221.000, 244.119],
-  ["M9", 221.000, 246.819],
-  ["M9", 221.000, 249.519],
-  ["M9", 229.000, 236.019],
-  ["M9", 229.000, 238.719],
-  ["M9", 229.000, 241.419],
-  ["M9", 229.000, 244.119],
-  ["M9", 229.000, 246.819],
-  ["M9", 229.000, 249.519],
-  ["M9", 325.000, 236.019],
-  ["M9", 325.000, 238.719],
-  ["M9", 325.000, 241.419],
-  ["M9", 325.000, 244.119],
-  ["M9", 325.000, 246.819],
-  ["M9", 325.000, 249.519],
-  ["M9", 333.000, 236.019],
-  ["M9", 333.000, 238.719],
-  ["M9", 333.000, 241.419],
-  ["M9", 333.000, 244.119],
-  ["M9", 333.000, 246.819],
-  ["M9", 333.000, 249.519],
+  ["M9", 21.000, 34.701],
+  ["M9", 21.000, 37.401],
+  ["M9", 21.000, 40.101],
+  ["M9", 21.000, 42.801],
+  ["M9", 21.000, 45.501],
+  ["M9", 21.000, 48.201],
+  ["M9", 29.000, 34.701],
+  ["M9", 29.000, 37.401],
+  ["M9", 29.000, 40.101],
+  ["M9", 29.000, 42.801],
+  ["M9", 29.000, 45.501],
+  ["M9", 29.000, 48.201],
+  ["M9", 125.000, 34.701],
+  ["M9", 125.000, 37.401],
+  ["M9", 125.000, 40.101],
+  ["M9", 125.000, 42.801],
+  ["M9", 125.000, 45.501],
+  ["M9", 125.000, 48.201],
+  ["M9", 133.000, 34.701],
+  ["M9", 133.000, 37.401],
+  ["M9", 133.000, 40.101],
+  ["M9", 133.000, 42.801],
+  ["M9", 133.000, 45.501],
+  ["M9", 133.000, 48.201],
+  ["M9", 221.000, 34.701],
+  ["M9", 221.000, 37.401],
+  ["M9", 221.000, 40.101],
+  ["M9", 221.000, 42.801],
+  ["M9", 221.000, 45.501],
+  ["M9", 221.000, 48.201],
+  ["M9", 229.000, 34.701],
+  ["M9", 229.000, 37.401],
+  ["M9", 229.000, 40.101],
+  ["M9", 229.000, 42.801],
+  ["M9", 229.000, 45.501],
+  ["M9", 229.000, 48.201],
+  ["M9", 325.000, 34.701],
+  ["M9", 325.000, 37.401],
+  ["M9", 325.000, 40.101],
+  ["M9", 325.000, 42.801],
+  ["M9", 325.000, 45.501],
+  ["M9", 325.000, 48.201],
+  ["M9", 333.000, 34.701],
+  ["M9", 333.000, 37.401],
+  ["M9", 333.000, 40.101],
+  ["M9", 333.000, 42.801],
+  ["M9", 333.000, 45.501],
+  ["M9", 333.000, 48.201],
+  ["M9", 77.000, 83.301],
+  ["M9", 77.000, 86.001],
+  ["M9", 77.000, 88.701],
+  ["M9", 77.000, 91.401],
+  ["M9", 77.000, 94.101],
+  ["M9", 77.000, 96.801],
+  ["M9", 85.000, 83.301],
+  ["M9", 85.000, 86.001],
+  ["M9", 85.000, 88.701],
+  ["M9", 85.000, 91.401],
+  ["M9", 85.000, 94.101],
+  ["M9", 85.000, 96.801],
+  ["M9", 173.000, 83.301],
+  ["M9", 173.000, 86.001],
+  ["M9", 173.000, 88.701],
+  ["M9", 173.000, 91.401],
+  ["M9", 173.000, 94.101],
+  ["M9", 173.000, 96.801],
+  ["M9", 181.000, 83.301],
+  ["M9", 181.000, 86.001],
+  ["M9", 181.000, 88.701],
+  ["M9", 181.000, 91.401],
+  ["M9", 181.000, 94.101],
+  ["M9", 181.000, 96.801],
+  ["M9", 277.000, 83.301],
+  ["M9", 277.000, 86.001],
+  ["M9", 277.000, 88.701],
+  ["M9", 277.000, 91.401],
+  ["M9", 277.000, 94.101],
+  ["M9", 277.000, 96.801],
+  ["M9", 285.000, 83.301],
+  ["M9", 285.000, 86.001],
+  ["M9", 285.000, 88.701],
+  ["M9", 285.000, 91.401],
+  ["M9", 285.000, 94.101],
+  ["M9", 285.000, 96.801],
+  ["M9", 21.000, 138.564],
+  ["M9", 21.000, 143.964],
+  ["M9", 29.000, 138.564],
+  ["M9", 29.000, 143.964],
+  ["M9", 125.000, 138.564],
+  ["M9", 125.000, 143.964],
+  ["M9", 133.000, 138.564],
+  ["M9", 133.000, 143.964],
+  ["M9", 221.000, 138.564],
+  ["M9", 221.000, 143.964],
+  ["M9", 229.000, 138.564],
+  ["M9", 229.000, 143.964],
+  ["M9", 325.000, 138.564],
+  ["M9", 325.000, 143.964],
+  ["M9", 333.000, 138.564],
+  ["M9", 333.000, 143.964],
+  ["M9", 77.000, 185.727],
+  ["M9", 77.000, 188.427],
+  ["M9", 77.000, 191.127],
+  ["M9", 77.000, 193.827],
+  ["M9", 77.000, 196.527],
+  ["M9", 77.000, 199.227],
+  ["M9", 85.000, 185.727],
+  ["M9", 85.000, 188.427],
+  ["M9", 85.000, 191.127],
+  ["M9", 85.000, 193.827],
+  ["M9", 85.000, 196.527],
+  ["M9", 85.000, 199.227],
+  ["M9", 173.000, 185.727],
+  ["M9", 173.000, 188.427],
+  ["M9", 173.000, 191.127],
+  ["M9", 173.000, 193.827],
+  ["M9", 173.000, 196.527],
+  ["M9", 173.000, 199.227],
+  ["M9", 181.000, 185.727],
+  ["M9", 181.000, 188.427],
+  ["M9", 181.000, 191.127],
+  ["M9", 181.000, 193.827],
+  ["M9", 181.000, 196.527],
+  ["M9", 181.000, 199.227],
+  ["M9", 277.000, 185.727],
+  ["M9", 277.000, 188.427],
+  ["M9", 277.000, 191.127],
+  ["M9", 277.000, 193.827],
+  ["M9", 277.000, 196.527],
+  ["M9", 277.000, 199.227],
+  ["M9", 285.000, 185.727],
+  ["M9", 285.000, 188.427],
+  ["M9", 285.000, 191.127],
+  ["M9", 285.000, 193.827],
+  ["M9", 285.000, 196.527],
+  ["M9", 285.000, 199.227],
+  ["M9", 21.000, 234.327],
+  ["M9", 21.000, 237.027],
+  ["M9", 21.000, 239.727],
+  ["M9", 21.000, 242.427],
+  ["M9", 21.000, 245.127],
+  ["M9", 21.000, 247.827],
+  ["M9", 29.000, 234.327],
+  ["M9", 29.000, 237.027],
+  ["M9", 29.000, 239.727],
+  ["M9", 29.000, 242.427],
+  ["M9", 29.000, 245.127],
+  ["M9", 29.000, 247.827],
+  ["M9", 125.000, 234.327],
+  ["M9", 125.000, 237.027],
+  ["M9", 125.000, 239.727],
+  ["M9", 125.000, 242.427],
+  ["M9", 125.000, 245.127],
+  ["M9", 125.000, 247.827],
+  ["M9", 133.000, 234.327],
+  ["M9", 133.000, 237.027],
+  ["M9", 133.000, 239.727],
+  ["M9", 133.000, 242.427],
+  ["M9", 133.000, 245.127],
+  ["M9", 133.000, 247.827],
+  ["M9", 221.000, 234.327],
+  ["M9", 221.000, 237.027],
+  ["M9", 221.000, 239.727],
+  ["M9", 221.000, 242.427],
+  ["M9", 221.000, 245.127],
+  ["M9", 221.000, 247.827],
+  ["M9", 229.000, 234.327],
+  ["M9", 229.000, 237.027],
+  ["M9", 229.000, 239.727],
+  ["M9", 229.000, 242.427],
+  ["M9", 229.000, 245.127],
+  ["M9", 229.000, 247.827],
+  ["M9", 325.000, 234.327],
+  ["M9", 325.000, 237.027],
+  ["M9", 325.000, 239.727],
+  ["M9", 325.000, 242.427],
+  ["M9", 325.000, 245.127],
+  ["M9", 325.000, 247.827],
+  ["M9", 333.000, 234.327],
+  ["M9", 333.000, 237.027],
+  ["M9", 333.000, 239.727],
+  ["M9", 333.000, 242.427],
+  ["M9", 333.000, 245.127],
+  ["M9", 333.000, 247.827],
 ]
 sources.VSS = [
-  ["M9", 73.000, 36.599],
-  ["M9", 73.000, 39.299],
-  ["M9", 73.000, 41.999],
-  ["M9", 73.000, 44.699],
-  ["M9", 73.000, 47.399],
-  ["M9", 73.000, 50.099],
-  ["M9", 81.000, 36.599],
-  ["M9", 81.000, 39.299],
-  ["M9", 81.000, 41.999],
-  ["M9", 81.000, 44.699],
-  ["M9", 81.000, 47.399],
-  ["M9", 81.000, 50.099],
-  ["M9", 185.000, 36.599],
-  ["M9", 185.000, 39.299],
-  ["M9", 185.000, 41.999],
-  ["M9", 185.000, 44.699],
-  ["M9", 185.000, 47.399],
-  ["M9", 185.000, 50.099],
-  ["M9", 273.000, 36.599],
-  ["M9", 273.000, 39.299],
-  ["M9", 273.000, 41.999],
-  ["M9", 273.000, 44.699],
-  ["M9", 273.000, 47.399],
-  ["M9", 273.000, 50.099],
-  ["M9", 281.000, 36.599],
-  ["M9", 281.000, 39.299],
-  ["M9", 281.000, 41.999],
-  ["M9", 281.000, 44.699],
-  ["M9", 281.000, 47.399],
-  ["M9", 281.000, 50.099],
-  ["M9", 25.000, 85.199],
-  ["M9", 25.000, 87.899],
-  ["M9", 25.000, 90.599],
-  ["M9", 25.000, 93.299],
-  ["M9", 25.000, 95.999],
-  ["M9", 25.000, 98.699],
-  ["M9", 33.000, 85.199],
-  ["M9", 33.000, 87.899],
-  ["M9", 33.000, 90.599],
-  ["M9", 33.000, 93.299],
-  ["M9", 33.000, 95.999],
-  ["M9", 33.000, 98.699],
-  ["M9", 121.000, 85.199],
-  ["M9", 121.000, 87.899],
-  ["M9", 121.000, 90.599],
-  ["M9", 121.000, 93.299],
-  ["M9", 121.000, 95.999],
-  ["M9", 121.000, 98.699],
-  ["M9", 129.000, 85.199],
-  ["M9", 129.000, 87.899],
-  ["M9", 129.000, 90.599],
-  ["M9", 129.000, 93.299],
-  ["M9", 129.000, 95.999],
-  ["M9", 129.000, 98.699],
-  ["M9", 225.000, 85.199],
-  ["M9", 225.000, 87.899],
-  ["M9", 225.000, 90.599],
-  ["M9", 225.000, 93.299],
-  ["M9", 225.000, 95.999],
-  ["M9", 225.000, 98.699],
-  ["M9", 233.000, 85.199],
-  ["M9", 233.000, 87.899],
-  ["M9", 233.000, 90.599],
-  ["M9", 233.000, 93.299],
-  ["M9", 233.000, 95.999],
-  ["M9", 233.000, 98.699],
-  ["M9", 321.000, 85.199],
-  ["M9", 321.000, 87.899],
-  ["M9", 321.000, 90.599],
-  ["M9", 321.000, 93.299],
-  ["M9", 321.000, 95.999],
-  ["M9", 321.000, 98.699],
-  ["M9", 329.000, 85.199],
-  ["M9", 329.000, 87.899],
-  ["M9", 329.000, 90.599],
-  ["M9", 329.000, 93.299],
-  ["M9", 329.000, 95.999],
-  ["M9", 329.000, 98.699],
-  ["M9", 73.000, 136.984],
-  ["M9", 73.000, 142.384],
-  ["M9", 73.000, 147.784],
-  ["M9", 81.000, 136.984],
-  ["M9", 81.000, 142.384],
-  ["M9", 81.000, 147.784],
-  ["M9", 177.000, 136.984],
-  ["M9", 177.000, 142.384],
-  ["M9", 177.000, 147.784],
-  ["M9", 185.000, 136.984],
-  ["M9", 185.000, 142.384],
-  ["M9", 185.000, 147.784],
-  ["M9", 273.000, 136.984],
-  ["M9", 273.000, 142.384],
-  ["M9", 273.000, 147.784],
-  ["M9", 281.000, 136.984],
-  ["M9", 281.000, 142.384],
-  ["M9", 281.000, 147.784],
-  ["M9", 25.000, 186.069],
-  ["M9", 25.000, 188.769],
-  ["M9", 25.000, 191.469],
-  ["M9", 25.000, 194.169],
-  ["M9", 25.000, 196.869],
-  ["M9", 25.000, 199.569],
-  ["M9", 33.000, 186.069],
-  ["M9", 33.000, 188.769],
-  ["M9", 33.000, 191.469],
-  ["M9", 33.000, 194.169],
-  ["M9", 33.000, 196.869],
-  ["M9", 33.000, 199.569],
-  ["M9", 121.000, 186.069],
-  ["M9", 121.000, 188.769],
-  ["M9", 121.000, 191.469],
-  ["M9", 121.000, 194.169],
-  ["M9", 121.000, 196.869],
-  ["M9", 121.000, 199.569],
-  ["M9", 129.000, 186.069],
-  ["M9", 129.000, 188.769],
-  ["M9", 129.000, 191.469],
-  ["M9", 129.000, 194.169],
-  ["M9", 129.000, 196.869],
-  ["M9", 129.000, 199.569],
-  ["M9", 225.000, 186.069],
-  ["M9", 225.000, 188.769],
-  ["M9", 225.000, 191.469],
-  ["M9", 225.000, 194.169],
-  ["M9", 225.000, 196.869],
-  ["M9", 225.000, 199.569],
-  ["M9", 233.000, 186.069],
-  ["M9", 233.000, 188.769],
-  ["M9", 233.000, 191.469],
-  ["M9", 233.000, 194.169],
-  ["M9", 233.000, 196.869],
-  ["M9", 233.000, 199.569],
-  ["M9", 321.000, 186.069],
-  ["M9", 321.000, 188.769],
-  ["M9", 321.000, 191.469],
-  ["M9", 321.000, 194.169],
-  ["M9", 321.000, 196.869],
-  ["M9", 321.000, 199.569],
-  ["M9", 329.000, 186.069],
-  ["M9", 329.000, 188.769],
-  ["M9", 329.000, 191.469],
-  ["M9", 329.000, 194.169],
-  ["M9", 329.000, 196.869],
-  ["M9", 329.000, 199.569],
-  ["M9", 73.000, 234.669],
-  ["M9", 73.000, 237.369],
-  ["M9", 73.000, 240.069],
-  ["M9", 73.000, 242.769],
-  ["M9", 73.000, 245.469],
-  ["M9", 73.000, 248.169],
-  ["M9", 81.000, 234.669],
-  ["M9", 81.000, 237.369],
-  ["M9", 81.000, 240.069],
-  ["M9", 81.000, 242.769],
-  ["M9", 81.000, 245.469],
-  ["M9", 81.000, 248.169],
-  ["M9", 185.000, 234.669],
-  ["M9", 185.000, 237.369],
-  ["M9", 185.000, 240.069],
-  ["M9", 185.000, 242.769],
-  ["M9", 185.000, 245.469],
-  ["M9", 185.000, 248.169],
-  ["M9", 273.000, 234.669],
-  ["M9", 273.000, 237.369],
-  ["M9", 273.000, 240.069],
-  ["M9", 273.000, 242.769],
-  ["M9", 273.000, 245.469],
-  ["M9", 273.000, 248.169],
-  ["M9", 281.000, 234.669],
-  ["M9", 281.000, 237.369],
-  ["M9", 281.000, 240.069],
-  ["M9", 281.000, 242.769],
-  ["M9", 281.000, 245.469],
-  ["M9", 281.000, 248.169],
+  ["M9", 73.000, 33.351],
+  ["M9", 73.000, 36.051],
+  ["M9", 73.000, 38.751],
+  ["M9", 73.000, 41.451],
+  ["M9", 73.000, 44.151],
+  ["M9", 73.000, 46.851],
+  ["M9", 81.000, 33.351],
+  ["M9", 81.000, 36.051],
+  ["M9", 81.000, 38.751],
+  ["M9", 81.000, 41.451],
+  ["M9", 81.000, 44.151],
+  ["M9", 81.000, 46.851],
+  ["M9", 177.000, 33.351],
+  ["M9", 177.000, 36.051],
+  ["M9", 177.000, 38.751],
+  ["M9", 177.000, 41.451],
+  ["M9", 177.000, 44.151],
+  ["M9", 177.000, 46.851],
+  ["M9", 185.000, 33.351],
+  ["M9", 185.000, 36.051],
+  ["M9", 185.000, 38.751],
+  ["M9", 185.000, 41.451],
+  ["M9", 185.000, 44.151],
+  ["M9", 185.000, 46.851],
+  ["M9", 273.000, 33.351],
+  ["M9", 273.000, 36.051],
+  ["M9", 273.000, 38.751],
+  ["M9", 273.000, 41.451],
+  ["M9", 273.000, 44.151],
+  ["M9", 273.000, 46.851],
+  ["M9", 281.000, 33.351],
+  ["M9", 281.000, 36.051],
+  ["M9", 281.000, 38.751],
+  ["M9", 281.000, 41.451],
+  ["M9", 281.000, 44.151],
+  ["M9", 281.000, 46.851],
+  ["M9", 25.000, 84.651],
+  ["M9", 25.000, 87.351],
+  ["M9", 25.000, 90.051],
+  ["M9", 25.000, 92.751],
+  ["M9", 25.000, 95.451],
+  ["M9", 25.000, 98.151],
+  ["M9", 33.000, 84.651],
+  ["M9", 33.000, 87.351],
+  ["M9", 33.000, 90.051],
+  ["M9", 33.000, 92.751],
+  ["M9", 33.000, 95.451],
+  ["M9", 33.000, 98.151],
+  ["M9", 121.000, 84.651],
+  ["M9", 121.000, 87.351],
+  ["M9", 121.000, 90.051],
+  ["M9", 121.000, 92.751],
+  ["M9", 121.000, 95.451],
+  ["M9", 121.000, 98.151],
+  ["M9", 129.000, 84.651],
+  ["M9", 129.000, 87.351],
+  ["M9", 129.000, 90.051],
+  ["M9", 129.000, 92.751],
+  ["M9", 129.000, 95.451],
+  ["M9", 129.000, 98.151],
+  ["M9", 225.000, 84.651],
+  ["M9", 225.000, 87.351],
+  ["M9", 225.000, 90.051],
+  ["M9", 225.000, 92.751],
+  ["M9", 225.000, 95.451],
+  ["M9", 225.000, 98.151],
+  ["M9", 233.000, 84.651],
+  ["M9", 233.000, 87.351],
+  ["M9", 233.000, 90.051],
+  ["M9", 233.000, 92.751],
+  ["M9", 233.000, 95.451],
+  ["M9", 233.000, 98.151],
+  ["M9", 321.000, 84.651],
+  ["M9", 321.000, 87.351],
+  ["M9", 321.000, 90.051],
+  ["M9", 321.000, 92.751],
+  ["M9", 321.000, 95.451],
+  ["M9", 321.000, 98.151],
+  ["M9", 329.000, 84.651],
+  ["M9", 329.000, 87.351],
+  ["M9", 329.000, 90.051],
+  ["M9", 329.000, 92.751],
+  ["M9", 329.000, 95.451],
+  ["M9", 329.000, 98.151],
+  ["M9", 73.000, 135.864],
+  ["M9", 73.000, 141.264],
+  ["M9", 73.000, 146.664],
+  ["M9", 81.000, 135.864],
+  ["M9", 81.000, 141.264],
+  ["M9", 81.000, 146.664],
+  ["M9", 177.000, 135.864],
+  ["M9", 177.000, 141.264],
+  ["M9", 177.000, 146.664],
+  ["M9", 185.000, 135.864],
+  ["M9", 185.000, 141.264],
+  ["M9", 185.000, 146.664],
+  ["M9", 273.000, 135.864],
+  ["M9", 273.000, 141.264],
+  ["M9", 273.000, 146.664],
+  ["M9", 281.000, 135.864],
+  ["M9", 281.000, 141.264],
+  ["M9", 281.000, 146.664],
+  ["M9", 25.000, 184.377],
+  ["M9", 25.000, 187.077],
+  ["M9", 25.000, 189.777],
+  ["M9", 25.000, 192.477],
+  ["M9", 25.000, 195.177],
+  ["M9", 25.000, 197.877],
+  ["M9", 33.000, 184.377],
+  ["M9", 33.000, 187.077],
+  ["M9", 33.000, 189.777],
+  ["M9", 33.000, 192.477],
+  ["M9", 33.000, 195.177],
+  ["M9", 33.000, 197.877],
+  ["M9", 121.000, 184.377],
+  ["M9", 121.000, 187.077],
+  ["M9", 121.000, 189.777],
+  ["M9", 121.000, 192.477],
+  ["M9", 121.000, 195.177],
+  ["M9", 121.000, 197.877],
+  ["M9", 129.000, 184.377],
+  ["M9", 129.000, 187.077],
+  ["M9", 129.000, 189.777],
+  ["M9", 129.000, 192.477],
+  ["M9", 129.000, 195.177],
+  ["M9", 129.000, 197.877],
+  ["M9", 225.000, 184.377],
+  ["M9", 225.000, 187.077],
+  ["M9", 225.000, 189.777],
+  ["M9", 225.000, 192.477],
+  ["M9", 225.000, 195.177],
+  ["M9", 225.000, 197.877],
+  ["M9", 233.000, 184.377],
+  ["M9", 233.000, 187.077],
+  ["M9", 233.000, 189.777],
+  ["M9", 233.000, 192.477],
+  ["M9", 233.000, 195.177],
+  ["M9", 233.000, 197.877],
+  ["M9", 321.000, 184.377],
+  ["M9", 321.000, 187.077],
+  ["M9", 321.000, 189.777],
+  ["M9", 321.000, 192.477],
+  ["M9", 321.000, 195.177],
+  ["M9", 321.000, 197.877],
+  ["M9", 329.000, 184.377],
+  ["M9", 329.000, 187.077],
+  ["M9", 329.000, 189.777],
+  ["M9", 329.000, 192.477],
+  ["M9", 329.000, 195.177],
+  ["M9", 329.000, 197.877],
+  ["M9", 73.000, 235.677],
+  ["M9", 73.000, 238.377],
+  ["M9", 73.000, 241.077],
+  ["M9", 73.000, 243.777],
+  ["M9", 73.000, 246.477],
+  ["M9", 73.000, 249.177],
+  ["M9", 81.000, 235.677],
+  ["M9", 81.000, 238.377],
+  ["M9", 81.000, 241.077],
+  ["M9", 81.000, 243.777],
+  ["M9", 81.000, 246.477],
+  ["M9", 81.000, 249.177],
+  ["M9", 177.000, 235.677],
+  ["M9", 177.000, 238.377],
+  ["M9", 177.000, 241.077],
+  ["M9", 177.000, 243.777],
+  ["M9", 177.000, 246.477],
+  ["M9", 177.000, 249.177],
+  ["M9", 185.000, 235.677],
+  ["M9", 185.000, 238.377],
+  ["M9", 185.000, 241.077],
+  ["M9", 185.000, 243.777],
+  ["M9", 185.000, 246.477],
+  ["M9", 185.000, 249.177],
+  ["M9", 273.000, 235.677],
+  ["M9", 273.000, 238.377],
+  ["M9", 273.000, 241.077],
+  ["M9", 273.000, 243.777],
+  ["M9", 273.000, 246.477],
+  ["M9", 273.000, 249.177],
+  ["M9", 281.000, 235.677],
+  ["M9", 281.000, 238.377],
+  ["M9", 281.000, 241.077],
+  ["M9", 281.000, 243.777],
+  ["M9", 281.000, 246.477],
+  ["M9", 281.000, 249.177],
 ]

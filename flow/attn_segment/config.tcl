@@ -12,12 +12,12 @@ set dont_use          {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 # Floorplan
 # -----------------------------------------------------------------------------
 # Derived by scripts/outline.py --routed from the routed partition's area
-# (10,858.7 um2 in segment-route-13, after the flow's recovered cells took
-# the release 1.2 outline to 52.8%) for 54% and 3:2 within their bands. The
+# (10,675.8 um2 in segment-route-22, after release 1.4's coarser clock gates
+# took the release 1.3 outline to 52.9%) for 54% and 3:2 within their bands. The
 # width is a multiple of 1.728 um (site 0.054, M7 pitch 0.064) and the height
 # a whole number of rows; the top puts each copy on its tracks by its origin.
-set die_width         174.528
-set die_height        116.370
+set die_width         172.800
+set die_height        115.290
 # Rows start two rows above the south edge, so the edge rail has vias, and
 # end one row below the north edge, so the top rail and its vias stay inside.
 set core_margin_south 0.54
@@ -128,7 +128,7 @@ set fill_masters      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 # Twelve cells a cluster: 240 in all, 0.8% of the partition's placed
 # instances. The reach bounds the
 # Manhattan distance from any row site to the nearest cluster; 20 clusters
-# give 30.2 um on the 174.528 um outline.
+# give 30.2 um on the 174.528 um outline of release 1.3.
 set spare_clusters     20
 set spare_sample_pitch 2.16
 set spare_reach        35
