@@ -997,3 +997,236 @@ stacks reads 1.55% on VSS (1.94% at 1.25 times the power, against 2.0%),
 more than release 1.2's 1.34% on the smaller die, and 2.25% with the
 partition's own drop against 3%. The power goal stays open in
 signoff/pending, with the cause given in section 14.3.
+
+15 Release 1.4 power
+====================
+
+Release 1.4 takes the full-load power goal of 58.12 mW, missed by release
+1.3 (section 14.3), to its causes in the RTL's enables and in the synthesis
+settings that turn enables into clock gates. The function, the bench and
+every target of the specification stay as they are, and no clock,
+uncertainty, derate, port budget or exception changes.
+
+15.1 Breakdown of release 1.3
+-----------------------------
+
+The breakdown is read from release 1.3's final layouts, rebuilt from its
+commit's sources with the same figures (60.943 mW at full load, power-9),
+on the same three windows of the locked bench. ``make power-groups`` takes
+each window's activity from ``make measure``, asks the layout tool for the
+power of every leaf instance, and splits it by register group
+(``scripts/measure/power_by_group.py``): a group's flops (their internal
+power, which the clock pin and the D input set, and the switching of their
+outputs), its clock gates, the tree buffers that carry its clock (shared by
+the flops below each buffer), and the logic whose outputs reach only its
+registers (logic reaching several groups is shared evenly). The groups add
+up to the measurement's standard-cell total in each window. A partition
+group's bits and gates are one copy's, its power the four copies' sum. The
+duty of a group is the mean over its bits of the gated clock's pulses per
+clock cycle; an ungated bit counts 1. Tables are printed by
+``scripts/measure/group_table.py`` from the CSV files.
+
+.. table:: Release 1.3 power by kind of cell and window (power-9, mW)
+
+   ========================== =============== =============== ============== ======== ======== =======
+   Kind                       Partitions full Partitions idle Partitions one Top full Top idle Top one
+   ========================== =============== =============== ============== ======== ======== =======
+   Flops, clock and internal  17.83           0.09            4.57           1.85     1.55     1.85
+   Flops, output switching    2.81            0.00            0.73           0.04     0.00     0.03
+   Clock gates                6.33            0.01            1.59           0.30     0.09     0.30
+   Tree below and above gates 10.50           0.17            2.75           2.64     1.72     2.64
+   Logic                      18.44           0.22            4.90           0.21     0.02     0.18
+   All standard cells         55.91           0.51            14.54          5.03     3.39     5.00
+   ========================== =============== =============== ============== ======== ======== =======
+
+In the partitions, the flops' clock pins, the clock gates and the tree are
+35.5 of the 55.9 mW and the logic 18.4 mW. In idle the top holds 3.39 of
+3.90 mW, in its ungated port and configuration registers and the tree above
+them.
+
+
+.. table:: Release 1.3's largest register groups in the partitions, full load (power-9, four copies, mW)
+
+   ===================================== ==== ===== ===== ===== ======== ==== ===== =====
+   Group                                 Bits Gates Duty  Flops Gates mW Tree Logic Total
+   ===================================== ==== ===== ===== ===== ======== ==== ===== =====
+   u_value_accumulator.accumulator       1536 224   0.124 3.01  1.05     1.72 4.79  10.57
+   u_value_accumulator.update_total      136  20    0.988 1.47  0.34     0.16 2.38  4.36
+   u_value_accumulator.product_magnitude 224  32    0.988 1.71  0.50     0.29 1.75  4.24
+   gen_lane[*].u_lane.product_fine       176  26    0.988 1.41  0.40     0.22 1.25  3.29
+   gen_lane[*].u_lane.partial_sum        66   11    0.988 0.64  0.15     0.08 1.65  2.53
+   gen_lane[*].u_lane.partial_carry      66   12    0.988 0.60  0.15     0.08 1.64  2.48
+   u_result.result_mantissa              1536 220   0.002 0.10  0.39     1.74 0.04  2.27
+   u_value_reorder.lane_data             128  19    0.988 1.37  0.34     0.17 0.35  2.23
+   u_key_reorder.lane_data               128  19    0.988 1.19  0.30     0.15 0.54  2.19
+   u_bank_array.key_read_data            256  40    0.494 1.42  0.37     0.33 0.01  2.12
+   gen_lane[*].u_lane.key_word           128  19    0.988 1.29  0.30     0.15 0.10  1.85
+   u_result.result_data                  192  1     1.000 1.03  0.00     0.71 0.03  1.77
+   u_value_accumulator.product_shift     64   10    0.988 0.97  0.18     0.08 0.28  1.52
+   u_query_buffer.query_word             64   10    0.988 0.62  0.14     0.08 0.47  1.31
+   gen_lane[*].u_lane.dot                66   10    0.988 0.52  0.15     0.08 0.35  1.10
+   gen_lane[*].u_lane.product_coarse     48   9     0.988 0.43  0.12     0.06 0.40  1.01
+   u_score.product_terms                 147  22    0.247 0.30  0.14     0.18 0.26  0.88
+   u_query_buffer.spare                  512  76    0.002 0.02  0.13     0.58 0.00  0.74
+   u_query_buffer.current                512  74    0.002 0.02  0.13     0.59 0.00  0.74
+   tile_data_q                           256  37    0.000 0.00  0.06     0.32 0.00  0.39
+   ===================================== ==== ===== ===== ===== ======== ==== ===== =====
+
+.. table:: Release 1.3's largest register groups at the top, full load (power-9, mW)
+
+   ========================= ==== ===== ===== ===== ======== ==== ===== =====
+   Group                     Bits Gates Duty  Flops Gates mW Tree Logic Total
+   ========================= ==== ===== ===== ===== ======== ==== ===== =====
+   u_fill_port.beat_data     256  0     1.000 0.37  0.00     0.18 0.00  0.55
+   u_query_port.beat_data    256  0     1.000 0.37  0.00     0.17 0.00  0.54
+   u_fill_port.data_field[*] 512  74    0.000 0.00  0.05     0.46 0.00  0.51
+   u_merge.sample_value[*]   96   15    0.124 0.03  0.02     0.07 0.04  0.16
+   u_output_buffer.out_data  256  38    0.008 0.01  0.02     0.12 0.00  0.15
+   u_query_port.void_flags   64   0     1.000 0.09  0.00     0.05 0.00  0.14
+   u_merge.scaled_value[*]   96   17    0.124 0.03  0.02     0.06 0.01  0.11
+   u_merge.shift_value[*]    96   17    0.124 0.03  0.02     0.06 0.00  0.11
+   ========================= ==== ===== ===== ===== ======== ==== ===== =====
+
+.. table:: Release 1.3's clock gates in the partition by enable duty, full load (power-9; gate power of four copies)
+
+   =========== ===== ==== =========== =======
+   Enable duty Gates Bits Bits a gate Gate mW
+   =========== ===== ==== =========== =======
+   0.0 to 0.1  493   3365 6.8         0.88
+   0.1 to 0.5  355   2379 6.7         1.93
+   0.5 to 0.9  0     0    -           0.00
+   0.9 to 1.0  209   1684 8.1         3.52
+   All         1057  7428 7.0         6.33
+   =========== ===== ==== =========== =======
+
+
+15.2 Causes and fixes
+---------------------
+
+Each cause below was read in the tables of section 15.1 and, for the
+registers, in the RTL. Savings are full-load standard-cell power at TT of
+the cluster; a fix was judged on the partition at global route with release
+1.3's top (release 1.4 run record, section 3) against release 1.3's
+partition at the same stage (61.340 mW, power-10), before it went to
+routing.
+
+.. table:: Power plan by cause (full load)
+
+   ================== ============================================ ============================================ ===========
+   Item               Cause as read                                Fix                                          Expected
+   ================== ============================================ ============================================ ===========
+   Gate granularity   Synthesis sized each inferred gate by its    One gate for every bit of an enable, up to   -5 to -7 mW
+                      drive: 1,057 ICGx1 of seven bits a partition 1,024, and the tree behind each gate built
+                      on 88 enable nets (up to 59 gates on one     by layout (the bits behind one gate are a
+                      net). Every gate's clock pin toggles in      bound of the synthesis script). Gates behind
+                      every cycle (6.33 mW), 209 gates whose       a low duty then stop their whole subtree,
+                      enables are high in over 90% of cycles cost  and a high-duty enable costs one gate
+                      3.52 mW, and the tree above 493 gates of     instead of up to 59.
+                      duty under 0.1 toggles in every cycle (1.74
+                      mW above the 220 gates of
+                      ``u_result.result_mantissa`` alone).
+   Unused loads       ``u_result.result_data`` and                 The read register loads only when its block  -1.7 mW
+                      ``result_exponent`` (196 bits) load          select or the result register changed since
+                      ``result_mantissa[result_block]`` in every   its last load, and holds otherwise. It then
+                      cycle, though the result changes once a walk holds in every cycle what an every-cycle
+                      and the merge reads 64 blocks of it (1.03 mW load gives, which an assertion compares in
+                      of flops and 0.71 mW of tree).               the bench runs.
+   Other registers    The accumulator's 64 x 24 bits load one      None. Each already loads only with valid     none
+                      block of eight at a time (duty 0.124). The   data or a used value. Holding the lanes'
+                      lanes' and the accumulator's pipeline stages stages in the 1.2% of cycles without valid
+                      load with their valid (0.988 in the          data saves at most 0.2 mW.
+                      sustained window), the running maximum and
+                      sum (``u_softmax.total``, 0.371, 0.20 mW)
+                      with their step, and ``key_read_data``
+                      (0.494) only in the cycle after a walk read.
+   Operand isolation  The FP8 multipliers (lane products and       None. The inputs of each unit are registers  none
+                      partial sums, 6.2 mW of logic), the          that load only with valid data, so the logic
+                      accumulator's products and shifts (4.5 mW),  behind them is already still when no valid
+                      the exp2 table and interpolation             result is taken. An isolation AND on the
+                      (``u_softmax``, 0.3 mW) and the top's        lanes' critical paths would save at most the
+                      log-sum-exp merge (``u_merge``, 0.1 mW)      1.2% of cycles without valid data (about
+                      switch with their operands, which change in  0.15 mW).
+                      98.8% of the sustained window.
+   Accumulator D pins The 1,536 accumulator flops of a partition   None in this release. An AND per bit (1,536  not pursued
+                      share one adder output per element, so the D cells a partition) would cost about what it
+                      pins of the seven blocks that do not load    saves.
+                      switch too (3.0 mW of flop internal power at
+                      duty 0.124).
+   Top share          The top's 5.03 mW: the ungated port          Coarser gates at the top as well (the same   -0.5 mW
+                      registers ``beat_data`` of both ports (1.09  synthesis setting). The port registers stay
+                      mW, loaded in every cycle), the tree above   ungated, because their enable would come
+                      the 74 gates of the fill port's              from the input port within its budget.
+                      ``data_field`` at duty 0.000 (0.46 mW) and
+                      the merge (0.6 mW in all).
+   ================== ============================================ ============================================ ===========
+
+15.3 Clock tree after coarser gating
+------------------------------------
+
+With 74 gates a partition instead of 1,057 the tree builder builds a tree
+behind each gate: at global route the partition's tree has 613 buffers
+(11 BUFx12, 432 BUFx8, 170 BUFx4) on 7,442 sinks, against 164 buffers and
+130 leaves in release 1.3, and an insertion of about 310 to 325 ps at SS
+against 228 ps. The tree's cells are more, but below gates of low duty
+they stop: the tree's power at global route fell from 10.65 to 9.50 mW and
+the gates' from 6.41 to 0.98 mW (power-11). The larger insertion moves the
+partition's clock pins at the top (about 200 ps at SS, against 175 ps), and
+the top's tree balances its registers against them as before (section
+14.4). The flow's clock-tree settings stay as in release 1.3.
+
+An enable now reaches a gate whose clock arrives earlier than its flops'
+by the subtree's insertion, so its setup at the gate is tighter: the
+layout tool times each gate's enable against the gate's own clock pin at
+SS, as it did before, and synthesis reports its estimate without the tree
+behind the gates (tools' notes, section 4).
+
+15.4 Outline
+------------
+
+With fewer gates and the same flops the partition routed at 52.9% of
+release 1.3's core (10,675.8 um2 in segment-route-22), below the band of
+one point around 54%. The outline is derived again as in section 14.5 by
+``scripts/outline.py --routed``: 172.800 x 115.290 um (1.4988:1, 427 rows,
+19,922.1 um2 of die and 19,782.1 um2 of core), at 53.97%. The die follows:
+354.240 x 282.522 um (100,080 um2, from 101,855). Pins are placed again by
+``flow/pins.py``, the partition's supply points (17 columns at the 10.24 um
+stack pitch, from 18) and the top's bumps are copied again into both
+sign-off configurations from the lists that the power-grid stages write.
+
+15.5 Review
+-----------
+
+The plan was reviewed once by a reviewer who had no part in it and read
+only the specification and this section; the findings, and the test or run
+that covers each, are in the design review results, section 6.
+
+15.6 Goals
+----------
+
+The goals were set before the first layout run of this release was
+committed, in the sign-off configurations (the die) and in the project's
+own measurements (the others stood as set for release 1.3). Each own check
+that judges one fails on release 1.3's layouts or on its bad inputs
+(``make test-measure``, ``make test-check-spares``); the power goal fails on
+release 1.3's layouts (60.943 mW against 58.12 mW, power-9).
+
+.. table:: Release 1.4 goals
+
+   =============================================== ============ ============ ==========================
+   Goal                                            Bound        Release 1.3  Judged by
+   =============================================== ============ ============ ==========================
+   Full-load standard-cell power at TT             58.12 mW     60.943 mW    ``make measure``
+   Idle and one-partition power of full load       15% and 40%  6.4%, 32.1%  ``make measure``
+   Flops behind clock gates                        95%          96.0%        ``make measure``
+   No macro enabled in idle                        0 of 36      0            ``make measure``
+   Cells added by the flow, all levels, spares     22,600       17,695       ``make cell-growth``
+   apart
+   Hold buffers, all levels                        7,500        5,043        ``make cell-growth``
+   Design-repair cells at the top                  1,500        248          ``make cell-growth``
+   Spare cells, each level                         1% of placed 0.79%, 0.85% ``make cell-growth``
+   Partition utilization, routed                   53% to 55%   53.84%       sign-off goals
+   Partition aspect                                1.485 to     1.4998       sign-off goals (locked)
+                                                   1.515
+   Die area                                        101,855 um2  101,855 um2  sign-off goals
+   Drop at the partitions' stacks at 1.25 x power  2.0%         1.94% (VSS)  ``make stack-drop``
+   =============================================== ============ ============ ==========================
