@@ -57,6 +57,8 @@ help:
 	@echo "signoff          every level to GDS, whole sign-off, flat timing and own measurements"
 	@echo "bench            sign-off of both levels' bench, design, lock and mutants"
 	@echo "mutant-last-group the bench in four states on the RTL and on the last-group mutant"
+	@echo "prove            proof of the result read register, and of its two mutants, which must fail"
+	@echo "power-groups     power by register group and clock gate of the last measure-power (MEASURE_STAGE)"
 
 # -----------------------------------------------------------------------------
 # Model, cases and bench
@@ -77,7 +79,7 @@ ci:
 	$(MAKE) --no-print-directory -j 5 ci-quick bench-segment bench-cluster ci-flow SIGNOFF_JOBS=$(CI_JOBS)
 
 .PHONY: ci-quick
-ci-quick: model-test check-cases test-ir-map test-power-table test-power-groups mutant-last-group
+ci-quick: model-test check-cases test-ir-map test-power-table test-power-groups prove mutant-last-group
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -558,6 +560,22 @@ signoff:
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
+# Property proofs
+# -----------------------------------------------------------------------------
+# The result read register, which holds unless its block or the result
+# register changed, equals a load in every cycle; each term of its enable
+# left out must fail the proof.
+PROVE = python3 scripts/formal/prove.py --rtl rtl/segment_result.sv --proof scripts/formal/result_read_proof.sv \
+        --top result_read_proof
+READ_LOAD := result_block != read_block || mantissa_loaded
+
+.PHONY: prove
+prove:
+	$(PROVE) --work $(BUILD)/formal/result_read
+	$(PROVE) --work $(BUILD)/formal/result_read_no_block --edit "$(READ_LOAD)" "mantissa_loaded" --expect-fail
+	$(PROVE) --work $(BUILD)/formal/result_read_no_load --edit "$(READ_LOAD)" "result_block != read_block" --expect-fail
+
 .PHONY: ci-flow ci-segment-checks equivalence check-floorplan test-floorplan test-ci-checks
 
 # CI: the partition through global placement and scan, its checks and
