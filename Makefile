@@ -565,7 +565,8 @@ signoff:
 # -----------------------------------------------------------------------------
 # The result read register, which holds unless its block or the result
 # register changed, equals a load in every cycle; each term of its enable
-# left out must fail the proof.
+# left out must fail the proof, and so must the block compare with its top
+# bit stuck at 0, which the bench's in-order block reads do not catch.
 PROVE = python3 scripts/formal/prove.py --rtl rtl/segment_result.sv --proof scripts/formal/result_read_proof.sv \
         --top result_read_proof
 READ_LOAD := result_block != read_block || mantissa_loaded
@@ -575,6 +576,8 @@ prove:
 	$(PROVE) --work $(BUILD)/formal/result_read
 	$(PROVE) --work $(BUILD)/formal/result_read_no_block --edit "$(READ_LOAD)" "mantissa_loaded" --expect-fail
 	$(PROVE) --work $(BUILD)/formal/result_read_no_load --edit "$(READ_LOAD)" "result_block != read_block" --expect-fail
+	$(PROVE) --work $(BUILD)/formal/result_read_block_bit --edit "$(READ_LOAD)" \
+	    "{1'b0, result_block[1:0]} != read_block || mantissa_loaded" --expect-fail
 
 .PHONY: ci-flow ci-segment-checks equivalence check-floorplan test-floorplan test-ci-checks
 
