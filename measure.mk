@@ -189,11 +189,14 @@ test-power-groups:
 # The power results by group into the physical design document and the
 # README, from the last measure-power; the layouts measured must be named:
 #   make power-table MEASURE_STAGE=12_final POWER_RUN="cluster-route-N and segment-route-M"
+# An earlier measurement may stand beside it:
+#   POWER_BESIDE="1.3 path/power_groups.csv 'release 1.3 (power-9)'"
 .PHONY: power-table
 power-table:
 	@[ -n "$(POWER_RUN)" ] || { echo "FAIL power table: name the layouts measured, POWER_RUN=..."; exit 1; }
 	$(MEASURE_PYTHON) scripts/measure/power_table.py --groups $(MEASURE_OUT)/power_groups.csv --run "$(POWER_RUN)" \
-	    --bar $(MEASURE_BARS) --rst doc/physical.rst --markdown README.md
+	    --bar $(MEASURE_BARS) --rst doc/physical.rst --markdown README.md \
+	    $(if $(POWER_BESIDE),--beside $(POWER_BESIDE))
 
 # -----------------------------------------------------------------------------
 # MBIST on the final netlists

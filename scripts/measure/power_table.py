@@ -69,27 +69,39 @@ HEADER = ["Load", "Window (ns)", "Sequential", "Combinational", "Clock", "Standa
           "Of full load"]
 
 
-def sentence(run):
-    return textwrap.wrap("The power of the three windows of the sign-off bench (runs test=sustained, test=idle and "
-                         "test=one_partition) is listed below in mW, at TT with extracted parasitics and activity "
-                         "from gate-level simulation of the final netlists (%s). The macro column is what the "
-                         "macros' view charges, their leakage and the switching of their read data, and the ratio is that of the "
-                         "standard cells." % run, 76)
+def beside_columns(rows, header, windows, label):
+    """The standard cells and ratio of an earlier measurement, as two more columns."""
+    cells = {name: groups["Total"] - groups["Macro"] - groups.get("Pad", 0.0)
+             for name, (_, _, groups) in windows.items()}
+    for row, (name, _) in zip(rows, WINDOWS):
+        row += ["%.3f" % cells[name], "%.1f%%" % (100.0 * cells[name] / cells["full"]) if name != "full" else ""]
+    header += ["Standard cells %s" % label, "Of full load %s" % label]
 
 
-def rst_lines(rows, run):
-    widths = [max(len(cell) for cell in column) for column in zip(HEADER, *rows)]
+def sentence(run, beside=None):
+    text = ("The power of the three windows of the sign-off bench (runs test=sustained, test=idle and "
+            "test=one_partition) is listed below in mW, at TT with extracted parasitics and activity "
+            "from gate-level simulation of the final netlists (%s). The macro column is what the "
+            "macros' view charges, their leakage and the switching of their read data, and the ratio is that of the "
+            "standard cells." % run)
+    if beside:
+        text += " The last two columns are %s, measured the same way." % beside
+    return textwrap.wrap(text, 76)
+
+
+def rst_lines(rows, run, header=HEADER, beside=None):
+    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
     rule = "   " + " ".join("=" * width for width in widths)
 
     def line(cells):
         return ("   " + " ".join(cell.ljust(width) for cell, width in zip(cells, widths))).rstrip()
 
-    return (sentence(run) + ["", ".. table:: Power by window (mW)", "", rule, line(HEADER), rule]
+    return (sentence(run, beside) + ["", ".. table:: Power by window (mW)", "", rule, line(header), rule]
             + [line(row) for row in rows] + [rule])
 
 
-def markdown_lines(rows, run):
-    return (sentence(run) + ["", "| " + " | ".join(HEADER) + " |", "|" + "---|" * len(HEADER)]
+def markdown_lines(rows, run, header=HEADER, beside=None):
+    return (sentence(run, beside) + ["", "| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
             + ["| " + " | ".join(row) + " |" for row in rows])
 
 
@@ -112,13 +124,19 @@ def main():
     parser.add_argument("--bar", nargs="+", default=["idle=15", "one=40"], help="NAME=PERCENT of the full window")
     parser.add_argument("--rst", type=Path, help="reStructuredText document whose marked table is rewritten")
     parser.add_argument("--markdown", type=Path, help="Markdown document whose marked table is rewritten")
+    parser.add_argument("--beside", nargs=3, metavar=("LABEL", "GROUPS", "TEXT"),
+                        help="an earlier measurement's power_groups.csv, its column label and its name in the text")
     arguments = parser.parse_args()
 
     try:
         bars = dict(entry.split("=", 1) for entry in arguments.bar)
         rows = results(read_groups(arguments.groups), bars)
-        rst = rst_lines(rows, arguments.run)
-        markdown = markdown_lines(rows, arguments.run)
+        header, beside = list(HEADER), None
+        if arguments.beside:
+            label, path, beside = arguments.beside
+            beside_columns(rows, header, read_groups(Path(path)), label)
+        rst = rst_lines(rows, arguments.run, header, beside)
+        markdown = markdown_lines(rows, arguments.run, header, beside)
         documents = {}
         if arguments.rst:
             documents[arguments.rst] = replaced(arguments.rst, RST_MARKERS, rst)
