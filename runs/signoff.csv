@@ -7,21 +7,21 @@ attn_cluster,bench_idle_start_ns,15044
 attn_cluster,bench_lanes,2
 attn_cluster,bench_one_end_ns,15629
 attn_cluster,bench_one_start_ns,2275
-attn_cluster,cell_area_um2,3454.76
-attn_cluster,core_area_um2,16719.8
-attn_cluster,die_area_um2,101855
+attn_cluster,cell_area_um2,3300.49
+attn_cluster,core_area_um2,16541.6
+attn_cluster,die_area_um2,100081
 attn_cluster,excepted_endpoints,816
 attn_cluster,exceptions,16
-attn_cluster,flow_cells,5897
-attn_cluster,hold_slack_ns,0.013823
-attn_cluster,max_delays_ns,13.7154
+attn_cluster,flow_cells,5974
+attn_cluster,hold_slack_ns,0.013194
+attn_cluster,max_delays_ns,13.8205
 attn_cluster,period_ns,0.8889
-attn_cluster,power_mw,119.688
-attn_cluster,setup_slack_ns,0.05584
-attn_cluster,synth_cells,16801
+attn_cluster,power_mw,109.284
+attn_cluster,setup_slack_ns,0.040943
+attn_cluster,synth_cells,16437
 attn_cluster,tile_cycles,1036
-attn_cluster,timed_endpoints,23690
-attn_cluster,wire_length_um,386564
+attn_cluster,timed_endpoints,22872
+attn_cluster,wire_length_um,365238
 attn_cluster_eco1,bench_cycles_per_query,518
 attn_cluster_eco1,bench_full_load_end_ns,17928
 attn_cluster_eco1,bench_full_load_start_ns,4575
@@ -52,17 +52,17 @@ attn_segment,bench_idle_start_ns,15044
 attn_segment,bench_lanes,2
 attn_segment,bench_one_end_ns,15629
 attn_segment,bench_one_start_ns,2275
-attn_segment,cell_area_um2,5164.72
-attn_segment,core_area_um2,20168.5
-attn_segment,die_area_um2,20309.8
+attn_segment,cell_area_um2,4982.93
+attn_segment,core_area_um2,19782.1
+attn_segment,die_area_um2,19922.1
 attn_segment,excepted_endpoints,0
 attn_segment,exceptions,2
-attn_segment,flow_cells,3235
-attn_segment,hold_slack_ns,0.004796
-attn_segment,partition_aspect,1.49977
+attn_segment,flow_cells,3809
+attn_segment,hold_slack_ns,0.005346
+attn_segment,partition_aspect,1.49883
 attn_segment,period_ns,0.8889
-attn_segment,power_mw,27.0493
-attn_segment,setup_slack_ns,0.036553
-attn_segment,synth_cells,26977
-attn_segment,timed_endpoints,33434
-attn_segment,wire_length_um,235550
+attn_segment,power_mw,24.8906
+attn_segment,setup_slack_ns,0.044918
+attn_segment,synth_cells,26102
+attn_segment,timed_endpoints,31490
+attn_segment,wire_length_um,262147
