@@ -106,3 +106,23 @@ stack-drop-4,attn_cluster,release_1_3.rst,stack drop check,,,,,,,,,0.89,1.55,"ma
 segment-handoff-5,attn_segment,release_1_3.rst,hand-off views read back,28.2,,5.2,,,,,,,,"make handoff from the clean checkout of dd05f55"
 cluster-handoff-4,attn_cluster,release_1_3.rst,hand-off views read back,44.4,,15.0,,,,,,,,"make handoff from the clean checkout of dd05f55"
 cluster-mbist-5,attn_cluster,release_1_3.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of dd05f55: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21; ID 0xA7C1_0142"
+power-10,attn_segment,release_1_4.rst,own power measurement,22.6,0.0,5.3,,,,,,,,"release 1.3's partition at global route with release 1.3's final top: 61.340 mW full load; the reference for judging at global route"
+power-11,attn_segment,release_1_4.rst,own power measurement,19.3,0.0,5.3,,,,,,,,"clock gates up to 1,024 bits (c4fda8a) at global route: 54.066 mW; 645 tree buffers"
+power-12,attn_segment,release_1_4.rst,own power measurement,19.9,0.0,5.4,,,,,,,,"as power-11 with the read register's enable (82a53d0) at global route: 51.986 mW; 613 tree buffers"
+segment-route-22,attn_segment,release_1_4.rst,routed,15.3,0.0,5.3,,0,29833,,52.9,,,"both changes at release 1.3's outline; utilization below its band"
+cluster-route-31,attn_cluster,release_1_4.rst,routed,38.5,0.0,6.5,,0,22325,,,,,"top on segment-route-22"
+power-13,attn_cluster,release_1_4.rst,own power measurement,,,,,,,,,,,"make measure-power on segment-route-22 and cluster-route-31: 49.859 mW full load, idle 5.2%, one partition 30.6%"
+segment-route-23,attn_segment,release_1_4.rst,routed,39.9,0.0,6.0,,0,29911,,54.0,,,"outline 172.800 x 115.290 um (74dd755); 643 tree buffers"
+cluster-route-32,attn_cluster,release_1_4.rst,routed,29.6,0.0,10.3,,0,22411,,,,,"die 354.240 x 282.522 um; flat setup +29.6 ps, hold +6.0 ps"
+power-14,attn_cluster,release_1_4.rst,own power measurement,,,,,,,,,,,"make measure-power on segment-route-23 and cluster-route-32: 50.696 mW full load, idle 5.4%, one partition 30.9%"
+segment-route-24,attn_segment,release_1_4.rst,routed and filled,39.9,0.0,6.0,,0,29911,,54.0,,,"make signoff from the clean checkout of ae909cf; DEF equal to segment-route-23"
+cluster-route-33,attn_cluster,release_1_4.rst,routed and filled,29.6,0.0,10.3,,0,22411,,,,,"make signoff from the clean checkout of ae909cf; DEF equal to cluster-route-32"
+segment-signoff-11,attn_segment,release_1_4.rst,sign-off PASS,44.9,0.0,5.3,,0,29911,4982.9,54.0,,,"whole run with --record from the clean checkout of ae909cf; 28 checks passed; ir 0.24%"
+cluster-signoff-9,attn_cluster,release_1_4.rst,sign-off PASS,40.9,0.0,13.2,,0,22411,,,,,"whole run with --record from the clean checkout of ae909cf; 29 checks passed; ir 0.71%"
+power-15,attn_cluster,release_1_4.rst,own power measurement,,,,,,,,,,,"make measure on segment-route-24 and cluster-route-33: 50.696 mW full load (goal 58.12 mW, met), idle 5.4%, one partition 30.9%"
+stack-drop-5,attn_cluster,release_1_4.rst,stack drop check,,,,,,,,,0.83,1.26,"make stack-drop on the release run: VSS 1.58% at 1.25x, sum 1.77% against 3%"
+segment-handoff-6,attn_segment,release_1_4.rst,hand-off views read back,39.9,,6.0,,,,,,,,"make handoff from the clean checkout of ae909cf"
+cluster-handoff-5,attn_cluster,release_1_4.rst,hand-off views read back,29.6,,10.3,,,,,,,,"make handoff from the clean checkout of ae909cf"
+cluster-mbist-6,attn_cluster,release_1_4.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of ae909cf: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21; ID 0xA7C1_0142"
+segment-mutants-2,attn_segment,release_1_4.rst,bench and mutants,,,,,,,,,,,"--only mutants on the release 1.4 RTL (82a53d0): 26 of 30 and 18 of 20 caught; new survivor 4, the read register's block compare (verification plan, section 3.3)"
+cluster-mutants-2,attn_cluster,release_1_4.rst,bench and mutants,,,,,,,,,,,"--only mutants on the release 1.4 RTL: 30 of 30 and 20 of 20 caught"
