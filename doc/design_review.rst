@@ -263,3 +263,82 @@ and the run that covers each. Rows marked open are listed in the README.
               and 11 buffers an end at global route    the margin; with padding off, global route   runs/release_1_3.rst
               point at skew.                           adds few (section 14.8).
    ==== ===== ======================================== ============================================ ==================================== =======
+
+6 Review of the release 1.4 power plan
+======================================
+
+The power plan (physical design document, section 15, with its goals) was
+read by a reviewer who had no part in it and had only the specification and
+the plan. The findings are listed below with the response and the run that
+covers each, from the clean-checkout run of release 1.4 unless named.
+
+.. table:: Review of the release 1.4 power plan
+
+   ==== ======================================== ============================================ ================================== =======
+   ID   Failing case                             Response                                     Test or run                        Status
+   ==== ======================================== ============================================ ================================== =======
+   P1   Enables late for their gates at SS: a    The layout tool times every gate's enable    Sign-off slack and clocks at both  passed
+        gate now sits above its own subtree, so  against the gate's own clock pin, with       levels, flat timing
+        its clock comes earlier than its flops'  propagated clocks, at SS and FF in both      (segment-signoff-11,
+        by the subtree's insertion.              modes, and repair acts on those ends like    cluster-signoff-9)
+                                                 any other. No report of enable slack by gate
+                                                 was written.
+   P2   A gate added in the scan shift mode: the Synthesis ties every inferred gate's test    make measure (measure-scan, every  passed
+        new gates' test enables, and hold        enable to the scan enable. On the release    chain), sign-off slack in shift
+        between subtrees in shift.               netlists all 75 gates of the partition and   mode, flat timing in shift mode
+                                                 59 of the top trace back to scan_en through
+                                                 buffers and inverter pairs (a one-off read,
+                                                 not a committed check). Shift is timed at SS
+                                                 and FF, and every chain is shifted on the
+                                                 final netlists.
+   P3   The first cycle after each reset: the    The read register's enable is forced by a    make prove; make measure           passed
+        read register's enable, and gates over   flag that the reset clears, so it loads in   (measure-reset, four states on the
+        up to 1,024 flops whose enables may be   the first cycle after every reset, and the   final netlists); the bench's nine
+        unknown.                                 proof starts in reset. No bench assertion    runs on RTL and netlists
+                                                 that every gate is open in reset was added,
+                                                 since the bench is locked.
+   P4   The idle and one-partition ratios rise   Measured on the final layouts. Idle falls    make measure: idle 5.4%, one       passed
+        as full load falls.                      too, because the top's gates now cover its   partition 30.9% (bars 15% and
+                                                 query-port data and the tree above the fill  40%), power-15
+                                                 port's gates stops.
+   P5   The share of flops behind clock gates    The 88 were release 1.3's enable nets with   make measure (measure-gating):     passed
+        has one point of margin, and 88 enable   their buffered copies counted apart. A flop  96.78% of 34,282 flops (release
+        nets do not match 74 gates.              counts as gated when its clock passes a      1.3: 96.03%)
+                                                 clock gate, which the gated-flop measurement
+                                                 traces.
+   P6   Gates whose enables come from partition  The port budgets are unchanged and timed at  Sign-off slack (port paths) at     passed
+        input ports spend the subtree's          both levels, and flat timing times the ports both levels; flat timing
+        insertion out of a half-period port      across the boundary.
+        budget.
+   P7   The read register's new hold is checked  A property proof over every input sequence   make prove (also in CI)            passed
+        only by bench runs.                      from reset, and three mutants of its enable
+                                                 that the proof must fail, one of them the
+                                                 mutant that the bench left alive.
+   P8   The larger tree and hold repair eat the  Counted on the final layouts.                make cell-growth: 20,068 added     passed
+        cell budget, and less of the clock path                                               against 22,600, 4,916 hold
+        is shared.                                                                            buffers; sign-off slack at FF
+   P9   The top balances against a longer        The partitions' clock pins arrive later than Flat timing in both modes; make    passed
+        partition insertion, in an unstated      in release 1.3 (about 200 against 175 ps at  measure (idle)
+        direction.                               SS), and the top's tree balances its
+                                                 registers against them as before. Its power
+                                                 in idle fell.
+   P10  The outline was derived from a route in  The final route reads the utilization, and   Sign-off goals (utilisation_pct    passed
+        the old outline, with about one point of the supply points and bumps were copied from 54.0%), sign-off grid and ir at
+        margin each side.                        the lists of the same build's power-grid     both levels
+                                                 stages.
+   P11  The drop at the stacks with 17 columns   The check scales the currents that           make stack-drop: VSS 1.26% (1.58%  passed
+        instead of 18.                           sign-off's ir run of this release writes, so at 1.25 times, limit 2.0%), VDD
+                                                 the lower power is in it.                    0.83% (1.04%); release 1.3: VSS
+                                                                                              1.94% at 1.25 times
+   P12  The savings were judged at global route  Each change was judged at global route       power-10 to power-12; power-9      passed
+        against another baseline than the        against release 1.3's partition at global    against power-15
+        goal's, and one figure of the plan did   route, and the goal on final layouts against
+        not add up.                              release 1.3's final layouts, both on the
+                                                 sign-off bench's three windows. The plan's
+                                                 35.5 mW was corrected to 34.7 mW.
+   P13  Equivalence of the regated netlists,     Each level's final netlist is proved equal   Sign-off equiv and rtl at both     passed
+        while the RTL now differs from release   to its synthesized netlist and matched to    levels; make prove
+        1.3's at the read register.              this release's RTL. The change against
+                                                 release 1.3's RTL is covered by the proof
+                                                 and the bench.
+   ==== ======================================== ============================================ ================================== =======

@@ -37,7 +37,7 @@ by the make targets named in the README.
    ================================ ===================================================
 
 The top's abstract (LEF) and its timing views at SS, TT and FF are written by
-``make handoff`` from the final layout (section 15).
+``make handoff`` from the final layout (section 16).
 
 2 Outline and placement
 =======================
@@ -200,15 +200,16 @@ The port budgets count from the mean clock arrival at the block's own
 registers (section 9), not from its clock pins. The chip's clock must
 therefore reach clk and pclk earlier, by the block's insertion delay, than
 it reaches the registers on the chip's side of each port. The mean insertion
-of each clock at each corner is listed below (cluster-signoff-6).
+of each clock at each corner is listed below (cluster-signoff-9, release
+1.4).
 
 .. table:: Clock insertion from the block's pins
 
    ====== ============================ ============================ ============================
    Port   SS (ps)                      TT (ps)                      FF (ps)
    ====== ============================ ============================ ============================
-   clk    424.7                        316.1                        254.4                       
-   pclk   178.7                        132.1                        105.6                       
+   clk    493.8                        363.9                        289.8
+   pclk   215.0                        158.8                        126.6
    ====== ============================ ============================ ============================
 
 Every core-clock register on a port path lies within 44.4 ps (5% of the
@@ -395,10 +396,11 @@ A run takes the following steps:
 ====================
 
 At full load (the sign-off bench's sustained run) the block draws
-119.9 mW at TT in sign-off (cluster-signoff-6), in which each macro
-counts the 1.5 mW that the specification assumes at one access per cycle.
-The standard-cell power of the full-load, idle and one-partition windows is
-given in the physical design document, section 11.
+109.3 mW at TT in sign-off (cluster-signoff-9, release 1.4; 119.7 mW in
+release 1.3), in which each macro counts the 1.5 mW that the specification
+assumes at one access per cycle. The standard-cell power of the full-load,
+idle and one-partition windows is given in the physical design document,
+section 11.
 
 The static drop is limited to 3% of the supply on each rail at 1.25 times
 full-load power, which is 2.4% at the full-load power that sign-off uses.
@@ -407,17 +409,17 @@ listed below. Each level's drop counts from ideal sources, the partition's at
 the points where the top's via stacks land on its M6 supply pins and the
 top's at the bumps' feed points. The top's figure takes each partition as
 one load on its pins, so it does not show how the drop at the stacks varies
-across a partition (section 15).
+across a partition (section 16).
 
 .. table:: Static drop at full-load power
 
    ========================= ====================== ============================ =====================
    Part                      Budget                 Used                         Run
    ========================= ====================== ============================ =====================
-   Partition (attn_segment)  0.4% (2.8 mV)          0.28% (1.96 mV)              segment-signoff-7    
-   Top (attn_cluster)        2.0% (14.0 mV)         0.86% (6.03 mV)              cluster-signoff-6    
-   Both levels               2.4% (16.8 mV)         1.14%                       
-   Left to the chip          3% less 1.25 times     1.58%                       
+   Partition (attn_segment)  0.4% (2.8 mV)          0.24% (1.66 mV)              segment-signoff-11
+   Top (attn_cluster)        2.0% (14.0 mV)         0.71% (5.00 mV)              cluster-signoff-9
+   Both levels               2.4% (16.8 mV)         0.95%
+   Left to the chip          3% less 1.25 times     1.81%
                              both levels' drop
    ========================= ====================== ============================ =====================
 
@@ -481,7 +483,52 @@ the chip the following changes against release 1.2:
   (150, 129), 7 (171, 155), 8 (191, 130), 9 (212, 155), 10 (228, 132), 11
   (254, 155), 12 (264, 132), 13 (292, 155), 14 (297, 130), 15 (336, 142).
 
-15 Open items and estimates
+15 Changes in release 1.4
+=========================
+
+Release 1.4 keeps the function of release 1.3 (ID 0xA7C1_0142 at LANES 2)
+and lowers its power: synthesis puts one clock gate on each enable, and the
+partition's result read register loads only when its block or its result
+changed (physical design document, section 15). For the chip the following
+changes against release 1.3:
+
+- Outline. The partition is 172.800 x 115.290 um (was 174.528 x
+  116.370 um) and the block 354.240 x 282.522 um (was 357.696 x
+  284.754 um). The channel between the partitions of a row stays 8.64 um,
+  and the spine runs from 115.296 to 167.232 um.
+- Pins. The ports, their layers, order and pitch rules are as before. Their
+  positions follow the new edges.
+- Bumps and grid. The bumps keep their pitch, pad size, count and nets,
+  centred on the die. The top's via stacks onto each partition stand in 17
+  columns at the 10.24 um pitch (was 18). The grid keeps its layers, widths
+  and pitches.
+- Views and timing. GDS, LEF, Liberty, netlist, parasitics and SDC of both
+  levels are rebuilt, and the constraints, port budgets and clocks are
+  unchanged. The clock insertion from the block's pins grows to 493.8 ps
+  (clk) and 215.0 ps (pclk) at SS, from 426.8 ps for clk in release 1.3,
+  because the partition's tree now runs below fewer and larger clock gates
+  (section 6.1). A chip tree that balances against the block must allow for
+  it.
+- Power. Full-load standard-cell power at TT falls from 60.943 to 50.696 mW,
+  idle from 3.900 to 2.721 mW and one partition from 19.544 to 15.649 mW.
+  Sign-off's own full-load figure, with the macros' assumed power, falls from
+  119.7 to 109.3 mW.
+- Current at the stacks. With less current and one column fewer, the drop at
+  the partitions' stacks reads 1.26% on VSS and 0.83% on VDD at full load
+  (1.58% and 1.04% at 1.25 times the power, against 2.0%), from 1.55% and
+  0.89% in release 1.3.
+- Spare cells. The clusters keep their mix, count and naming, at new places.
+  Their centres in um, from each level's final DEF: partition 0 (14, 63),
+  1 (16, 13), 2 (16, 37), 3 (20, 97), 4 (42, 54), 5 (46, 17), 6 (63, 99),
+  7 (66, 65), 8 (68, 39), 9 (79, 15), 10 (96, 60), 11 (104, 37), 12 (107,
+  13), 13 (109, 95), 14 (126, 56), 15 (133, 19), 16 (150, 99), 17 (156,
+  41), 18 (156, 65), 19 (158, 13); top 0 (20, 127), 1 (20, 153), 2 (59,
+  151), 3 (66, 127), 4 (94, 151), 5 (111, 127), 6 (135, 151), 7 (154,
+  127), 8 (176, 151), 9 (197, 127), 10 (217, 151), 11 (243, 127), 12 (258,
+  151), 13 (288, 127), 14 (294, 151), 15 (334, 140). Every standard cell
+  lies within 30.8 um (partition) and 35.2 um (top) of a cluster.
+
+16 Open items and estimates
 ===========================
 
 The items below are open, or rest on assumed figures.
@@ -499,9 +546,9 @@ The items below are open, or rest on assumed figures.
   every corner, so timing through the macros is an estimate.
 - The top's drop from sign-off takes each partition as one load on its
   pins. The project's own check (``make stack-drop``) feeds each partition
-  at its stacks and reads 0.83% on VDD and 1.34% on VSS there at full
-  load, and 2.01% on VSS with the partition's own drop at 1.25 times the
-  power, against 3% (physical design document, section 7.2).
+  at its stacks and reads 0.83% on VDD and 1.26% on VSS there at full
+  load in release 1.4, and 1.77% on VSS with the partition's own drop at
+  1.25 times the power, against 3% (physical design document, section 7.2).
 - No chip-level analysis has been run. Timing across the boundary rests on
   the port budgets of section 9, and the drop on ideal sources at the feed
   points.

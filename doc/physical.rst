@@ -579,19 +579,21 @@ there is an estimate.
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-route-30 and segment-route-21, power-9). The macro column
+netlists (cluster-route-33 and segment-route-24, power-15). The macro column
 is what the macros' view charges, their leakage and the switching of their
-read data, and the ratio is that of the standard cells.
+read data, and the ratio is that of the standard cells. The last two columns
+are release 1.3's (cluster-route-30 and segment-route-21, power-9), measured
+the same way.
 
 .. table:: Power by window (mW)
 
-   ============= ================ ========== ============= ====== ============== ====== ===================
-   Load          Window (ns)      Sequential Combinational Clock  Standard cells Macros Of full load
-   ============= ================ ========== ============= ====== ============== ====== ===================
-   Full load     4,575 to 17,928  22.528     18.648        19.768 60.943         5.564
-   Idle          15,044 to 17,564 1.647      0.253         1.999  3.900          4.640  6.4% (at most 15%)
-   One partition 2,275 to 15,629  7.172      5.087         7.285  19.544         4.891  32.1% (at most 40%)
-   ============= ================ ========== ============= ====== ============== ====== ===================
+   ============= ================ ========== ============= ====== ============== ====== =================== ================== ================
+   Load          Window (ns)      Sequential Combinational Clock  Standard cells Macros Of full load        Standard cells 1.3 Of full load 1.3
+   ============= ================ ========== ============= ====== ============== ====== =================== ================== ================
+   Full load     4,575 to 17,928  21.228     18.216        11.252 50.696         5.691                      60.943
+   Idle          15,044 to 17,564 1.275      0.231         1.215  2.721          4.640  5.4% (at most 15%)  3.900              6.4%
+   One partition 2,275 to 15,629  6.566      4.967         4.116  15.649         4.923  30.9% (at most 40%) 19.544             32.1%
+   ============= ================ ========== ============= ====== ============== ====== =================== ================== ================
 
 .. power-table end
 
@@ -608,32 +610,36 @@ so the macro figures, and the drops that rest on them, are estimates.
 The flow adds cells to the synthesized netlists at each level. The table
 below sorts them by the step that added them, from the names each step gives
 its cells, and is made by ``make cell-growth`` (``scripts/cell_growth.py``)
-from the synthesized netlists and the final DEFs: release 1.2's
-(segment-route-11 and cluster-route-19) beside release 1.3's
-(segment-route-21 and cluster-route-30). Taps, end caps and fill are left
+from the synthesized netlists and the final DEFs: release 1.3's
+(segment-route-21 and cluster-route-30) beside release 1.4's
+(segment-route-24 and cluster-route-33). Taps, end caps and fill are left
 out, and the all-levels columns count the partition four times.
 
-.. table:: Cells added by the flow, releases 1.2 and 1.3
+.. table:: Cells added by the flow, releases 1.3 and 1.4
 
    ========================================== =========== ========= ========= =========== ========= =========
-   Class                                      Segment 1.2 Top 1.2   All 1.2   Segment 1.3 Top 1.3   All 1.3
+   Class                                      Segment 1.3 Top 1.3   All 1.3   Segment 1.4 Top 1.4   All 1.4
    ========================================== =========== ========= ========= =========== ========= =========
-   Synthesized                                26,975      16,916    124,816   26,975      16,799    124,699
-   Removed or merged                          -720        -611      -3,491    -700        -710      -3,510
-   Port buffers                               714         632       3,488     714         755       3,611
-   Design repair (slew, capacitance, length)  8           5,383     5,415     5           248       268
-   Clock tree                                 143         249       821       164         341       997
-   Timing repair                              2,224       2,972     11,868    2,058       2,907     11,139
-   Hold buffers                               2,895       4,124     15,704    720         2,163     5,043
+   Synthesized                                26,975      16,799    124,699   26,100      16,435    120,835
+   Removed or merged                          -700        -710      -3,510    -1,272      -1,077    -6,165
+   Port buffers                               714         755       3,611     714         781       3,637
+   Design repair (slew, capacitance, length)  5           248       268       4           21        37
+   Clock tree                                 164         341       997       643         467       3,039
+   Timing repair                              2,058       2,907     11,139    2,797       3,269     14,457
+   Hold buffers                               720         2,163     5,043     649         2,320     4,916
    Tie cells                                  36          3         147       36          3         147
-   Spare cells                                0           0         0         240         192       1,152
-   Placed                                     32,275      29,669    158,769   30,212      22,698    143,546
-   Added, spares apart                        5,300       12,753    33,953    2,997       5,707     17,695
+   Spare cells                                240         192       1,152     240         192       1,152
+   Placed                                     30,212      22,698    143,546   29,911      22,411    142,055
+   Added, spares apart                        2,997       5,707     17,695    3,571       5,784     20,068
    ========================================== =========== ========= ========= =========== ========= =========
 
-Release 1.2's placed and added figures count the ECO's one AO32x1, which no
-class holds. Release 1.3's causes and fixes are in section 14. The rest of
-this section describes release 1.2. The placed total is 158,768 against the specification's estimate of about
+In release 1.4 synthesis puts one clock gate on each enable (section 15),
+so the synthesized partition has 875 cells fewer (983 gates fewer) and the
+clock tree gains the subtrees behind the gates (643 buffers a partition
+against 164). Release 1.2's columns stand in this table as of commit dd05f55.
+Release 1.3's causes and fixes are in section 14. The rest of this section
+describes release 1.2, whose placed and added figures counted the ECO's one
+AO32x1, which no class holds. The placed total is 158,768 against the specification's estimate of about
 129,000 instances; the estimate is not a target. Each class and its cause:
 
 * Hold buffers are the largest class. In the partition, two hops in five of
@@ -1039,8 +1045,8 @@ clock cycle; an ungated bit counts 1. Tables are printed by
    All standard cells         55.91           0.51            14.54          5.03     3.39     5.00
    ========================== =============== =============== ============== ======== ======== =======
 
-In the partitions, the flops' clock pins, the clock gates and the tree are
-35.5 of the 55.9 mW and the logic 18.4 mW. In idle the top holds 3.39 of
+In the partitions, the flops' clock pins, the clock gates and the tree take
+34.7 of the 55.9 mW and the logic 18.4 mW. In idle the top holds 3.39 of
 3.90 mW, in its ungated port and configuration registers and the tree above
 them.
 
@@ -1166,13 +1172,15 @@ routing.
 With 74 gates a partition instead of 1,057 the tree builder builds a tree
 behind each gate: at global route the partition's tree has 613 buffers
 (11 BUFx12, 432 BUFx8, 170 BUFx4) on 7,442 sinks, against 164 buffers and
-130 leaves in release 1.3, and an insertion of about 310 to 325 ps at SS
-against 228 ps. The tree's cells are more, but below gates of low duty
-they stop: the tree's power at global route fell from 10.65 to 9.50 mW and
-the gates' from 6.41 to 0.98 mW (power-11). The larger insertion moves the
-partition's clock pins at the top (about 200 ps at SS, against 175 ps), and
-the top's tree balances its registers against them as before (section
-14.4). The flow's clock-tree settings stay as in release 1.3.
+130 leaves in release 1.3. The tree's cells are more, but below gates of
+low duty they stop: the tree's power at global route fell from 10.65 to 9.50
+mW and the gates' from 6.41 to 0.98 mW (power-11). On the routed partition
+the mean insertion at SS is 285.1 ps against 267.9 ps in release 1.3
+(skew 28.8 against 23.8 ps), the partitions' clock pins at the top arrive
+at 197 to 210 ps against 174 to 176 ps, and the top's registers, which its
+tree balances against the partitions' as before (section 14.4), at 493.9
+ps mean against 426.8 ps. The flow's clock-tree settings stay as in release
+1.3.
 
 An enable now reaches a gate whose clock arrives earlier than its flops'
 by the subtree's insertion, so its setup at the gate is tighter: the
@@ -1188,7 +1196,7 @@ release 1.3's core (10,675.8 um2 in segment-route-22), below the band of
 one point around 54%. The outline is derived again as in section 14.5 by
 ``scripts/outline.py --routed``: 172.800 x 115.290 um (1.4988:1, 427 rows,
 19,922.1 um2 of die and 19,782.1 um2 of core), at 53.97%. The die follows:
-354.240 x 282.522 um (100,080 um2, from 101,855). Pins are placed again by
+354.240 x 282.522 um (100,081 um2, from 101,855). Pins are placed again by
 ``flow/pins.py``, the partition's supply points (17 columns at the 10.24 um
 stack pitch, from 18) and the top's bumps are copied again into both
 sign-off configurations from the lists that the power-grid stages write.
@@ -1230,3 +1238,104 @@ release 1.3's layouts (60.943 mW against 58.12 mW, power-9).
    Die area                                        101,855 um2  101,855 um2  sign-off goals
    Drop at the partitions' stacks at 1.25 x power  2.0%         1.94% (VSS)  ``make stack-drop``
    =============================================== ============ ============ ==========================
+
+15.7 Result
+-----------
+
+The clean-checkout run of release 1.4 gives the figures below, against the
+goals of section 15.6 (release 1.4 run record, section 6). Both levels'
+whole sign-off runs end SIGNOFF PASS (segment-signoff-11 and
+cluster-signoff-9), sign-off's goals included, and ``make signoff`` exits
+0. Its layouts (segment-route-24 and cluster-route-33) are equal in every
+figure to segment-route-23 and cluster-route-32 of the working tree.
+
+.. table:: Release 1.4 against its goals
+
+   ============================================ ============ ==============================
+   Goal                                         Bound        Release 1.4 (release 1.3)
+   ============================================ ============ ==============================
+   Full-load standard-cell power at TT          58.12 mW     50.696 mW (60.943)
+   Idle and one-partition power of full load    15%, 40%     5.4%, 30.9% (6.4%, 32.1%)
+   Flops behind clock gates                     95%          96.78% (96.03%)
+   Macros enabled in idle                       none         0 of 36 (0)
+   Cells added by the flow, all levels          22,600       20,068 (17,695)
+   Hold buffers, all levels                     7,500        4,916 (5,043)
+   Design-repair cells at the top               1,500        21 (248)
+   Spare cells, partition and top               1% each      0.80%, 0.86% (0.79%, 0.85%)
+   Cells added, a partition, spares in          4,240        3,809 (3,235)
+   Cells added, the top, spares in              6,792        5,974 (5,897)
+   Partition utilization, routed                53% to 55%   53.97% (53.84%)
+   Partition aspect                             1.485-1.515  1.4988 (1.4998)
+   Die area                                     101,855 um2  100,081 um2 (101,855)
+   Drop at the stacks at 1.25 times the power   2.0%         VSS 1.58%, VDD 1.04% (1.94%)
+   ============================================ ============ ==============================
+
+The power is measured on the final layouts with the same bench windows and
+route as release 1.3's. By kind of cell and by register group it changed as
+listed below (``make power-groups`` on both).
+
+.. table:: Full-load power by kind of cell, release 1.3 (power-9) and 1.4 (power-15), and release 1.4 in idle (mW)
+
+   ========================== ============== ============== =================== ======= ======= ============
+   Kind                       Partitions 1.3 Partitions 1.4 Partitions 1.4-idle Top 1.3 Top 1.4 Top 1.4-idle
+   ========================== ============== ============== =================== ======= ======= ============
+   Flops, clock and internal  17.83          16.69          0.09                1.85    1.48    1.18
+   Flops, output switching    2.81           3.03           0.00                0.04    0.03    0.00
+   Clock gates                6.33           0.92           0.00                0.30    0.08    0.01
+   Tree below and above gates 10.50          8.81           0.20                2.64    1.45    0.99
+   Logic                      18.44          18.01          0.21                0.21    0.20    0.02
+   All standard cells         55.91          47.45          0.51                5.03    3.25    2.21
+   ========================== ============== ============== =================== ======= ======= ============
+
+
+The partitions' groups that changed most are listed below.
+
+.. table:: Partition groups that changed most at full load, release 1.3 (power-9) and 1.4 (power-15), four copies (mW)
+
+   ================================= ========= ========= ======== ======== ====== ====== ======
+   Group                             Gates 1.3 Gates 1.4 Duty 1.3 Duty 1.4 mW 1.3 mW 1.4 Change
+   ================================= ========= ========= ======== ======== ====== ====== ======
+   u_result.result_mantissa          220       2         0.002    0.002    2.270  0.244  -2.026
+   u_result.result_data              1         1         1.000    0.017    1.774  0.132  -1.642
+   u_value_accumulator.accumulator   224       8         0.124    0.124    10.567 9.344  -1.224
+   u_query_buffer.current            74        1         0.002    0.002    0.736  0.075  -0.661
+   u_query_buffer.spare              76        4         0.002    0.002    0.739  0.109  -0.630
+   (outputs)                         0         0                           1.409  0.859  -0.550
+   tile_data_q                       37        1         0.000    0.000    0.388  0.049  -0.339
+   u_value_accumulator.product_shift 10        1         0.988    0.988    1.519  1.248  -0.270
+   gen_lane[*].u_lane.product_fine   26        1         0.988    0.988    3.287  3.107  -0.180
+   u_score.product_terms             22        1         0.247    0.247    0.876  0.702  -0.174
+   All groups                                                              55.908 47.447 -8.461
+   ================================= ========= ========= ======== ======== ====== ====== ======
+
+
+The partition's gates by the duty of their enables are listed below.
+
+.. table:: Release 1.4's clock gates in the partition by enable duty, full load (power-15; gate power of four copies)
+
+   =========== ===== ==== =========== =======
+   Enable duty Gates Bits Bits a gate Gate mW
+   =========== ===== ==== =========== =======
+   0.0 to 0.1  31    3564 115.0       0.08
+   0.1 to 0.5  29    2379 82.0        0.36
+   0.5 to 0.9  0     0    -           0.00
+   0.9 to 1.0  15    1490 99.3        0.48
+   All         75    7433 99.1        0.92
+   =========== ===== ==== =========== =======
+
+
+The saving is where the plan put it. The gates' own power fell from 6.33
+to 0.92 mW in the partitions, and the tree's from 10.50 to 8.81 mW, though
+it has 643 buffers a partition against 164, because the subtrees behind the
+gates of low duty stop. The read register saved 1.64 mW. The top saved 1.79
+mW, more than the 0.5 mW planned, because synthesis now also gates the query
+port's 256 data bits (0.544 to 0.029 mW) besides the fill port's fields.
+The logic's 18 mW is the arithmetic's own work and stays. Full-load power
+at global route and on the final layouts differ by 1 to 2 mW, and the two
+final layouts of section 15.4 by 0.8 mW in the tree, so the figures of
+section 15.2 are a guide and not a bound.
+
+Setup is met by 44.9 ps in the partition and 40.9 ps at the top at SS, and
+hold by 5.3 and 13.2 ps at FF. Flat timing meets setup by 29.6 ps and hold
+by 6.0 ps inside the partitions and 10.3 ps at the top. The power goal's row
+has left signoff/pending.

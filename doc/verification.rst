@@ -461,8 +461,8 @@ partition (four flags).
 3.2 Remaining survivors
 -----------------------
 
-The partition's five survivors cannot be seen at the ports, for the reasons
-below. The arguments for bit 23, the group fields, the bank enable and the
+The partition's five survivors of release 1.3 cannot be seen at the ports,
+for the reasons below. Release 1.4's RTL adds a sixth (section 3.3). The arguments for bit 23, the group fields, the bank enable and the
 busy term were also written as assertions into the copy of the RTL, and none
 fired in any of the nine runs.
 
@@ -532,3 +532,20 @@ at levels 4 and 13 it fails the older runs too, and the partition's mutant
 check catches the drawn mutant in patterns. At levels 2, 6 and 10 the
 stuck bit is already set in every field that could change the compare, so
 no input can show it there.
+
+3.3 Release 1.4 survivor
+------------------------
+
+Release 1.4's read register in ``segment_result`` holds unless its block
+select or the result register changed since its last load. The partition's
+mutant check of release 1.4 (segment-signoff-11, and segment-mutants-2
+before it) draws the same mutants as before and one more survivor: bit 2 of
+``result_block`` stuck at 0 in the compare ``result_block != read_block``
+(survivor 4). The merge reads the eight blocks of a result in order, so the
+select never jumps from block 0 to block 4 or back, and in every other step
+the compare still sees a change. The mutant is not equivalent: a reader
+that jumped would get the wrong block. The locked bench cannot jump, so the
+mutant is caught by ``make prove`` instead, whose proof of the read register
+over every input sequence fails on it with a counterexample. The mutant
+check passes its bar with 26 of 30 and 18 of 20.
+

@@ -11,47 +11,46 @@ the 64-dimension result in BF16. The host loads tiles and queries over
 `fakeram_256x64` macros: eight banks in each partition, and two query-buffer
 and two output-buffer macros at the top.
 
-![The routed cluster with the partitions' own layouts in place](doc/images/attn_cluster_1_3_full.png)
+![The routed cluster with the partitions' own layouts in place](doc/images/attn_cluster_1_4_full.png)
 
-The routed cluster of release 1.3, drawn by `make cluster-picture` from the
+The routed cluster of release 1.4, drawn by `make cluster-picture` from the
 layouts of the clean-checkout run named under Targets and results
-(cluster-route-30 and segment-route-21), with each partition's own layout in
+(cluster-route-33 and segment-route-24), with each partition's own layout in
 place of its abstract. The eight memory macros of each partition are orange
 and the four buffer macros of the spine red, both drawn as their LEF
 outlines because the macros have no layout. The partitions (`u_seg0` to
 `u_seg3`) are outlined in white, the spine between their rows is hatched in
 yellow, and signal wiring is blue and green up to M6 and light grey on the
-top's M7. Release 1.2's picture is doc/images/attn_cluster_eco1_full.png.
+top's M7. Release 1.3's picture is doc/images/attn_cluster_1_3_full.png and
+release 1.2's doc/images/attn_cluster_eco1_full.png.
 
 ## Status
 
-**Signed off** at release 1.3. From a clean checkout of commit dd05f55,
+**Signed off** at release 1.4. From a clean checkout of commit ae909cf,
 with an empty build folder, `make signoff` rebuilt both levels from
 synthesis, and the partition's whole run ends **SIGNOFF PASS**
-(segment-signoff-10) and the top's ends **SIGNOFF PASS**
-(cluster-signoff-8). Flat timing of the top with the partitions meets setup
-and hold in both modes, and the project's own checks pass except the
-full-load power goal of this release, which stands in signoff/pending.
+(segment-signoff-11) and the top's ends **SIGNOFF PASS**
+(cluster-signoff-9). Flat timing of the top with the partitions meets setup
+and hold in both modes, every own check passes and `make signoff` exits 0.
+signoff/pending holds no row, and there is no tb/pending.
 
-Release 1.3 rebuilds both levels from synthesis with release 1.2's
-function. ECO 1 is folded into `rtl/`, the bench under `tb/` is release
-1.2's and is locked, and the project's own measurements run on the team's
-simulator and layout tool. The flow adds 17,695 cells to synthesis at all
-levels against release 1.2's 33,953, with 5,043 hold buffers against
-15,704 and 248 design-repair cells at the top against 5,383, and each level
-carries spare cells for metal-only ECOs (physical design document, section
-14). The full-load power goal, 5% below release 1.2, is missed and stands
-in signoff/pending (see Open items).
+Release 1.4 keeps release 1.3's function and bench and meets the full-load
+power goal that release 1.3 missed: 50.696 mW of standard cells at TT
+against 58.12 mW (release 1.3: 60.943 mW). Synthesis now puts one clock
+gate on each enable instead of gates of about seven bits, and the
+partition's result read register loads only when its block or its result
+changed (physical design document, section 15). The partition's outline
+was derived again for 54% utilization, and the die is 1.7% smaller.
 
 **RTL freeze** is declared: the RTL under `rtl/` is frozen as of commit
-6c1eaa7, which folded ECO 1 into it, the one change since a341d3b.
+82a53d0, the read register's enable, the one change since 6c1eaa7.
 
-**Outline.** Partition 174.528 x 116.370 um (1.4998:1, 53.8% routed
-utilization, 20,310 um2); die 357.696 x 284.754 um (101,855 um2), with a
-channel of 8.64 um between the partitions of a row and a spine of 52.000 um.
+**Outline.** Partition 172.800 x 115.290 um (1.4988:1, 54.0% routed
+utilization, 19,922 um2); die 354.240 x 282.522 um (100,081 um2), with a
+channel of 8.64 um between the partitions of a row and a spine of 51.936 um.
 The partition outline is derived from the routed partition's area in whole
 rows, and each copy is put on the top's tracks by its origin (physical
-design document, sections 2.1, 6.1 and 14.5).
+design document, sections 2.1, 6.1, 14.5 and 15.4).
 
 **Power grid.** The top joins the partitions' M6 supply pins and its own
 spine grid to the M8 and M9 mesh by discrete via stacks, so M7 holds no
@@ -64,76 +63,80 @@ current enters is measured by `make stack-drop` (section 7.2).
 ## Targets and results
 
 Sign-off figures come from the whole runs of the clean checkout of commit
-dd05f55, segment-signoff-10 and cluster-signoff-8, which renewed
-runs/signoff.csv; their layouts are segment-route-21 and cluster-route-30
-(runs/release_1_3.rst, runs/runs.csv). Flat timing, the stack drop, the
+ae909cf, segment-signoff-11 and cluster-signoff-9, which renewed
+runs/signoff.csv; their layouts are segment-route-24 and cluster-route-33
+(runs/release_1_4.rst, runs/runs.csv). Flat timing, the stack drop, the
 grid, macro via and spare checks, the cell growth and the project's own
 measurements ran on them in the same `make signoff`, and the MBIST row
 comes from `make mbist-final` after it.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +36.6 ps, top +55.8 ps; flat +28.2 ps | sign-off slack; flat timing |
-| Hold at SS and FF | 8 ps uncertainty | partition +4.8 ps (FF), top +13.8 ps (FF); flat +5.2 ps (FF), inside the partitions +5.2 ps, at the top +15.3 ps | sign-off slack; flat timing |
-| Shift mode setup | 10 ns | partition +5.69 ns, top +1.53 ns | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +44.9 ps, top +40.9 ps; flat +29.6 ps | sign-off slack; flat timing |
+| Hold at SS and FF | 8 ps uncertainty | partition +5.3 ps (FF), top +13.2 ps (FF); flat +6.0 ps (FF), inside the partitions +6.0 ps, at the top +10.3 ps | sign-off slack; flat timing |
+| Shift mode setup | 10 ns | partition +5.68 ns, top +1.58 ns | sign-off slack |
 | Gather lanes | 2 to 4 | 2 (nearest the cell estimate) | bench, ID register |
 | Tile time | 1,024 / LANES, at most 1,056 cycles | 518 x 2 = 1,036 cycles | bench (cycles_per_query) |
-| Cells, partition | about 28,000 | 26,977 at synthesis | sign-off (synth_cells) |
-| Cells, top's own logic | about 17,000 | 16,801 at synthesis; all levels 124,661 | sign-off (synth_cells, all_levels_cells) |
-| Placed cells, all levels | about 129,000 instances | 143,546 standard cells (4 x 30,212 + 22,698, taps and fill apart), 1,152 of them spare cells | own script (cell growth) |
-| Cells added by the flow (goal) | at most 22,600 at all levels, spares apart | 17,695 (release 1.2: 33,953); partition 3,235 and top 5,897 with spares, against 4,240 and 6,792 | own script (cell growth); sign-off goals |
-| Hold buffers (goal) | at most 7,500 at all levels | 5,043 (release 1.2: 15,704) | own script (cell growth) |
-| Design repair at the top (goal) | at most 1,500 | 248 (release 1.2: 5,383) | own script (cell growth) |
-| Spare cells (goal) | at most 1% of each level | partition 240 (0.79%), top 192 (0.85%); every cell within 29.6 um and 34.2 um of a cluster | own scripts (cell growth, check-spares) |
-| Full-load standard-cell power (goal) | 5% below release 1.2's 61.18 mW, at most 58.12 mW | 60.943 mW: **missed**, listed in signoff/pending | own script, final netlists with parasitics |
-| SLVT share | at most 25% | 8.63% of instances | own script |
-| Flops behind clock gates | at least 95% | 96.03% of 34,262 flops | own script |
-| Idle / full-load standard-cell power | at most 15% | 6.4% (3.90 of 60.94 mW at TT) | own script, final netlists with parasitics |
-| One-partition / full-load power | at most 40% | 32.1% (19.54 of 60.94 mW) | own script, final netlists with parasitics |
+| Cells, partition | about 28,000 | 26,102 at synthesis | sign-off (synth_cells) |
+| Cells, top's own logic | about 17,000 | 16,437 at synthesis; all levels 120,512 | sign-off (synth_cells, all_levels_cells) |
+| Placed cells, all levels | about 129,000 instances | 142,055 standard cells (4 x 29,911 + 22,411, taps and fill apart), 1,152 of them spare cells | own script (cell growth) |
+| Cells added by the flow (goal) | at most 22,600 at all levels, spares apart | 20,068 (release 1.3: 17,695); partition 3,809 and top 5,974 with spares, against 4,240 and 6,792 | own script (cell growth); sign-off goals |
+| Hold buffers (goal) | at most 7,500 at all levels | 4,916 (release 1.3: 5,043) | own script (cell growth) |
+| Design repair at the top (goal) | at most 1,500 | 21 (release 1.3: 248) | own script (cell growth) |
+| Spare cells (goal) | at most 1% of each level | partition 240 (0.80%), top 192 (0.86%); every cell within 30.8 um and 35.2 um of a cluster | own scripts (cell growth, check-spares) |
+| Full-load standard-cell power (goal) | 5% below release 1.2's 61.18 mW, at most 58.12 mW | 50.696 mW (release 1.3: 60.943 mW) | own script, final netlists with parasitics |
+| SLVT share | at most 25% | 6.76% of instances | own script |
+| Flops behind clock gates | at least 95% | 96.78% of 34,282 flops | own script |
+| Idle / full-load standard-cell power | at most 15% | 5.4% (2.72 of 50.70 mW at TT) | own script, final netlists with parasitics |
+| One-partition / full-load power | at most 40% | 30.9% (15.65 of 50.70 mW) | own script, final netlists with parasitics |
 | Macros enabled in idle | none | 0 of 36 | own script |
-| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | partition 0.31% + top 0.93% (worst net of each) = 1.24% | sign-off ir (each partition one load at the top, fed at the top's stack points in the partition) |
-| Drop at the partitions' stacks | 2.0% at the top, 3% with the partition at 1.25x | VSS 1.55% (1.94% at 1.25x), sum 2.25% at 1.25x; VDD 0.89% (1.11%), sum 1.50% | own check (stack-drop) |
-| Partition utilization, routed | 54% within 1 point | 53.84% | sign-off goals |
-| Partition outline | 3:2 within 1%, at most 20,750 um2 | 174.528 x 116.370 um (1.4998:1, 20,310 um2) | sign-off goals |
-| Top die and channels | at most 104,000 um2, no larger than release 1.2's 103,576 um2; channels at most 12 um | 357.696 x 284.754 um (101,855 um2), channels 8.64 um | sign-off goals; floorplan |
-| M7 at the top | no power straps | 18,057 supply shapes on M7, none longer than one 0.8 um landing | own check (check-grid) |
+| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | partition 0.24% + top 0.71% (worst net of each) = 0.95% | sign-off ir (each partition one load at the top, fed at the top's stack points in the partition) |
+| Drop at the partitions' stacks | 2.0% at the top, 3% with the partition at 1.25x | VSS 1.26% (1.58% at 1.25x), sum 1.77% at 1.25x; VDD 0.83% (1.04%), sum 1.34% | own check (stack-drop) |
+| Partition utilization, routed | 54% within 1 point | 53.97% | sign-off goals |
+| Partition outline | 3:2 within 1%, at most 20,750 um2 | 172.800 x 115.290 um (1.4988:1, 19,922 um2) | sign-off goals |
+| Top die and channels | at most 104,000 um2, no larger than release 1.3's 101,855 um2; channels at most 12 um | 354.240 x 282.522 um (100,081 um2), channels 8.64 um | sign-off goals; floorplan |
+| M7 at the top | no power straps | 19,050 supply shapes on M7, none longer than one 0.8 um landing | own check (check-grid) |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | the top's final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21, with ID 0xA7C1_0142 (cluster-mbist-5) | own run (`make mbist-final`); sign-off gatesim |
+| MBIST on the final netlist | passes | the top's final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21, with ID 0xA7C1_0142 (cluster-mbist-6) | own run (`make mbist-final`); sign-off gatesim |
 | DRC and LVS | clean | clean at both levels; no supply via within 40 nm of a memory macro pin on its track (closest 0.144 um) | sign-off drc, lvs; own check (check-macro-vias, check-grid) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.31% lines, 98.37% branches; top 30/30 and 20/20, partition 27/30 and 18/20 | sign-off coverage, mutants |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.31% lines, 98.38% branches; top 30/30 and 20/20, partition 26/30 and 18/20 | sign-off coverage, mutants |
 
 <!-- power-table begin: make power-table rewrites this table -->
 
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-route-30 and segment-route-21, power-9). The macro column
+netlists (cluster-route-33 and segment-route-24, power-15). The macro column
 is what the macros' view charges, their leakage and the switching of their
-read data, and the ratio is that of the standard cells.
+read data, and the ratio is that of the standard cells. The last two columns
+are release 1.3's (cluster-route-30 and segment-route-21, power-9), measured
+the same way.
 
-| Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load |
-|---|---|---|---|---|---|---|---|
-| Full load | 4,575 to 17,928 | 22.528 | 18.648 | 19.768 | 60.943 | 5.564 |  |
-| Idle | 15,044 to 17,564 | 1.647 | 0.253 | 1.999 | 3.900 | 4.640 | 6.4% (at most 15%) |
-| One partition | 2,275 to 15,629 | 7.172 | 5.087 | 7.285 | 19.544 | 4.891 | 32.1% (at most 40%) |
+| Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load | Standard cells 1.3 | Of full load 1.3 |
+|---|---|---|---|---|---|---|---|---|---|
+| Full load | 4,575 to 17,928 | 21.228 | 18.216 | 11.252 | 50.696 | 5.691 |  | 60.943 |  |
+| Idle | 15,044 to 17,564 | 1.275 | 0.231 | 1.215 | 2.721 | 4.640 | 5.4% (at most 15%) | 3.900 | 6.4% |
+| One partition | 2,275 to 15,629 | 6.566 | 4.967 | 4.116 | 15.649 | 4.923 | 30.9% (at most 40%) | 19.544 | 32.1% |
 
 <!-- power-table end -->
 
 ## Open items
 
-One row stands in signoff/pending: the full-load power goal of this
-release. Weaknesses found and not mended:
+No row stands in signoff/pending, and there is no tb/pending. Weaknesses found and not
+mended:
 
-- Full-load standard-cell power is 60.943 mW against the goal of
-  58.12 mW, 95% of release 1.2's 61.18 mW (pending row). The recovered
-  hold and design-repair buffers sat on quiet paths and carried 0.02 mW.
-  The power is in the flops' clock pins, the 1,057 clock gates of each
-  partition, the clock-tree buffers and the arithmetic's data switching.
-  Eight runs acted at the clock tree, the placement and the repair
-  (physical design document, section 14.3); the clock power of a tree
-  varies by about 1 mW from one placement to the next. A saving of 5% needs
-  finer clock gating or operand isolation in the RTL.
+- The read register's enable of release 1.4 leaves a mutant that the bench
+  cannot catch (bit 2 of the block compare stuck at 0), because the merge
+  reads the blocks in order and the bench is locked. `make prove` proves
+  the register against a load in every cycle and fails on that mutant
+  (verification plan, section 3.3). The clock gates' enables are timed as
+  endpoints by sign-off, but no report of enable slack by gate is written
+  (design review results, P1).
+- The full-load figures of the power plan were judged at global route; the
+  final layouts differ from those by 1 to 2 mW, and the clock tree's power
+  by about 1 mW from one placement to the next (physical design document,
+  section 15.7).
 - Noise cures of the layout tool are off, so nets into and over the
   partitions (scan enable, clock-gate enables, resets) get no repair for
   coupling. No crosstalk or glitch analysis runs on this machine, and no
@@ -142,7 +145,8 @@ release. Weaknesses found and not mended:
   is placed for pclk; the mix has no XOR, MUX2 or strong buffer. No
   metal-only ECO on the spares has been run (design review results, R7 and
   R8).
-- Five partition mutants survive (segment-mutants-1). Four are equivalent
+- Five partition mutants of release 1.3 survive as before (segment-mutants-1,
+  and the sixth of release 1.4 is above). Four are equivalent
   at LANES 2 (a bit of the rescaled sum, group fields pushed at word 1, bank
   enables loaded at every word, a redundant busy term), and the weights'
   last-group flag shows only from a start of zeros or unknowns, which the
@@ -152,9 +156,9 @@ release. Weaknesses found and not mended:
   edge after presetn rises and check what it reads, but do not report in
   which cycle the port first accepts a transfer (verification plan, section
   1.3).
-- The top's clock tree reads 29.7 ps of skew in sign-off, over the 25 ps
+- The top's clock tree reads 29.6 ps of skew in sign-off, over the 25 ps
   bound the tree builder was given; no limit applies, and port registers
-  sit within 11.5 ps of the mean against 30 ps (physical design
+  sit within 13.3 ps of the mean against 30 ps (physical design
   document, section 8).
 - The stack drop check judges the stacks at 1.25 times the power against
   the top's 2.0%, which is stricter than the share at full load. Its model
@@ -169,6 +173,60 @@ release. Weaknesses found and not mended:
 - Macro power is the specification's assumed 1.5 mW per macro at one access
   per cycle, and the macro's timing view is typical-only, so sign-off's power
   and drop, and paths through the macros, are estimates.
+
+## Release 1.4
+
+Release 1.4 is commit ae909cf, **signed off** at both levels with every
+goal of the release met. From a clean checkout of it, beside the locked
+limits and bench and with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7` rebuilt both levels from synthesis
+and ran their whole sign-off, the grid, macro via and spare checks, the
+stack drop, flat timing, cell growth and the own measurements; then `make
+handoff` and `make mbist-final` ran once on its outputs (runs/release_1_4.rst,
+section 6). Every figure of this README's table comes from that run. Later
+commits add the property proof of the read register (`make prove`), the
+earlier measurement beside the power table (`scripts/measure/power_table.py`)
+and documents, records and pictures; none of them changes a layout.
+
+| Run | Outcome |
+|---|---|
+| segment-signoff-11 | SIGNOFF PASS, 28 checks pass (lock, goals among them) |
+| cluster-signoff-9 | SIGNOFF PASS, 29 checks pass (lock, levels, goals among them) |
+| grid, macro via and spare checks | pass; each check also failed on its faulty copies |
+| stack drop | pass: VSS 1.26% at the stacks (1.58% at 1.25x), 1.77% with the partition at 1.25x; VDD 0.83% (1.04%), 1.34%; the check fails with the partitions' current at 2.5 times |
+| flat timing | setup +29.6 ps (SS), hold +6.0 ps (FF), +6.0 ps inside the partitions and +10.3 ps at the top; shift setup +1517.2 ps |
+| cell growth | 20,068 cells added at all levels, 4,916 hold buffers, 21 design-repair cells at the top, spares 0.80% and 0.86%: all goals pass |
+| own measurements | scan, reset, gating (96.78%), SLVT and idle enables pass; full-load power 50.696 mW against 58.12 mW, idle 5.4% and one partition 30.9% of it: pass |
+| `make handoff` | views of both levels read back: partition setup +39.9 ps at SS, hold +6.0 ps at FF; top setup +29.6 ps, hold +10.3 ps |
+| `make mbist-final` | final netlists: clean run done after 2,688 core cycles with all 36 fail flags 0; a bit stuck in macro 21 reported as fail flag 21 over APB; ID 0xA7C1_0142 |
+
+`make signoff` took 5,010 s at seven sign-off jobs and eight layout
+threads and exits 0, and the three targets 5,070 s in all.
+
+The power goal is met at its causes (physical design document, section
+15): synthesis puts one clock gate on each enable of up to 1,024 bits, so
+a partition has 75 gates instead of 1,057 and the subtree behind a gate of
+low duty stops (gates 6.33 to 0.92 mW, tree 10.50 to 8.81 mW in the
+partitions, the top 5.03 to 3.25 mW), and the result read register loads
+only when its block or its result changed (1.77 to 0.13 mW). The fixes were
+judged at global route against release 1.3's partition at the same stage
+(power-10 to power-12), and the plan was reviewed (design review results,
+section 6). With fewer gates the partition routed at 52.9% of its old core,
+so its outline was derived again (172.800 x 115.290 um) and the die is
+354.240 x 282.522 um.
+
+For chip integration the partition and the die are smaller, the pins follow
+the new edges in the same order, the bumps keep their pitch and count, the
+top's stacks onto each partition stand in 17 columns, the clock insertion
+from the block's pins grows to 493.8 ps (clk) at SS, and the views are
+rebuilt with the constraints unchanged (integration notes, section 15).
+
+Release 1.3 stays buildable from its own commit: `git checkout dd05f55`,
+then `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7`, `make handoff`
+and `make mbist-final` in a clean build folder give its layouts and figures
+again. For release 1.4's plan its layouts were rebuilt from 58ff0ac, which
+differs from dd05f55 only in documents and the power table's wording, and
+measured 60.943 mW again (power-9).
 
 ## Release 1.3
 
@@ -346,17 +404,17 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 
 The test command is `make ci`. It runs, side by side, the reference
 model's tests, the check of the committed cases, the tests of the IR-drop
-map and power table scripts on their made-up inputs and the four-state bench
-run on the last-group mutant, the bench sign-off of
+map, power table and power-by-group scripts on their made-up inputs, the
+proof of the result read register and its failing mutants, and the
+four-state bench run on the last-group mutant, the bench sign-off of
 both levels (lock, design, bench and mutants, and coverage at the top, with
 the mutants spread over six cores a level), and the CI flow: the partition
 from synthesis through global placement and scan stitching with its placed
 checks, the floorplan and scan check and its failing inputs, equivalence of
 the stitched netlist with the RTL, and the early sign-off of both levels.
-From a clean checkout with an empty HOME, `.ci/run` took 1,113 s (18.6
-min) at commit 0a45b41, while a whole sign-off run shared the machine, and
-1,115 s at commit dd05f55, the release 1.3 commit, run at lower priority
-beside release 1.3's `make signoff`.
+From a clean checkout with an empty HOME, `.ci/run` took 1,096 s (18.3
+min) at commit 3b1fe9d, after the release 1.4 commit, while release 1.4's
+`make signoff` shared the machine (release 1.3: 1,115 s at dd05f55).
 
 | Target | What it does |
 |---|---|
@@ -374,11 +432,13 @@ beside release 1.3's `make signoff`.
 | `make check-spares` | Mix, ties, open outputs and reach of both levels' spare clusters on their final layouts, and the check failing on faulty copies |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios and the full-load power goal), on the team's simulator and layout tool |
 | `make ir-maps` | IR-drop maps of both levels into doc/images from the last sign-off runs (runs named on the command line) |
-| `make power-table` | The power table of the physical design document and this README from the last power measurement |
+| `make power-table` | The power table of the physical design document and this README from the last power measurement, with an earlier one beside it if named (`POWER_BESIDE`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the partition and of the top in `build/handoff/`, each level read back in the timer |
 | `make test-handoff` | The read-back on broken views, each of which must fail |
 | `make mbist-final` | MBIST over APB on the top's final netlist with the partition's linked in, clean and with a stuck bit, each followed by presetn alone |
 | `make mutant-last-group` | sustained in four states on the RTL, which must pass, and on a copy whose weights' last-group flag is never loaded, which must fail |
+| `make prove` | Proof of the result read register against a load in every cycle, and of three mutants of its enable, which must fail |
+| `make power-groups` | Power by register group and by clock gate in each window of the last power measurement (CSV files in `build/measure/STAGE/groups/`) |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
 Results go to `build/`, which is never committed.
@@ -387,7 +447,7 @@ Results go to `build/`, which is never committed.
 
 The project needs the machine's `signoff` command (the sign-off of both
 levels), the synthesis, layout, simulation and equivalence tools named in
-tools/README.rst, Verilator, Yosys, OpenROAD and OpenSTA, KLayout, and
+tools/README.rst, Verilator, Yosys and SymbiYosys (`make prove`), OpenROAD and OpenSTA, KLayout, and
 Python 3.11 with NumPy and pytest (`.ci/run` installs pytest). Everything
 that names the synthesis, layout, simulation or equivalence tool lives in
 `tools/`.
