@@ -31,9 +31,9 @@ read from them are in the physical design document, sections 15.1 and 15.2.
 
 The die goal was tightened to release 1.3's 101,855.4 um2 (33cedc3) before
 the first layout run of this release was committed. Two placements to
-global route of this job's first session (the synthesis change alone, and
-with the RTL change) ran before that commit and were lost with their
-machine; they were run again after it as power-11 and power-12. The other
+global route (the synthesis change alone, and with the RTL change) had run
+before that commit on a machine that was then replaced, and their results
+were lost; they were run again after it as power-11 and power-12. The other
 goals stood as set for release 1.3. Each own check that judges one fails on
 its bad inputs in ``make test-measure`` and ``make test-check-spares``, and
 the power goal fails on release 1.3's layouts (section 1).
