@@ -71,12 +71,14 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-test cases check-cases bench bench-segment bench-cluster
 
 # The test command of the README: the quick checks, both levels' bench
-# sign-off and the CI flow side by side, the bench runs spreading their mutants over CI_JOBS cores
-# each.
-CI_JOBS ?= 6
+# sign-off and the CI flow side by side. The partition's mutants run longest,
+# so its bench run takes more of the cores than the top's.
+CI_SEGMENT_JOBS ?= 9
+CI_CLUSTER_JOBS ?= 5
 
 ci:
-	$(MAKE) --no-print-directory -j 5 ci-quick bench-segment bench-cluster ci-flow SIGNOFF_JOBS=$(CI_JOBS)
+	$(MAKE) --no-print-directory -j 5 ci-quick bench-segment bench-cluster ci-flow \
+	    SEGMENT_BENCH_JOBS=$(CI_SEGMENT_JOBS) CLUSTER_BENCH_JOBS=$(CI_CLUSTER_JOBS)
 
 .PHONY: ci-quick
 ci-quick: model-test check-cases test-ir-map test-power-table test-power-groups prove mutant-last-group
@@ -92,11 +94,14 @@ check-cases:
 
 bench: bench-segment bench-cluster
 
+SEGMENT_BENCH_JOBS ?= $(SIGNOFF_JOBS)
+CLUSTER_BENCH_JOBS ?= $(SIGNOFF_JOBS)
+
 bench-segment:
-	signoff run signoff/attn_segment.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_segment
+	signoff run signoff/attn_segment.toml --only lock,design,bench,mutants -j $(SEGMENT_BENCH_JOBS) --out $(BUILD)/signoff/bench_segment
 
 bench-cluster:
-	signoff run signoff/attn_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench_cluster
+	signoff run signoff/attn_cluster.toml --only lock,design,bench,coverage,mutants -j $(CLUSTER_BENCH_JOBS) --out $(BUILD)/signoff/bench_cluster
 
 # -----------------------------------------------------------------------------
 # Partition
