@@ -71,10 +71,10 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-test cases check-cases bench bench-segment bench-cluster
 
 # The test command of the README: the quick checks, both levels' bench
-# sign-off and the CI flow side by side. The partition's mutants run longest,
-# so its bench run takes more of the cores than the top's.
-CI_SEGMENT_JOBS ?= 9
-CI_CLUSTER_JOBS ?= 5
+# sign-off and the CI flow side by side. The top's mutant simulator takes
+# minutes to build after its bench, so its run takes more of the cores.
+CI_SEGMENT_JOBS ?= 5
+CI_CLUSTER_JOBS ?= 9
 
 ci:
 	$(MAKE) --no-print-directory -j 5 ci-quick bench-segment bench-cluster ci-flow \
