@@ -148,7 +148,11 @@ ps and +10.3 ps for the top. MBIST on the final netlists finished its clean
 run after 2,688 core cycles, and ID reads 0xA7C1_0142. Sign-off's mutant
 runs caught 26 of 30 and 18 of 20 in the partition (release 1.3: 27 and
 18) and all at the top. CI (``.ci/run`` from a clean checkout with an empty
-HOME) passed in 1,096 s at 3b1fe9d.
+HOME) passed in 1,096 s at 3b1fe9d and in 1,231 s at eb64980, over the
+20 minutes aimed at, because the top's mutant step (mutating, building its
+simulator and running 114 mutants) ran on six cores. With nine cores for the
+top's bench run and five for the partition's it passed in 765 s at 5270e51;
+a split of nine for the partition and five for the top took 1,276 s.
 
 Not run: any crosstalk or glitch analysis, a metal-only ECO on the spare
 cells, dynamic drop, and a report of enable slack by clock gate.

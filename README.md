@@ -407,14 +407,16 @@ model's tests, the check of the committed cases, the tests of the IR-drop
 map, power table and power-by-group scripts on their made-up inputs, the
 proof of the result read register and its failing mutants, and the
 four-state bench run on the last-group mutant, the bench sign-off of
-both levels (lock, design, bench and mutants, and coverage at the top, with
-the mutants spread over six cores a level), and the CI flow: the partition
+both levels (lock, design, bench and mutants, and coverage at the top, on
+five cores for the partition and nine for the top, whose mutant simulator
+takes longest to build), and the CI flow: the partition
 from synthesis through global placement and scan stitching with its placed
 checks, the floorplan and scan check and its failing inputs, equivalence of
 the stitched netlist with the RTL, and the early sign-off of both levels.
-From a clean checkout with an empty HOME, `.ci/run` took 1,096 s (18.3
-min) at commit 3b1fe9d, after the release 1.4 commit, while release 1.4's
-`make signoff` shared the machine (release 1.3: 1,115 s at dd05f55).
+From a clean checkout with an empty HOME, `.ci/run` took 765 s (12.8
+min) at commit 5270e51, after the release 1.4 documents. With six cores for
+each level it took 1,096 s at 3b1fe9d and 1,231 s at eb64980 (release 1.3:
+1,115 s at dd05f55), because the top's mutant step was the longest.
 
 | Target | What it does |
 |---|---|
