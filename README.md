@@ -185,8 +185,9 @@ stack drop, flat timing, cell growth and the own measurements; then `make
 handoff` and `make mbist-final` ran once on its outputs (runs/release_1_4.rst,
 section 6). Every figure of this README's table comes from that run. Later
 commits add the property proof of the read register (`make prove`), the
-earlier measurement beside the power table (`scripts/measure/power_table.py`)
-and documents, records and pictures; none of them changes a layout.
+earlier measurement beside the power table (`scripts/measure/power_table.py`),
+CI's split of cores between the two bench runs, and documents, records and
+pictures; none of them changes a layout.
 
 | Run | Outcome |
 |---|---|
