@@ -136,4 +136,35 @@ module cluster_bist_start (
   assign port_hold  = (state == STATE_DRAIN) | (state == STATE_WAKE) | bist_active;
   assign bist_clock = (state == STATE_WAKE) | bist_active;
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, so random power-up state is not judged.
+  // The APB side samples the refusal without a synchronizer once it sees
+  // the acknowledge, so the refusal must hold while the acknowledge is high.
+  logic checks_enabled;
+  logic acknowledge_previous;
+  logic refused_previous;
+
+  initial begin
+    checks_enabled = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acknowledge_previous <= bist_acknowledge;
+    refused_previous     <= bist_refused;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_enabled && acknowledge_previous && bist_acknowledge) begin
+      assert (bist_refused === refused_previous)
+        else $error("MBIST refusal changed while its acknowledge was high");
+    end
+  end
+`endif
+
 endmodule
