@@ -48,6 +48,7 @@
       "+test=resets",
       "+test=mbist",
       "+test=errors",
+      "+test=commit_fills",
       "+test=mbist_fault +fault_macro=u_seg0.u_bank_array.gen_bank[2],u_seg3.u_bank_array.gen_bank[5],u_query_buffer.u_high,u_output_buffer.u_low +fault_word=77 +fault_bit=41 +fault_value=1"
     ]
   },

@@ -298,6 +298,8 @@ module attn_cluster_tb;
   int         fill_jobs_queued;
   int         fill_jobs_started;
   longint     fill_first_cycle;
+  longint     fill_taken_cycle;
+  longint     fill_first_gap;
 
   always @(posedge clk) begin : fill_driver
     bit taken;
@@ -308,8 +310,10 @@ module attn_cluster_tb;
       end else begin
         if (fill_queue[0].first) begin
           fill_jobs_started++;
+          fill_first_gap   = cycle - fill_taken_cycle;
           fill_first_cycle = cycle;
         end
+        fill_taken_cycle = cycle;
         void'(fill_queue.pop_front());
         note_progress();
       end
@@ -1441,6 +1445,230 @@ module attn_cluster_tb;
     check_errors(32'h0);
   endtask
 
+  // --------------------------------------------------------------------------
+  // first fill beats against a pending commit
+  // --------------------------------------------------------------------------
+  // Partition 2 is refilled while a commit waits for three queries that walk
+  // it, and a second commit follows at once. The new tile's first beat must
+  // wait for the first commit alone, so the queries behind the beat, the
+  // second commit and the streams all move on. Results are compared with
+  // slots recorded for each tile of partition 2, with partition 1 valid or
+  // refused.
+
+  localparam int SLOT_FIRST_TILE    = 400;
+  localparam int SLOT_SECOND_TILE   = 401;
+  localparam int SLOT_FIRST_NO_ONE  = 402;
+  localparam int SLOT_SECOND_NO_ONE = 403;
+  localparam int SLOT_TWO_REFUSED   = 404;
+  localparam int STALL_LIMIT        = 20_000;
+
+  bit commit_writes_done;
+
+  task automatic wait_results_within(input int limit);
+    int waited;
+    waited = 0;
+    while (expect_queue.size() != 0 || fill_queue.size() != 0 || query_queue.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d results, %0d fill beats and %0d query beats outstanding after %0d cycles during %s",
+                       expect_queue.size(), fill_queue.size(), query_queue.size(), limit, phase));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fill_started_within(input int limit);
+    int waited;
+    waited = 0;
+    while (fill_jobs_started < fill_jobs_queued) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("first fill beat not taken after %0d cycles during %s", limit, phase));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_commit_writes_within(input int limit);
+    int waited;
+    waited = 0;
+    while (!commit_writes_done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("configuration write not complete after %0d cycles during %s", limit, phase));
+        return;
+      end
+    end
+  endtask
+
+  // CONTROL writes back to back, each after the first waiting for a commit
+  task automatic start_commit_writes(input int count);
+    commit_writes_done = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < count; n++) begin
+          write_register(REG_CONTROL, 32'hF);
+        end
+        commit_writes_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic push_query_slots(input int query, input int count, input int slot);
+    for (int k = 0; k < count; k++) begin
+      push_query(query, 1'b0);
+      push_expect_slot(EXPECT_RECORDED, slot);
+    end
+  endtask
+
+  // queries behind the new tile, then every transfer and one more commit
+  task automatic finish_commit_round(input int query, input int slot, input logic [31:0] errors);
+    wait_fill_started_within(STALL_LIMIT);
+    push_query_slots(query, 2, slot);
+    wait_results_within(STALL_LIMIT);
+    wait_commit_writes_within(STALL_LIMIT);
+    start_commit_writes(1);
+    wait_commit_writes_within(STALL_LIMIT);
+    sync();
+    check_errors(errors);
+    if (errors != 32'h0) begin
+      clear_errors();
+    end
+  endtask
+
+  // Tile A opens on a partition, three queries wait for it and a commit
+  // waits for them. The first beat of tile B on partition 2 follows the beat
+  // that closes or aborts tile A. The port takes two beats in every three
+  // cycles here, so a gap in the stream after an odd or an even number of
+  // beats decides whether a ready cycle follows the last beat of tile A.
+  task automatic commit_round_open_tile(input int query, input int partition, input int tile_a, input int tile_b,
+                                        input bit abort, input int split, input int slot_a, input int slot_b);
+    for (int i = 0; i < split; i++) begin
+      push_fill_beat(partition, i, tile_lines[512 * tile_a + i], 1'b0, i == 0);
+    end
+    wait_fill_started_within(STALL_LIMIT);
+    repeat (190) @(posedge clk);
+    push_query_slots(query, 3, slot_a);
+    repeat (20) @(posedge clk);
+    start_commit_writes(2);
+    wait_fill_drained();
+    #(clk_high_ps * 0.5 * 1ps);
+    for (int i = split; i < 512; i++) begin
+      push_fill_beat(partition, i, tile_lines[512 * tile_a + i], (i == 511) && !abort, 1'b0);
+    end
+    push_tile(2, tile_b, 1'b0);
+    wait_fill_started_within(STALL_LIMIT);
+    $display("%s, gap after %0d beats: tile B's first beat %0d cycles after the last beat of tile A", phase, split,
+             fill_first_gap);
+    finish_commit_round(query, slot_b, abort ? (ERROR_FILL | ERROR_WALK) : 32'h0);
+  endtask
+
+  // Three queries walk partition 2 and a commit waits for them. Tile B's
+  // first beat is offered some cycles after apb_pready of the commit rises.
+  task automatic commit_round_late_beat(input int query, input int tile_b, input int offset, input int slot_a,
+                                        input int slot_b);
+    int waited;
+    push_query_slots(query, 3, slot_a);
+    start_commit_writes(2);
+    waited = 0;
+    while (!(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STALL_LIMIT) begin
+        fail($sformatf("apb_pready not seen after %0d cycles during %s", STALL_LIMIT, phase));
+        return;
+      end
+    end
+    repeat (offset) @(posedge clk);
+    #(clk_high_ps * 0.5 * 1ps);
+    push_tile(2, tile_b, 1'b0);
+    finish_commit_round(query, slot_b, 32'h0);
+  endtask
+
+  task automatic record_slot(input int query, input int slot);
+    push_query(query, 1'b1);
+    push_expect_slot(EXPECT_RECORD, slot);
+    wait_results();
+  endtask
+
+  task automatic abort_tile(input int partition, input int tile);
+    for (int i = 0; i < 10; i++) begin
+      push_fill_beat(partition, i, tile_lines[512 * tile + i], 1'b0, i == 0);
+    end
+    push_fill_beat(partition, 11, tile_lines[512 * tile + 11], 1'b0, 1'b0);
+    wait_fill_drained();
+  endtask
+
+  task automatic run_commit_fills();
+    int tile [4];
+    int query;
+    int current;
+    int other;
+    int slot_of [int];
+
+    run_basic();
+    tile  = case_tile;
+    query = case_queries[0];
+
+    // partition 2 on either tile, partition 1 valid or refused
+    phase = "commit and fill references";
+    record_slot(query, SLOT_FIRST_TILE);
+    push_tile(2, tile[3], 1'b1);
+    record_slot(query, SLOT_SECOND_TILE);
+    abort_tile(1, tile[1]);
+    record_slot(query, SLOT_SECOND_NO_ONE);
+    push_tile(2, tile[2], 1'b1);
+    record_slot(query, SLOT_FIRST_NO_ONE);
+    push_tile(1, tile[1], 1'b1);
+    abort_tile(2, tile[2]);
+    record_slot(query, SLOT_TWO_REFUSED);
+    push_tile(2, tile[2], 1'b1);
+    for (int first = SLOT_FIRST_TILE; first <= SLOT_TWO_REFUSED; first++) begin
+      for (int second = first + 1; second <= SLOT_TWO_REFUSED; second++) begin
+        if (slots_equal(first, second)) begin
+          fail($sformatf("slots %0d and %0d hold the same result, so the commit and fill rounds check less",
+                         first, second));
+        end
+      end
+    end
+    sync();
+    check_errors(ERROR_FILL | ERROR_WALK);
+    clear_errors();
+    slot_of[tile[2]] = SLOT_FIRST_TILE;
+    slot_of[tile[3]] = SLOT_SECOND_TILE;
+
+    for (int split = 299; split <= 300; split++) begin
+      phase = "first fill beat after a closing beat, commit pending";
+      commit_round_open_tile(query, 2, tile[3], tile[2], 1'b0, split, SLOT_SECOND_TILE, SLOT_FIRST_TILE);
+
+      // the queries walk partition 2 with partition 1 refused
+      phase = "first fill beat after a beat that aborts another partition's tile, commit pending";
+      commit_round_open_tile(query, 1, tile[1], tile[3], 1'b1, split, SLOT_FIRST_NO_ONE, SLOT_SECOND_NO_ONE);
+      push_tile(1, tile[1], 1'b1);
+      push_tile(2, tile[2], 1'b1);
+      sync();
+
+      // the queries skip partition 2, refused there
+      phase = "first fill beat after a beat that aborts the partition's tile, commit pending";
+      commit_round_open_tile(query, 2, tile[3], tile[2], 1'b1, split, SLOT_TWO_REFUSED, SLOT_FIRST_TILE);
+    end
+
+    current = tile[2];
+    for (int offset = 0; offset < 6; offset++) begin
+      phase = $sformatf("first fill beat %0d cycles after the commit's apb_pready", offset);
+      other = (current == tile[2]) ? tile[3] : tile[2];
+      commit_round_late_beat(query, other, offset, slot_of[current], slot_of[other]);
+      current = other;
+    end
+
+    phase = "traffic after the commit and fill rounds";
+    run_basic();
+    check_errors(32'h0);
+  endtask
+
   task automatic run_errors();
     int tile [4];
     int query;
@@ -1677,6 +1905,146 @@ module attn_cluster_tb;
     restore_defaults();
   endtask
 
+  // --------------------------------------------------------------------------
+  // error events around rst_n
+  // --------------------------------------------------------------------------
+  // ERROR is kept through a core reset, and every event sets its bit within
+  // three pclk cycles, also just before the assertion and just after the
+  // release. Each event is a framing error, a fill beat at index 37 with no
+  // tile open or a query beat with query_last high where beat 0 is due.
+
+  typedef enum int {
+    EVENT_QUERY,
+    EVENT_FILL,
+    EVENT_NONE
+  } error_event_t;
+
+  function automatic string event_text(input error_event_t kind);
+    case (kind)
+      EVENT_FILL:  return "fill framing error";
+      EVENT_QUERY: return "query framing error";
+      default:     return "no event";
+    endcase
+  endfunction
+
+  task automatic push_error_event(input bit fill);
+    if (fill) begin
+      push_fill_beat(1, 37, '0, 1'b0, 1'b1);
+    end else begin
+      push_query_beat('0, 1'b1, 1'b1);
+    end
+  endtask
+
+  task automatic wait_error_event(input bit fill);
+    int waited;
+    waited = 0;
+    while (fill ? (fill_jobs_started < fill_jobs_queued) : (query_jobs_started < query_jobs_queued)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("framing error beat not taken during %s", phase));
+        return;
+      end
+    end
+  endtask
+
+  // the fifth pclk edge after the event begins the first read
+  task automatic check_error_soon(input logic [31:0] expected);
+    repeat (4) @(posedge pclk);
+    for (int n = 0; n < 3; n++) begin
+      check_register(REG_ERROR, expected);
+    end
+  endtask
+
+  task automatic clear_error_flags();
+    write_register(REG_ERROR, 32'h1F);
+    check_register(REG_ERROR, 32'h0);
+  endtask
+
+  // rst_n low for five cycles, the event a given number of cycles after the
+  // first edge at which the ready is high
+  task automatic error_after_release(input bit fill, input int delay);
+    int waited;
+    assert_core_reset();
+    repeat (4) @(posedge clk);
+    if (delay == 0) begin
+      push_error_event(fill);
+    end
+    release_core_reset();
+    if (delay > 0) begin
+      waited = 0;
+      while ((fill ? fill_ready : query_ready) !== 1'b1) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("ready never rose after the rst_n release during %s", phase));
+          return;
+        end
+      end
+      repeat (delay) @(posedge clk);
+      #(clk_high_ps * 0.5 * 1ps);
+      push_error_event(fill);
+    end
+    wait_error_event(fill);
+    check_error_soon(fill ? ERROR_FILL : ERROR_QUERY);
+    clear_error_flags();
+  endtask
+
+  // The event is taken at edge n and rst_n falls between edges n + lead and
+  // n + lead + 1, then stays low for length edges.
+  task automatic error_before_reset(input error_event_t kind, input int lead, input int length);
+    logic [31:0] expected;
+    longint      taken;
+    if (kind == EVENT_NONE) begin
+      expected = 32'h0;
+      @(posedge clk);
+      taken = cycle;
+    end else begin
+      expected = (kind == EVENT_FILL) ? ERROR_FILL : ERROR_QUERY;
+      push_error_event(kind == EVENT_FILL);
+      wait_error_event(kind == EVENT_FILL);
+      taken = (kind == EVENT_FILL) ? fill_first_cycle : query_first_cycle;
+    end
+    while (cycle - taken < lead) begin
+      @(posedge clk);
+    end
+    #(clk_high_ps * 0.37 * 1ps);
+    rst_n = 1'b0;
+    repeat (length - 1) @(posedge clk);
+    release_core_reset();
+    repeat (40) @(posedge clk);
+    check_error_soon(expected);
+    if (expected != 32'h0) begin
+      clear_error_flags();
+    end
+  endtask
+
+  task automatic run_reset_errors();
+    int           delays [4]  = '{0, 10, 30, 55};
+    int           lengths [4] = '{1, 2, 5, 30};
+    error_event_t kinds [3]   = '{EVENT_QUERY, EVENT_FILL, EVENT_NONE};
+
+    clear_errors();
+    foreach (delays[n]) begin
+      phase = $sformatf("error events %0d cycles after the first ready edge after rst_n", delays[n]);
+      error_after_release(1'b1, delays[n]);
+      error_after_release(1'b0, delays[n]);
+    end
+
+    foreach (lengths[n]) begin
+      for (int lead = 4; lead <= 10; lead++) begin
+        foreach (kinds[k]) begin
+          phase = $sformatf("%s %0d cycles before a %0d-cycle rst_n", event_text(kinds[k]), lead, lengths[n]);
+          error_before_reset(kinds[k], lead, lengths[n]);
+        end
+      end
+    end
+
+    phase = "traffic after the resets around error events";
+    run_basic();
+    check_errors(32'h0);
+  endtask
+
   task automatic run_resets();
     int          tile [4];
     int          queries [$];
@@ -1864,6 +2232,7 @@ module attn_cluster_tb;
     sync();
     check_errors(32'h0);
     restore_defaults();
+    run_reset_errors();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2050,6 +2419,63 @@ module attn_cluster_tb;
     check_register(REG_STATUS, 32'h0000_0009, 32'h0000_000F);
   endtask
 
+  // --------------------------------------------------------------------------
+  // rst_n around the answer to an MBIST start
+  // --------------------------------------------------------------------------
+  // The core raises its answer's acknowledge about three pclk cycles into
+  // the write and drops it a few clk cycles after the APB side has taken the
+  // answer. The bench cannot see it, so rst_n is asserted at every clk cycle
+  // from two to nearly nine pclk cycles into the write. Whatever the core
+  // answers, apb_pslverr and ERROR bit 4 agree and the block comes back
+  // idle, or runs the MBIST to its end.
+  task automatic mbist_start_reset(input int delay);
+    logic        slverr;
+    logic [31:0] error;
+    logic [31:0] status;
+    fork
+      apb_write(REG_MBIST_START, 32'h1, slverr);
+      begin
+        @(posedge pclk);
+        repeat (delay) @(posedge clk);
+        #(clk_high_ps * 0.37 * 1ps);
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        release_core_reset();
+      end
+    join
+    if (slverr !== 1'b0 && slverr !== 1'b1) begin
+      fail($sformatf("MBIST start answered with pslverr %b during %s", slverr, phase));
+    end
+    repeat (40) @(posedge clk);
+    settle();
+    apb_read(REG_ERROR, error);
+    if (error !== {27'h0, slverr, 4'h0}) begin
+      fail($sformatf("MBIST start answered with pslverr %b but ERROR reads 0x%08h during %s", slverr, error, phase));
+    end
+    apb_read(REG_STATUS, status);
+    if (slverr === 1'b0 && status[2] === 1'b1) begin
+      // the start reached the core after the release
+      wait_mbist_done();
+      check_register(REG_STATUS, 32'h0000_0009, 32'h0000_00FF);
+    end else begin
+      check_register(REG_STATUS, 32'h0000_0001, 32'h0000_00FF);
+      check_fail_flags('0);
+    end
+    if (slverr === 1'b1) begin
+      clear_error_flags();
+    end
+  endtask
+
+  task automatic run_mbist_start_resets();
+    for (int delay = 24; delay < 96; delay++) begin
+      phase = $sformatf("rst_n %0d cycles into an MBIST start", delay);
+      mbist_start_reset(delay);
+    end
+    phase = "MBIST after the resets around its start";
+    write_register(REG_MBIST_START, 32'h1);
+    wait_mbist_done();
+  endtask
+
   task automatic run_mbist();
     int          queries [$];
     int          expects [$];
@@ -2171,6 +2597,7 @@ module attn_cluster_tb;
     write_register(REG_MBIST_START, 32'h1);
     wait_mbist_done();
     reset_after_mbist(1'b0);
+    run_mbist_start_resets();
     run_basic();
   endtask
 
@@ -2239,6 +2666,7 @@ module attn_cluster_tb;
       "patterns":      run_patterns();
       "backpressure":  run_backpressure();
       "errors":        run_errors();
+      "commit_fills":  run_commit_fills();
       "resets":        run_resets();
       "mbist":         run_mbist();
       "mbist_fault":   run_mbist_fault();
