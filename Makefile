@@ -42,7 +42,7 @@ help:
 	@echo "check-grid       no supply shape on the top's M7 longer than one via landing"
 	@echo "check-macro-vias no supply via of the routed partition beside a memory macro pin"
 	@echo "stack-drop       drop at the partitions' via stacks, from both levels' sign-off runs"
-	@echo "flat-timing      top and partitions timed flat from their routed netlists"
+	@echo "flat-timing      top and partitions timed flat from their routed netlists; fails on negative slack"
 	@echo "cell-growth      cells added by the flow, by class, against the recovery goals"
 	@echo "check-spares     spare clusters of both levels on their final layouts, and the check's bad inputs"
 	@echo "ir-maps          IR-drop maps of both levels from the last sign-off runs (name the runs)"
@@ -81,7 +81,7 @@ ci:
 	    SEGMENT_BENCH_JOBS=$(CI_SEGMENT_JOBS) CLUSTER_BENCH_JOBS=$(CI_CLUSTER_JOBS)
 
 .PHONY: ci-quick
-ci-quick: model-test check-cases test-ir-map test-power-table test-power-groups prove mutant-last-group
+ci-quick: model-test check-cases test-ir-map test-power-table test-power-groups prove mutant-last-group test-flat-verdict
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -417,8 +417,11 @@ cluster-picture:
 	@grep ^cluster_picture: $(CLUSTER)/logs/14_picture_full.log
 
 # Flat timing across the hierarchy: each level's routed netlist and parasitics.
-.PHONY: flat-timing
-flat-timing: $(TOP_STAGE_DIR)/$(TOP_STAGE).odb $(SEGMENT)/12_final.odb scripts/flat_timing.tcl
+# The target fails on any negative setup or hold WNS in either mode at SS or
+# FF, and on a summary that can't be read in full.
+.PHONY: flat-timing test-flat-verdict
+flat-timing: $(TOP_STAGE_DIR)/$(TOP_STAGE).odb $(SEGMENT)/12_final.odb scripts/flat_timing.tcl test-flat-verdict
+	@rm -f $(TOP_STAGE_DIR)/flat/summary_func.rpt $(TOP_STAGE_DIR)/flat/summary_shift.rpt
 	@for mode in func shift; do \
 	    echo "  $(PNR_TOOL) scripts/flat_timing.tcl -> $(TOP_STAGE_DIR)/flat/summary_$$mode.rpt"; \
 	    FLOW_MODE=$$mode FLOW_OUTPUT=$(TOP_STAGE_DIR)/flat FLOW_SDC=constraints/attn_cluster.$$mode.sdc \
@@ -428,6 +431,10 @@ flat-timing: $(TOP_STAGE_DIR)/$(TOP_STAGE).odb $(SEGMENT)/12_final.odb scripts/f
 	        || { tail -5 $(TOP_STAGE_DIR)/logs/16_flat_$$mode.log; exit 1; }; \
 	    cat $(TOP_STAGE_DIR)/flat/summary_$$mode.rpt; \
 	done
+	python3 scripts/flat_verdict.py $(TOP_STAGE_DIR)/flat/summary_func.rpt $(TOP_STAGE_DIR)/flat/summary_shift.rpt
+
+test-flat-verdict:
+	python3 scripts/test_flat_verdict.py --work $(BUILD)/tests/flat_verdict
 
 cluster-signoff: $(CLUSTER)/attn_cluster.gds
 	signoff run signoff/attn_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
