@@ -228,6 +228,20 @@ module cluster_fill_port (
       end
     end
 
+    // A first beat waits only for the commit that was pending when it
+    // arrived. The flag falls once that commit is applied or dropped, so a
+    // later commit, which may wait for queries behind this beat, cannot
+    // hold it.
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        after_commit[s] <= 1'b0;
+      end else if (push && (tail_slot == 1'(s))) begin
+        after_commit[s] <= commit_waiting;
+      end else if (!commit_waiting) begin
+        after_commit[s] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (push && (tail_slot == 1'(s))) begin
         write_flag[s]      <= entry_write;
@@ -235,7 +249,6 @@ module cluster_fill_port (
         close_flag[s]      <= entry_close;
         abort_flag[s]      <= entry_abort;
         invalidate_flag[s] <= entry_invalidate;
-        after_commit[s]    <= commit_waiting;
         partition_field[s] <= entry_partition;
         other_field[s]     <= beat_partition;
         boundary[s]        <= query_allocated;
