@@ -191,8 +191,8 @@ module attn_cluster (
   logic         output_want;
   logic         output_busy;
   logic         walk_refused;
-  logic [2:0]   event_toggle;
-  logic         events_blocked;
+  logic [2:0]   event_request;
+  logic [2:0]   event_acknowledge;
 
   // clocks
   logic         loader_on;
@@ -240,31 +240,31 @@ module attn_cluster (
   cluster_apb_registers #(
     .LANES (LANES)
   ) u_apb (
-    .pclk                (pclk),
-    .apb_reset_n         (apb_reset_n),
-    .apb_psel            (apb_psel),
-    .apb_penable         (apb_penable),
-    .apb_pwrite          (apb_pwrite),
-    .apb_paddr           (apb_paddr),
-    .apb_pwdata          (apb_pwdata),
-    .apb_prdata          (apb_prdata),
-    .apb_pready          (apb_pready),
-    .apb_pslverr         (apb_pslverr),
-    .commit_request      (commit_request),
-    .commit_data         (commit_data),
-    .commit_acknowledge  (commit_acknowledge),
-    .bist_request        (bist_request),
-    .bist_acknowledge    (bist_acknowledge),
-    .bist_refused        (bist_refused),
-    .events_blocked      (events_blocked),
-    .core_idle           (idle_status),
-    .core_bist_running   (bist_active),
-    .core_bist_done      (bist_done_status),
-    .core_tile_valid     (tile_valid),
-    .walk_refused_toggle (event_toggle[0]),
-    .fill_error_toggle   (event_toggle[1]),
-    .query_error_toggle  (event_toggle[2]),
-    .bist_fail           (mbist_fail)
+    .pclk                 (pclk),
+    .apb_reset_n          (apb_reset_n),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (apb_pwrite),
+    .apb_paddr            (apb_paddr),
+    .apb_pwdata           (apb_pwdata),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr),
+    .commit_request       (commit_request),
+    .commit_data          (commit_data),
+    .commit_acknowledge   (commit_acknowledge),
+    .bist_request         (bist_request),
+    .bist_acknowledge     (bist_acknowledge),
+    .bist_refused         (bist_refused),
+    .core_idle            (idle_status),
+    .core_bist_running    (bist_active),
+    .core_bist_done       (bist_done_status),
+    .core_tile_valid      (tile_valid),
+    .walk_refused_request (event_request[0]),
+    .fill_error_request   (event_request[1]),
+    .query_error_request  (event_request[2]),
+    .event_acknowledge    (event_acknowledge),
+    .bist_fail            (mbist_fail)
   );
 
   // ==========================================================================
@@ -504,11 +504,12 @@ module attn_cluster (
   cluster_error_events #(
     .EVENTS (3)
   ) u_error_events (
-    .clk            (clk),
-    .core_reset_n   (core_reset_n),
-    .event_pulse    ({query_error, fill_error, walk_refused}),
-    .event_toggle   (event_toggle),
-    .events_blocked (events_blocked)
+    .clk               (clk),
+    .core_reset_n      (core_reset_n),
+    .apb_running       (apb_running),
+    .event_pulse       ({query_error, fill_error, walk_refused}),
+    .event_request     (event_request),
+    .event_acknowledge (event_acknowledge)
   );
 
   cluster_clock_control u_clock_control (

@@ -29,14 +29,14 @@ module cluster_apb_registers #(
   input  logic         bist_refused,
 
   // core status, core clock registers
-  input  logic         events_blocked,
   input  logic         core_idle,
   input  logic         core_bist_running,
   input  logic         core_bist_done,
   input  logic [3:0]   core_tile_valid,
-  input  logic         walk_refused_toggle,
-  input  logic         fill_error_toggle,
-  input  logic         query_error_toggle,
+  input  logic         walk_refused_request,
+  input  logic         fill_error_request,
+  input  logic         query_error_request,
+  output logic [2:0]   event_acknowledge,
   input  logic [35:0]  bist_fail
 );
 
@@ -112,14 +112,12 @@ module cluster_apb_registers #(
   logic         bist_seen;
 
   // status and errors
-  logic         blocked_seen;
   logic         idle_seen;
   logic         bist_running_seen;
   logic         bist_done_seen;
   logic         bist_done_previous;
   logic [3:0]   tile_valid_seen;
-  logic [2:0]   toggle_seen;
-  logic [2:0]   toggle_previous;
+  logic [2:0]   request_seen;
   logic [2:0]   core_event;
   logic [4:0]   error_flags;
   logic [4:0]   error_set;
@@ -150,12 +148,6 @@ module cluster_apb_registers #(
   // --------------------------------------------------------------------------
   // Synchronizers from the core
   // --------------------------------------------------------------------------
-  sync_2ff u_blocked_sync (
-    .clk      (pclk),
-    .data_in  (events_blocked),
-    .data_out (blocked_seen)
-  );
-
   sync_2ff u_idle_sync (
     .clk      (pclk),
     .data_in  (core_idle),
@@ -188,20 +180,20 @@ module cluster_apb_registers #(
 
   sync_2ff u_walk_refused_sync (
     .clk      (pclk),
-    .data_in  (walk_refused_toggle),
-    .data_out (toggle_seen[0])
+    .data_in  (walk_refused_request),
+    .data_out (request_seen[0])
   );
 
   sync_2ff u_fill_error_sync (
     .clk      (pclk),
-    .data_in  (fill_error_toggle),
-    .data_out (toggle_seen[1])
+    .data_in  (fill_error_request),
+    .data_out (request_seen[1])
   );
 
   sync_2ff u_query_error_sync (
     .clk      (pclk),
-    .data_in  (query_error_toggle),
-    .data_out (toggle_seen[2])
+    .data_in  (query_error_request),
+    .data_out (request_seen[2])
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_tile_sync
@@ -404,14 +396,14 @@ module cluster_apb_registers #(
   // --------------------------------------------------------------------------
   // Error flags
   // --------------------------------------------------------------------------
-  // Toggle history has no reset, so an APB reset never reads a toggle as an
-  // event. Events are ignored while the core blocks them around its reset,
-  // which returns the toggles to zero.
+  // Each core event arrives as the rise of a four-phase request, and the
+  // acknowledge returns the synchronized request. The acknowledge has no
+  // reset, so the APB reset never breaks a handshake or makes an event.
   always_ff @(posedge pclk) begin
-    toggle_previous <= toggle_seen;
+    event_acknowledge <= request_seen;
   end
 
-  assign core_event = (toggle_seen ^ toggle_previous) & {3{!blocked_seen}};
+  assign core_event = request_seen & ~event_acknowledge;
 
   assign error_set[0] = core_event[0];
   assign error_set[1] = pending & write_q & is_segment & segment_refused & configuration_free;
