@@ -59,14 +59,18 @@ module cluster_bist_start (
   // Decision
   // --------------------------------------------------------------------------
   // A request seen in reset is answered at once as refused, so the APB
-  // write never waits on a core that is held in reset.
+  // write never waits on a core that is held in reset. The APB side reads
+  // the refusal raw once it sees the acknowledge, so an answer already
+  // given keeps its refusal until the acknowledge falls.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       state            <= request_seen ? STATE_ANSWER : STATE_IDLE;
       bist_acknowledge <= request_seen;
-      bist_refused     <= 1'b1;
       count            <= '0;
       mbist_start      <= 1'b0;
+      if (!bist_acknowledge) begin
+        bist_refused <= 1'b1;
+      end
     end else begin
       mbist_start <= 1'b0;
       case (state)

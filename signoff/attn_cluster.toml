@@ -60,8 +60,8 @@ reason = "scan flops are swapped and chains stitched after global placement"
 # -----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from = ["idle_status", "u_apb.bist_request", "u_apb.commit_request", "u_bist_start.bist_acknowledge", "u_bist_start.bist_active", "u_bist_start.bist_done_status", "u_commit.commit_acknowledge", "u_error_events.event_toggle", "u_error_events.events_blocked", "u_loader.tile_valid"]
-reason = "status levels, the requests and acknowledges of the four-phase handshakes and the error toggles, each into a two-stage synchronizer"
+from = ["idle_status", "u_apb.bist_request", "u_apb.commit_request", "u_bist_start.bist_acknowledge", "u_bist_start.bist_active", "u_bist_start.bist_done_status", "u_commit.commit_acknowledge", "u_error_events.event_request", "u_apb.event_acknowledge", "u_loader.tile_valid"]
+reason = "status levels and the requests and acknowledges of the four-phase handshakes, the error events' among them, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -89,7 +89,7 @@ reason = "the fail flags are static while MBIST done is high, and the APB side t
 scheme = "qualified"
 from = ["u_bist_start.bist_refused"]
 to = ["u_apb.apb_pslverr", "u_apb.error_flags"]
-reason = "the refusal is set with the MBIST start acknowledge and held until the next request, and the APB side reads it once it sees the synchronized acknowledge"
+reason = "the refusal changes only at the edge where the MBIST start acknowledge rises and holds while the acknowledge is high, and the APB side reads it only once it sees the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
 # Release 1.3 recovery goals
