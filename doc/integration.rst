@@ -189,6 +189,14 @@ waits for the core, which is a configuration write while a commit is
 pending and an MBIST start (interface document, section 6.4). In shift mode
 the two clocks are applied apart.
 
+The block is timed for clk up to 1.125 GHz and pclk up to 100 MHz. No
+crossing relies on a ratio of the two, because each is a level under a
+two-stage synchronizer or a four-phase handshake, the error events included,
+so a slower pclk only lengthens the handshakes. The testbench runs the two
+clocks at 1.125 GHz and 100 MHz only. pclk may stop while the core raises
+error events, which then wait in the core and set their ERROR bits once pclk
+runs again (interface document, section 8.2).
+
 Timing is signed off with 5% on-chip variation on cells and wires, and 10%
 on the macros, whose view is typical-only. Setup and hold are checked at SS
 (0.63 V, 100 C), TT and FF, and power and IR drop are taken at TT.
@@ -239,12 +247,15 @@ document, section 7).
                    on, and a pending commit is acknowledged without effect
    presetn  pclk   Returns the APB holding registers to their reset values and
                    clears the error flags, with apb_pready low while asserted. A
-                   pending commit request is dropped. The core's configuration and
-                   all stream traffic go on
+                   commit that the core has not applied when it sees the reset is
+                   dropped. The core's configuration and all stream traffic go on
    ======== ====== ==================================================================
 
 At power-up, rst_n must be asserted with clk running before presetn is
 released, and the core's reset must have reached the APB side by then. The
+core clears its error event requests only while it is in reset and sees the
+APB side in reset too, so this overlap also starts the error crossing from
+zero, while rst_n alone leaves it standing. The
 MBIST fail flags (revision 1) have no reset of their own. They are cleared
 while the core's done flag, which rst_n clears, reads low through its
 two-stage synchronizer into the pclk domain. With presetn released first, a

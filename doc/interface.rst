@@ -71,7 +71,8 @@ one partition. Key k of a partition belongs to row group q = floor(k / 4), and
 its 64 FP8 elements form eight 64-bit words, word w holding dimensions 8w to
 8w+7 with dimension 8w+i in bits 8i+7 to 8i.
 
-The address and data fields are defined below.
+The fill port takes at most two beats in three cycles, so a tile takes at
+least 768 cycles. The address and data fields are defined below.
 
 .. table:: Fill beat fields
 
@@ -96,8 +97,9 @@ stays the same through the tile.
 The first beat of a tile (fill_addr[8:0] = 0) marks that partition's tile
 invalid. The tile becomes valid when beat 511 arrives with fill_last and every
 beat before it was in order. The tile records the stride factor s of the
-partition's committed stride at its first beat, and every beat of the tile is
-written with the bank rotation of that s (spec, section 4).
+partition's stride as committed when the first beat is written, after the
+walks accepted before it, and every beat of the tile is written with the bank
+rotation of that s (spec, section 4).
 
 A beat that breaks the framing is accepted and discarded, and sets the fill
 framing error (ERROR bit 2). The cases are listed below.
@@ -139,7 +141,10 @@ of a tile can wait for earlier results to leave the output buffer.
 fill_ready is also low while a configuration commit is pending and the next
 beat would be the first beat of a tile, while MBIST runs, and while ``rst_n``
 or its synchronized release is active. The remaining beats of an open tile are
-never held back by a pending commit.
+never held back by a pending commit. Because fill_ready is registered, a first
+beat can still be accepted in the cycle after the beat that closes or aborts a
+tile while a commit is pending. It then waits in the port until that commit
+is applied, and a commit requested after it does not hold it.
 
 4 Query stream
 ==============
@@ -152,7 +157,8 @@ A beat whose query_last does not match its position is accepted and
 discarded together with the half query before it, and sets the query framing
 error (ERROR bit 3). The receiver then expects beat 0.
 
-The query buffer holds 64 queries. query_ready is low while the buffer is
+The query port takes at most one beat in four cycles. The query buffer
+holds 64 queries. query_ready is low while the buffer is
 full, while MBIST runs, and while ``rst_n`` or its synchronized release is
 active. While a configuration commit or an MBIST start is being decided, only
 beat 0 of a query is held back. Beat 1 of a query already begun is accepted,
@@ -164,8 +170,10 @@ because the commit waits for that query to start.
 Each accepted query produces one result of four beats in query order. Beat b
 holds dimensions 16b to 16b+15 as BF16, dimension 16b+i in bits 16i+15 to 16i.
 out_last is high on beat 3. out_error is high on all four beats of a result in
-which at least one active partition refused its walk. out_data, out_last and
-out_error stay constant while out_valid is high and out_ready is low.
+which at least one active partition refused its walk. The port sends at most
+one beat in four cycles. out_valid stays high until its beat moves, except at
+rst_n, and out_data, out_last and out_error stay constant while out_valid is
+high and out_ready is low.
 
 A result whose active partitions are all empty or refused is 64 BF16 zeros
 (0x0000). The output buffer holds 32 results.
@@ -186,9 +194,10 @@ committed at the time the query starts.
 6.2 Throughput
 --------------
 
-A full tile (start 0, stride 1, dilation LANES, limit 128) takes 1,024 / LANES
-cycles of key walk. Back-to-back queries on full tiles start at most eight
-cycles further apart than that. The merge of one query overlaps the walk of
+A full tile (start 0, stride 1, dilation LANES, limit 128) takes
+8 x ceil(128 / LANES) cycles of key walk (1,024 / LANES at LANES 2 and 4).
+Back-to-back queries on full tiles start at most 8 x ceil(128 / LANES) + 8
+cycles apart. The merge of one query overlaps the walk of
 the next.
 
 6.3 Refused walks
@@ -300,8 +309,10 @@ register is given in section 7.3.
                synchronized release. A commit pending over APB is acknowledged
                without effect, and the APB write that waited for it completes.
    presetn     Returns the APB registers to the values of section 7.3.
-               apb_pready is low while presetn is asserted. A pending commit
-               request is dropped by the core. The core's configuration and all
+               apb_pready is low while presetn is asserted. A commit that the
+               core has not applied when it sees the reset is dropped. An MBIST
+               start whose write presetn cuts may or may not start MBIST, and
+               STATUS bits 2 and 3 show which. The core's configuration and all
                traffic continue.
    =========== ==================================================================
 
@@ -344,17 +355,19 @@ host last wrote, or that the block last reported.
                  start 0, stride 1, dilation        LANES and limit 128. The core
                  LANES and limit 128.               keeps its walks until the next
                                                     commit.
-   STATUS        Bits 0, 2, 3 and 7 to 4 read 0     Bit 1 reads 0, because the
-                 from edge 1 (section 7.2). After   pending commit is dropped. The
-                 the release bit 0 reads 1 once     other bits keep showing the core,
-                 the core is idle, and bits 3 and   so bit 3 still reads 1 after a
-                 7 to 4 stay 0 until an MBIST       finished MBIST.
-                 finishes or a tile is loaded. Bit
+   STATUS        Bits 0, 2, 3 and 7 to 4 read 0     Bit 1 reads 0. A commit that the
+                 from edge 1 (section 7.2). After   core has not applied when it sees
+                 the release bit 0 reads 1 once     the reset is dropped. The other
+                 the core is idle, and bits 3 and   bits keep showing the core, so bit
+                 7 to 4 stay 0 until an MBIST       3 still reads 1 after a finished
+                 finishes or a tile is loaded. Bit  MBIST.
                  1 falls when a pending commit has
                  been acknowledged.
-   ERROR         Kept. The reset sets no flag       0x0000_0000. Events while presetn
-                 itself, and later events set       is low are lost.
-                 flags as usual.
+   ERROR         Kept. An event before the reset    0x0000_0000. Events while presetn
+                 still sets its flag, the reset     is low are lost, except that one
+                 sets no flag itself, and events    in the pclk cycle in which presetn
+                 after the release set flags as     rises may set its flag.
+                 usual.
    MBIST_FAIL0,  Revision 1: 0 in any read after  Revision 1: kept. Whenever STATUS
    MBIST_FAIL1   one that shows STATUS bit 3 at 0   bit 3 reads 1 they read the last
                  (section 8.4). Revision 0: kept.   finished MBIST's result, from the
@@ -374,7 +387,8 @@ the reset values of the registers that were not written since.
 Registers are 32 bits wide on word addresses. Unused bits read 0, and written
 bits beyond a field are dropped. Writes to read-only registers are ignored,
 and an access to an unlisted or unaligned address (apb_paddr[1:0] not 0)
-returns 0 without an error.
+writes nothing and returns 0 without an error. MBIST_START reads 0, and a
+write to it with bit 0 at 0 has no effect.
 
 .. table:: Register map
 
@@ -437,13 +451,16 @@ MBIST numbers the macros as in section 8.3.
 CONTROL, SCALE and SEGp are configuration registers. An APB write to one of
 them goes to its holding register and starts a commit of all configuration to
 the core. A further configuration write, or an MBIST start, waits with
-apb_pready low until the pending commit is acknowledged. Reads never wait.
+apb_pready low until the pending commit is acknowledged. Every read, and
+every write that does not wait for a commit or an MBIST answer, completes
+with one wait state.
 
 The core applies a commit after every query that it had accepted when the
 request reached the core clock has started its walk, and before any later
-query starts. The request reaches the core clock a few core cycles after the
-APB write completes, so a host that needs a query ordered after a commit
-waits for STATUS bit 1 to clear.
+query starts. The request reaches the core clock between the write's access
+phase and a few core cycles after the write completes, so a query accepted in
+that window may run with either configuration. A host that needs a query
+ordered after a commit waits for STATUS bit 1 to clear.
 
 A SEGp write whose value is refused leaves the holding register unchanged,
 completes with apb_pslverr high, sets ERROR bit 1 and starts no commit. Like
@@ -460,13 +477,24 @@ limit at or below start has no group and gives an empty result.
 ---------------------
 
 STATUS bits 0, 2, 3 and 7 to 4 and the error events are carried from the
-core domain through two-stage synchronizers. A read returns each of these
-STATUS bits as the core held it at the rising pclk edge that begins the
-read's setup phase, so a read whose setup phase begins after a change in the
-core shows the change. A change within the synchronizer's resolution time of
-that edge may read either way. STATUS bit 1 belongs to the APB domain. ERROR
-bits are set by events in the core up to three pclk cycles after them, and
-cleared by writing 1 to them.
+core domain through two-stage synchronizers. In the core, bit 0 rises two
+core cycles after the last output beat moves when no other work is
+outstanding, a tile's valid flag rises within three core cycles after its
+beat with fill_last moves, and bits 2 and 3 change one core cycle after
+MBIST ends. A tile's valid flag falls when its first beat is written, after
+the walks accepted before that beat. A read returns each of these STATUS bits
+as the core held it at the rising pclk edge that begins the read's setup
+phase, so a read whose setup phase begins after a change in the core shows
+the change. A change within the synchronizer's resolution time of that edge
+may read either way. STATUS bit 1 belongs to the APB domain.
+
+ERROR bits are set by events in the core up to three pclk cycles after them,
+and cleared by writing 1 to them. Each kind of event crosses as a four-phase
+request and acknowledge of about six pclk cycles. A further event of the same
+kind while its request is out sets the bit up to three pclk cycles after that
+handshake ends, so a bit cleared in the meantime can be set again. A core
+reset keeps the requests, and while pclk is stopped the events wait in the
+core.
 
 8.3 MBIST macro numbers
 -----------------------

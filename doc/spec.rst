@@ -14,7 +14,8 @@ is built on ASAP7 with a core clock of 1.125 GHz (888.9 ps), an asynchronous
 APB clock of 100 MHz and a scan shift clock of 100 MHz.
 
 Each partition gathers LANES keys per cycle (LANES is 2 to 4, a parameter of
-attn_segment). A query against a full tile takes 1,024 / LANES cycles.
+attn_segment). A query against a full tile takes 8 x ceil(128 / LANES)
+cycles (1,024 / LANES at LANES 2 and 4).
 Ports, stream formats and registers are given in the interface document
 (jewelry-attn cluster interface). This document gives the function, the
 arithmetic, the pipeline and the physical plan.
@@ -319,8 +320,9 @@ It finishes well within one tile time.
 
 Configuration written over APB goes to holding registers and is committed to
 the core domain by a four-phase request and acknowledge, with the data held
-static until the acknowledge. Status returns through two-stage synchronizers
-and error events through toggle synchronizers. Each reset is asynchronous on
+static until the acknowledge. Status returns through two-stage synchronizers,
+and each kind of error event by a four-phase request and acknowledge that a
+core reset leaves standing. Each reset is asynchronous on
 assertion and synchronized on release in its own domain. Datapath flops have
 no reset, and control flops use a synchronous reset, so that they map to scan
 flops.
@@ -411,7 +413,25 @@ period.
    ================ ===== ====== =================================================
 
 result_data and result_exponent follow result_block with a latency of two
-cycles. query_data word v holds dimensions 16v to 16v+15.
+cycles. query_data word v holds dimensions 16v to 16v+15. The rules below
+hold for the partition's inputs.
+
+.. table:: attn_segment input rules
+
+   ================== ============================================================
+   Input              Rule
+   ================== ============================================================
+   cfg_start to       Sampled in the cycle of walk_start
+   cfg_scale
+   query_write        Words for the next walk may be written from the cycle after
+                      walk_start
+   tile_write         Rows only while every started walk has its result
+   result_taken       A one-cycle pulse after the last result block is read
+   bist_compare,      Given with the bist_row of the read
+   bist_data
+   clock_on           Rises one cycle before any strobe, and falls only while busy
+                      is low, walk_idle high and result_valid low
+   ================== ============================================================
 
 11 Verification
 ===============
