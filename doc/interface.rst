@@ -308,6 +308,8 @@ register is given in section 7.3.
                out_valid are low from the cycle of assertion until the
                synchronized release. A commit pending over APB is acknowledged
                without effect, and the APB write that waited for it completes.
+               An MBIST start that the core answered before the reset keeps
+               that answer, and one that it sees in reset is refused.
    presetn     Returns the APB registers to the values of section 7.3.
                apb_pready is low while presetn is asserted. A commit that the
                core has not applied when it sees the reset is dropped. An MBIST

@@ -26,14 +26,18 @@ watchdog ends a run that stops making progress.
    +test=backpressure   Random gaps on all three streams, overlapping fill
                         and query streams
    +test=resets         Each reset alone in mid-traffic, an access in the
-                        first cycle after each reset
-   +test=mbist          All 36 macros, start mid-traffic, query after done
+                        first cycle after each reset, error events around
+                        rst_n
+   +test=mbist          All 36 macros, start mid-traffic, query after done,
+                        rst_n across the answer to an MBIST start
    +test=errors         Refused configurations, refused walks, framing
                         errors
    +test=mbist_fault    MBIST with bit 41 of word 77 stuck at 1 in bank 2 of
                         u_seg0, bank 5 of u_seg3, u_query_buffer.u_high and
                         u_output_buffer.u_low (macros 2, 29, 33 and 34),
                         then a core reset, a second MBIST and an APB reset
+   +test=commit_fills   First fill beats of a refill against a pending
+                        commit, with a second commit behind it
    ==================== ==================================================== ==========================================
 
 Besides the case programs, the runs carry directed checks. Every run checks
@@ -339,6 +343,88 @@ The presetn checks start their first transfer at the first pclk edge after
 presetn rises and wait for the port's pready. They check what that
 transfer reads, but do not report in which cycle the port first accepts a
 transfer after the reset.
+
+1.4 Release 1.5 checks
+----------------------
+
+Release 1.5 mends three faults of release 1.4, and the testbench checks each
+of them as listed below. The MBIST answer is checked by an assertion in
+rtl/cluster_bist_start.sv (simulation only), because the bench sees only the
+ports and a simulation shows no metastable sample.
+
+.. table:: Checks of release 1.5
+
+   ============================ ============= ==============================================
+   Behaviour                    Run           Check
+   ============================ ============= ==============================================
+   First beat against a pending commit_fills  Partition 2 is refilled while a commit waits
+   commit                                     for three queries that walk it, and a second
+                                              CONTROL write follows at once. Tile B's first
+                                              beat comes in the cycle after the beat that
+                                              closes tile A, after a beat that aborts tile A
+                                              on partition 1 or 2, or 0 to 5 cycles after
+                                              the first commit's apb_pready. Every beat,
+                                              result and both writes must complete within
+                                              20,000 cycles, the five results must match
+                                              those recorded on each tile with partition 1
+                                              or 2 valid or refused, and one more write must
+                                              complete
+   ERROR after a core reset     resets        A fill framing error (beat 37, no tile open)
+                                              or a query framing error is taken at the first
+                                              ready edge after a five-cycle rst_n and 10,
+                                              30 and 55 cycles later. ERROR must show it in
+                                              three reads from the fifth pclk edge after
+                                              the beat on
+   ERROR before a core reset    resets        Each event is taken 4 to 10 cycles before
+                                              rst_n asserts for 1, 2, 5 and 30 cycles.
+                                              ERROR must show it 40 clk and 4 pclk cycles
+                                              after the release, and a reset with no event
+                                              must leave ERROR at 0
+   MBIST answer through rst_n   mbist         rst_n asserts for three cycles at each clk
+                                              cycle from 24 to 95 cycles after an
+                                              MBIST_START write begins. The write must
+                                              complete with apb_pslverr equal to ERROR bit
+                                              4, and the core must come back idle or finish
+                                              the MBIST. The assertion requires that the
+                                              refusal holds while the acknowledge is high
+   ============================ ============= ==============================================
+
+On the release 1.4 RTL each of the three runs fails, as listed below. A run
+stops at its first failure, so the later parts of commit_fills and resets
+were reached in copies of the testbench in the build folder that left out
+the parts before them.
+
+.. table:: Release 1.5 checks on the release 1.4 RTL
+
+   ================ ================================================================
+   Run              Failure
+   ================ ================================================================
+   commit_fills     2 results, 510 fill beats and 0 query beats outstanding after
+                    20000 cycles during first fill beat after a closing beat,
+                    commit pending (the same after an aborting beat on partition 1
+                    and 0 cycles after the commit's apb_pready)
+   resets           register 0x10 read 0x00000000 expected 0x00000004 during error
+                    events 0 cycles after the first ready edge after rst_n, and
+                    0x00000000 expected 0x00000008 during query framing error 4
+                    cycles before a 1-cycle rst_n
+   mbist            Assertion failed in u_bist_start: MBIST refusal changed while
+                    its acknowledge was high (trial at 34 cycles)
+   ================ ================================================================
+
+The three mends are separate commits, and the testbench's runs were made at
+each of them (``signoff run signoff/attn_cluster.toml --only design,bench``).
+Each run passes from the commit of its own mend on, as listed below.
+
+.. table:: Runs at each mend
+
+   ===================================== ============ ====== =====
+   Commit                                commit_fills resets mbist
+   ===================================== ============ ====== =====
+   Release 1.4 RTL with the new checks   FAIL         FAIL   FAIL
+   First fill beat waits for its commit  pass         FAIL   FAIL
+   Error events as four-phase requests   pass         pass   FAIL
+   MBIST refusal held under acknowledge  pass         pass   pass
+   ===================================== ============ ====== =====
 
 2 Case files
 ============
