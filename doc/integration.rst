@@ -37,7 +37,7 @@ by the make targets named in the README.
    ================================ ===================================================
 
 The top's abstract (LEF) and its timing views at SS, TT and FF are written by
-``make handoff`` from the final layout (section 16).
+``make handoff`` from the final layout (section 17).
 
 2 Outline and placement
 =======================
@@ -208,16 +208,16 @@ The port budgets count from the mean clock arrival at the block's own
 registers (section 9), not from its clock pins. The chip's clock must
 therefore reach clk and pclk earlier, by the block's insertion delay, than
 it reaches the registers on the chip's side of each port. The mean insertion
-of each clock at each corner is listed below (cluster-signoff-9, release
-1.4).
+of each clock at each corner is listed below (cluster-signoff-10, release
+1.5).
 
 .. table:: Clock insertion from the block's pins
 
    ====== ============================ ============================ ============================
    Port   SS (ps)                      TT (ps)                      FF (ps)
    ====== ============================ ============================ ============================
-   clk    493.8                        363.9                        289.8
-   pclk   215.0                        158.8                        126.6
+   clk    476.3                        349.3                        277.5
+   pclk   203.7                        150.2                        119.6
    ====== ============================ ============================ ============================
 
 Every core-clock register on a port path lies within 44.4 ps (5% of the
@@ -407,8 +407,8 @@ A run takes the following steps:
 ====================
 
 At full load (the sign-off bench's sustained run) the block draws
-109.3 mW at TT in sign-off (cluster-signoff-9, release 1.4; 119.7 mW in
-release 1.3), in which each macro counts the 1.5 mW that the specification
+109.6 mW at TT in sign-off (cluster-signoff-10, release 1.5; 109.3 mW in
+release 1.4), in which each macro counts the 1.5 mW that the specification
 assumes at one access per cycle. The standard-cell power of the full-load,
 idle and one-partition windows is given in the physical design document,
 section 11.
@@ -420,17 +420,17 @@ listed below. Each level's drop counts from ideal sources, the partition's at
 the points where the top's via stacks land on its M6 supply pins and the
 top's at the bumps' feed points. The top's figure takes each partition as
 one load on its pins, so it does not show how the drop at the stacks varies
-across a partition (section 16).
+across a partition (section 17).
 
 .. table:: Static drop at full-load power
 
    ========================= ====================== ============================ =====================
    Part                      Budget                 Used                         Run
    ========================= ====================== ============================ =====================
-   Partition (attn_segment)  0.4% (2.8 mV)          0.24% (1.66 mV)              segment-signoff-11
-   Top (attn_cluster)        2.0% (14.0 mV)         0.71% (5.00 mV)              cluster-signoff-9
-   Both levels               2.4% (16.8 mV)         0.95%
-   Left to the chip          3% less 1.25 times     1.81%
+   Partition (attn_segment)  0.4% (2.8 mV)          0.24% (1.66 mV)              segment-signoff-12
+   Top (attn_cluster)        2.0% (14.0 mV)         0.82% (5.75 mV)              cluster-signoff-10
+   Both levels               2.4% (16.8 mV)         1.06%
+   Left to the chip          3% less 1.25 times     1.68%
                              both levels' drop
    ========================= ====================== ============================ =====================
 
@@ -539,7 +539,43 @@ changes against release 1.3:
   151), 13 (288, 127), 14 (294, 151), 15 (334, 140). Every standard cell
   lies within 30.8 um (partition) and 35.2 um (top) of a cluster.
 
-16 Open items and estimates
+16 Changes in release 1.5
+=========================
+
+Release 1.5 mends three faults of release 1.4 in the top's logic. ID still
+reads 0xA7C1_0142 at LANES 2, and the ports, their timing budgets, the
+outline, pins, bumps and grid are those of release 1.4. For the chip the
+following changes:
+
+- Fill and commit. A first fill beat accepted while a commit is pending
+  waits for that commit alone. In release 1.4 it could wait for a later
+  commit that itself waited for queries behind the beat, which stopped the
+  streams and the APB port for good (interface document, sections 3.3 and
+  6.4).
+- ERROR through rst_n. Error events cross to the APB side as four-phase
+  requests that rst_n leaves standing, so an event just before a core reset
+  still sets its bit, and events after the release set their bits within
+  three pclk cycles. Release 1.4 lost the first and held the second for
+  about 64 core cycles after the release. The power-up overlap of both
+  resets (section 7) also clears this crossing (interface document, section
+  8.2).
+- MBIST answer through rst_n. An MBIST start that the core answered before
+  rst_n keeps its answer, so apb_pslverr and ERROR bit 4 always agree.
+- Layout. The partition's RTL is unchanged, and its layout, views and
+  figures equal release 1.4's. The top was laid out again from synthesis
+  with 132 cells fewer. The clock insertion from the block's pins is
+  476.3 ps (clk) and 203.7 ps (pclk) at SS (release 1.4: 493.8 and
+  215.0 ps), and the top's worst static drop in sign-off is 0.82% (release
+  1.4: 0.71%). The drop at the partitions' stacks is unchanged.
+- Power. Full-load standard-cell power at TT is 51.038 mW (release 1.4:
+  50.696 mW), idle 3.117 mW (2.721 mW) and one partition 15.990 mW
+  (15.649 mW). Synthesis left the query port's 256 data flops without a
+  clock gate this time, so idle rises most. Sign-off's own full-load figure
+  is 109.6 mW.
+- Spare cells. The top's clusters keep their mix, count and naming, at the
+  places that the new placement gave them.
+
+17 Open items and estimates
 ===========================
 
 The items below are open, or rest on assumed figures.
@@ -558,7 +594,7 @@ The items below are open, or rest on assumed figures.
 - The top's drop from sign-off takes each partition as one load on its
   pins. The project's own check (``make stack-drop``) feeds each partition
   at its stacks and reads 0.83% on VDD and 1.26% on VSS there at full
-  load in release 1.4, and 1.77% on VSS with the partition's own drop at
+  load in release 1.5, and 1.77% on VSS with the partition's own drop at
   1.25 times the power, against 3% (physical design document, section 7.2).
 - No chip-level analysis has been run. Timing across the boundary rests on
   the port budgets of section 9, and the drop on ideal sources at the feed

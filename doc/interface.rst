@@ -370,7 +370,7 @@ host last wrote, or that the block last reported.
                  sets no flag itself, and events    in the pclk cycle in which presetn
                  after the release set flags as     rises may set its flag.
                  usual.
-   MBIST_FAIL0,  Revision 1: 0 in any read after  Revision 1: kept. Whenever STATUS
+   MBIST_FAIL0,  Revision 1: 0 in any read after    Revision 1: kept. Whenever STATUS
    MBIST_FAIL1   one that shows STATUS bit 3 at 0   bit 3 reads 1 they read the last
                  (section 8.4). Revision 0: kept.   finished MBIST's result, from the
                                                     first read after the release.

@@ -579,20 +579,20 @@ there is an estimate.
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-route-33 and segment-route-24, power-15). The macro column
+netlists (cluster-route-35 and segment-route-26, power-16). The macro column
 is what the macros' view charges, their leakage and the switching of their
 read data, and the ratio is that of the standard cells. The last two columns
-are release 1.3's (cluster-route-30 and segment-route-21, power-9), measured
-the same way.
+are release 1.4's (cluster-route-33 and segment-route-24, power-15; rebuilt
+from ae909cf with equal figures), measured the same way.
 
 .. table:: Power by window (mW)
 
    ============= ================ ========== ============= ====== ============== ====== =================== ================== ================
-   Load          Window (ns)      Sequential Combinational Clock  Standard cells Macros Of full load        Standard cells 1.3 Of full load 1.3
+   Load          Window (ns)      Sequential Combinational Clock  Standard cells Macros Of full load        Standard cells 1.4 Of full load 1.4
    ============= ================ ========== ============= ====== ============== ====== =================== ================== ================
-   Full load     4,575 to 17,928  21.228     18.216        11.252 50.696         5.691                      60.943
-   Idle          15,044 to 17,564 1.275      0.231         1.215  2.721          4.640  5.4% (at most 15%)  3.900              6.4%
-   One partition 2,275 to 15,629  6.566      4.967         4.116  15.649         4.923  30.9% (at most 40%) 19.544             32.1%
+   Full load     4,575 to 17,928  21.605     18.212        11.220 51.038         5.692                      50.696
+   Idle          15,044 to 17,564 1.647      0.231         1.240  3.117          4.640  6.1% (at most 15%)  2.721              5.4%
+   One partition 2,275 to 15,629  6.943      4.963         4.084  15.990         4.923  31.3% (at most 40%) 15.649             30.9%
    ============= ================ ========== ============= ====== ============== ====== =================== ================== ================
 
 .. power-table end
@@ -1339,3 +1339,42 @@ Setup is met by 44.9 ps in the partition and 40.9 ps at the top at SS, and
 hold by 5.3 and 13.2 ps at FF. Flat timing meets setup by 29.6 ps and hold
 by 6.0 ps inside the partitions and 10.3 ps at the top. The power goal's row
 has left signoff/pending.
+
+16 Release 1.5 layout
+=====================
+
+Release 1.5 changes only the top's logic (run record of release 1.5), so
+both levels were laid out again from synthesis with the settings of release
+1.4. The partition's DEF is equal to that of a rebuild of release 1.4
+(segment-route-26), and its figures are those of section 15. The top's
+figures against release 1.4's are listed below.
+
+.. table:: The top, releases 1.4 and 1.5
+
+   =================================== =================== ===================
+   Figure                              Release 1.4         Release 1.5
+   =================================== =================== ===================
+   Cells at synthesis                  16,437              16,305
+   Placed cells                        22,411              22,517
+   Cells added, with spares            5,974               6,212
+   Hold buffers at the top             2,320               2,310
+   Design repair at the top            21                  293
+   Setup at SS, top alone              +40.9 ps            +31.0 ps
+   Hold at FF, top alone               +13.2 ps            +12.8 ps
+   Flat setup at SS                    +29.6 ps            +39.6 ps
+   Flat hold at FF, at the top         +10.3 ps            +8.8 ps
+   Clock insertion, clk at SS          493.8 ps            476.3 ps
+   Worst static drop in sign-off       0.71%               0.82%
+   Flops behind clock gates (all)      96.78%              96.04%
+   Full-load standard-cell power       50.696 mW           51.038 mW
+   Idle standard-cell power            2.721 mW            3.117 mW
+   =================================== =================== ===================
+
+The event crossing's counters left synthesis (132 cells fewer). Synthesis
+gave the top 50 clock gates for 3,037 bits and left 268 bits without one
+because their enable was late or untimed, among them the query port's 256
+data bits, which release 1.4's synthesis had gated keeping a multiplexer.
+That group now draws 0.531 mW in every window against 0.030 mW (make
+power-groups on both releases' final layouts), which is most of the rise in
+idle power. Every goal is still met, and no synthesis setting was changed to
+win it back.

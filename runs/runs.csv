@@ -126,3 +126,14 @@ cluster-handoff-5,attn_cluster,release_1_4.rst,hand-off views read back,29.6,,10
 cluster-mbist-6,attn_cluster,release_1_4.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of ae909cf: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21; ID 0xA7C1_0142"
 segment-mutants-2,attn_segment,release_1_4.rst,bench and mutants,,,,,,,,,,,"--only mutants on the release 1.4 RTL (82a53d0): 26 of 30 and 18 of 20 caught; new survivor 4, the read register's block compare (verification plan, section 3.3)"
 cluster-mutants-2,attn_cluster,release_1_4.rst,bench and mutants,,,,,,,,,,,"--only mutants on the release 1.4 RTL: 30 of 30 and 20 of 20 caught"
+segment-route-25,attn_segment,release_1_5.rst,routed and filled,39.9,0.0,6.0,,0,29911,,54.0,,,"make cluster-gds flat-timing cell-growth in a build folder of its own, release 1.5 RTL; DEF equal to a rebuild of release 1.4's segment-route-24 (ae909cf)"
+cluster-route-34,attn_cluster,release_1_5.rst,routed and filled,39.6,0.0,8.8,,0,22517,,,,,"same build; flat setup +39.6 ps (SS), hold +6.0 ps (FF) inside the partitions and +8.8 ps at the top; 16,303 cells at synthesis"
+cluster-mutants-3,attn_cluster,release_1_5.rst,bench and mutants,,,,,,,,,,,"--only lock,design,bench,coverage,mutants on the release 1.5 RTL and testbench before the release run: 30 of 30 and 20 of 20 caught"
+segment-route-26,attn_segment,release_1_5.rst,routed and filled,39.9,0.0,6.0,,0,29911,,54.0,,,"make signoff from the clean checkout of e7cf8a2; DEF equal to segment-route-25"
+cluster-route-35,attn_cluster,release_1_5.rst,routed and filled,39.6,0.0,8.8,,0,22517,,,,,"make signoff from the clean checkout of e7cf8a2; DEF equal to cluster-route-34"
+segment-signoff-12,attn_segment,release_1_5.rst,sign-off PASS,44.9,0.0,5.3,,0,29911,4982.9,54.0,,,"whole run with --record from the clean checkout of e7cf8a2; 28 checks passed; ir 0.24%; figures equal to segment-signoff-11"
+cluster-signoff-10,attn_cluster,release_1_5.rst,sign-off PASS,31.0,0.0,12.8,,0,22517,,,,,"whole run with --record from the clean checkout of e7cf8a2; 29 checks passed; ir 0.82%; mutants 30/30 and 20/20"
+power-16,attn_cluster,release_1_5.rst,own power measurement,,,,,,,,,,,"make measure on segment-route-26 and cluster-route-35: 51.038 mW full load (goal 58.12 mW, met), idle 6.1%, one partition 31.3%; 96.04% of flops gated"
+segment-handoff-7,attn_segment,release_1_5.rst,hand-off views read back,39.9,,6.0,,,,,,,,"make handoff from the clean checkout of e7cf8a2"
+cluster-handoff-6,attn_cluster,release_1_5.rst,hand-off views read back,26.0,,8.8,,,,,,,,"make handoff from the clean checkout of e7cf8a2"
+cluster-mbist-7,attn_cluster,release_1_5.rst,MBIST on final netlists,,,,,,,,,,,"make mbist-final from the clean checkout of e7cf8a2: clean run done after 2688 cycles, all flags 0; stuck bit in macro 21 reported as flag 21; ID 0xA7C1_0142"

@@ -7,21 +7,21 @@ attn_cluster,bench_idle_start_ns,15044
 attn_cluster,bench_lanes,2
 attn_cluster,bench_one_end_ns,15629
 attn_cluster,bench_one_start_ns,2275
-attn_cluster,cell_area_um2,3300.49
+attn_cluster,cell_area_um2,3294.92
 attn_cluster,core_area_um2,16541.6
 attn_cluster,die_area_um2,100081
-attn_cluster,excepted_endpoints,816
+attn_cluster,excepted_endpoints,824
 attn_cluster,exceptions,16
-attn_cluster,flow_cells,5974
-attn_cluster,hold_slack_ns,0.013194
-attn_cluster,max_delays_ns,13.8205
+attn_cluster,flow_cells,6212
+attn_cluster,hold_slack_ns,0.012793
+attn_cluster,max_delays_ns,13.7917
 attn_cluster,period_ns,0.8889
-attn_cluster,power_mw,109.284
-attn_cluster,setup_slack_ns,0.040943
-attn_cluster,synth_cells,16437
+attn_cluster,power_mw,109.621
+attn_cluster,setup_slack_ns,0.031038
+attn_cluster,synth_cells,16305
 attn_cluster,tile_cycles,1036
-attn_cluster,timed_endpoints,22872
-attn_cluster,wire_length_um,365238
+attn_cluster,timed_endpoints,22760
+attn_cluster,wire_length_um,393962
 attn_cluster_eco1,bench_cycles_per_query,518
 attn_cluster_eco1,bench_full_load_end_ns,17928
 attn_cluster_eco1,bench_full_load_start_ns,4575

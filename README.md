@@ -11,39 +11,41 @@ the 64-dimension result in BF16. The host loads tiles and queries over
 `fakeram_256x64` macros: eight banks in each partition, and two query-buffer
 and two output-buffer macros at the top.
 
-![The routed cluster with the partitions' own layouts in place](doc/images/attn_cluster_1_4_full.png)
+![The routed cluster with the partitions' own layouts in place](doc/images/attn_cluster_1_5_full.png)
 
-The routed cluster of release 1.4, drawn by `make cluster-picture` from the
+The routed cluster of release 1.5, drawn by `make cluster-picture` from the
 layouts of the clean-checkout run named under Targets and results
-(cluster-route-33 and segment-route-24), with each partition's own layout in
+(cluster-route-35 and segment-route-26), with each partition's own layout in
 place of its abstract. The eight memory macros of each partition are orange
 and the four buffer macros of the spine red, both drawn as their LEF
 outlines because the macros have no layout. The partitions (`u_seg0` to
 `u_seg3`) are outlined in white, the spine between their rows is hatched in
 yellow, and signal wiring is blue and green up to M6 and light grey on the
-top's M7. Release 1.3's picture is doc/images/attn_cluster_1_3_full.png and
-release 1.2's doc/images/attn_cluster_eco1_full.png.
+top's M7. Release 1.4's picture is doc/images/attn_cluster_1_4_full.png,
+release 1.3's doc/images/attn_cluster_1_3_full.png and release 1.2's
+doc/images/attn_cluster_eco1_full.png.
 
 ## Status
 
-**Signed off** at release 1.4. From a clean checkout of commit ae909cf,
+**Signed off** at release 1.5. From a clean checkout of commit e7cf8a2,
 with an empty build folder, `make signoff` rebuilt both levels from
 synthesis, and the partition's whole run ends **SIGNOFF PASS**
-(segment-signoff-11) and the top's ends **SIGNOFF PASS**
-(cluster-signoff-9). Flat timing of the top with the partitions meets setup
-and hold in both modes, every own check passes and `make signoff` exits 0.
+(segment-signoff-12) and the top's ends **SIGNOFF PASS**
+(cluster-signoff-10). Flat timing of the top with the partitions meets
+setup and hold in both modes at SS and FF, which `make flat-timing` now
+requires, every own check passes and `make signoff` exits 0.
 signoff/pending holds no row, and there is no tb/pending.
 
-Release 1.4 keeps release 1.3's function and bench and meets the full-load
-power goal that release 1.3 missed: 50.696 mW of standard cells at TT
-against 58.12 mW (release 1.3: 60.943 mW). Synthesis now puts one clock
-gate on each enable instead of gates of about seven bits, and the
-partition's result read register loads only when its block or its result
-changed (physical design document, section 15). The partition's outline
-was derived again for 54% utilization, and the die is 1.7% smaller.
+Release 1.5 mends three faults of release 1.4 in the top's logic: a first
+fill beat that met a pending commit could wait for a later commit and stop
+the streams and the APB port, ERROR lost events just before a core reset
+and held those after it for about 64 cycles, and rst_n could change the
+MBIST refusal under its acknowledge. Each has a check in the testbench that
+fails on release 1.4 (verification plan, section 1.4). The partition is
+unchanged, and the top was laid out again from synthesis.
 
 **RTL freeze** is declared: the RTL under `rtl/` is frozen as of commit
-82a53d0, the read register's enable, the one change since 6c1eaa7.
+f79a498, the last of release 1.5's three mends.
 
 **Outline.** Partition 172.800 x 115.290 um (1.4988:1, 54.0% routed
 utilization, 19,922 um2); die 354.240 x 282.522 um (100,081 um2), with a
@@ -63,34 +65,34 @@ current enters is measured by `make stack-drop` (section 7.2).
 ## Targets and results
 
 Sign-off figures come from the whole runs of the clean checkout of commit
-ae909cf, segment-signoff-11 and cluster-signoff-9, which renewed
-runs/signoff.csv; their layouts are segment-route-24 and cluster-route-33
-(runs/release_1_4.rst, runs/runs.csv). Flat timing, the stack drop, the
+e7cf8a2, segment-signoff-12 and cluster-signoff-10, which renewed
+runs/signoff.csv; their layouts are segment-route-26 and cluster-route-35
+(runs/release_1_5.rst, runs/runs.csv). Flat timing, the stack drop, the
 grid, macro via and spare checks, the cell growth and the project's own
 measurements ran on them in the same `make signoff`, and the MBIST row
 comes from `make mbist-final` after it.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +44.9 ps, top +40.9 ps; flat +29.6 ps | sign-off slack; flat timing |
-| Hold at SS and FF | 8 ps uncertainty | partition +5.3 ps (FF), top +13.2 ps (FF); flat +6.0 ps (FF), inside the partitions +6.0 ps, at the top +10.3 ps | sign-off slack; flat timing |
-| Shift mode setup | 10 ns | partition +5.68 ns, top +1.58 ns | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | partition +44.9 ps, top +31.0 ps; flat +39.6 ps | sign-off slack; flat timing |
+| Hold at SS and FF | 8 ps uncertainty | partition +5.3 ps (FF), top +12.8 ps (FF); flat +6.0 ps (FF), inside the partitions +6.0 ps, at the top +8.8 ps | sign-off slack; flat timing |
+| Shift mode setup | 10 ns | partition +5.68 ns, top +1.65 ns | sign-off slack |
 | Gather lanes | 2 to 4 | 2 (nearest the cell estimate) | bench, ID register |
 | Tile time | 1,024 / LANES, at most 1,056 cycles | 518 x 2 = 1,036 cycles | bench (cycles_per_query) |
 | Cells, partition | about 28,000 | 26,102 at synthesis | sign-off (synth_cells) |
-| Cells, top's own logic | about 17,000 | 16,437 at synthesis; all levels 120,512 | sign-off (synth_cells, all_levels_cells) |
-| Placed cells, all levels | about 129,000 instances | 142,055 standard cells (4 x 29,911 + 22,411, taps and fill apart), 1,152 of them spare cells | own script (cell growth) |
-| Cells added by the flow (goal) | at most 22,600 at all levels, spares apart | 20,068 (release 1.3: 17,695); partition 3,809 and top 5,974 with spares, against 4,240 and 6,792 | own script (cell growth); sign-off goals |
-| Hold buffers (goal) | at most 7,500 at all levels | 4,916 (release 1.3: 5,043) | own script (cell growth) |
-| Design repair at the top (goal) | at most 1,500 | 21 (release 1.3: 248) | own script (cell growth) |
-| Spare cells (goal) | at most 1% of each level | partition 240 (0.80%), top 192 (0.86%); every cell within 30.8 um and 35.2 um of a cluster | own scripts (cell growth, check-spares) |
-| Full-load standard-cell power (goal) | 5% below release 1.2's 61.18 mW, at most 58.12 mW | 50.696 mW (release 1.3: 60.943 mW) | own script, final netlists with parasitics |
+| Cells, top's own logic | about 17,000 | 16,305 at synthesis; all levels 120,383 | sign-off (synth_cells, all_levels_cells) |
+| Placed cells, all levels | about 129,000 instances | 142,161 standard cells (4 x 29,911 + 22,517, taps and fill apart), 1,152 of them spare cells | own script (cell growth) |
+| Cells added by the flow (goal) | at most 22,600 at all levels, spares apart | 20,306 (release 1.4: 20,068); partition 3,809 and top 6,212 with spares, against 4,240 and 6,792 | own script (cell growth); sign-off goals |
+| Hold buffers (goal) | at most 7,500 at all levels | 4,906 (release 1.4: 4,916) | own script (cell growth) |
+| Design repair at the top (goal) | at most 1,500 | 293 (release 1.4: 21) | own script (cell growth) |
+| Spare cells (goal) | at most 1% of each level | partition 240 (0.80%), top 192 (0.85%); every cell within 30.8 um and 35.2 um of a cluster | own scripts (cell growth, check-spares) |
+| Full-load standard-cell power (goal) | 5% below release 1.2's 61.18 mW, at most 58.12 mW | 51.038 mW (release 1.4: 50.696 mW) | own script, final netlists with parasitics |
 | SLVT share | at most 25% | 6.76% of instances | own script |
-| Flops behind clock gates | at least 95% | 96.78% of 34,282 flops | own script |
-| Idle / full-load standard-cell power | at most 15% | 5.4% (2.72 of 50.70 mW at TT) | own script, final netlists with parasitics |
-| One-partition / full-load power | at most 40% | 30.9% (15.65 of 50.70 mW) | own script, final netlists with parasitics |
+| Flops behind clock gates | at least 95% | 96.04% of 34,256 flops | own script |
+| Idle / full-load standard-cell power | at most 15% | 6.1% (3.12 of 51.04 mW at TT) | own script, final netlists with parasitics |
+| One-partition / full-load power | at most 40% | 31.3% (15.99 of 51.04 mW) | own script, final netlists with parasitics |
 | Macros enabled in idle | none | 0 of 36 | own script |
-| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | partition 0.24% + top 0.71% (worst net of each) = 0.95% | sign-off ir (each partition one load at the top, fed at the top's stack points in the partition) |
+| Static IR drop at full load | 0.4% partition + 2.0% top (3% at 1.25x) | partition 0.24% + top 0.82% (worst net of each) = 1.06% | sign-off ir (each partition one load at the top, fed at the top's stack points in the partition) |
 | Drop at the partitions' stacks | 2.0% at the top, 3% with the partition at 1.25x | VSS 1.26% (1.58% at 1.25x), sum 1.77% at 1.25x; VDD 0.83% (1.04%), sum 1.34% | own check (stack-drop) |
 | Partition utilization, routed | 54% within 1 point | 53.97% | sign-off goals |
 | Partition outline | 3:2 within 1%, at most 20,750 um2 | 172.800 x 115.290 um (1.4988:1, 19,922 um2) | sign-off goals |
@@ -98,26 +100,26 @@ comes from `make mbist-final` after it.
 | M7 at the top | no power straps | 19,050 supply shapes on M7, none longer than one 0.8 um landing | own check (check-grid) |
 | Scan shift through every chain | all chains | 4 partition chains, 20 top chains pass | own script |
 | No unknown control output after reset | none | none of 7 outputs and 36 chip enables | own script (four-state) |
-| MBIST on the final netlist | passes | the top's final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21, with ID 0xA7C1_0142 (cluster-mbist-6) | own run (`make mbist-final`); sign-off gatesim |
+| MBIST on the final netlist | passes | the top's final netlist (partitions' final netlists linked in) passes over APB in 2,688 core cycles, and reports the stuck bit placed in macro 21, with ID 0xA7C1_0142 (cluster-mbist-7) | own run (`make mbist-final`); sign-off gatesim |
 | DRC and LVS | clean | clean at both levels; no supply via within 40 nm of a memory macro pin on its track (closest 0.144 um) | sign-off drc, lvs; own check (check-macro-vias, check-grid) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.31% lines, 98.38% branches; top 30/30 and 20/20, partition 26/30 and 18/20 | sign-off coverage, mutants |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.11% lines and 98.15% branches, partition 99.46% and 97.88%; top 30/30 and 20/20, partition 26/30 and 18/20 | sign-off coverage, mutants |
 
 <!-- power-table begin: make power-table rewrites this table -->
 
 The power of the three windows of the sign-off bench (runs test=sustained,
 test=idle and test=one_partition) is listed below in mW, at TT with
 extracted parasitics and activity from gate-level simulation of the final
-netlists (cluster-route-33 and segment-route-24, power-15). The macro column
+netlists (cluster-route-35 and segment-route-26, power-16). The macro column
 is what the macros' view charges, their leakage and the switching of their
 read data, and the ratio is that of the standard cells. The last two columns
-are release 1.3's (cluster-route-30 and segment-route-21, power-9), measured
-the same way.
+are release 1.4's (cluster-route-33 and segment-route-24, power-15; rebuilt
+from ae909cf with equal figures), measured the same way.
 
-| Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load | Standard cells 1.3 | Of full load 1.3 |
+| Load | Window (ns) | Sequential | Combinational | Clock | Standard cells | Macros | Of full load | Standard cells 1.4 | Of full load 1.4 |
 |---|---|---|---|---|---|---|---|---|---|
-| Full load | 4,575 to 17,928 | 21.228 | 18.216 | 11.252 | 50.696 | 5.691 |  | 60.943 |  |
-| Idle | 15,044 to 17,564 | 1.275 | 0.231 | 1.215 | 2.721 | 4.640 | 5.4% (at most 15%) | 3.900 | 6.4% |
-| One partition | 2,275 to 15,629 | 6.566 | 4.967 | 4.116 | 15.649 | 4.923 | 30.9% (at most 40%) | 19.544 | 32.1% |
+| Full load | 4,575 to 17,928 | 21.605 | 18.212 | 11.220 | 51.038 | 5.692 |  | 50.696 |  |
+| Idle | 15,044 to 17,564 | 1.647 | 0.231 | 1.240 | 3.117 | 4.640 | 6.1% (at most 15%) | 2.721 | 5.4% |
+| One partition | 2,275 to 15,629 | 6.943 | 4.963 | 4.084 | 15.990 | 4.923 | 31.3% (at most 40%) | 15.649 | 30.9% |
 
 <!-- power-table end -->
 
@@ -125,6 +127,19 @@ the same way.
 
 No row stands in signoff/pending, and there is no tb/pending. Weaknesses found and not
 mended:
+
+- Synthesis of release 1.5's top left the query port's 256 data flops
+  without a clock gate, reporting 268 bits with a late or untimed enable
+  (release 1.4 gated them), so 96.04% of flops are gated against 96.78%,
+  and idle power rose from 2.721 to 3.117 mW and full load from 50.696 to
+  51.038 mW. Every goal is still met; the release changed no synthesis
+  setting to win it back (runs/release_1_5.rst, section 3).
+- An error event of a kind whose earlier event is still crossing to the
+  APB side (a handshake of about six pclk cycles) sets its ERROR bit only
+  after that handshake, so a bit cleared in the meantime can be set again
+  later (interface document, section 8.2). The error crossing starts from
+  zero only when both resets overlap at power-up (integration notes,
+  section 7).
 
 - The read register's enable of release 1.4 leaves a mutant that the bench
   cannot catch (bit 2 of the block compare stuck at 0), because the merge
@@ -173,6 +188,54 @@ mended:
 - Macro power is the specification's assumed 1.5 mW per macro at one access
   per cycle, and the macro's timing view is typical-only, so sign-off's power
   and drop, and paths through the macros, are estimates.
+
+## Release 1.5
+
+Release 1.5 is commit e7cf8a2, **signed off** at both levels with every
+goal met. From a clean checkout of it, beside the locked limits and with an
+empty build folder, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7`
+rebuilt both levels from synthesis and ran their whole sign-off, the grid,
+macro via and spare checks, the stack drop, flat timing with its verdict,
+cell growth and the own measurements; then `make handoff` and `make
+mbist-final` ran once on its outputs (runs/release_1_5.rst, section 4).
+Every figure of this README's table comes from that run. Later commits
+change documents, records and pictures only.
+
+| Run | Outcome |
+|---|---|
+| segment-signoff-12 | SIGNOFF PASS, 28 checks pass; every figure equal to segment-signoff-11, and the partition's DEF equal to that of a rebuild of release 1.4 |
+| cluster-signoff-10 | SIGNOFF PASS, 29 checks pass (lock, crossings, levels, goals among them); bench 10 runs, mutants 30/30 and 20/20 |
+| grid, macro via and spare checks | pass; each check also failed on its faulty copies |
+| stack drop | pass: VSS 1.26% at the stacks (1.58% at 1.25x), 1.77% with the partition at 1.25x; VDD 0.83% (1.04%), 1.34% |
+| flat timing | PASS: setup +39.6 ps (SS), hold +6.0 ps (FF), +6.0 ps inside the partitions and +8.8 ps at the top; shift setup +1580.4 ps; the verdict failed on its twelve bad summaries |
+| cell growth | 20,306 cells added at all levels, 4,906 hold buffers, 293 design-repair cells at the top, spares 0.80% and 0.85%: all goals pass |
+| own measurements | scan, reset, gating (96.04%), SLVT and idle enables pass; full-load power 51.038 mW against 58.12 mW, idle 6.1% and one partition 31.3% of it: pass |
+| `make handoff` | views of both levels read back: partition setup +39.9 ps at SS, hold +6.0 ps at FF; top setup +26.0 ps, hold +8.8 ps |
+| `make mbist-final` | final netlists: clean run done after 2,688 core cycles with all 36 fail flags 0; a bit stuck in macro 21 reported as fail flag 21 over APB; ID 0xA7C1_0142 |
+
+`make signoff` took 6,233 s at seven sign-off jobs and eight layout
+threads and exits 0; `make handoff` and `make mbist-final` took 58 s.
+
+The three mends are separate RTL commits, each after the testbench commit
+that added its check (c79bd53): 9fd0344 (a first fill beat waits for the
+commit pending when it arrived), 406178c (error events cross as four-phase
+requests that rst_n keeps) and f79a498 (the MBIST refusal changes only
+while its acknowledge is low); 6446796 added the simulation assertion on
+the refusal. The new run commit_fills and the additions to resets and mbist
+fail on release 1.4's RTL and each passes from its own mend on
+(verification plan, section 1.4). `make flat-timing` now fails on any
+negative setup or hold WNS (b733db0, `make test-flat-verdict` in CI).
+
+Both levels were laid out again from synthesis rather than by a functional
+ECO, since the change is confined to the top's logic and the flow repeats
+exactly: the partition's layout equals release 1.4's, and no ECO script or
+patch was needed. For chip integration the ports, outline, pins, bumps,
+grid and constraints are unchanged; the top's views are rebuilt and its
+clock insertion is 476.3 ps (clk) at SS (integration notes, section 16).
+
+Release 1.4 stays buildable from its own commit: `git checkout ae909cf`,
+then `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7`, `make handoff`
+and `make mbist-final` in a clean build folder.
 
 ## Release 1.4
 
@@ -405,8 +468,8 @@ The documents are kept in doc/ as reStructuredText, and the runs in runs/.
 
 The test command is `make ci`. It runs, side by side, the reference
 model's tests, the check of the committed cases, the tests of the IR-drop
-map, power table and power-by-group scripts on their made-up inputs, the
-proof of the result read register and its failing mutants, and the
+map, power table and power-by-group scripts and of the flat timing verdict
+on their made-up inputs, the proof of the result read register and its failing mutants, and the
 four-state bench run on the last-group mutant, the bench sign-off of
 both levels (lock, design, bench and mutants, and coverage at the top, on
 five cores for the partition and nine for the top, whose mutant simulator
@@ -430,7 +493,8 @@ each level it took 1,096 s at 3b1fe9d and 1,231 s at eb64980 (release 1.3:
 | `make check-macro-vias` | No supply via of the routed partition within 40 nm of a memory macro pin on its M4 track (M4.S.2); `make check-floorplan` and CI's placed checks hold the same rule |
 | `make cluster-picture` | Picture of the top with the partitions' routed layouts in place (`build/attn_cluster/attn_cluster_full.png`) |
 | `make stack-drop` | The top's grid solved with each partition fed at its via stacks, from both levels' last sign-off runs, and the check failing with the partitions' current at 2.5 times |
-| `make flat-timing` | Top and partitions timed flat from their routed netlists, with the worst hold inside the partitions apart from the top's |
+| `make flat-timing` | Top and partitions timed flat from their routed netlists, with the worst hold inside the partitions apart from the top's; fails on any negative setup or hold WNS in either mode at SS or FF, or an unread summary |
+| `make test-flat-verdict` | The flat timing verdict on a good pair of summaries and twelve bad copies, each of which must fail |
 | `make cell-growth` | Cells added by the flow at both levels, by class, held to the recovery goals (table in `build/cell_growth.rst`) |
 | `make check-spares` | Mix, ties, open outputs and reach of both levels' spare clusters on their final layouts, and the check failing on faulty copies |
 | `make measure` | The project's own measurements (scan, reset, gating, SLVT, idle enables, power ratios and the full-load power goal), on the team's simulator and layout tool |
