@@ -116,6 +116,9 @@ back at setup +39.9 ps and hold +6.0 ps for the partition and +26.0 ps and
 after 2,688 core cycles, and ID reads 0xA7C1_0142. The top's coverage is
 99.11% of lines and 98.15% of branches.
 
+CI (``.ci/run`` from a clean checkout with an empty HOME) passed in 996 s
+at 75b1569, the commit with this record's figures.
+
 Not run: any crosstalk or glitch analysis, a metal-only ECO on the spare
 cells, dynamic drop, a report of enable slack by clock gate, and any clock
 ratio other than 1.125 GHz and 100 MHz in the testbench.

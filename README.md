@@ -477,10 +477,9 @@ takes longest to build), and the CI flow: the partition
 from synthesis through global placement and scan stitching with its placed
 checks, the floorplan and scan check and its failing inputs, equivalence of
 the stitched netlist with the RTL, and the early sign-off of both levels.
-From a clean checkout with an empty HOME, `.ci/run` took 765 s (12.8
-min) at commit 5270e51, after the release 1.4 documents. With six cores for
-each level it took 1,096 s at 3b1fe9d and 1,231 s at eb64980 (release 1.3:
-1,115 s at dd05f55), because the top's mutant step was the longest.
+From a clean checkout with an empty HOME, `.ci/run` took 996 s (16.6
+min) at commit 75b1569, with release 1.5's ten bench runs (release 1.4: 765
+s at 5270e51). The top's mutant step is the longest.
 
 | Target | What it does |
 |---|---|
