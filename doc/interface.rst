@@ -71,8 +71,9 @@ one partition. Key k of a partition belongs to row group q = floor(k / 4), and
 its 64 FP8 elements form eight 64-bit words, word w holding dimensions 8w to
 8w+7 with dimension 8w+i in bits 8i+7 to 8i.
 
-The fill port takes at most two beats in three cycles, so a tile takes at
-least 768 cycles. The address and data fields are defined below.
+The fill port takes at most two beats in three cycles, not counting beats
+discarded by a framing error, which it can take in every cycle, so a tile
+takes at least 768 cycles. The address and data fields are defined below.
 
 .. table:: Fill beat fields
 
@@ -157,10 +158,10 @@ A beat whose query_last does not match its position is accepted and
 discarded together with the half query before it, and sets the query framing
 error (ERROR bit 3). The receiver then expects beat 0.
 
-The query port takes at most one beat in four cycles. The query buffer
-holds 64 queries. query_ready is low while the buffer is
-full, while MBIST runs, and while ``rst_n`` or its synchronized release is
-active. While a configuration commit or an MBIST start is being decided, only
+The query port takes at most one beat in four cycles, or three cycles after
+a beat discarded by a framing error. The query buffer holds 64 queries.
+query_ready is low while the buffer is full, while MBIST runs, and while
+``rst_n`` or its synchronized release is active. While a configuration commit or an MBIST start is being decided, only
 beat 0 of a query is held back. Beat 1 of a query already begun is accepted,
 because the commit waits for that query to start.
 
@@ -455,7 +456,8 @@ them goes to its holding register and starts a commit of all configuration to
 the core. A further configuration write, or an MBIST start, waits with
 apb_pready low until the pending commit is acknowledged. Every read, and
 every write that does not wait for a commit or an MBIST answer, completes
-with one wait state.
+with one wait state, or with two when its setup phase begins at the first
+pclk edge after presetn rises.
 
 The core applies a commit after every query that it had accepted when the
 request reached the core clock has started its walk, and before any later

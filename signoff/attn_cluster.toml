@@ -89,7 +89,7 @@ reason = "the fail flags are static while MBIST done is high, and the APB side t
 scheme = "qualified"
 from = ["u_bist_start.bist_refused"]
 to = ["u_apb.apb_pslverr", "u_apb.error_flags"]
-reason = "the refusal changes only at the edge where the MBIST start acknowledge rises and holds while the acknowledge is high, and the APB side reads it only once it sees the synchronized acknowledge"
+reason = "the refusal changes only while the MBIST start acknowledge is low or at the edge where it rises, and holds while the acknowledge is high, and the APB side reads it only once it sees the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
 # Release 1.3 recovery goals

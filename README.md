@@ -34,7 +34,11 @@ synthesis, and the partition's whole run ends **SIGNOFF PASS**
 (cluster-signoff-10). Flat timing of the top with the partitions meets
 setup and hold in both modes at SS and FF, which `make flat-timing` now
 requires, every own check passes and `make signoff` exits 0.
-signoff/pending holds no row, and there is no tb/pending.
+signoff/pending holds no row, and there is no tb/pending. The commits
+after e7cf8a2 change only documents, records, the layout picture, a tools/
+log excerpt and the written reason of one crossing waiver in the top's
+sign-off configuration (the MBIST refusal's); no design, constraint or
+layout file has changed, and no layout or sign-off has been run on them.
 
 Release 1.5 mends three faults of release 1.4 in the top's logic: a first
 fill beat that met a pending commit could wait for a later commit and stop
